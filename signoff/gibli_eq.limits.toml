@@ -90,3 +90,8 @@ max = 6999
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 20
+
+# outline at 45% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
