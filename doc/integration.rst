@@ -2,8 +2,13 @@ Gibli-EQ integration notes
 ==========================
 
 Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
-This page lists what the chip around it must provide. The port list,
-formats and registers are in Gibli-EQ interface.
+This page lists what the chip around it must provide and what you get with
+it. The port list, formats and registers are in Gibli-EQ interface.
+
+The figures come from the signed-off layout, layout-15, which a clean
+checkout of commit ef72539 rebuilds (Sign-off from a clean checkout). Each
+figure of the layout names its run and is given only once, so a new layout
+changes only the tables that carry it.
 
 Clocks
 ------
@@ -25,7 +30,52 @@ Clocks
 The block times the paths between its two clocks as synchronous paths, with
 no synchronizer, so the skew bound is part of the sign-off constraints. The
 duty-cycle bound matters because the sky130 SRAMs deliver read data after the
-falling edge of ``clk``.
+falling edge of ``clk``. The functional constraints put that edge at 55% of
+the period, the late end of the bound, which leaves the read flip-flops the
+least time.
+
+The clock trees of both clocks are balanced against each other inside the
+block, so you balance the two pins and not the registers. Use these
+latencies from the pin to the registers when you balance the chip's tree:
+
+.. list-table:: Clock latency (layout-15)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay after the tree is built (ns)
+     - mean arrival at the registers, routed (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 5.44
+     - 5.80
+   * - ``clk``
+     - tt_025C_1v80
+     - not measured
+     - 3.19
+   * - ``clk``
+     - ff_n40C_1v95
+     - 2.07
+     - 2.11
+   * - ``axi_clk``
+     - ss_100C_1v60
+     - 5.43
+     - 5.70
+   * - ``axi_clk``
+     - tt_025C_1v80
+     - not measured
+     - 3.16
+   * - ``axi_clk``
+     - ff_n40C_1v95
+     - 2.07
+     - 2.11
+
+The insertion delay is the project's clock report on the layout after the
+tree is built, with wires estimated from the placement. It runs at ss and ff
+only, so it has no typical figure yet. Its figures come from layout-15 and
+from the clean-checkout run of ef72539, which rebuilt the same layout. The
+mean arrival is sign-off's, on the routed layout with extracted parasitics
+at all three corners (layout-15 sign-off).
 
 Port timing
 -----------
@@ -46,16 +96,35 @@ was signed off with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load.
      - 6.7 ns
    * - ``s_axi_*``, ``irq``
      - 10.7 ns on ``axi_clk``
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period of their clock
 
 The prior budget leaves about a third of the period inside the block, so the
-decoder's re-interleaver may drive ``prior_data`` straight from its SRAM.
+decoder's re-interleaver may drive ``prior_data`` straight from its SRAM. In
+shift mode every port has 40% of the 50 ns scan period.
 
 Resets
 ------
 
-Both resets may be asserted at any time, alone or together, and their
-minimum lengths are in Gibli-EQ interface, section Resets. Neither needs to
-be released synchronously.
+Both resets may be asserted at any time, alone or together. Neither needs to
+be released synchronously, because each enters through a two-flop
+synchronizer of its own clock. Hold each reset low for at least the length
+that Gibli-EQ interface, section Resets, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+   * - ``axi_rst_n`` alone
+     - 8 ``axi_clk`` cycles
+   * - both
+     - 16 ``clk`` cycles
+
+A reset takes effect at the second rising edge of its clock after the port
+falls, and ends at the second rising edge after the port rises.
 
 A core reset aborts the symbol in flight, and nothing in the two input
 streams marks a symbol's start. After a core reset the channel estimator
@@ -94,13 +163,217 @@ Scan
      - chain on ``axi_clk``
 
 ``test_mode`` and ``scan_en`` must be 0 in functional use. ``scan_out`` is 0
-in functional mode.
+in functional mode. Move a reset in shift mode only while the scan clock is
+stopped, because ``test_mode`` then takes the reset ports straight to the
+flip-flops.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner of the
+die. The outline and every pin position below are in microns from that
+origin.
+
+The tables below are generated from the routed DEF by
+``scripts/pin_table.py``. Do not edit them by hand. After a new layout,
+regenerate them from the project root:
+
+.. code-block:: sh
+
+   python3 scripts/pin_table.py build/gibli_eq/final.def --run layout-NN --update doc/integration.rst
+
+.. begin generated pin table
+
+.. list-table:: Outline (layout-15, generated from ``build/snap15/final.def``)
+   :header-rows: 1
+
+   * - area
+     - x (um)
+     - y (um)
+     - size (um)
+   * - die
+     - 0.00 to 2,436.62
+     - 0.00 to 1,648.32
+     - 2,436.62 x 1,648.32
+   * - core (rows)
+     - 10.12 to 2,426.50
+     - 29.92 to 1,618.40
+     - 2,416.38 x 1,588.48
+
+.. list-table:: Pins (layout-15, generated from ``build/snap15/final.def``)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - layer
+     - pin size (um)
+     - positions (um)
+   * - core clock
+     - ``clk``
+     - 1
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 1,362.75
+   * - register clock
+     - ``axi_clk``
+     - 1
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 1,380.23
+   * - core reset
+     - ``rst_n``
+     - 1
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 2,384.41
+   * - register reset
+     - ``axi_rst_n``
+     - 1
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 2,378.89
+   * - cell stream
+     - ``cell_*``
+     - 66
+     - west
+     - met3
+     - 0.800 x 0.300
+     - y = 719.10 to 928.54
+   * - prior stream
+     - ``prior_*``
+     - 50
+     - east
+     - met3
+     - 0.800 x 0.300
+     - y = 718.42 to 909.50
+   * - equalized stream
+     - ``eq_*``
+     - 42
+     - east
+     - met3
+     - 0.800 x 0.300
+     - y = 867.34 to 929.90
+   * - AXI4-Lite slave
+     - ``s_axi_*``
+     - 98
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 2,319.09 to 2,426.27
+   * - interrupt
+     - ``irq``
+     - 1
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 2,318.63
+   * - scan
+     - ``scan_*``, ``test_mode``
+     - 18
+     - north
+     - met2
+     - 0.140 x 0.485
+     - x = 2,345.77 to 2,419.37
+   * - power
+     - ``VPWR``
+     - 39 straps
+     - west and east
+     - met5
+     - 1.600 wide
+     - y = 35.55 to 1,612.77
+   * - ground
+     - ``VGND``
+     - 38 straps
+     - west and east
+     - met5
+     - 1.600 wide
+     - y = 32.15 to 1,616.17
+
+.. end generated pin table
 
 Power
 -----
 
-The supply pins are the met5 straps at the block's edges (``VPWR``,
-``VGND``). Signals use met1 to met4, so met5 outside the straps is free for
-the chip's routing. The block's static drop was signed off with every SRAM
-counted at 4 mW; the SRAM models are typical-only, so that figure is an
-estimate.
+The block has one supply, ``VPWR`` and ``VGND``, and was signed off from
+1.60 V (ss_100C_1v60) to 1.95 V (ff_n40C_1v95). The SRAMs' own supply pins
+are joined to it inside the block.
+
+The supply pins are the met5 straps of the block's grid. Every strap runs
+east to west across the whole die, over the macros too, and ends on the
+west and east edges (the power and ground rows of the pin table). Connect
+every strap at both ends. Sign-off's static IR drop fed the grid at those
+two ends of each strap and nowhere else, so a chip grid that reaches a
+strap at one end only, or leaves a strap open, is not covered by it.
+
+The straps stand in pairs at a regular pitch, with further pairs over the
+north and south ends of the macros, where the macros' rings lie. The
+regular pitch is 52 um (power grid stage of layout-15). Signals use met1 to
+met4 and have no wire on met5, so the rest of met5 over the block is free
+for the chip's east-west wires.
+
+Figures on the typical SRAM view
+--------------------------------
+
+The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
+tt_025C_1v80. These figures rest on it, and you should read them as
+estimates:
+
+.. list-table:: Figures on the typical SRAM view (layout-15 sign-off)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - how it rests on the typical view
+   * - timing of the paths into and out of the SRAMs at ss and ff
+     - met in both modes; their own slack is not recorded, and the block's
+       worst setup path lies in the canceller
+     - the macro's arcs are the typical ones, scaled by the derates of the
+       constraints (Gibli-EQ kit change, section SRAM macros)
+   * - power on the sustained workload at tt_025C_1v80
+     - 126.0 mW, of which 65.1 mW in the SRAMs
+     - the SRAM share is only what the typical view and the sign-off
+       limits state for the macro
+   * - static IR drop, worst rail
+     - 0.71% (12.9 mV), at the channel bank 2 macro
+     - every one of the ten SRAMs is counted active at an estimated 4 mW,
+       although banking keeps at most four active at a time
+
+The block's Liberty views rest on the same typical SRAM view. Sign-off's
+DRC and LVS treat the SRAM as a black box, so your chip checks are the first
+to look inside it.
+
+Hand-off files
+--------------
+
+``make views`` writes the views for the chip team from the signed-off
+layout. The README lists their paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners or modes
+   * - GDS, with the cells and the SRAM layout merged
+     - no corner
+   * - LEF abstract
+     - no corner
+   * - Liberty
+     - func at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - routed netlist, with and without supply pins
+     - no corner
+   * - SPEF
+     - ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - SDC, standalone
+     - func and shift, one file each
+   * - IHP reference netlist and its SDC
+     - func at slow_1p08V_125C, synthesis only
+
+The Liberty covers the functional mode alone. Time shift mode from the
+netlist, the SPEF and the shift SDC. The IHP reference is synthesized only,
+and is not a layout you can place.
