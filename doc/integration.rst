@@ -331,7 +331,7 @@ estimates:
      - value
      - how it rests on the typical view
    * - timing of the paths into and out of the SRAMs at ss and ff
-     - met in both modes; their own slack is not recorded, and the block's
+     - met in both modes. Their own slack is not recorded, and the block's
        worst setup path lies in the canceller
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
