@@ -80,7 +80,7 @@ under `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | `constraints/` | constraints by mode (`func`, `shift`) and for the IHP reference |
 | `flow/` | the layout scripts, one per stage |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
-| `doc/` | the specification, the interface, the integration notes and the design review |
+| `doc/` | the specification, the interface, the integration notes, the kit-change record and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
 | `scripts/`, `tests/` | the project's own checks, unit benches and their failing cases |
 | `tools/` | everything that names the house tools |
