@@ -3,7 +3,6 @@
 LAYOUT_DIR := build/gibli_eq
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_COMMON := flow/settings.tcl
-OPENROAD ?= openroad
 
 # Run one stage script into its log, and show the tail if it fails
 define layout_stage
@@ -71,11 +70,9 @@ $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(E
 	@FINAL_FROM=eco $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 || (tail -30 $(LAYOUT_LOGS)/finish.log; exit 1)
 	@grep -h '^stream:\|^Final views' $(LAYOUT_LOGS)/finish.log
 
-doc/layout.png: flow/picture.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.def
-	@mkdir -p $(LAYOUT_LOGS)
-	@echo "layout: picture, log in $(LAYOUT_LOGS)/picture.log"
-	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 \
-		|| (tail -30 $(LAYOUT_LOGS)/picture.log; exit 1)
+doc/layout.png: flow/picture.tcl flow/picture.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.def
+	$(call layout_stage,picture)
+	@grep -h '^picture: wrote' $(LAYOUT_LOGS)/picture.log
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
