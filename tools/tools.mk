@@ -66,14 +66,16 @@ synth-ihp: build/gibli_eq_ihp/synth/gibli_eq.v
 EQUIV_CONFIG ?= gibli_eq
 EQUIV_NETLIST ?= build/$(EQUIV_CONFIG)/synth/gibli_eq.v
 EQUIV_HINTS ?= build/$(EQUIV_CONFIG)/synth/hints
-EQUIV_DIR = $(or $(realpath build),$(error build is missing))/$(EQUIV_CONFIG)/equiv
+EQUIV_FOLDER ?= $(EQUIV_CONFIG)/equiv
+EQUIV_BUDGET ?= 3600
+EQUIV_DIR = $(or $(realpath build),$(error build is missing))/$(or $(EQUIV_FOLDER),$(error EQUIV_FOLDER is empty))
 EQUIV_FILES = $(if $(filter gibli_eq_ihp,$(EQUIV_CONFIG)),$(GIBLI_IHP_FILES),$(GIBLI_FILES))
 EQUIV_LIB_FILES = $(if $(filter gibli_eq_ihp,$(EQUIV_CONFIG)),$(IHP_CELLS) $(IHP_SRAM_LIBS),$(SKY130_CELLS) $(realpath $(SRAM_LIB)))
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIB_FILES),'$(lib)')))
 comma := ,
 space := $(subst ,, )
 
-equiv: $(EQUIV_NETLIST) tools/equiv.yaml tools/drop_outputs.py $(SRAM_LIB)
+equiv: $(EQUIV_NETLIST) tools/equiv.yaml tools/drop_outputs.py tools/equiv_report.py $(SRAM_LIB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: reference from the RTL"
@@ -82,9 +84,11 @@ equiv: $(EQUIV_NETLIST) tools/equiv.yaml tools/drop_outputs.py $(SRAM_LIB)
 	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v gibli_eq scan_out
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
-	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)/eqcheck.log"
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, budget $(EQUIV_BUDGET) s, log in $(EQUIV_DIR)/eqcheck.log"
+	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; \
+	  python3 $(CURDIR)/tools/equiv_report.py $$status report.json result; exit $$status
 
 equiv-ihp: build/gibli_eq_ihp/synth/gibli_eq.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_CONFIG=gibli_eq_ihp
