@@ -30,6 +30,11 @@ early-ihp: build/gibli_eq_ihp/synth/gibli_eq.v
 equiv-placed: build/gibli_eq/place.def
 	$(MAKE) equiv EQUIV_NETLIST=build/gibli_eq/place.v
 
+# Routed netlist after the ECO against the RTL
+# Stop the search after ten minutes so that sign-off is not held up. Running out of time fails the step.
+equiv-final: $(LAYOUT_DIR)/eco.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_BUDGET=600
+
 # Whole sign-off of the routed block
 signoff-sky130:
 	signoff run signoff/gibli_eq.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gibli_eq
@@ -46,4 +51,4 @@ help:
 	@echo "make signoff    every result from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make synth | synth-ihp | floorplan | place | cts | route | finish | eco | picture"
 
-.PHONY: function function-ihp early early-ihp equiv-placed signoff signoff-sky130 test help
+.PHONY: function function-ihp early early-ihp equiv-placed equiv-final signoff signoff-sky130 test help

@@ -68,9 +68,87 @@ Own checks
    * - ``clock-report``: insertion delay and skew per clock at ss and ff
      - clk 5.44 / 2.07 ns insertion, 0.290 / 0.131 ns skew
      - ``tests/cases/clock_no_tree.tcl`` (no tree)
+   * - ``equiv-final``: the routed netlist after the ECO against the RTL
+     - proven, 684 of 684 compare points and every register, 27 s
+     - ``tests/cases/equiv_swap_gate.py`` (one NOR of the canceller's
+       denominator sum turned into a NAND)
 
 The four-state check found the output flags of ``eq_data`` unknown after
 reset, which the RTL now resets. The scan shift found the 264 clock gates
 that synthesis infers with their test enable tied low, which the scan stage
 now puts on ``scan_en``, and ``scan_out`` driven in functional mode, which a
 gate on ``test_mode`` now holds low.
+
+Equivalence of the routed netlist
+---------------------------------
+
+Sign-off's own RTL comparison passed layout-15 with 1,218 of its 20,928
+compare points (``u_canceller.partial_den`` and others) resting on 20,000
+random cycles rather than a proof. ``make equiv-final`` now proves the
+routed netlist after the clock tree, hold buffers, scan stitching and the
+ECO against the RTL with the equivalence checker, as a step of ``make
+signoff`` after the layout. Its budget is 600 s, and running out of it
+fails the step.
+
+It ran on a copy of the signed-off layout in ``build/snap15``, whose
+``final.def`` has the SHA-256 that sign-off recorded (1cb1d8f9), with four
+threads::
+
+    make equiv-final LAYOUT_DIR=build/snap15 EQUIV_HINTS=build/snap15/synth/hints \
+      EQUIV_FOLDER=eqwork/final -o build/snap15/eco.odb
+
+The run folder is ``build/eqwork/final``, and the step ended with::
+
+    equivalence: equivalent (exit 0)
+    equivalence: 684 of 684 compare points proven (85 outputs, 590 macro pins, 9 sequential inputs)
+    equivalence: registers 6778 in the RTL and 7043 in the netlist, 80091 netlist cells without outputs dropped
+    equivalence: 27 s of 600 s, peak 1126 MB
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - compare points proven
+     - 684 of 684 (85 outputs, 590 SRAM input pins, 9 sequential inputs)
+   * - compare points unproven
+     - 0
+   * - registers
+     - all, by the sequential proof (6,778 in the RTL, 7,043 in the netlist)
+   * - time, checker and whole step
+     - 27 s and 29 s
+   * - time without the synthesis hints
+     - 109 s
+
+Every point is proven, so the routed netlist is equal to the RTL in
+functional mode. The registers are matched by the proof rather than one by
+one, and their next states, ``u_canceller.partial_den`` among them, are
+covered by it. The claim holds with these limits, each covered elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - not proven here
+     - covered by
+   * - scan mode (``scan_en`` is held at 0, ``scan_out`` is taken off both
+       sides)
+     - ``scan-shift`` and sign-off's shift-mode timing
+   * - glitches on clocks and resets, and the crossings between ``clk`` and
+       ``axi_clk``
+     - sign-off's crossing check
+   * - the SRAMs, which are compared at their pins
+     - sign-off's bench check, which runs the testbench on the routed netlist
+
+``test_mode`` is left free, so the reset bypass is proven for both values.
+
+The failing case copies the routed netlist and turns the first NOR that
+reads ``u_canceller.partial_den[10]`` into a NAND. The checker found the
+difference at ``eq_data[0]`` in a trace of 4,238 steps and named the changed
+cell, in 112 s (114 s for the step)::
+
+    turned \u_canceller/_23501_ from nor2_1 into nand2_1, on \u_canceller/partial_den[10]
+    equivalence: different (exit 1)
+    equivalence: why: the designs differ at eq_data[0] in frame 4238; suspect cell u_canceller/_23501_ (sky130_fd_sc_hd__nand2_1)
+    the equivalence check found the changed gate, as it must
+
+Neither step has run yet in a whole ``make signoff``.

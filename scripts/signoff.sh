@@ -24,6 +24,7 @@ step() {
 
 # Build the layout to GDS, the ECO stage included
 step layout eco finish
+step equiv-final equiv-final
 step synth-ihp synth-ihp
 
 # Run the sign-off command on both levels
@@ -42,6 +43,7 @@ step scan-shift-case scan-shift-case
 step ihp-bench ihp-bench
 step trace-compare trace-compare
 step trace-compare-case trace-compare-case
+step equiv-final-case equiv-final-case
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

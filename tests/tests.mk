@@ -36,4 +36,17 @@ trace-compare-case: $(VERIFY_IHP_NETLIST)
 ihp-bench: $(VERIFY_IHP_NETLIST)
 	@scripts/trace_compare.sh --bench $(VERIFY_IHP_NETLIST)
 
-.PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench
+# Turn one gate of the canceller's denominator sum into its dual in a copy of the routed netlist
+EQUIV_CASE := verify/equiv_final/swap_gate
+
+equiv-final-case: $(LAYOUT_DIR)/eco.odb
+	@mkdir -p build/$(EQUIV_CASE)
+	@python3 tests/cases/equiv_swap_gate.py $(LAYOUT_DIR)/final.v build/$(EQUIV_CASE)/final.v
+	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/$(EQUIV_CASE)/final.v \
+		EQUIV_FOLDER=$(EQUIV_CASE)/equiv EQUIV_BUDGET=600; then \
+		echo "the equivalence check passed a netlist with a changed gate"; exit 1; fi
+	@grep -qx different build/$(EQUIV_CASE)/equiv/result
+	@echo "the equivalence check found the changed gate, as it must"
+
+.PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
+	equiv-final-case

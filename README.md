@@ -43,6 +43,12 @@ trace on the sustained workload matches the sky130 netlist's line for line
 sign-off command with `--only lock,design,bench,size` and `--early`, since
 it is synthesized only.
 
+The equivalence checker proves the routed netlist of layout-15 after the ECO
+equal to the RTL in functional mode, with all 684 compare points and every
+register proven in 27 s. This settles the 1,218 points that sign-off's RTL
+comparison leaves to random cycles. `make equiv-final` runs it as a step of
+`make signoff` (`runs/verification.rst`).
+
 The RTL is frozen at commit a58ef9e. A later RTL change needs a reason from a
 report, a review or a failing test.
 
