@@ -6,6 +6,9 @@ PNR = laypnr -threads $(THREADS) -exit -no_splash
 SIM = poppy
 EQUIV = eqcheck
 
+# Sign-off's timer, for the checks that must agree with its figures
+OPENROAD = openroad -threads $(THREADS) -exit -no_splash
+
 # Sources from the design files
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 GIBLI_FILES := $(call design_files,designs/gibli_eq.json)
@@ -103,3 +106,6 @@ export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
 
 # Tree builder options: bound the skew so that it is not spent on timing
 export CTS_ARGS = -max_skew 0.2
+
+# Timer settings for the hand-off models, sourced by flow/views.tcl
+export VIEW_TIMER_HOOK = tools/timing_model.tcl
