@@ -122,5 +122,45 @@ check-floorplan-case: $(LAYOUT_DIR)/synth/gibli_eq.v $(SRAM_LIB)
 	@grep -q 'turned MXR90' $(LAYOUT_CASE_DIR)/check.log && grep -q 'clk0 not on the channel face' $(LAYOUT_CASE_DIR)/check.log
 	@echo "layout: the check failed as it must"
 
+# Hand-off views of the signed-off layout
+# The SPEF files are sign-off's own extraction of the final layout, so the
+# views follow make signoff-sky130, and views.tcl stops unless report.json
+# names the final.def and final.gds of the layout folder. Each part runs in
+# a session of its own, each Liberty model with one corner loaded.
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+VIEW_LAYOUT_DIR ?= $(LAYOUT_DIR)
+VIEW_SIGNOFF_DIR ?= build/signoff/gibli_eq
+VIEW_WORK_DIR ?= build/views
+VIEW_IHP_NETLIST := build/gibli_eq_ihp/synth/gibli_eq.v
+VIEW_ENV = BUILD_DIR=$(VIEW_LAYOUT_DIR) SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR)
+
+# Run one part of the view script into its log
+define view_part
+	@echo "views: $(1), log in $(VIEW_WORK_DIR)/$(1).log"
+	@$(VIEW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(PNR) flow/views.tcl > $(VIEW_WORK_DIR)/$(1).log 2>&1 \
+		|| (tail -30 $(VIEW_WORK_DIR)/$(1).log; exit 1)
+endef
+
+$(VIEW_SIGNOFF_DIR)/report.json:
+	@echo "views: $@ is missing, run make signoff-sky130 on the layout first"
+	@exit 1
+
+$(HANDOFF_DIR)/SHA256SUMS: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON) $(VIEW_SIGNOFF_DIR)/report.json \
+		constraints/gibli_eq_func.sdc constraints/gibli_eq_shift.sdc constraints/gibli_eq_ihp.sdc $(VIEW_IHP_NETLIST) $(SRAM_LIB)
+	@mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
+	@rm -f $@
+	$(call view_part,layout,VIEW_PART=layout)
+	$(call view_part,sdc_func,VIEW_PART=sdc VIEW_MODE=func)
+	$(call view_part,sdc_shift,VIEW_PART=sdc VIEW_MODE=shift)
+	$(call view_part,model_ss_100C_1v60,VIEW_PART=model VIEW_CORNER=ss_100C_1v60)
+	$(call view_part,model_tt_025C_1v80,VIEW_PART=model VIEW_CORNER=tt_025C_1v80)
+	$(call view_part,model_ff_n40C_1v95,VIEW_PART=model VIEW_CORNER=ff_n40C_1v95)
+	$(call view_part,ihp,VIEW_PART=ihp IHP_NETLIST=$(VIEW_IHP_NETLIST) IHP_LIBS="$(IHP_CELLS) $(IHP_SRAM_LIBS)")
+	@cd $(HANDOFF_DIR) && sha256sum gibli_eq* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "views: written to $(HANDOFF_DIR)"
+	@cd $(HANDOFF_DIR) && ls -l gibli_eq* | awk '{printf "  %-36s %12d bytes\n", $$9, $$5}'
+
+views: $(HANDOFF_DIR)/SHA256SUMS
+
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
-	clock-report clock-report-case
+	clock-report clock-report-case views
