@@ -162,5 +162,28 @@ $(HANDOFF_DIR)/SHA256SUMS: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON
 
 views: $(HANDOFF_DIR)/SHA256SUMS
 
+# Check the views against the routed DEF and the sign-off run
+check-views: $(HANDOFF_DIR)/SHA256SUMS
+	@$(VIEW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(VIEW_WORK_DIR)/check OPENROAD="$(OPENROAD)" scripts/check_views.sh
+
+# See the check fail on views with a pin on the wrong layer and AXI budgets
+# that count from the clock pin
+VIEW_CASE_DIR := $(VIEW_WORK_DIR)/views_misplaced
+
+check-views-case: $(HANDOFF_DIR)/SHA256SUMS
+	@rm -rf $(VIEW_CASE_DIR)
+	@mkdir -p $(VIEW_CASE_DIR)/handoff
+	@for file in $(HANDOFF_DIR)/gibli_eq* $(HANDOFF_DIR)/SHA256SUMS; do ln -s $$(realpath $$file) $(VIEW_CASE_DIR)/handoff/; done
+	@for file in gibli_eq.lef gibli_eq_func.sdc; do rm $(VIEW_CASE_DIR)/handoff/$$file; \
+		sed -f tests/cases/views_misplaced.sed $(HANDOFF_DIR)/$$file > $(VIEW_CASE_DIR)/handoff/$$file; done
+	@echo "views: check of the views altered by tests/cases/views_misplaced.sed, log in $(VIEW_CASE_DIR)/check.log"
+	@if $(VIEW_ENV) HANDOFF_DIR=$(VIEW_CASE_DIR)/handoff CHECK_DIR=$(VIEW_CASE_DIR)/check OPENROAD="$(OPENROAD)" \
+		scripts/check_views.sh > $(VIEW_CASE_DIR)/check.log 2>&1; then \
+		echo "the check passed views with a misplaced pin and unresolved budgets"; exit 1; fi
+	@grep 'FAIL' $(VIEW_CASE_DIR)/check.log
+	@grep -q 'cell_data\[0\]: LEF .*met4.*DEF .*met3' $(VIEW_CASE_DIR)/check.log
+	@grep -q 'FAIL func ff_n40C_1v95 hold' $(VIEW_CASE_DIR)/check.log
+	@echo "views: the check failed as it must"
+
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
-	clock-report clock-report-case views
+	clock-report clock-report-case views check-views check-views-case
