@@ -31,6 +31,11 @@ step synth-ihp synth-ihp
 step signoff-sky130 signoff-sky130
 step signoff-ihp function-ihp
 
+# Write the hand-off views of the signed-off layout and check them
+step views views
+step check-views check-views
+step check-views-case check-views-case
+
 # Run the project's own checks
 step check-floorplan check-floorplan
 step check-floorplan-case check-floorplan-case
