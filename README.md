@@ -79,6 +79,46 @@ The project needs the sign-off command `signoff` (its configurations are in
 [tools/README.rst](tools/README.rst), with the sky130A and ihp-sg13g2 kits
 under `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
+## Hand-off views
+
+`make views` writes the views of the signed-off layout into
+`build/gibli_eq/handoff/`. Run it after `make signoff-sky130`, because the
+parasitics are sign-off's own extraction. It stops if sign-off's report names
+another `final.def` than the layout folder holds. Gibli-EQ integration notes,
+section Hand-off files, tells the chip team how to use them.
+
+| file | contents | corner or mode | made by |
+|---|---|---|---|
+| `gibli_eq.gds` | the layout as signed off, cells and SRAMs merged | | `make views` |
+| `gibli_eq.lef` | abstract: signal pins on met2 and met3 at the die edges, `VPWR` and `VGND` as the met5 straps, met1 to met4 blocked over the die | | `make views` |
+| `gibli_eq.v`, `gibli_eq_pg.v` | routed netlist, without and with supply pins | | `make views` |
+| `gibli_eq_ss_100C_1v60.spef` | parasitics of the final layout, maximum RC | ss_100C_1v60 | `make signoff-sky130`, copied by `make views` |
+| `gibli_eq_tt_025C_1v80.spef` | the same, nominal RC | tt_025C_1v80 | `make signoff-sky130`, copied by `make views` |
+| `gibli_eq_ff_n40C_1v95.spef` | the same, minimum RC | ff_n40C_1v95 | `make signoff-sky130`, copied by `make views` |
+| `gibli_eq_func_ss_100C_1v60.lib` | Liberty timing model | func at ss_100C_1v60 | `make views` |
+| `gibli_eq_func_tt_025C_1v80.lib` | Liberty timing model | func at tt_025C_1v80 | `make views` |
+| `gibli_eq_func_ff_n40C_1v95.lib` | Liberty timing model | func at ff_n40C_1v95 | `make views` |
+| `gibli_eq_func.sdc`, `gibli_eq_shift.sdc` | constraints that read without the sign-off helper | func, shift | `make views` |
+| `gibli_eq_ihp.v` | IHP reference netlist | slow_1p08V_125C | `make synth-ihp`, copied by `make views` |
+| `gibli_eq_ihp.sdc` | its constraints, readable alone | func | `make views` |
+| `SHA256SUMS` | checksums of the files above | | `make views` |
+
+In the two sky130 SDC files each port budget counts from one register whose
+clock arrival lies at the mean of the registers' at every corner, so the
+budgets mean what they meant in sign-off. The header of each file gives that
+register's early and late arrival for every clock and corner. A Liberty
+model's arcs start at the clock pin, so when you time a model instead of the
+netlist, count the budgets from those arrivals, the late one on the setup
+side and the early one on the hold side, as `make check-views` does. The
+models already hold the constraints' derates, the scaling of the typical SRAM
+view included, so you must not derate the block's instance again.
+
+`make check-views` compares the abstract's pins with the routed DEF, times
+the routed netlist with each SDC alone against sign-off's worst setup and hold
+slack, and times each model with the functional budgets against the port
+slacks of that flat run. `make check-views-case` shows it failing on views
+with a pin moved to met4 and AXI budgets that count from the clock pin.
+
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/kit/sky130` and `rtl/kit/ihp` hold the kit wrappers |
