@@ -63,7 +63,7 @@ puts "Clock gates: $gates, every test enable on scan_en"
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  {*}[setting CTS_ARGS ""]
+  -sink_clustering_max_diameter $cts_cluster_diameter {*}[setting CTS_ARGS ""]
 
 # Time the bare tree
 set_propagated_clock [all_clocks]

@@ -78,14 +78,16 @@ foreach row {north south} {
   for {set column 0} {$column < 5} {incr column} {
     set sides_x [expr {$column == 0 ? 1 : 2}]
     set sides_y [expr {$column == 4 ? 2 : 1}]
-    set ring [expr {($macro_width + $sides_x * $macro_halo) * ($macro_height + $sides_y * $macro_halo)}]
+    set ring [expr {($macro_width + $sides_x * $macro_halo) * ($macro_height + $sides_y * ($macro_halo + $face_keepout))}]
     set keepout_area [expr {$keepout_area + $ring - $macro_width * $macro_height}]
   }
 }
 set scan_cell_area [expr {$cell_area + $scan_growth}]
 set free_area [expr {$scan_cell_area / $target_utilization}]
 set core_area [expr {$macro_area + $keepout_area + $free_area}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+# The aspect ratio is the die's, which the chip sees, so the margins count.
+set margin_term [expr {2 * $aspect_ratio * $core_margin_y - 2 * $core_margin_x}]
+set core_height [expr {(-$margin_term + sqrt($margin_term ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
@@ -98,7 +100,9 @@ puts [format "  free core at %.0f%%          %10.0f um2" [expr {100 * $target_ut
 puts [format "  macros                     %10.0f um2 (%d of %.2f x %.2f um)" $macro_area [llength $macros] $macro_width $macro_height]
 puts [format "  halos inside the core      %10.0f um2" $keepout_area]
 puts [format "  core                       %10.0f um2" $core_area]
-puts [format "  core at %.2f:1             %7.2f x %.2f um" $aspect_ratio $core_width $core_height]
+puts [format "  core                       %7.2f x %.2f um" $core_width $core_height]
+puts [format "  die at %.3f:1              %7.2f x %.2f um" [expr {($core_width + 2 * $core_margin_x) / ($core_height + 2 * $core_margin_y)}] \
+  [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]]
 
 # Place the columns
 set core_x0 $core_margin_x
@@ -182,7 +186,7 @@ puts [format "  east of column 3           %10.0f um2, %.0f um2 short at %.0f%%,
 
 # Cut rows and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $face_keepout}]
 
 # Block the gap mouths
 # Soft blockages keep logic out of the first stretch of every gap, so

@@ -13,6 +13,27 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # Buffer the ports
 buffer_ports
 
+# Keep the port buffers
+# Sign-off wants a buffer between every port and its logic. The setup
+# repair of the tree stage removed three of them on one run, so the cell
+# on each port is kept from the repairs from here on.
+set kept 0
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    incr kept
+  } else {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "Port buffers kept: $kept, ports without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
+
 # Repair slew, load and fanout
 # scan_en reaches every flop and clock gate. Its buffer tree comes from the
 # repairs in global placement and here, and the floorplan check holds each
@@ -53,4 +74,4 @@ report_design_area
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+global_route -verbose -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/place_congestion.rpt

@@ -79,7 +79,7 @@ puts "Macro feed buffers: $feeds"
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
+global_route -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/route_congestion.rpt
 
 # Repair antennas on the global routes
 repair_antennas $diode_master -ratio_margin $antenna_margin
@@ -94,6 +94,42 @@ detailed_placement
 global_route -end_incremental
 
 # Route in detail
+detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+# Repair hold on the extracted wires
+# Only the new and resized cells move, and the router reroutes only the
+# nets that they touch.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Routed hold repair: $added cells added, $resized resized"
+global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
   -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
 check_antennas -report_file $report_dir/route_antennas.rpt

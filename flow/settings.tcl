@@ -45,21 +45,29 @@ set power_net VPWR
 set ground_net VGND
 
 # Floorplan
-# The 30 um above and below the macro rows is die without rows. The request
-# buses of the stores run there from gap to gap. An aspect of 1.52 makes the
-# channel 22% taller than at 1.6 for the same core, and the global route
-# estimate then overflowed by half as much.
+# The aspect is the die's. The request buses of the stores run from gap to
+# gap through the 16 um above and below the macro rows, which is die without
+# rows and holds about 70 tracks for the 50 wires of each bus. At 45%
+# starting utilization the two macro rows leave the channel 214 um at 1.53,
+# and 173 um at 1.6, where the global route overflowed.
 set target_utilization 0.45
-set aspect_ratio 1.52
+set aspect_ratio 1.53
 set core_margin_x [expr {22 * $site_width}]
-set core_margin_y [expr {11 * $row_height}]
+set core_margin_y [expr {6 * $row_height}]
 set macro_halo 5.0
-set column_gaps {40.0 40.0 40.0}
-set datapath_gap 100.0
+# The first gap also carries the request bus from the channel up to the
+# die margin, and its vertical tracks overflowed at 40 um.
+set column_gaps {60.0 40.0 40.0}
+set datapath_gap 120.0
 set prior_corridor 20.0
 set north_orientation R90
 set south_orientation MYR90
 set mouth_depth 60.0
+
+# Rows stop 5 um further from the channel faces, where the port-0 control
+# pins are. The wires that turn along a face to reach them overflowed the
+# top and bottom gcells of the channel when cells stood there.
+set face_keepout 5.0
 set strip_min_width 80.0
 set datapath_modules {u_canceller u_mmse}
 
@@ -82,7 +90,13 @@ set vertical_pin_layer met2
 # from each short end: ground outside, power inside.
 set rail_width 0.48
 set met4_strap_width 1.6
-set met4_straps_per_column 16
+
+# Four met4 straps a column. Each strap's vias down to the rails take the
+# horizontal tracks of met1 and met3 where it crosses the channel, and at
+# 16 a column they stood in every gcell column of overflow. Sign-off read
+# 0.71% of drop with 16, and a rail between straps 114 um apart drops
+# under 0.2 mV at the block's current.
+set met4_straps_per_column 4
 set met5_strap_width 1.6
 set met5_pitch_range {48.0 60.0}
 set macro_band_offsets {2.23 5.63}
@@ -119,7 +133,18 @@ set routing_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.60
 set place_options [setting GLOBAL_PLACEMENT_ARGS ""]
-set global_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Global route capacity
+# The router already takes the macros' obstructions, the rails and the
+# straps out of its tracks (scripts/track_budget.tcl measures them: 74%,
+# 7% and 5% of met1 to met4 over the core). What is left for the layer
+# adjustments is pin access. Each of the 169,000 standard-cell pins takes
+# a via landing on met1 and about half of them one on met2, 4.4% and 2.1%
+# of those layers' free tracks, and up to 1.5 times that where the cells
+# stand at 60%. Tracks closer than the pitch, which the router offers on
+# an overfull die, are refused, so that overflow counts real tracks.
+set global_route_adjustments {met1 0.07 met2 0.03 met3 0.0 met4 0.0}
+set global_route_options {-keep_to_tracks}
 
 # Repair margins
 # Sign-off extracts with the kit's maximum RC at the slow corner, about 11%
@@ -149,8 +174,23 @@ set corner_libs [dict create ss [list $slow_lib $sram_lib] ff [list $fast_lib $s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_slew 0.15
-set cts_cluster_size 24
+
+# Leaves of up to 64 sinks within 250 um
+# The gate of the canceller and MMSE drives 2,945 registers over the whole
+# die, and its branch sets the depth that every other branch is padded to.
+# Larger leaves took one level off it: 4.80 ns of insertion at ss against
+# 5.57 ns with leaves of 24, at the same skew, and 235 fewer buffers.
+set cts_cluster_size 64
+set cts_cluster_diameter 250
 set hold_margin 0.05
+
+# Hold margins after routing
+# On the signed-off layout-15, the flow's extraction read hold at ff up to
+# 0.048 ns better than sign-off's parasitics at the ends within 0.2 ns
+# (99% of them within 0.032 ns, and 0.028 ns worse on average), so the
+# routed design is repaired to 0.04 ns on its own extraction. The ECO,
+# which times on sign-off's parasitics, then only pads what is left.
+set routed_hold_margin 0.04
 set eco_hold_margin 0.01
 set axi_delay_cell sky130_fd_sc_hd__clkbuf_2
 set axi_balance_step 0.1
