@@ -204,12 +204,17 @@ both kits.
 Prior writes are half-word writes under the byte mask. A word is never read
 in the cycle in which it is written, because the two kits return different
 data there. The prior store keeps the last three writes in a forward buffer,
-and a read of one of those carriers is served from it. The dual-port wrapper
-asserts an error on a same-word read and write.
+and a read of one of those carriers is served from it without selecting the
+macro. The dual-port wrapper asserts an error on a same-word read and write.
 
 With block banking at most one cell bank, one channel bank and both prior
 macros are active at a time. The clock tree reaches twelve macro clock pins:
 ``clk0`` of every macro and ``clk1`` of the two prior macros.
+
+A macro is selected only for a request of the loader, the sequencer or the
+mapper, and once for each. No macro is therefore selected between symbols,
+from a symbol's last output beat, or from the end of a core reset, until the
+next load takes its first cell beat.
 
 Clocks, resets and modes
 ------------------------

@@ -2,10 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Bench state for the SRAM model's checks
+package gibli_bench_pkg;
+  bit sram_checks_on = 1'b0;
+  bit stores_idle = 1'b0;
+endpackage
+
 module gibli_eq_tb;
 
   import gibli_pkg::*;
   import gibli_model_pkg::*;
+  import gibli_bench_pkg::*;
 
   // register offsets
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -453,6 +460,9 @@ module gibli_eq_tb;
 
       if (axi_edge)
         axi_monitor();
+
+      // Mark the stores idle between symbols and after a core reset
+      stores_idle <= loaded_symbol < 0 || symbols[loaded_symbol].done();
     end
   end
 
@@ -1178,6 +1188,7 @@ module gibli_eq_tb;
     repeat (20) @(posedge clk);
     #(test_delay);
     started = 1;
+    sram_checks_on = 1;
     step();
     rst_n = 1;
     axi_rst_n = 1;
@@ -2201,6 +2212,16 @@ module gibli_eq_tb;
       wait_done(symbol);
       print_symbol(symbol);
     end
+
+    // Run small symbols of four passes with every prior offered at once. The
+    // priors of a pass then trail the reads of the pass before by a few
+    // cycles, and an entry is read from the forward buffer while the other
+    // half of its word is written.
+    $display("prior reads beside the write of their word");
+    list.delete();
+    list.push_back(make_symbol(random_settings(8, 8, 4, 4), CELLS_TYPICAL, PRIORS_RANDOM));
+    list.push_back(make_symbol(random_settings(11, 11, 4, 4), CELLS_TYPICAL, PRIORS_RANDOM));
+    run_back_to_back(list);
   endtask
 
   initial begin
