@@ -18,7 +18,7 @@ Testbench, coverage and mutants
 All twelve runs together take about 1.2 s of simulation. Coverage is 100% of
 lines and 100% of branches in the whole sign-off of layout-15. All 30 general
 mutants are caught, and 18 of 20 control mutants there (17 of 20 in an
-earlier draw). Three control mutants of the earlier draw survive, and no test
+earlier draw). Two control mutants of the earlier draw survive, and no test
 was written for them, because each changes no port behaviour once a reset
 lasts the specified 16 cycles:
 
@@ -27,15 +27,86 @@ lasts the specified 16 cycles:
 
    * - mutant
      - why no port shows it
-   * - ``gibli_bank_store.sv:62``, ``request_valid[b-1]`` stuck at 1
-     - stage 1 then copies the newest request again, which rewrites the
-       same word or reads into a slot that the sequencer never uses
    * - ``gibli_ici_canceller.sv:200``, reset constant inverted
      - ``slot_u_q[2]`` loads ``slot_u_q[1]``, which is cleared at the first
        reset edge, so the state agrees after two edges
    * - ``gibli_soft_mapper.sv:83``, mapper valid bits without reset
      - the mapper's input valid is held low in reset, so its six stages are
        empty after seven reset edges; resets of 1 to 6 cycles show it
+
+SRAM access checks
+~~~~~~~~~~~~~~~~~~
+
+The draw of sign-off 1.6d left two control mutants alive, and neither changes
+a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - 94, ``gibli_bank_store.sv:62``, ``request_valid[b-1]`` stuck at 1
+       (``u_cell_store.gen_bank[1].upstream_valid``)
+     - stage 1 repeats the request left in stage 0 in every idle cycle, while
+       that request is not for bank 0
+     - ``port 0 selected while no symbol is in flight``, in
+       ``u_cell_store.gen_bank[3]`` at 353 ns of ``prior_edges`` from the
+       all-ones start, and from a zero start in ``workload`` and ``stalls``
+   * - 111, ``gibli_prior_store.sv:76``, ``!buffer_hit`` stuck at 1
+       (``u_prior_store.sram_read``)
+     - a read that the forward buffer serves also reads the macro, so a hit
+       on one entry reads the word while its other entry is written
+     - ``word 0 read on port 1 while port 0 writes it``, in
+       ``u_prior_store.gen_bank[0]`` in the new last case of ``prior_edges``
+       (N = 8 and 11, P = 4), and in ``small`` at N = 8, P = 4
+
+The checks cannot name signals inside ``dut``. The mutation check simulates
+each mutant in the design as Yosys flattens it, with every internal name
+replaced, and the design check fails a bench that reaches into ``dut`` or
+holds a ``bind``, as a trial of a bind file on ``gibli_prior_store`` showed
+(``fail bench/inside: ... bind gibli_prior_store``). The ten SRAM macros are
+the only internal points that RTL, mutants and netlists all keep. Since
+commit d8d0040 the checks therefore sit in the testbench's own model of
+``sky130_sram_2kbyte_1rw1r_32x512_8``, which keeps the kit model's timing
+and replaces it in sign-off's simulations. It fails with ``$error`` when a
+macro is selected between symbols or after a core reset (Gibli-EQ
+specification, Memories), and when port 1 reads the word that port 0 writes.
+The bench tells the model when no symbol is in flight. Before the new case,
+mutant 111 was caught by one symbol of ``small`` alone.
+
+``signoff run signoff/gibli_eq.toml --only lock,design,bench,coverage,mutants -j 2``
+(``build/mut/final``), with the two items of the mutation check and its rows
+for the two mutants::
+
+    PASS  bench        16 of 16 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 165 s
+    PASS  mutants      2 of 2 items passed, 417 s
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+    94,control,caught,test=prior_edges
+    111,control,caught,test=prior_edges
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (``build/mut/base``)
+     - after (``build/mut/final``)
+   * - general
+     - 30 of 30 (1 equivalent)
+     - 30 of 30 (1 equivalent)
+   * - control
+     - 18 of 20 (3 equivalent), survivors 94 and 111
+     - 20 of 20 (3 equivalent)
+
+The twelve runs take 1.9 s of simulation, against 1.7 s with the kit model.
+With the model in place, ``signoff run ... --only gatesim -j 2`` gives
+``PASS gatesim 24 of 24 items passed`` on the synthesized and the routed
+netlist. The project's own netlist runs list their files themselves and keep
+the kit models, so the model's checks do not run there. They still pass:
+``make ihp-bench THREADS=2`` gives 12 passed, and ``make trace-compare
+THREADS=2`` agrees on all 20,460 lines. The IHP macros have no such model.
 
 Own checks
 ----------
