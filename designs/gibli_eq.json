@@ -49,8 +49,7 @@
     "top": "gibli_eq_tb",
     "files": [
       "model/gibli_model_pkg.sv",
-      "tb/gibli_eq_tb.sv",
-      "tb/sky130_sram_model.sv"
+      "tb/gibli_eq_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -106,7 +106,7 @@ write_file_list() {
     return 1
   fi
   printf '%s\n' "${models[@]}" "$root/rtl/gibli_pkg.sv" "$netlist" "$root/model/gibli_model_pkg.sv" \
-    "$root/tb/gibli_eq_tb.sv" > "$list"
+    "$root/tb/gibli_bench_pkg.sv" "$root/tb/gibli_eq_tb.sv" > "$list"
 }
 
 # Run one bench test on a netlist

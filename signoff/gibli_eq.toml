@@ -22,6 +22,7 @@ sdc = ["constraints/gibli_eq_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/gibli_eq/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/gibli_bench_pkg.sv", "tb/sky130_sram_model.sv"]
 
 # scan is stitched in layout
 [[inserted]]

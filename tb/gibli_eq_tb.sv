@@ -2,12 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Bench state for the SRAM model's checks
-package gibli_bench_pkg;
-  bit sram_checks_on = 1'b0;
-  bit stores_idle = 1'b0;
-endpackage
-
 module gibli_eq_tb;
 
   import gibli_pkg::*;
