@@ -159,13 +159,14 @@ foreach item $north {
   set box [[lindex $item 1] getBBox]
   lappend column_x [list [$box xMin] [$box xMax]]
 }
+# The first gap also carries the request buses up to the die margins, and
+# the last one holds the datapath beside the prior macros.
+set gap_ranges {{55 65} {40 50} {40 50} {115 130}}
 for {set column 0} {$column < 4} {incr column} {
   set gap [um [expr {[lindex $column_x [expr {$column + 1}] 0] - [lindex $column_x $column 1]}]]
-  if {$column < 3} {
-    expect {$gap >= 40 && $gap <= 50} [format "gap between columns %d and %d is %.2f um (40 to 50)" $column [expr {$column + 1}] $gap]
-  } else {
-    expect {$gap >= 100 && $gap <= 120} [format "gap between columns 3 and 4 is %.2f um (100 to 120)" $gap]
-  }
+  lassign [lindex $gap_ranges $column] low high
+  expect {$gap >= $low && $gap <= $high} \
+    [format "gap between columns %d and %d is %.2f um (%d to %d)" $column [expr {$column + 1}] $gap $low $high]
 }
 set strip [um [expr {[$core xMax] - [lindex $column_x 4 1]}]]
 set channel_y0 [[[lindex $south 0 1] getBBox] yMax]
