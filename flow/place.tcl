@@ -13,27 +13,6 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # Buffer the ports
 buffer_ports
 
-# Keep the port buffers
-# Sign-off wants a buffer between every port and its logic. The setup
-# repair of the tree stage removed three of them on one run, so the cell
-# on each port is kept from the repairs from here on.
-set kept 0
-set unbuffered {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $cells 0] getMaster] getName]]} {
-    [lindex $cells 0] setDoNotTouch 1
-    incr kept
-  } else {
-    lappend unbuffered [$bterm getName]
-  }
-}
-puts "Port buffers kept: $kept, ports without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
-
 # Repair slew, load and fanout
 # scan_en reaches every flop and clock gate. Its buffer tree comes from the
 # repairs in global placement and here, and the floorplan check holds each
@@ -54,6 +33,27 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Keep the input buffers
+# Sign-off wants a buffer between every port and its logic. The setup
+# repair of the tree stage removed three input buffers on one run, so each
+# input's buffer is kept from the repairs once this stage has sized it.
+set kept 0
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    incr kept
+  } else {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "Input buffers kept: $kept, inputs without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
 
 # Save
 write_db $build_dir/place.odb
