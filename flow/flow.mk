@@ -91,6 +91,24 @@ check-floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/place.def
 	@set -o pipefail; CHECK_MODE=floorplan $(PNR) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read \|generated-by'
 	@set -o pipefail; CHECK_MODE=placed $(PNR) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read \|generated-by'
 
+# Hold the global routes to zero overflow
+# The placement's estimate must have none. The last global route before
+# detailed routing may stand open under its key in signoff/pending.
+check-congestion-place: $(LAYOUT_DIR)/place.def
+	@echo "congestion: global route of the placement"
+	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/place_congestion.rpt place_global_overflow
+
+check-congestion: check-congestion-place $(LAYOUT_DIR)/route.odb
+	@echo "congestion: last global route before detailed routing"
+	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/route_congestion.rpt route_global_overflow
+
+# See the congestion check fail on a report with one edge over
+check-congestion-case:
+	@echo "congestion: tests/cases/congestion_over.rpt must fail"
+	@if tclsh scripts/check_congestion.tcl tests/cases/congestion_over.rpt place_global_overflow; then \
+		echo "the check passed a report with an edge over"; exit 1; fi
+	@echo "congestion: the check failed as it must"
+
 # Report the clock trees at both corners
 clock-report: $(LAYOUT_DIR)/cts.odb
 	@set -o pipefail; $(PNR) scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1140\|^read \|generated-by'
@@ -186,4 +204,5 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 	@echo "views: the check failed as it must"
 
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
+	check-congestion-place check-congestion check-congestion-case \
 	clock-report clock-report-case views check-views check-views-case

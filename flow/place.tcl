@@ -74,4 +74,10 @@ report_design_area
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes no report when nothing is over, so an old one is
+# removed first and an empty one stands for none.
+file delete $report_dir/place_congestion.rpt
 global_route -verbose -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/place_congestion.rpt
+if {![file exists $report_dir/place_congestion.rpt]} {
+  close [open $report_dir/place_congestion.rpt w]
+}

@@ -79,6 +79,7 @@ puts "Macro feed buffers: $feeds"
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $report_dir/route_congestion.rpt
 global_route -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/route_congestion.rpt
 
 # Repair antennas on the global routes
@@ -129,7 +130,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "Routed hold repair: $added cells added, $resized resized"
+
+# Route the touched nets globally, then in detail
+# The last global route before detailed routing leaves its report behind.
+# The router writes none when nothing is over, so an empty one stands for
+# none.
+file delete $report_dir/route_congestion.rpt
 global_route -end_incremental
+if {![file exists $report_dir/route_congestion.rpt]} {
+  close [open $report_dir/route_congestion.rpt w]
+}
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
   -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
 check_antennas -report_file $report_dir/route_antennas.rpt

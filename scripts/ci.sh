@@ -31,6 +31,8 @@ step early early
 step early-ihp early-ihp
 step check-floorplan check-floorplan
 step check-floorplan-case check-floorplan-case
+step check-congestion check-congestion-place
+step check-congestion-case check-congestion-case
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

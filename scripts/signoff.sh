@@ -39,6 +39,8 @@ step check-views-case check-views-case
 # Run the project's own checks
 step check-floorplan check-floorplan
 step check-floorplan-case check-floorplan-case
+step check-congestion check-congestion
+step check-congestion-case check-congestion-case
 step clock-report clock-report
 step clock-report-case clock-report-case
 step four-state four-state
