@@ -176,6 +176,18 @@ puts [format "  note  channel %.2f um high and east strip %.2f um wide, both fro
 set aspect [expr {double([$core dx]) / [$core dy]}]
 expect {$aspect >= 1.5 && $aspect <= 1.7} [format "core is %.2f x %.2f um, aspect %.2f (1.5 to 1.7)" [um [$core dx]] [um [$core dy]] $aspect]
 
+# Check the die against the specified outline of about 1.6:1
+set die [[ord::get_db_block] getDieArea]
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+set die_text [format "die is %.2f x %.2f um, aspect %.3f (1.55 to 1.65)" [um [$die dx]] [um [$die dy]] $die_aspect]
+if {$die_aspect >= 1.55 && $die_aspect <= 1.65} {
+  pass $die_text
+} elseif {[pending floorplan_die_aspect]} {
+  open_item $die_text
+} else {
+  fail $die_text
+}
+
 # Check the pin faces
 # Port 0's clock and select face the channel, its read data lies on the east
 # face 80 to 530 um from the channel, and port 1's read data faces west.
