@@ -70,7 +70,8 @@ $(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(E
 	@FINAL_FROM=eco $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 || (tail -30 $(LAYOUT_LOGS)/finish.log; exit 1)
 	@grep -h '^stream:\|^Final views' $(LAYOUT_LOGS)/finish.log
 
-doc/layout.png: flow/picture.tcl flow/picture.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.def
+# Draw the layout after the ECO, whose stage writes the final views again
+doc/layout.png: flow/picture.tcl flow/picture.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco.odb
 	$(call layout_stage,picture)
 	@grep -h '^picture: wrote' $(LAYOUT_LOGS)/picture.log
 
