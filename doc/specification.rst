@@ -281,27 +281,32 @@ script prints the derivation, which at Q = 3 gives:
      - 42,234 um\ :sup:`2`
    * - free core at 45%
      - 905,607 um\ :sup:`2`
-   * - macros and their halos inside the core
-     - 2,932,406 um\ :sup:`2`
+   * - macros and their keep-outs inside the core
+     - 2,957,949 um\ :sup:`2`
    * - core
-     - 3,838,014 um\ :sup:`2`, 2,416.4 x 1,588.5 um
+     - 3,863,556 um\ :sup:`2`, 2,444.9 x 1,580.3 um
+   * - die, with 10 um margins east and west and 16 um north and south
+     - 2,465.1 x 1,613.0 um, 1.53:1
    * - channel between the rows
-     - 222 um
+     - 214 um
    * - column gaps
-     - 40 um, and 100 um before the prior column
+     - 60 um, 40 um, 40 um, and 120 um before the prior column
    * - east strip
-     - 113 um
+     - 101 um
 
-The aspect ratio is 1.52:1 rather than 1.6:1. At 1.6:1 the channel is 184 um
-high, and the global route of the store buses and the datapath overflowed;
-1.52:1 gives the channel the 222 um that routing needed, at the same area.
+The aspect ratio of the die is 1.53:1 rather than 1.6:1. The two macro rows
+are 1,366 um tall, so at 45% starting utilization the channel is 214 um at
+1.53:1 and 173 to 184 um at 1.6:1, where three floorplans overflowed the
+global route (``runs/layout-16.rst``). 1.6:1 routes only at about 40%
+starting utilization. The north and south die margins are 16 um, without
+rows, and carry the request buses of the stores from gap to gap.
 The macros (683.1 x 416.5 um, 2.85 mm\ :sup:`2`
 together) stand in two rows of five, rotated so that they are 416.5 um wide.
 The north row is R90 and the south row MYR90, so each macro's port-0 data
 pins lie on its east face near the channel, its port-0 control pins face the
 channel, and a prior macro's ``dout1`` faces west. The macros are flush with
-the north and south core edges, and a channel of about 220 um runs west to
-east between the rows.
+the north and south core edges, except the prior macros, which stand 20 um
+off them, and a channel of 214 um runs west to east between the rows.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +337,11 @@ east strip beside the prior macros' write pins, and the ``eq_`` and
 scan and reset pins are on the north edge above the east strip, and
 ``u_regs`` sits at the strip's north end.
 
-Macros get a 5 um halo, and the mouths of the gaps get soft blockages.
+Macros get a 5 um halo, and 10 um on their channel faces, where the port-0
+control pins are, so that the wires that turn along a face find tracks. The
+mouths of the gaps get soft blockages. The first gap is wider than the
+others, because it also carries the request buses from the loader up to the
+die margins.
 Signals route on met1 to met4. Signal pins use met2 on the north edge and
 met3 on the east and west edges.
 
@@ -340,7 +349,9 @@ Power grid
 ----------
 
 The grid is met1 rails, met4 straps in the channel, strips and gaps, and met5
-straps across the whole block, macros included. Rotated, each macro's met4
+straps across the whole block, macros included. There are four met4 straps
+to a column (114 um apart), a pair in each gap, because each strap's vias
+down to the rails take horizontal tracks where it crosses the channel. Rotated, each macro's met4
 ring sides run east to west, parallel to met5, so the grid puts a met5
 pair over each macro's ring bands and joins them there. The pair belongs to
 the core grid, because a separate macro grid cut the core's met5 straps
