@@ -51,10 +51,14 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds &: flow/finish.tcl flow/stream.p
 
 # Sign off the routed layout in part, for the parasitics and antenna report
 # that the ECO reads. Its verdict is not judged here, since the ECO is there
-# to mend what it finds, but its reports must exist.
+# to mend what it finds, but its reports must exist. The ECO writes the final
+# views again, so this rule writes the route's own first and depends on the
+# route alone, or every later make would sign off and mend the ECO's views.
 ECO_SIGNOFF := build/signoff/pre_eco
 
-$(ECO_SIGNOFF)/report.json: $(LAYOUT_DIR)/final.def
+$(ECO_SIGNOFF)/report.json: flow/finish.tcl flow/stream.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb
+	$(call layout_stage,finish)
+	@grep -h '^stream:\|^Final views' $(LAYOUT_LOGS)/finish.log
 	@echo "layout: sign-off of the routed layout for the ECO, in $(ECO_SIGNOFF)"
 	-@signoff run signoff/gibli_eq.toml --only routing,antenna,slack,clocks,electrical -j $(THREADS) --out $(ECO_SIGNOFF) \
 		> $(LAYOUT_LOGS)/pre_eco_signoff.log 2>&1
@@ -109,6 +113,17 @@ check-congestion-case:
 	@if tclsh scripts/check_congestion.tcl tests/cases/congestion_over.rpt place_global_overflow; then \
 		echo "the check passed a report with an edge over"; exit 1; fi
 	@echo "congestion: the check failed as it must"
+
+# Hold sign-off's supply feeds to the layout's strap ends
+# The finish stage lists the met5 strap ends, and the [power] table of the
+# sign-off configuration must carry the same list, or the drop is judged
+# at points off the straps.
+check-power-sources: $(LAYOUT_DIR)/eco.odb
+	@echo "power sources: signoff/gibli_eq.toml against $(LAYOUT_DIR)/power_sources.toml"
+	@test -s $(LAYOUT_DIR)/power_sources.toml
+	@grep '^sources\.' signoff/gibli_eq.toml | diff - $(LAYOUT_DIR)/power_sources.toml > /dev/null \
+		|| (echo "the [power] sources differ from the layout's strap ends"; exit 1)
+	@echo "power sources: equal"
 
 # Report the clock trees at both corners
 clock-report: $(LAYOUT_DIR)/cts.odb
@@ -205,5 +220,5 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 	@echo "views: the check failed as it must"
 
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
-	check-congestion-place check-congestion check-congestion-case \
+	check-congestion-place check-congestion check-congestion-case check-power-sources \
 	clock-report clock-report-case views check-views check-views-case

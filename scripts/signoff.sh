@@ -28,6 +28,7 @@ step equiv-final equiv-final
 step synth-ihp synth-ihp
 
 # Run the sign-off command on both levels
+step power-sources check-power-sources
 step signoff-sky130 signoff-sky130
 step signoff-ihp function-ihp
 

@@ -72,5 +72,5 @@ reason = "the widest register field ends at bit 17 (CONFIG.MODULATION), so the t
 # the chip feeds the grid at both ends of each met5 strap, on the west and east edges;
 # the layout's finish stage writes this list to build/gibli_eq/power_sources.toml
 [power]
-sources.VPWR = [["met5", 2435.82, 1612.77], ["met5", 0.80, 1612.77], ["met5", 2435.82, 1592.77], ["met5", 0.80, 1592.77], ["met5", 2435.82, 727.39], ["met5", 0.80, 727.39], ["met5", 2435.82, 707.39], ["met5", 0.80, 707.39], ["met5", 2435.82, 940.93], ["met5", 0.80, 940.93], ["met5", 2435.82, 920.93], ["met5", 0.80, 920.93], ["met5", 2435.82, 55.55], ["met5", 0.80, 55.55], ["met5", 2435.82, 35.55], ["met5", 0.80, 35.55], ["met5", 2435.82, 1604.12], ["met5", 0.80, 1604.12], ["met5", 2435.82, 1552.12], ["met5", 0.80, 1552.12], ["met5", 2435.82, 1500.12], ["met5", 0.80, 1500.12], ["met5", 2435.82, 1448.12], ["met5", 0.80, 1448.12], ["met5", 2435.82, 1396.12], ["met5", 0.80, 1396.12], ["met5", 2435.82, 1344.12], ["met5", 0.80, 1344.12], ["met5", 2435.82, 1292.12], ["met5", 0.80, 1292.12], ["met5", 2435.82, 1240.12], ["met5", 0.80, 1240.12], ["met5", 2435.82, 1188.12], ["met5", 0.80, 1188.12], ["met5", 2435.82, 1136.12], ["met5", 0.80, 1136.12], ["met5", 2435.82, 1084.12], ["met5", 0.80, 1084.12], ["met5", 2435.82, 1032.12], ["met5", 0.80, 1032.12], ["met5", 2435.82, 980.12], ["met5", 0.80, 980.12], ["met5", 2435.82, 928.12], ["met5", 0.80, 928.12], ["met5", 2435.82, 876.12], ["met5", 0.80, 876.12], ["met5", 2435.82, 824.12], ["met5", 0.80, 824.12], ["met5", 2435.82, 772.12], ["met5", 0.80, 772.12], ["met5", 2435.82, 720.12], ["met5", 0.80, 720.12], ["met5", 2435.82, 668.12], ["met5", 0.80, 668.12], ["met5", 2435.82, 616.12], ["met5", 0.80, 616.12], ["met5", 2435.82, 564.12], ["met5", 0.80, 564.12], ["met5", 2435.82, 512.12], ["met5", 0.80, 512.12], ["met5", 2435.82, 460.12], ["met5", 0.80, 460.12], ["met5", 2435.82, 408.12], ["met5", 0.80, 408.12], ["met5", 2435.82, 356.12], ["met5", 0.80, 356.12], ["met5", 2435.82, 304.12], ["met5", 0.80, 304.12], ["met5", 2435.82, 252.12], ["met5", 0.80, 252.12], ["met5", 2435.82, 200.12], ["met5", 0.80, 200.12], ["met5", 2435.82, 148.12], ["met5", 0.80, 148.12], ["met5", 2435.82, 96.12], ["met5", 0.80, 96.12], ["met5", 2435.82, 44.12], ["met5", 0.80, 44.12]]
-sources.VGND = [["met5", 2435.82, 1616.17], ["met5", 0.80, 1616.17], ["met5", 2435.82, 1596.17], ["met5", 0.80, 1596.17], ["met5", 2435.82, 730.79], ["met5", 0.80, 730.79], ["met5", 2435.82, 710.79], ["met5", 0.80, 710.79], ["met5", 2435.82, 937.53], ["met5", 0.80, 937.53], ["met5", 2435.82, 917.53], ["met5", 0.80, 917.53], ["met5", 2435.82, 52.15], ["met5", 0.80, 52.15], ["met5", 2435.82, 32.15], ["met5", 0.80, 32.15], ["met5", 2435.82, 1578.12], ["met5", 0.80, 1578.12], ["met5", 2435.82, 1526.12], ["met5", 0.80, 1526.12], ["met5", 2435.82, 1474.12], ["met5", 0.80, 1474.12], ["met5", 2435.82, 1422.12], ["met5", 0.80, 1422.12], ["met5", 2435.82, 1370.12], ["met5", 0.80, 1370.12], ["met5", 2435.82, 1318.12], ["met5", 0.80, 1318.12], ["met5", 2435.82, 1266.12], ["met5", 0.80, 1266.12], ["met5", 2435.82, 1214.12], ["met5", 0.80, 1214.12], ["met5", 2435.82, 1162.12], ["met5", 0.80, 1162.12], ["met5", 2435.82, 1110.12], ["met5", 0.80, 1110.12], ["met5", 2435.82, 1058.12], ["met5", 0.80, 1058.12], ["met5", 2435.82, 1006.12], ["met5", 0.80, 1006.12], ["met5", 2435.82, 954.12], ["met5", 0.80, 954.12], ["met5", 2435.82, 902.12], ["met5", 0.80, 902.12], ["met5", 2435.82, 850.12], ["met5", 0.80, 850.12], ["met5", 2435.82, 798.12], ["met5", 0.80, 798.12], ["met5", 2435.82, 746.12], ["met5", 0.80, 746.12], ["met5", 2435.82, 694.12], ["met5", 0.80, 694.12], ["met5", 2435.82, 642.12], ["met5", 0.80, 642.12], ["met5", 2435.82, 590.12], ["met5", 0.80, 590.12], ["met5", 2435.82, 538.12], ["met5", 0.80, 538.12], ["met5", 2435.82, 486.12], ["met5", 0.80, 486.12], ["met5", 2435.82, 434.12], ["met5", 0.80, 434.12], ["met5", 2435.82, 382.12], ["met5", 0.80, 382.12], ["met5", 2435.82, 330.12], ["met5", 0.80, 330.12], ["met5", 2435.82, 278.12], ["met5", 0.80, 278.12], ["met5", 2435.82, 226.12], ["met5", 0.80, 226.12], ["met5", 2435.82, 174.12], ["met5", 0.80, 174.12], ["met5", 2435.82, 122.12], ["met5", 0.80, 122.12], ["met5", 2435.82, 70.12], ["met5", 0.80, 70.12]]
+sources.VPWR = [["met5", 2464.34, 1591.01], ["met5", 0.80, 1591.01], ["met5", 2464.34, 1571.01], ["met5", 0.80, 1571.01], ["met5", 2464.34, 713.79], ["met5", 0.80, 713.79], ["met5", 2464.34, 693.79], ["met5", 0.80, 693.79], ["met5", 2464.34, 919.17], ["met5", 0.80, 919.17], ["met5", 2464.34, 899.17], ["met5", 0.80, 899.17], ["met5", 2464.34, 41.95], ["met5", 0.80, 41.95], ["met5", 2464.34, 21.95], ["met5", 0.80, 21.95], ["met5", 2464.34, 1581.52], ["met5", 0.80, 1581.52], ["met5", 2464.34, 1531.52], ["met5", 0.80, 1531.52], ["met5", 2464.34, 1481.52], ["met5", 0.80, 1481.52], ["met5", 2464.34, 1431.52], ["met5", 0.80, 1431.52], ["met5", 2464.34, 1381.52], ["met5", 0.80, 1381.52], ["met5", 2464.34, 1331.52], ["met5", 0.80, 1331.52], ["met5", 2464.34, 1281.52], ["met5", 0.80, 1281.52], ["met5", 2464.34, 1231.52], ["met5", 0.80, 1231.52], ["met5", 2464.34, 1181.52], ["met5", 0.80, 1181.52], ["met5", 2464.34, 1131.52], ["met5", 0.80, 1131.52], ["met5", 2464.34, 1081.52], ["met5", 0.80, 1081.52], ["met5", 2464.34, 1031.52], ["met5", 0.80, 1031.52], ["met5", 2464.34, 981.52], ["met5", 0.80, 981.52], ["met5", 2464.34, 931.52], ["met5", 0.80, 931.52], ["met5", 2464.34, 881.52], ["met5", 0.80, 881.52], ["met5", 2464.34, 831.52], ["met5", 0.80, 831.52], ["met5", 2464.34, 781.52], ["met5", 0.80, 781.52], ["met5", 2464.34, 731.52], ["met5", 0.80, 731.52], ["met5", 2464.34, 681.52], ["met5", 0.80, 681.52], ["met5", 2464.34, 631.52], ["met5", 0.80, 631.52], ["met5", 2464.34, 581.52], ["met5", 0.80, 581.52], ["met5", 2464.34, 531.52], ["met5", 0.80, 531.52], ["met5", 2464.34, 481.52], ["met5", 0.80, 481.52], ["met5", 2464.34, 431.52], ["met5", 0.80, 431.52], ["met5", 2464.34, 381.52], ["met5", 0.80, 381.52], ["met5", 2464.34, 331.52], ["met5", 0.80, 331.52], ["met5", 2464.34, 281.52], ["met5", 0.80, 281.52], ["met5", 2464.34, 231.52], ["met5", 0.80, 231.52], ["met5", 2464.34, 181.52], ["met5", 0.80, 181.52], ["met5", 2464.34, 131.52], ["met5", 0.80, 131.52], ["met5", 2464.34, 81.52], ["met5", 0.80, 81.52], ["met5", 2464.34, 31.52], ["met5", 0.80, 31.52]]
+sources.VGND = [["met5", 2464.34, 1594.41], ["met5", 0.80, 1594.41], ["met5", 2464.34, 1574.41], ["met5", 0.80, 1574.41], ["met5", 2464.34, 717.19], ["met5", 0.80, 717.19], ["met5", 2464.34, 697.19], ["met5", 0.80, 697.19], ["met5", 2464.34, 915.77], ["met5", 0.80, 915.77], ["met5", 2464.34, 895.77], ["met5", 0.80, 895.77], ["met5", 2464.34, 38.55], ["met5", 0.80, 38.55], ["met5", 2464.34, 18.55], ["met5", 0.80, 18.55], ["met5", 2464.34, 1556.52], ["met5", 0.80, 1556.52], ["met5", 2464.34, 1506.52], ["met5", 0.80, 1506.52], ["met5", 2464.34, 1456.52], ["met5", 0.80, 1456.52], ["met5", 2464.34, 1406.52], ["met5", 0.80, 1406.52], ["met5", 2464.34, 1356.52], ["met5", 0.80, 1356.52], ["met5", 2464.34, 1306.52], ["met5", 0.80, 1306.52], ["met5", 2464.34, 1256.52], ["met5", 0.80, 1256.52], ["met5", 2464.34, 1206.52], ["met5", 0.80, 1206.52], ["met5", 2464.34, 1156.52], ["met5", 0.80, 1156.52], ["met5", 2464.34, 1106.52], ["met5", 0.80, 1106.52], ["met5", 2464.34, 1056.52], ["met5", 0.80, 1056.52], ["met5", 2464.34, 1006.52], ["met5", 0.80, 1006.52], ["met5", 2464.34, 956.52], ["met5", 0.80, 956.52], ["met5", 2464.34, 906.52], ["met5", 0.80, 906.52], ["met5", 2464.34, 856.52], ["met5", 0.80, 856.52], ["met5", 2464.34, 806.52], ["met5", 0.80, 806.52], ["met5", 2464.34, 756.52], ["met5", 0.80, 756.52], ["met5", 2464.34, 706.52], ["met5", 0.80, 706.52], ["met5", 2464.34, 656.52], ["met5", 0.80, 656.52], ["met5", 2464.34, 606.52], ["met5", 0.80, 606.52], ["met5", 2464.34, 556.52], ["met5", 0.80, 556.52], ["met5", 2464.34, 506.52], ["met5", 0.80, 506.52], ["met5", 2464.34, 456.52], ["met5", 0.80, 456.52], ["met5", 2464.34, 406.52], ["met5", 0.80, 406.52], ["met5", 2464.34, 356.52], ["met5", 0.80, 356.52], ["met5", 2464.34, 306.52], ["met5", 0.80, 306.52], ["met5", 2464.34, 256.52], ["met5", 0.80, 256.52], ["met5", 2464.34, 206.52], ["met5", 0.80, 206.52], ["met5", 2464.34, 156.52], ["met5", 0.80, 156.52], ["met5", 2464.34, 106.52], ["met5", 0.80, 106.52], ["met5", 2464.34, 56.52], ["met5", 0.80, 56.52]]
