@@ -118,12 +118,24 @@ check-congestion-case:
 # The finish stage lists the met5 strap ends, and the [power] table of the
 # sign-off configuration must carry the same list, or the drop is judged
 # at points off the straps.
+POWER_CONFIG ?= signoff/gibli_eq.toml
+
 check-power-sources: $(LAYOUT_DIR)/eco.odb
-	@echo "power sources: signoff/gibli_eq.toml against $(LAYOUT_DIR)/power_sources.toml"
+	@echo "power sources: $(POWER_CONFIG) against $(LAYOUT_DIR)/power_sources.toml"
 	@test -s $(LAYOUT_DIR)/power_sources.toml
-	@grep '^sources\.' signoff/gibli_eq.toml | diff - $(LAYOUT_DIR)/power_sources.toml > /dev/null \
+	@grep '^sources\.' $(POWER_CONFIG) | diff - $(LAYOUT_DIR)/power_sources.toml > /dev/null \
 		|| (echo "the [power] sources differ from the layout's strap ends"; exit 1)
 	@echo "power sources: equal"
+
+# See it fail on a configuration with one feed moved
+POWER_CASE := build/layout/power_moved.toml
+
+check-power-sources-case: $(LAYOUT_DIR)/eco.odb
+	@mkdir -p $(dir $(POWER_CASE))
+	@sed -f tests/cases/power_feed_moved.sed signoff/gibli_eq.toml > $(POWER_CASE)
+	@if $(MAKE) --no-print-directory check-power-sources POWER_CONFIG=$(POWER_CASE); then \
+		echo "the check passed a moved feed"; exit 1; fi
+	@echo "power sources: the check failed as it must"
 
 # Report the clock trees at both corners
 clock-report: $(LAYOUT_DIR)/cts.odb
@@ -220,5 +232,5 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 	@echo "views: the check failed as it must"
 
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
-	check-congestion-place check-congestion check-congestion-case check-power-sources \
+	check-congestion-place check-congestion check-congestion-case check-power-sources check-power-sources-case \
 	clock-report clock-report-case views check-views check-views-case

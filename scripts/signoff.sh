@@ -29,6 +29,7 @@ step synth-ihp synth-ihp
 
 # Run the sign-off command on both levels
 step power-sources check-power-sources
+step power-sources-case check-power-sources-case
 step signoff-sky130 signoff-sky130
 step signoff-ihp function-ihp
 
