@@ -101,8 +101,11 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Repair hold on the extracted wires
 # Only the new and resized cells move, and the router reroutes only the
-# nets that they touch.
+# nets that they touch. Timing sees the extraction only once it is read
+# back from SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_detailed.spef
+read_spef $build_dir/route_detailed.spef
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {

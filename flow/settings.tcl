@@ -185,11 +185,11 @@ set cts_cluster_diameter 250
 set hold_margin 0.05
 
 # Hold margins after routing
-# On the signed-off layout-15, the flow's extraction read hold at ff up to
-# 0.048 ns better than sign-off's parasitics at the ends within 0.2 ns
-# (99% of them within 0.032 ns, and 0.028 ns worse on average), so the
-# routed design is repaired to 0.04 ns on its own extraction. The ECO,
-# which times on sign-off's parasitics, then only pads what is left.
+# On the signed-off layout-15, the flow's extraction read hold at ff 0.006 ns
+# better than sign-off's parasitics on average at the ends within 0.2 ns,
+# 99% of them within 0.029 ns and one 0.062 ns, so the routed design is
+# repaired to 0.04 ns on its own extraction. The ECO, which times on
+# sign-off's parasitics, then only pads what is left.
 set routed_hold_margin 0.04
 set eco_hold_margin 0.01
 set axi_delay_cell sky130_fd_sc_hd__clkbuf_2

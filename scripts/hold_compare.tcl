@@ -30,6 +30,9 @@ proc end_slacks {count} {
 # Time on the flow's extraction
 puts "Extracting $stage.odb with the flow's rules"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set flow_spef [file join [setting COMPARE_WORK /tmp] hold_compare_flow.spef]
+write_spef $flow_spef
+read_spef $flow_spef
 set flow [end_slacks $end_count]
 puts [format "flow extraction: worst hold %.3f ns over %d ends" [tcl::mathfunc::min {*}[dict values $flow]] [dict size $flow]]
 
