@@ -80,13 +80,13 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - The datapath does not fit the east third of the channel.
      - serious
      - The datapath region is sized from the per-module areas of the first
-       synthesis, at a local density of at most 55%. The placement reaches
-       55.6%, which stays open.
+       synthesis, at a local density of at most 55%. The placement of
+       layout-16 reaches 58.4%, which stays open.
      - trial synthesis record, CI placement check
    * - DR-11
      - The gap between columns 3 and 4 is oversubscribed at 50 um.
      - serious
-     - That gap is 100 um; the other gaps hold only read flops, bus stages
+     - That gap is 120 um; the other gaps hold only read flops, bus stages
        and buffers, and are held to 15% to 25% of cells in placement.
      - global route of the trial netlist (overflow at the gap mouths)
    * - DR-12

@@ -5,8 +5,8 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from the signed-off layout, layout-15, which a clean
-checkout of commit ef72539 rebuilds (Sign-off from a clean checkout). Each
+The figures come from layout-16 (Gibli-EQ run records, Layout 16), which a
+clean checkout rebuilds (Sign-off from a clean checkout). Each
 figure of the layout names its run and is given only once, so a new layout
 changes only the tables that carry it.
 
@@ -38,7 +38,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-15)
+.. list-table:: Clock latency (layout-16)
    :header-rows: 1
 
    * - clock
@@ -47,35 +47,36 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5.44
-     - 5.80
+     - 4.80
+     - 5.05
    * - ``clk``
      - tt_025C_1v80
      - not measured
-     - 3.19
+     - 2.78
    * - ``clk``
      - ff_n40C_1v95
-     - 2.07
-     - 2.11
+     - 1.82
+     - 1.85
    * - ``axi_clk``
      - ss_100C_1v60
-     - 5.43
-     - 5.70
+     - 4.76
+     - 4.98
    * - ``axi_clk``
      - tt_025C_1v80
      - not measured
-     - 3.16
+     - 2.76
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 2.07
-     - 2.11
+     - 1.82
+     - 1.84
 
 The insertion delay is the project's clock report on the layout after the
 tree is built, with wires estimated from the placement. It runs at ss and ff
-only, so it has no typical figure yet. Its figures come from layout-15 and
-from the clean-checkout run of ef72539, which rebuilt the same layout. The
-mean arrival is sign-off's, on the routed layout with extracted parasitics
-at all three corners (layout-15 sign-off).
+only, so it has no typical figure. The mean arrival is sign-off's, on the
+routed layout with extracted parasitics at all three corners. The tree is
+the tool's own, with leaves of up to 64 registers within 250 um. No trunk
+along the channel cut the latency without losing skew or the clock slew
+limit (Gibli-EQ run records, Layout 16).
 
 Port timing
 -----------
@@ -184,7 +185,7 @@ regenerate them from the project root:
 
 .. begin generated pin table
 
-.. list-table:: Outline (layout-15, generated from ``build/snap15/final.def``)
+.. list-table:: Outline (layout-16, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - area
@@ -192,15 +193,15 @@ regenerate them from the project root:
      - y (um)
      - size (um)
    * - die
-     - 0.00 to 2,436.62
-     - 0.00 to 1,648.32
-     - 2,436.62 x 1,648.32
+     - 0.00 to 2,465.14
+     - 0.00 to 1,612.96
+     - 2,465.14 x 1,612.96
    * - core (rows)
-     - 10.12 to 2,426.50
-     - 29.92 to 1,618.40
-     - 2,416.38 x 1,588.48
+     - 10.12 to 2,455.02
+     - 16.32 to 1,596.64
+     - 2,444.90 x 1,580.32
 
-.. list-table:: Pins (layout-15, generated from ``build/snap15/final.def``)
+.. list-table:: Pins (layout-16, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - interface
@@ -216,84 +217,84 @@ regenerate them from the project root:
      - north
      - met2
      - 0.140 x 0.485
-     - x = 1,362.75
+     - x = 1,392.19
    * - register clock
      - ``axi_clk``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 1,380.23
+     - x = 1,400.01
    * - core reset
      - ``rst_n``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,384.41
+     - x = 2,420.75
    * - register reset
      - ``axi_rst_n``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,378.89
+     - x = 2,414.31
    * - cell stream
      - ``cell_*``
      - 66
      - west
      - met3
      - 0.800 x 0.300
-     - y = 719.10 to 928.54
+     - y = 717.74 to 908.14
    * - prior stream
      - ``prior_*``
      - 50
      - east
      - met3
      - 0.800 x 0.300
-     - y = 718.42 to 909.50
+     - y = 704.82 to 893.18
    * - equalized stream
      - ``eq_*``
      - 42
      - east
      - met3
      - 0.800 x 0.300
-     - y = 867.34 to 929.90
+     - y = 813.62 to 908.14
    * - AXI4-Lite slave
      - ``s_axi_*``
      - 98
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,319.09 to 2,426.27
+     - x = 2,359.11 to 2,454.79
    * - interrupt
      - ``irq``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,318.63
+     - x = 2,358.65
    * - scan
      - ``scan_*``, ``test_mode``
      - 18
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,345.77 to 2,419.37
+     - x = 2,385.33 to 2,447.43
    * - power
      - ``VPWR``
+     - 40 straps
+     - west and east
+     - met5
+     - 1.600 wide
+     - y = 21.95 to 1,591.01
+   * - ground
+     - ``VGND``
      - 39 straps
      - west and east
      - met5
      - 1.600 wide
-     - y = 35.55 to 1,612.77
-   * - ground
-     - ``VGND``
-     - 38 straps
-     - west and east
-     - met5
-     - 1.600 wide
-     - y = 32.15 to 1,616.17
+     - y = 18.55 to 1,594.41
 
 .. end generated pin table
 
@@ -313,7 +314,7 @@ strap at one end only, or leaves a strap open, is not covered by it.
 
 The straps stand in pairs at a regular pitch, with further pairs over the
 north and south ends of the macros, where the macros' rings lie. The
-regular pitch is 52 um (power grid stage of layout-15). Signals use met1 to
+regular pitch is 50 um (power grid stage of layout-16). Signals use met1 to
 met4 and have no wire on met5, so the rest of met5 over the block is free
 for the chip's east-west wires.
 
@@ -324,7 +325,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-15 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-16 sign-off)
    :header-rows: 1
 
    * - figure
@@ -336,11 +337,11 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 126.0 mW, of which 65.1 mW in the SRAMs
+     - 122.8 mW, of which 65.1 mW in the SRAMs
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.71% (12.9 mV), at the channel bank 2 macro
+     - 0.74% (13.2 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 
@@ -373,6 +374,12 @@ layout. The README lists their paths.
      - func and shift, one file each
    * - IHP reference netlist and its SDC
      - func at slow_1p08V_125C, synthesis only
+
+The Liberty models already carry the constraints' derates, the scaling of
+the typical SRAM view included, so do not derate the block's instance again.
+A model's arcs start at the block's clock pin, so count the port budgets from
+the mean clock arrival that the header of each standalone SDC gives: the
+late arrival for setup and the early one for hold.
 
 The Liberty covers the functional mode alone. Time shift mode from the
 netlist, the SPEF and the shift SDC. The IHP reference is synthesized only,

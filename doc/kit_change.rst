@@ -259,8 +259,9 @@ Metal stack and power grid
      - none
      - the met5 straps, fed at their west and east ends
 
-The sky130 grid stage of layout-15 printed a met4 pitch of 28.55 um and a
-met5 pitch of 52 um, with 1.6 um straps on both layers. Rotated, each sky130
+The sky130 grid stage of layout-16 printed a met4 pitch of 114.2 um (four
+straps to a column) and a met5 pitch of 50 um, with 1.6 um straps on both
+layers. Rotated, each sky130
 macro's met4 ring sides run east to west, parallel to met5, so the grid adds
 a met5 pair over the ring bands at each end of every macro. The
 specification, section Power grid, gives the reasons.
@@ -271,24 +272,24 @@ Floorplan
 Only the sky130 block has a floorplan. The macros stand in two rows of five,
 rotated so that they are 416.54 um wide, with the north row R90 and the
 south row MYR90. The outline is derived from the synthesis at 45% starting
-utilization and an aspect of 1.52:1, as the specification, section
-Floorplan, explains. Layout-15's floorplan stage printed these sizes:
+utilization and a die aspect of 1.53:1, as the specification, section
+Floorplan, explains. Layout-16's floorplan stage printed these sizes:
 
-.. list-table:: Floorplan (layout-15)
+.. list-table:: Floorplan (layout-16)
    :header-rows: 1
 
    * - item
      - value
    * - core
-     - 2,416.38 x 1,588.48 um
+     - 2,444.90 x 1,580.32 um
    * - die
-     - 2,436.62 x 1,648.32 um
+     - 2,465.14 x 1,612.96 um
    * - channel between the rows
-     - 222.28 um
+     - 214.12 um
    * - column gaps
-     - 40.24 um, and 100.04 um before the prior column
+     - 60.02, 40.24 and 40.24 um, and 120.28 um before the prior column
    * - east strip
-     - 112.92 um
+     - 101.42 um
 
 The sky130 floorplan does not carry over to IHP. There the two macro types
 differ in size, and every signal pin of both lies on one face.

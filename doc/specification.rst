@@ -325,17 +325,20 @@ Cell beats enter on the west edge at channel height. The loader sits at the
 channel's west end, and the write bus runs east with a register stage every
 column. Each bank's read flip-flops sit beside its pins, and the read buses
 join eastward with a register stage every column. The canceller and MMSE
-(about 70% of the cells) take the east part of the channel, the wide gap
-between columns 3 and 4, and the east strip, planned at a local density of
-at most 55%. The narrow gaps are held to 15% to 25% of cells during global
-placement, so that they keep their vertical tracks for the SRAM port-0 wires,
-and each column's request and read-join stages are placed at the ends of its
-gap. The prior capture flip-flops and the mapper sit in the
-east strip beside the prior macros' write pins, and the ``eq_`` and
-``prior_`` pins are on the east edge at channel height. The other gaps hold only read flip-flops, bus stages and buffers. ``clk`` and
+(about 70% of the cells) were planned for the east part of the channel, the
+wide gap between columns 3 and 4 and the east strip, at a local density of
+at most 55%. As placed (layout-16), the canceller fills the whole channel
+from the loader to the prior column, and that region reaches 58%. The MMSE
+takes the south half of the gap before the prior column, and the register
+block its north end. The narrow gaps are held to 15% to 25% of cells during
+global placement, so that they keep their vertical tracks for the SRAM
+port-0 wires, and each column's request and read-join stages are placed at
+the ends of its gap. The other gaps hold only read flip-flops, bus stages
+and buffers. The prior capture flip-flops, the mapper and the output FIFO sit
+in the east strip beside the prior macros' write pins, and the ``eq_`` and
+``prior_`` pins are on the east edge at channel height. ``clk`` and
 ``axi_clk`` enter above the gap between columns 2 and 3. The AXI, ``irq``,
-scan and reset pins are on the north edge above the east strip, and
-``u_regs`` sits at the strip's north end.
+scan and reset pins are on the north edge above the east strip.
 
 Macros get a 5 um halo, and 10 um on their channel faces, where the port-0
 control pins are, so that the wires that turn along a face find tracks. The

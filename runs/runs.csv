@@ -23,3 +23,7 @@ layout-15,2026-12-25,a58ef9e,cts,0.476,0.000,0.058,,,514346,57.1,clk insertion 5
 layout-15,2026-12-25,a58ef9e,route,0.445,0.000,0.028,,0,534309,59.3,343 macro feed buffers; sign-off setup 0.581 / hold -0.001 ns; 4 antenna nets at macro pins; 1 pin over the slew limit
 layout-15,2026-12-25,a58ef9e,eco,0.444,0.000,0.091,,0,537742,59.7,ECO on the route's quick sign-off; 4 antenna feed buffers; 801 cells added and 83 resized; flow figures on its own extraction
 layout-15,2026-12-25,a58ef9e,signoff,0.581,0.000,0.074,,0,522799,88.1,SIGNOFF PASS with 29 checks; worst setup at ss_100C_1v60 and worst hold at ff_n40C_1v95 in both modes; area and utilization as sign-off counts them (cells without fill over the core with macros)
+layout-16,2026-12-25,18f85eb,place,0.672,0.000,0.347,0,,498682,55.9,die 1.53:1 at 45%; real tracks (adjustments 0.07/0.03/0/0 and no closer tracks); four met4 straps a column; rows 10 um off the channel faces; 0 tracks over at placement
+layout-16,2026-12-25,18f85eb,cts,0.550,0.000,0.054,,,515832,57.9,leaves of 64 within 250 um; clk insertion 4.80 / 1.82 ns and skew 0.249 / 0.117 ns at ss / ff; 363 hold buffers
+layout-16,2026-12-25,18f85eb,route,0.487,0.000,0.123,1,0,538011,60.4,345 macro feed buffers; 21 tracks over at the stage's first global route and 1 at each global route before detailed routing; 1048 hold buffers before and 108 after detailed routing
+layout-16,2026-12-25,18f85eb,eco,0.487,0.000,0.123,,0,538068,60.4,ECO on the route's partial sign-off; 18 cells added (7 for hold) and 7 resized; flow figures on its own extraction

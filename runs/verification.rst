@@ -66,10 +66,14 @@ each mutant in the design as Yosys flattens it, with every internal name
 replaced, and the design check fails a bench that reaches into ``dut`` or
 holds a ``bind``, as a trial of a bind file on ``gibli_prior_store`` showed
 (``fail bench/inside: ... bind gibli_prior_store``). The ten SRAM macros are
-the only internal points that RTL, mutants and netlists all keep. Since
-commit d8d0040 the checks therefore sit in the testbench's own model of
-``sky130_sram_2kbyte_1rw1r_32x512_8``, which keeps the kit model's timing
-and replaces it in sign-off's simulations. It fails with ``$error`` when a
+the only internal points that RTL, mutants and netlists all keep. The
+checks therefore sit in a checking model of
+``sky130_sram_2kbyte_1rw1r_32x512_8`` (``tb/sky130_sram_model.sv``), which
+keeps the kit model's timing. It is the macro's model under ``[[macro]]`` in
+the sign-off configuration (commit 706dbe0; at d8d0040 it stood among the
+bench files), so it replaces the kit's model in every one of sign-off's
+simulations, and the kit's own model no longer runs there. It fails with
+``$error`` when a
 macro is selected between symbols or after a core reset (Gibli-EQ
 specification, Memories), and when port 1 reads the word that port 0 writes.
 The bench tells the model when no symbol is in flight. Before the new case,
