@@ -353,8 +353,9 @@ out the ten macros, and logic cells also leave out buffers and ties.
 
 The IHP cell area without the macros is the synthesis area less the ten
 macros of the table above. The register count is the same on both kits,
-because synthesis keeps every register of the RTL. No run record gives the
-IHP count for the RTL as frozen at commit a58ef9e.
+because synthesis keeps every register of the RTL. The clean ``make
+signoff`` of commit 15c1e1b synthesized the RTL as frozen at commit a58ef9e
+to 54,485 IHP cells (51,984 without buffers and ties).
 
 Trace comparison
 ----------------
@@ -376,10 +377,14 @@ netlist, and compares the two output traces line by line. Its failing case,
      - acb4580
      - ``final.v`` of layout-15
      - all 20,460 lines agree, and the altered trace fails
-   * - Sign-off from a clean checkout
+   * - Sign-off from a clean checkout (of ef72539)
      - ef72539
      - ``final.v`` rebuilt from the clean checkout, equal to layout-15
      - both steps passed, and the record does not give the line count
+   * - Sign-off from a clean checkout
+     - 15c1e1b
+     - ``final.v`` of layout-16, rebuilt from the clean checkout
+     - all 20,460 lines agree, and the altered trace fails
 
 The comparison shows that the two netlists give the same output trace on
 this workload, cycle for cycle. It says nothing about IHP timing beyond what

@@ -1,49 +1,101 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff`` ran on a fresh clone of commit ef72539 with eight threads.
-It built the layout from synthesis to GDS, the ECO included, and ran the
-sign-off command on both levels and the project's own checks. The layout came
-out the same as layout-15 (801 cells added and 83 resized by the ECO, the
-same slack to the picosecond), and the record check compared its figures
-with ``runs/signoff.csv`` and passed.
+``make signoff`` ran on a fresh clone of commit 15c1e1b with
+``THREADS=8``, beside the locked limits and with an empty ``HOME``. It built
+the layout from synthesis to GDS, the ECO included, proved the routed
+netlist against the RTL, ran the sign-off command on both levels, wrote and
+checked the hand-off views, and ran the project's own checks. The layout
+came out the same as layout-16 (the ECO added 18 cells and resized 7, with
+the same slack to the picosecond), and the record check compared its
+figures with ``runs/signoff.csv`` and passed. All 24 steps passed.
 
 Verdicts::
 
-    signoff run signoff/gibli_eq.toml
+    signoff run signoff/gibli_eq.toml -j 8
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
     SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
 
-The report lines are in ``runs/excerpts/signoff-ef72539.txt``.
+    24 passed, 0 failed
+
+The report lines are in ``runs/excerpts/signoff-15c1e1b.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - setup slack, func, ss_100C_1v60
-     - 0.581 ns
-   * - hold slack, worst (ff_n40C_1v95)
-     - 0.074 ns
+   * - setup slack, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
+     - 0.552 / 2.370 / 3.043 ns
+   * - setup slack, shift, ss / tt / ff
+     - 7.605 / 8.595 / 8.957 ns
+   * - hold slack, ss / tt / ff (both modes)
+     - 0.566 / 0.223 / 0.114 ns
+   * - clk mean arrival at ss / tt / ff (sign-off)
+     - 5.05 / 2.78 / 1.85 ns
    * - clk insertion delay and skew, ss / ff (own report)
-     - 5.44 / 2.07 ns, 0.290 / 0.131 ns
+     - 4.80 / 1.82 ns, 0.249 / 0.117 ns
    * - axi_clk insertion delay and skew, ss / ff
-     - 5.43 / 2.07 ns, 0.011 / 0.013 ns
+     - 4.76 / 1.82 ns, 0.014 / 0.007 ns
+   * - clock skew, port skew, worst clock pin slew (sign-off)
+     - 0.312 ns, 0.164 ns, 94 ps
+   * - die, core
+     - 2,465.1 x 1,613.0 um (3.98 mm\ :sup:`2`), 2,444.9 x 1,580.3 um
+   * - cells from synthesis, placed cells without fill and taps
+     - 34,898, 49,073
+   * - cell area
+     - 523,724 um\ :sup:`2`
+   * - wire length
+     - 3.09 m
    * - IR drop
-     - 0.71%
+     - 0.74% (13.2 mV)
    * - power on the sustained workload
-     - 126.0 mW
+     - 122.8 mW, of which 65.1 mW in the SRAMs and 13.8 mW in the clock
    * - coverage, lines and branches
      - 100%, 100%
    * - mutants, all and control
-     - 100%, 90%
+     - 100% (30 of 30), 100% (20 of 20)
+   * - routed netlist against the RTL (equivalence checker)
+     - equivalent, 684 of 684 compare points, 17 s
+   * - IHP reference, cells from synthesis
+     - 54,485 (51,984 without buffers and ties)
 
-Thirteen of the fifteen steps passed. The scan shift and its failing case
-failed in this run, because the routed netlist's repairs had put buffers and
-an inverter pair on ``test_mode`` and the script's chain tracer stopped at
-each chain's output gate. Commit a9c71e0 mends the tracer; on the same build
-both steps then pass, with all eight chains (921 or 922 flip-flops on
-``clk``, 301 on ``axi_clk``) returning the pattern after exactly their
-length, and the cut chain of the failing case failing as it must.
+The project's own checks in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``check-power-sources``, and its case
+     - the ``[power]`` sources equal the layout's strap ends; a moved feed fails
+   * - ``check-views``, and its case
+     - 15 passed: 281 LEF pins equal the DEF ports; the standalone SDC gives
+       sign-off's worst setup and hold within 2.0 ps at every corner and mode;
+       the Liberty models' port slacks lie within 14.5 ps of the flat run's
+       (tolerance 50 ps)
+   * - ``check-floorplan``, and its case
+     - pass, with the die aspect (1.528) and the datapath density (58.4%)
+       open as listed in ``signoff/pending``
+   * - ``check-congestion``, and its case
+     - 0 tracks over at placement; 1 track over before detailed routing,
+       open as listed
+   * - ``clock-report``, and its case
+     - pass
+   * - ``four-state``, and its case
+     - 144 samples of 11 control outputs, none unknown
+   * - ``scan-shift``, and its case
+     - all eight chains return the pattern after exactly their length
+       (921 or 922 flip-flops on ``clk``, 301 on ``axi_clk``)
+   * - ``ihp-bench``
+     - 12 passed
+   * - ``trace-compare``, and its case
+     - the IHP and routed sky130 traces agree on all 20,460 lines
+   * - ``equiv-final-case``
+     - the checker finds the changed gate
+
+Not run here: the layout with other placement seeds, and density fill,
+which the configuration does not ask for.

@@ -226,4 +226,12 @@ cell, in 112 s (114 s for the step)::
     equivalence: why: the designs differ at eq_data[0] in frame 4238; suspect cell u_canceller/_23501_ (sky130_fd_sc_hd__nand2_1)
     the equivalence check found the changed gate, as it must
 
-Neither step has run yet in a whole ``make signoff``.
+Both steps then ran in the whole ``make signoff`` of commit 15c1e1b, on the
+routed netlist of layout-16 (``runs/signoff.rst``)::
+
+    equivalence: equivalent (exit 0)
+    equivalence: 684 of 684 compare points proven (85 outputs, 590 macro pins, 9 sequential inputs)
+    equivalence: registers 6778 in the RTL and 7043 in the netlist, 77487 netlist cells without outputs dropped
+    equivalence: 17 s of 600 s, peak 1392 MB
+
+and the failing case failed as it must.

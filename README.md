@@ -12,66 +12,70 @@ IHP SG13G2 at 115 MHz is kept as a reference.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit ef72539
-(`runs/signoff.rst`), whose layout equals layout-15 (`runs/layout-15.rst`).
+Figures from `make signoff` on a clean checkout of commit 15c1e1b
+(`runs/signoff.rst`), whose layout is layout-16 (`runs/layout-16.rst`).
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV | +0.581 ns slack |
-| scan shift, setup at ss (shift) | 20 MHz | +7.304 ns slack |
-| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.074 ns slack |
+| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV | +0.552 ns slack |
+| scan shift, setup at ss (shift) | 20 MHz | +7.605 ns slack |
+| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.114 ns slack |
 | four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles |
 | loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles |
 | port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met |
-| static IR drop, each rail | 3% | 0.71% (12.9 mV) |
-| cells | about 38,000 (limit 76,000) | 34,887 logic cells at Q = 3 (49,515 placed) |
-| starting utilization | 45% | 45.2% |
-| outline | rectangular, about 1.6:1 | core 2,416.4 x 1,588.5 um (1.52:1), die 2,436.6 x 1,648.3 um |
+| static IR drop, each rail | 3% | 0.74% (13.2 mV) |
+| cells | about 38,000 (limit 76,000) | 34,887 logic cells at Q = 3 |
+| starting utilization | 45% | 45.7% |
+| outline | rectangular, about 1.6:1 | die 2,465.1 x 1,613.0 um, 1.53:1 (open) |
+| die area, set at RTL freeze | at most 4.10 mm² | 3.98 mm² |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 |
 | DRC, LVS, antennas | clean | clean |
 | coverage | 90% of lines and branches | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 |
-| power on the sustained workload (tt) | | 126.0 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 |
+| routed netlist against the RTL | | proven equal, 684 of 684 compare points |
+| clk latency at ss, tt, ff | | 5.05, 2.78, 1.85 ns (mean arrival) |
+| power on the sustained workload (tt) | | 122.8 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
 
 ## Status
 
 The sky130 block is signed off: the installed sign-off command gave
-`SIGNOFF PASS gibli_eq: 30 passed` from a clean checkout of commit ef72539. The IHP reference netlist
-(54,125 cells at 115 MHz) passes the twelve testbench runs, and its output
-trace on the sustained workload matches the sky130 netlist's line for line
-(`make ihp-bench`, `make trace-compare`). The IHP configuration is run by the
-sign-off command with `--only lock,design,bench,size` and `--early`, since
-it is synthesized only.
+`SIGNOFF PASS gibli_eq` from a clean checkout of commit 15c1e1b, and every
+step of `make signoff` passed, the project's own checks included. The IHP
+reference netlist (54,485 cells at 115 MHz) passes the twelve testbench
+runs, and its output trace on the sustained workload matches the routed
+sky130 netlist's line for line (`make ihp-bench`, `make trace-compare`). The
+IHP configuration is run by the sign-off command with
+`--only lock,design,bench,size` and `--early`, since it is synthesized only.
 
-The equivalence checker proves the routed netlist of layout-15 after the ECO
-equal to the RTL in functional mode, with all 684 compare points and every
-register proven in 27 s. This settles the 1,218 points that sign-off's RTL
-comparison leaves to random cycles. `make equiv-final` runs it as a step of
-`make signoff` (`runs/verification.rst`).
+The equivalence checker proves the routed netlist after the ECO equal to the
+RTL in functional mode, with all 684 compare points and every register
+proven (`make equiv-final`, a step of `make signoff`). The RTL is frozen at
+commit a58ef9e.
 
-The RTL is frozen at commit a58ef9e. A later RTL change needs a reason from a
-report, a review or a failing test.
+Three items stay open in `signoff/pending`, each shown by the project's own
+checks:
 
-Open items are listed in `signoff/pending`: the datapath region of the
-placement reaches 55.6% local density against the planned 55%. The outline is
-1.52:1 rather than 1.6:1, which gives the channel between the SRAM rows the
-222 um that routing needed (`runs/layout-08.rst`). Three control mutants
-survive because they change no port behaviour with resets of the specified
-length; `runs/verification.rst` gives the reason for each. The SRAM figures rest on
-typical-only models and are estimates.
+- The die is 1.53:1 rather than about 1.6:1. At 45% starting utilization
+  the two SRAM rows leave a channel of 173 to 184 um at 1.6:1, and three
+  floorplans there overflowed the global route. 1.6:1 routes only at about
+  40% utilization (`runs/layout-16.rst`).
+- The datapath region of the placement reaches 58.4% local density against
+  the planned 55%.
+- Each global route before detailed routing has 1 track over the adjusted
+  capacity at one gcell edge, where the channel narrows at the prior macros.
+  The edge has free tracks, and the detailed route closes clean.
 
-In that `make signoff` run the scan shift simulation failed on its own chain
-tracer, which stopped at the buffered `test_mode` of the routed netlist.
-Commit a9c71e0 mends the tracer, and both scan steps then pass on the same
-build (`runs/signoff.rst`); `make signoff` has not been rerun whole since.
+Figures that rest on the typical-only SRAM models (SRAM timing through the
+constraints' derates, power and IR drop) are estimates.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing: testbench, coverage and mutants, synthesis on both kits, the layout through placement, equivalence of the placed netlist, early sign-off of both configurations, and the floorplan check with its failing case |
+| `make test` | the checks of every landing: testbench, coverage and mutants, synthesis on both kits, the layout through placement, equivalence of the placed netlist, early sign-off of both configurations, and the floorplan and congestion checks with their failing cases |
 | `make synth`, `make synth-ihp` | synthesis for sky130hd and the IHP reference |
-| `make place`, `make cts`, `make route`, `make finish`, `make eco` | the layout stages, each from the database of the one before |
+| `make place`, `make cts`, `make route`, `make eco`, `make picture` | the layout stages, each from the database of the one before; the ECO stage writes the final GDS, DEF and netlist |
+| `make views`, `make check-views` | the hand-off views of the signed-off layout, and their check |
 | `make signoff` | every result from a clean checkout to GDS, then sign-off and the project's own checks |
 
 The project needs the sign-off command `signoff` (its configurations are in
