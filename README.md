@@ -36,6 +36,23 @@ Figures from `make signoff` on a clean checkout of commit 15c1e1b
 | clk latency at ss, tt, ff | | 5.05, 2.78, 1.85 ns (mean arrival) |
 | power on the sustained workload (tt) | | 122.8 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
 
+## Release 1.0
+
+This commit is release 1.0 of Gibli-EQ. Its figures come from `make signoff`
+on a clean checkout of commit 15c1e1b, and the commits since then change
+only records and documents.
+
+- Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 30 passed`,
+  with every project check passing in the same run.
+- Open: the die aspect (1.53:1 against about 1.6:1), the datapath density
+  (58.4% against 55%) and one track of global route overflow before
+  detailed routing, as listed in `signoff/pending` and under Status.
+- Handed over: the GDS, LEF abstract, Liberty models at three corners,
+  routed netlists, SPEF at three corners and standalone SDC of the block,
+  and the IHP reference netlist with its SDC, written by `make views`
+  (section Hand-off views), with the integration notes
+  (`doc/integration.rst`) and the kit-change record (`doc/kit_change.rst`).
+
 ## Status
 
 The sky130 block is signed off: the installed sign-off command gave
