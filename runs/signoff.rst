@@ -99,3 +99,14 @@ The project's own checks in the same run:
 
 Not run here: the layout with other placement seeds, and density fill,
 which the configuration does not ask for.
+
+Release 1.0
+-----------
+
+``make signoff`` ran again on a fresh clone of commit 6781043, which is
+release 1.0, with the same settings. It rebuilt the same layout, and every
+figure of the README came out equal: ``SIGNOFF PASS gibli_eq: 30 passed``
+with the record check passing, 24 of 24 steps passed, the views check
+within the same 2.0 and 14.5 ps, and the same three items open. Of the
+sign-off figures only the simulator's run time differs. The report lines
+are in ``runs/excerpts/signoff-6781043.txt``.

@@ -38,9 +38,11 @@ Figures from `make signoff` on a clean checkout of commit 15c1e1b
 
 ## Release 1.0
 
-This commit is release 1.0 of Gibli-EQ. Its figures come from `make signoff`
-on a clean checkout of commit 15c1e1b, and the commits since then change
-only records and documents.
+Release 1.0 of Gibli-EQ is commit 6781043. Its figures come from `make
+signoff` on a clean checkout of commit 15c1e1b, and the commits since then
+change only records and documents. `make signoff` on a clean checkout of
+6781043 itself gave the same figures (`runs/signoff.rst`, section Release
+1.0).
 
 - Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 30 passed`,
   with every project check passing in the same run.
