@@ -91,6 +91,17 @@ finish: $(LAYOUT_DIR)/final.gds doc/layout.png
 eco: $(LAYOUT_DIR)/eco.odb
 picture: doc/layout.png
 
+# Try a floorplan up to the global route before detailed routing
+# Each trial builds in build/trial/TRIAL from the synthesized netlist, with
+# ARRANGEMENT and an optional file of settings, and writes a summary and a
+# picture of the placement with the overflowing gcells.
+TRIAL ?= trial
+ARRANGEMENT ?= rows
+TRIAL_SETTINGS ?=
+
+floorplan-trial: $(LAYOUT_DIR)/synth/gibli_eq.v $(SRAM_LIB)
+	@PNR="$(PNR)" scripts/floorplan_trial.sh $(TRIAL) $(ARRANGEMENT) $(TRIAL_SETTINGS)
+
 # Hold the floorplan and the placed design to their targets
 check-floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/place.def
 	@set -o pipefail; CHECK_MODE=floorplan $(PNR) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read \|generated-by'
@@ -231,6 +242,6 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 	@grep -q 'FAIL func ff_n40C_1v95 hold' $(VIEW_CASE_DIR)/check.log
 	@echo "views: the check failed as it must"
 
-.PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture check-floorplan check-floorplan-case \
+.PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture floorplan-trial check-floorplan check-floorplan-case \
 	check-congestion-place check-congestion check-congestion-case check-power-sources check-power-sources-case \
 	clock-report clock-report-case views check-views check-views-case

@@ -15,16 +15,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 puts "Constraint check written to $report_dir/global_place_setup.rpt"
 
 # Find the macro columns
+# In corner the prior macros stand apart, and only the store columns count.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set rows {north {} south {}}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [expr {[$inst getOrient] eq $north_orientation ? "north" : "south"}] \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  if {$macro_arrangement eq "corner" && [string match u_prior_store* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] > $core_middle ? "north" : "south"}] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 dict for {row boxes} $rows {
   dict set rows $row [lsort -integer -index 0 $boxes]
@@ -64,29 +70,95 @@ set far [expr {round($stage_far_height * $dbu)}]
 foreach {store row} {u_cell_store north u_chan_store south} {
   set boxes [dict get $rows $row]
   for {set column 0} {$column < 4} {incr column} {
-    set x0 [expr {[lindex $boxes $column 2] + $halo}]
-    set x1 [expr {[lindex $boxes [expr {$column + 1}] 0] - $halo}]
+
+    # Find the column's gap
+    # In corner, two columns share a gap, each taking the half beside it.
+    if {$macro_arrangement eq "rows"} {
+      set x0 [expr {[lindex $boxes $column 2] + $halo}]
+      set x1 [expr {[lindex $boxes [expr {$column + 1}] 0] - $halo}]
+      set thin_density [expr {$column < 3 ? [lindex $gap_density $column] : ""}]
+    } else {
+      set west [expr {$column - $column % 2}]
+      set gap_x0 [expr {[lindex $boxes $west 2] + $halo}]
+      set gap_x1 [expr {[lindex $boxes [expr {$west + 1}] 0] - $halo}]
+      set middle [expr {($gap_x0 + $gap_x1) / 2}]
+      if {$column % 2 == 0} {
+        set x0 $gap_x0
+        set x1 $middle
+        set thin_density $shared_gap_density
+      } else {
+        set x0 $middle
+        set x1 $gap_x1
+        set thin_density ""
+      }
+    }
     if {$row eq "north"} {
       set face [lindex $boxes $column 1]
       set near_box [list $x0 [expr {$face + $mouth}] $x1 [expr {$face + $mouth + $near}]]
       set far_box [list $x0 [expr {[$core yMax] - $far}] $x1 [$core yMax]]
-      set thin_box [list $x0 [expr {$face + $mouth + $near}] $x1 [expr {[$core yMax] - $far}]]
     } else {
       set face [lindex $boxes $column 3]
       set near_box [list $x0 [expr {$face - $mouth - $near}] $x1 [expr {$face - $mouth}]]
       set far_box [list $x0 [$core yMin] $x1 [expr {[$core yMin] + $far}]]
-      set thin_box [list $x0 [expr {[$core yMin] + $far}] $x1 [expr {$face - $mouth - $near}]]
+    }
+    if {$macro_arrangement eq "corner"} {
+      set band [expr {round($request_band_height * $dbu)}]
+      set reach [expr {round($request_band_reach * $dbu)}]
+      set keepout [expr {round(($macro_halo + $face_keepout) * $dbu)}]
+      set join_height [expr {round($join_stage_height * $dbu)}]
+      set band_x0 [expr {$column % 2 == 0 ? $x0 - $reach : $x0}]
+      set band_x1 [expr {$column % 2 == 0 ? $x1 : $x1 + $reach}]
+      if {$row eq "north"} {
+        set far_box [list $band_x0 [expr {$face - $keepout - $band}] $band_x1 [expr {$face - $keepout}]]
+        set near_box [list $x0 [expr {$face + $mouth}] $x1 [expr {$face + $mouth + $join_height}]]
+      } else {
+        set far_box [list $band_x0 [expr {$face + $keepout}] $band_x1 [expr {$face + $keepout + $band}]]
+        set near_box [list $x0 [expr {$face - $mouth - $join_height}] $x1 [expr {$face - $mouth}]]
+      }
     }
     set stage "^$store/(request_\\w+|bank_select|read_pending)\\\[$column\\\]"
     set count [pen_flops request_${store}_$column $stage $far_box]
     set join "^$store/(joined_data|read_arrived)\\\[$column\\\]"
     incr count [pen_flops join_${store}_$column $join $near_box]
     puts "Stages of $store column $column: $count flops"
-    if {$column < 3} {
-      lappend gap_blockages [create_blockage -max_density [lindex $gap_density $column] \
+
+    # Thin the stretch between the stages
+    if {$thin_density ne ""} {
+      if {$macro_arrangement eq "corner"} {
+        set x0 $gap_x0
+        set x1 $gap_x1
+      }
+      if {$macro_arrangement eq "corner"} {
+        set thin_box [lreplace $near_box 0 0 $x0]
+        set thin_box [lreplace $thin_box 2 2 $x1]
+        if {$row eq "north"} {
+          set thin_box [lreplace $thin_box 1 1 [lindex $near_box 3]]
+          set thin_box [lreplace $thin_box 3 3 [$core yMax]]
+        } else {
+          set thin_box [lreplace $thin_box 3 3 [lindex $near_box 1]]
+          set thin_box [lreplace $thin_box 1 1 [$core yMin]]
+        }
+      } elseif {$row eq "north"} {
+        set thin_box [list $x0 [expr {$face + $mouth + $near}] $x1 [expr {[$core yMax] - $far}]]
+      } else {
+        set thin_box [list $x0 [expr {[$core yMin] + $far}] $x1 [expr {$face - $mouth - $near}]]
+      }
+      lappend gap_blockages [create_blockage -max_density $thin_density \
         -region [lmap value $thin_box {expr {$value / double($dbu)}}]]
     }
   }
+}
+
+# Thin the strip where the channel ends
+# Canceller cells that spill through the channel between the prior macros
+# gathered in the strip beside the east pins, whose wires run north to the
+# mapper and south to the output FIFO there.
+if {$macro_arrangement eq "rows" && $strip_band_density ne ""} {
+  set strip_x0 [expr {[lindex [dict get $rows north] end 2] + $halo}]
+  set band_y0 [expr {[lindex [dict get $rows south] end 3] - round($strip_band_reach * $dbu)}]
+  set band_y1 [expr {[lindex [dict get $rows north] end 1] + round($strip_band_reach * $dbu)}]
+  lappend gap_blockages [create_blockage -max_density $strip_band_density \
+    -region [lmap value [list $strip_x0 $band_y0 [$core xMax] $band_y1] {expr {$value / double($dbu)}}]]
 }
 
 # Place the cells

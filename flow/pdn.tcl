@@ -16,27 +16,68 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Find the regular column pitch
-set north_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq $north_orientation} {
-    lappend north_x [[$inst getBBox] xMin]
-  }
-}
-set north_x [lsort -integer $north_x]
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getHeight] / double($dbu)}]
-set column_pitch [expr {([lindex $north_x 2] - [lindex $north_x 1]) / double($dbu)}]
-set gap_center [expr {[lindex $north_x 1] / double($dbu) + ($macro_width + $column_pitch) / 2}]
+if {$macro_arrangement eq "rows"} {
+  set north_x {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq $north_orientation} {
+      lappend north_x [[$inst getBBox] xMin]
+    }
+  }
+  set north_x [lsort -integer $north_x]
+  set column_pitch [expr {([lindex $north_x 2] - [lindex $north_x 1]) / double($dbu)}]
+  set gap_center [expr {[lindex $north_x 1] / double($dbu) + ($macro_width + $column_pitch) / 2}]
 
-# Lay met4 straps on the column pitch
-# The pitch divides the pitch of columns 1 to 3, so gaps 1 and 2 get the
-# same pair of straps, centred between their halos. The first gap may be
-# wider, and its pair then sits off its centre by half the difference.
-set met4_pitch [expr {round($column_pitch / $met4_straps_per_column * 200) / 200.0}]
-set met4_offset [expr {$gap_center - $met4_pitch / 4 - $met4_strap_width / 2 - $core_x0}]
-set met4_offset [expr {fmod($met4_offset, $met4_pitch)}]
-set met4_offset [expr {round($met4_offset * 200) / 200.0}]
-puts [format "met4 straps: pitch %.3f um, offset %.3f um, gap centre at %.3f um" $met4_pitch $met4_offset $gap_center]
+  # Lay met4 straps on the column pitch
+  # The pitch divides the pitch of columns 1 to 3, so gaps 1 and 2 get the
+  # same pair of straps, centred between their halos. The first gap may be
+  # wider, and its pair then sits off its centre by half the difference.
+  set met4_pitch [expr {round($column_pitch / $met4_straps_per_column * 200) / 200.0}]
+  set met4_offset [expr {$gap_center - $met4_pitch / 4 - $met4_strap_width / 2 - $core_x0}]
+  set met4_offset [expr {fmod($met4_offset, $met4_pitch)}]
+  set met4_offset [expr {round($met4_offset * 200) / 200.0}]
+  puts [format "met4 straps: pitch %.3f um, offset %.3f um, gap centre at %.3f um" $met4_pitch $met4_offset $gap_center]
+} else {
+
+  # Centre a met4 pair in each gap that holds rows
+  # The back-to-back gap has none. Between the gaps, pairs stand on a
+  # regular pitch, so that the channel and the loop region are fed
+  # evenly, and none comes within half a pitch of a gap's pair.
+  set north_boxes {}
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $core_middle} {
+      set box [$inst getBBox]
+      lappend north_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+  set north_boxes [lsort -real -index 0 $north_boxes]
+  set pair_width [expr {2 * $met4_strap_width + 4.0}]
+  set pair_centers {}
+  foreach a [lrange $north_boxes 0 end-1] b [lrange $north_boxes 1 end] {
+    set gap [expr {[lindex $b 0] - [lindex $a 1]}]
+    if {$gap > 2 * $macro_halo + $pair_width} {
+      lappend pair_centers [expr {([lindex $a 1] + [lindex $b 0]) / 2}]
+    }
+  }
+  set gap_pairs $pair_centers
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  for {set x [expr {$core_x0 + $met4_pair_pitch / 2}]} {$x < $core_x1 - $pair_width} {set x [expr {$x + $met4_pair_pitch}]} {
+    set clear 1
+    foreach center $gap_pairs {
+      if {abs($x - $center) < $met4_pair_pitch / 2} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend pair_centers $x
+    }
+  }
+  set pair_centers [lsort -real $pair_centers]
+  puts [format "met4 straps: %d pairs, %d of them in the gaps at %s um" [llength $pair_centers] [llength $gap_pairs] \
+    [join [lmap center $gap_pairs {format %.1f $center}] {, }]]
+}
 
 # Find the macro ends
 # Rotated, each macro has its met4 ring sides running east to west at both
@@ -48,7 +89,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set bottoms {}
 set tops {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] in {R0 R180 MX MY}} {
     continue
   }
   set box [$inst getBBox]
@@ -95,7 +136,14 @@ puts [format "met5 straps: pitch %.2f um, offset %.2f um, %.2f um clear of the m
 # Build the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins met5 -starts_with POWER
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_pitch -offset $met4_offset
+if {$macro_arrangement eq "rows"} {
+  add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_pitch -offset $met4_offset
+} else {
+  foreach center $pair_centers {
+    add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -spacing [expr {$pair_width - 2 * $met4_strap_width}] \
+      -offset [expr {$center - $pair_width / 2 - $core_x0}] -pitch [expr {2 * ($core_x1 - $core_x0)}] -starts_with POWER
+  }
+}
 add_pdn_stripe -grid core -layer met5 -width $met5_strap_width -pitch $met5_pitch -offset $met5_offset \
   -extend_to_boundary
 foreach y $bottoms {

@@ -17,7 +17,16 @@ units = [
     ("u_out", "output FIFO", "#e377c2"),
     ("u_regs", "registers", "#393b79"),
 ]
-other_color = "#e4e4e4"
+
+# Cells outside the units, by the step that added them
+other_kinds = [
+    ("clock tree", r"^(clkbuf|clkload|clkinv|cts)", "#8c8c8c"),
+    ("hold buffers", r"^hold", "#b4b4b4"),
+    ("repairs", r"^(rebuffer|load_slew|split|wire|max_length|max_cap|buffer)", "#d2d2d2"),
+    ("port buffers", r"^(input|output)\d", "#a0a0a0"),
+    ("antenna, feeds", r"^(antbuf|ANTENNA|macro_feed|eco)", "#c4c4c4"),
+    ("top level", r"", "#e4e4e4"),
+]
 macro_edge = "#303030"
 pin_color = "#000000"
 text_color = "#000000"
@@ -96,7 +105,7 @@ def placement(tokens):
 # Sort the placed instances into units, macros and other cells
 prefix_unit = {prefix: number for number, (prefix, _, _) in enumerate(units)}
 cell_boxes = [[] for _ in units]
-other_boxes = []
+other_boxes = [[] for _ in other_kinds]
 macros = []
 skipped = 0
 for tokens in components:
@@ -120,8 +129,9 @@ for tokens in components:
     elif name.split("/")[0] in prefix_unit:
         cell_boxes[prefix_unit[name.split("/")[0]]].append(box)
     else:
-        other_boxes.append(box)
-print(f"picture: {sum(len(b) for b in cell_boxes)} unit cells, {len(other_boxes)} other cells, "
+        kind_number = next(number for number, (_, pattern, _) in enumerate(other_kinds) if re.match(pattern, name))
+        other_boxes[kind_number].append(box)
+print(f"picture: {sum(len(b) for b in cell_boxes)} unit cells, {sum(len(b) for b in other_boxes)} other cells, "
       f"{len(macros)} macros, {skipped} taps and fill left out")
 
 # Collect the signal pins by die edge
@@ -216,13 +226,30 @@ shapes = layer(die_edge, fill=False)
 shapes.insert(die)
 
 # Other cells faint, unit cells on top
-shapes = layer(other_color)
-for box in other_boxes:
-    shapes.insert(box)
+for number, (_, _, color) in enumerate(other_kinds):
+    shapes = layer(color)
+    for box in other_boxes[number]:
+        shapes.insert(box)
 for number, (_, _, color) in enumerate(units):
     shapes = layer(color)
     for box in cell_boxes[number]:
         shapes.insert(box)
+
+# Overflowing gcells of a global route, for floorplan trials
+overflow_boxes = []
+congestion_report = globals().get("congestion", "")
+if congestion_report:
+    with open(congestion_report) as stream:
+        for line in stream:
+            found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if found:
+                x0, y0, x1, y1 = (round(float(value) * 1000) for value in found.groups())
+                grow = px(3)
+                overflow_boxes.append(pya.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+    shapes = layer("#ff0000")
+    for box in overflow_boxes:
+        shapes.insert(box)
+    print(f"picture: {len(overflow_boxes)} overflowing gcell edges from {congestion_report}")
 
 # Macro outlines and labels
 # The text layer takes the background colour and the texts the view's text
@@ -310,7 +337,7 @@ y -= px(24)
 write(labels, f"{die.width() / 1000:.1f} x {die.height() / 1000:.1f} um", x, y)
 y -= px(30)
 entries = [(label, color, len(cell_boxes[number])) for number, (_, label, color) in enumerate(units)]
-entries.append(("other", other_color, len(other_boxes)))
+entries += [(label, color, len(other_boxes[number])) for number, (label, _, color) in enumerate(other_kinds)]
 for label, color, count in entries:
     shapes = layer(color)
     shapes.insert(pya.Box(x, y - swatch, x + swatch, y))
@@ -327,7 +354,14 @@ shapes = layer(pin_color)
 shapes.insert(pya.Box(x + swatch // 2 - tick_wide // 2, y - swatch, x + swatch // 2 + tick_wide // 2, y))
 write(labels, "pin", x + swatch + px(8), y - px(1))
 write(labels, f"{sum(len(p) for p in edge_pins.values())}", x + px(legend_px - 12), y - px(1), align="right")
-y -= row + px(6)
+y -= row
+if congestion_report:
+    shapes = layer("#ff0000")
+    shapes.insert(pya.Box(x, y - swatch, x + swatch, y))
+    write(labels, "overflow", x + swatch + px(8), y - px(1))
+    write(labels, f"{len(overflow_boxes)}", x + px(legend_px - 12), y - px(1), align="right")
+    y -= row
+y -= px(6)
 write(labels, "placed cells per unit,\nwithout fill and taps", x, y, size_px=11)
 
 # Render the layers in order, the last on top

@@ -92,7 +92,23 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete $report_dir/route_congestion.rpt
 global_route -end_incremental
+if {![file exists $report_dir/route_congestion.rpt]} {
+  close [open $report_dir/route_congestion.rpt w]
+}
+
+# Stop a floorplan trial before detailed routing
+if {[setting GLOBAL_ROUTE_ONLY 0]} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 \
+    > $report_dir/global_route_setup.rpt
+  write_db $build_dir/global_route.odb
+  exit
+}
 
 # Route in detail
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \

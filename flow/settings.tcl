@@ -54,6 +54,7 @@ set target_utilization 0.45
 set aspect_ratio 1.53
 set core_margin_x [expr {22 * $site_width}]
 set core_margin_y [expr {6 * $row_height}]
+set write_corridor 0.0
 set macro_halo 5.0
 # The first gap also carries the request bus from the channel up to the
 # die margin, and its vertical tracks overflowed at 40 um.
@@ -63,6 +64,8 @@ set prior_corridor 20.0
 set north_orientation R90
 set south_orientation MYR90
 set mouth_depth 60.0
+set split_east_pins 0
+set east_pin_reach 150.0
 
 # Rows stop 5 um further from the channel faces, where the port-0 control
 # pins are. The wires that turn along a face to reach them overflowed the
@@ -70,6 +73,43 @@ set mouth_depth 60.0
 set face_keepout 5.0
 set strip_min_width 80.0
 set datapath_modules {u_canceller u_mmse}
+
+# Macro arrangement
+# rows puts the ten macros in two rows of five around one channel. corner
+# puts the prior macros, unturned, in the east corners around the loop
+# logic, and the store macros west of them in two rows of four, mirrored
+# in pairs so that two columns share one gap for their port-0 pins.
+set macro_arrangement [setting MACRO_ARRANGEMENT rows]
+if {$macro_arrangement eq "corner"} {
+  set aspect_ratio 1.63
+
+  # The prior macros turn their write port to the die edges, and its 48
+  # wires run from the loop region up the east die margin, which is widened
+  # by this corridor, and along the north and south margins.
+  set write_corridor 12.0
+
+  # Shared gap, back-to-back gap, shared gap. The second shared gap also
+  # carries the clock, AXI, reset and scan wires from the north edge down
+  # to the channel. What is left of the core width goes to the gap before
+  # the prior macros.
+  set store_gaps {52.0 10.0 82.0}
+  set prior_gap_min 16.0
+  set store_orientations {north {R90 MXR90 R90 MXR90} south {MYR90 R270 MYR90 R270}}
+  set prior_orientations {north R180 south MY}
+  set shared_gap_density 25
+  set north_pin_reach 80.0
+
+  # A column's request stage stands in a band along the channel face at
+  # the mouth of its shared gap, so that the request bus runs from stage
+  # to stage along the channel and only the macro's own wires enter the
+  # gap. The read join stands past the gap's mouth, beside the read data.
+  set request_band_height 40.0
+  set request_band_reach 30.0
+  set join_stage_height 90.0
+  set met4_pair_pitch 114.0
+} elseif {$macro_arrangement ne "rows"} {
+  error "unknown macro arrangement $macro_arrangement"
+}
 
 # Gaps and bus stages
 # Partial blockages hold the narrow gaps to 15% and 25% of cells, so that
@@ -80,6 +120,8 @@ set gap_density {15 25 25}
 set stage_near_height 70.0
 set stage_far_height 130.0
 set datapath_density 0.60
+set strip_band_density ""
+set strip_band_reach 50.0
 
 # Pins
 set horizontal_pin_layer met3
