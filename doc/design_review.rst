@@ -3,7 +3,8 @@ Gibli-EQ design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and were given only the requirements and the
-plan. A second review of the plan added the cases R2-1 to R2-6. Each row gives
+plan. A second review of the plan added the cases R2-1 to R2-6, and a review
+of the corner arrangement for a 1.6:1 outline added R3-1 to R3-6. Each row gives
 the failing case, its severity, the change in the plan (or the reason for
 none) and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``); the others are flow and sign-off runs.
@@ -173,3 +174,50 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        slow-to-typical ratio, and the constraints model a 45% to 55% duty
        cycle, which the integration notes require.
      - sign-off timing at ss
+   * - R3-1
+     - In the corner arrangement, the first shared gap carries the loader's
+       request bus up to the die margin and two macros' requests back down
+       from stages at its far end: 156 to 168 wires on 169 tracks at 300 um
+       from the channel.
+     - serious
+     - The request stages of the corner arrangement stand in a band along
+       the channel face at each gap's mouth, and the request bus runs from
+       stage to stage along the channel.
+     - floorplan trials corner-1 and corner-2 (``runs/layout-17.rst``)
+   * - R3-2
+     - The 12 um write corridor east of the prior macros holds 39 vertical
+       tracks for 48 write wires.
+     - moderate
+     - The corridor widens the die's east margin, so the wires have the
+       corridor and the margin, 22 um and 72 tracks, with no rows in it.
+     - floorplan trial corner-3, global route east of the prior macros
+   * - R3-3
+     - The 121 north pins need at least 56 um of edge on met2, and the
+       plan gives them no place once the east strip is gone.
+     - moderate
+     - The north pins stand over the second shared gap, which is widened
+       to 82 um, and spread 80 um either side of it.
+     - floorplan trial corner-2, pin placement and the gap's global route
+   * - R3-4
+     - The plan's die figures for the corner arrangement do not follow its
+       own derivation, and the starting utilization would be near 46%.
+     - minor
+     - The floorplan script derives the corner outline, keep-outs and
+       corridor included, and the floorplan check measures the starting
+       utilization.
+     - floorplan trial corner-1 (derivation), ``make check-floorplan``
+   * - R3-5
+     - The corner plan puts the loop region at 62% and the channel at 59%,
+       above the planned 55% and above the 58% that the baseline routed at.
+     - moderate
+     - None in the plan. The density of each trial is measured and
+       recorded with its overflow before an arrangement is chosen.
+     - floorplan trials, datapath region density
+   * - R3-6
+     - Unturned prior macros run their met4 ring sides north to south, and
+       the grid plan assumed turned macros with met5 pairs over their bands.
+     - minor
+     - The band pairs are laid over the turned macros only. The regular
+       met5 straps cross the unturned prior macros and join their ring
+       sides where they cross.
+     - ``check_power_grid`` in the corner trials, IR drop at sign-off

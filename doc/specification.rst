@@ -348,6 +348,161 @@ die margins.
 Signals route on met1 to met4. Signal pins use met2 on the north edge and
 met3 on the east and west edges.
 
+Arrangements for 1.6:1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two macro arrangements are planned for an outline within 1.55:1 to 1.65:1.
+Both keep the netlist, the 45% starting utilization and the pin edges. Both
+are judged at placement and at the global route before detailed routing,
+and the one that routes with no overflow is carried to sign-off.
+
+The baseline is the arrangement above, two rows of five macros around one
+channel, with the die at 1.56:1. It is the measured reference, and its
+channel shrinks with the aspect.
+
+The corner arrangement follows the loop instead. The soft feedback loop
+runs from the ``prior_`` pins through the mapper into the prior store, out
+of it into the canceller's prior side, and on through the MMSE and the
+output FIFO to the ``eq_`` pins, all on the east edge. In the corner
+arrangement the two prior macros keep their drawn orientation (683.1 x
+416.5 um) and stand in the north-east and south-east corners, and the loop
+logic fills the region between them, beside the pins. The eight store
+macros stand west of them in two rows of four, turned as in the baseline,
+around a channel that now holds only the store logic and the canceller's
+cell side. Adjacent store columns are mirrored in pairs, so that columns 0
+and 1 and columns 2 and 3 face their port-0 pins into one shared gap. The
+backs of columns 1 and 2, which carry only the tied port-1 pins, stand 10 um
+apart. A gap between column 3 and the prior macros carries the clock, AXI,
+reset and scan wires from the north edge down to the register block at the
+channel's east end.
+
+Each prior macro turns its port 1 (read data, read clock, most read address
+bits) towards the loop region and the gap, so that the read flip-flops stand
+beside ``dout1``. Its port 0 (write data and address) then faces the die
+edge and the east side. A 12 um corridor without cells between the prior
+macros and the east core edge, and the 16 um die margin above and below
+them, carry the 48 write wires from the loop region.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - arrangement
+     - macro
+     - orientation
+     - faces toward logic
+   * - baseline
+     - cell banks 0 to 3, north row; channel banks 0 to 3, south row
+     - R90, MYR90
+     - port-0 data east into the gap, port-0 control into the channel
+   * - baseline
+     - prior macros 0 and 1, column 4
+     - R90, MYR90
+     - port-0 data east into the strip, ``dout1`` west into the gap
+   * - corner
+     - cell bank 0 and 2, north; channel bank 0 and 2, south
+     - R90, MYR90
+     - port-0 data east into the shared gap, port-0 control into the
+       channel
+   * - corner
+     - cell bank 1 and 3, north; channel bank 1 and 3, south
+     - MXR90, R270
+     - port-0 data west into the shared gap, port-0 control into the
+       channel
+   * - corner
+     - prior macro 0, north-east corner
+     - R180
+     - ``dout1``, ``clk1`` and ``addr1[1:0]`` south into the loop region,
+       ``addr1[6:2]`` and ``csb1`` west into the gap; port 0 north and east
+   * - corner
+     - prior macro 1, south-east corner
+     - MY
+     - the same, mirrored north to south
+
+The outline is derived as above, with the corridor counted as keep-out.
+
+.. list-table:: Outline and channels
+   :header-rows: 1
+
+   * - item
+     - baseline
+     - corner
+   * - die
+     - 2,490 x 1,597 um, 1.56:1
+     - 2,546 x 1,561 um, 1.63:1
+   * - channel between the store rows
+     - 198 um
+     - 162 um
+   * - gaps between store columns
+     - 60, 40, 40 um
+     - 52 um shared, 10 um back to back, 52 um shared
+   * - gap before the prior macros
+     - 120 um
+     - 50 um, with the clock and AXI wires
+   * - east of the prior macros
+     - strip of 128 um
+     - corridor of 12 um, without cells
+   * - loop region between the prior macros
+     - none (channel)
+     - 690 x 676 um
+
+The cells are counted from the placement of the 1.0 layout: 498,600 um\
+:sup:`2` with taps and buffers, which add 14% to the units. The canceller's
+prior side (the terms, partial sums and output stage) is taken as a third of
+the canceller, its share of the canceller's register area. Both groups then
+come to about 249,000 um\ :sup:`2`. At 55% the cells would need 906,000 um\
+:sup:`2`, nearly all of the free core, while the gaps must stay sparse for
+their pin wires. The dense regions therefore come to about 60% in both
+arrangements, as the baseline's 58% at 1.53:1 shows.
+
+.. list-table:: Regions of the corner arrangement
+   :header-rows: 1
+
+   * - region
+     - free area (um\ :sup:`2`)
+     - cells planned (um\ :sup:`2`)
+     - density
+   * - loop region between the prior macros, with the mouth of the gap
+       before them
+     - 501,000
+     - 309,000: mapper, prior store, MMSE, output FIFO, register block,
+       the canceller's prior side and 60,000 of its cell side
+     - 62%
+   * - channel
+     - 253,000
+     - 150,000: the rest of the canceller's cell side, sequencer and loader
+     - 59%
+   * - shared gaps, and the gap before the prior macros beside them
+     - 148,000
+     - 40,000: read flip-flops, bus stages and the store logic
+     - 27%
+
+.. list-table:: Longest wires from store pins to their first register
+   :header-rows: 1
+
+   * - store pins
+     - baseline
+     - corner
+   * - cell and channel bank read data
+     - under 30 um, read flip-flops beside the pins
+     - under 30 um
+   * - cell and channel bank request, from the stage at the gap's far end
+     - about 680 um
+     - about 680 um
+   * - prior read data
+     - under 30 um, flip-flops in the gap
+     - under 30 um, flip-flops in the loop region
+   * - prior read address
+     - about 200 um
+     - about 550 um for ``addr1[8:7]``, which sit on the far face
+   * - prior write data and address
+     - about 150 um, from the strip
+     - about 870 um, through the corridor and the die margin
+
+Neither arrangement changes the RTL, so the loop latency stays at 18 cycles
+against the limit of 20. The write and far read-address wires of the corner
+arrangement have over 5 ns of slack at the 1.0 layout, so their length
+costs no pipeline stage.
+
 Power grid
 ----------
 
