@@ -499,9 +499,19 @@ arrangements, as the baseline's 58% at 1.53:1 shows.
      - about 870 um, through the corridor and the die margin
 
 Neither arrangement changes the RTL, so the loop latency stays at 18 cycles
-against the limit of 20. The write and far read-address wires of the corner
-arrangement have over 5 ns of slack at the 1.0 layout, so their length
-costs no pipeline stage.
+against the limit of 20.
+
+Both were measured (``runs/layout-17.rst``). The corner arrangement left
+1,155 tracks over before detailed routing after three placements, because
+its shared gaps carry two macros' port-0 wires and its 165 um channel still
+holds the canceller's cell side. The baseline at 1.551:1, with flush prior
+macros and the strip held to 40% beside the channel, reached detailed
+routing and the ECO but began its detailed routes with 3 and 309 tracks
+over and kept only 0.012 ns of setup after the ECO. The build therefore
+stays at 1.53:1. The write and far read-address wires of the corner
+arrangement are full-cycle paths. By estimate their unbuffered length adds
+under 1 ns against the 5 ns of slack that the same paths have in the 1.0
+layout, so it costs no pipeline stage.
 
 Power grid
 ----------

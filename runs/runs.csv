@@ -27,3 +27,13 @@ layout-16,2026-12-25,18f85eb,place,0.672,0.000,0.347,0,,498682,55.9,die 1.53:1 a
 layout-16,2026-12-25,18f85eb,cts,0.550,0.000,0.054,,,515832,57.9,leaves of 64 within 250 um; clk insertion 4.80 / 1.82 ns and skew 0.249 / 0.117 ns at ss / ff; 363 hold buffers
 layout-16,2026-12-25,18f85eb,route,0.487,0.000,0.123,1,0,538011,60.4,345 macro feed buffers; 21 tracks over at the stage's first global route and 1 at each global route before detailed routing; 1048 hold buffers before and 108 after detailed routing
 layout-16,2026-12-25,18f85eb,eco,0.487,0.000,0.123,,0,538068,60.4,ECO on the route's partial sign-off; 18 cells added (7 for hold) and 7 resized; flow figures on its own extraction
+layout-17 corner-1,2026-12-25,4ca87b9,global route,-0.002,,,6370,,,,corner arrangement at 1.63:1 as planned; 4236 tracks over at placement; request stages at the far end of the shared gaps
+layout-17 corner-2,2026-12-25,4ca87b9,global route,0.098,,,2071,,,,request stages at the gap mouths; north pins over an 82 um gap; 1467 tracks over at placement
+layout-17 corner-3,2026-12-25,4ca87b9,global route,0.112,,,1155,,,,request stages along the channel face; no rows beside the prior macros; 859 tracks over at placement
+layout-17 rows-156,2026-12-25,4ca87b9,global route,0.215,,,437,,,,released arrangement at 1.56:1; 41 tracks over at placement
+layout-17 rows-156-strip,2026-12-25,4ca87b9,global route,0.419,,,46,,,,prior macros 10 um off the edge; strip held to 40% by the channel; 9 tracks over at placement
+layout-17 rows-155-flush,2026-12-25,4ca87b9,global route,0.622,,,1,,,,1.551:1; flush prior macros; strip held to 40%; 0 tracks over at placement
+layout-17,2026-12-25,b9f1989,place,1.016,0.000,0.337,0,,490640,54.2,1.551:1 with the settings of rows-155-flush; datapath region 58.9%
+layout-17,2026-12-25,b9f1989,cts,0.232,0.000,0.070,,,511552,56.5,
+layout-17,2026-12-25,b9f1989,route,-1.149,-15.512,0.120,309,0,530351,58.6,364 macro feed buffers; 5 tracks over at the stage's first global route; 3 and 309 at the global routes before the two detailed routes; misses on axi_clk to clk coefficient loads
+layout-17,2026-12-25,b9f1989,eco,0.012,0.000,0.106,,0,532756,58.8,207 cells added and 50 resized; flow figures on its own extraction

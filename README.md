@@ -67,8 +67,10 @@ IHP configuration is run by the sign-off command with
 `--only lock,design,bench,size` and `--early`, since it is synthesized only.
 
 The equivalence checker proves the routed netlist after the ECO equal to the
-RTL in functional mode, with all 684 compare points and every register
-proven (`make equiv-final`, a step of `make signoff`). The RTL is frozen at
+RTL in functional mode at all 684 compare points: the 85 outputs, the 590
+macro input pins and 9 sequential inputs (`make equiv-final`, a step of
+`make signoff`). Registers are left free and are not paired, so the proof
+covers what the ports and macros see, not each register on its own. The RTL is frozen at
 commit a58ef9e.
 
 Three items stay open in `signoff/pending`, each shown by the project's own
@@ -77,12 +79,22 @@ checks:
 - The die is 1.53:1 rather than about 1.6:1. At 45% starting utilization
   the two SRAM rows leave a channel of 173 to 184 um at 1.6:1, and three
   floorplans there overflowed the global route. 1.6:1 routes only at about
-  40% utilization (`runs/layout-16.rst`).
+  40% utilization (`runs/layout-16.rst`). A different arrangement, with the
+  prior macros unturned in the east corners around the loop logic (1.63:1),
+  still had 1,155 tracks over after three placements. The released
+  arrangement at 1.551:1 reached detailed routing and the ECO, but with
+  3 and 309 tracks over before its two detailed routes and 0.012 ns of
+  setup left, so it is recorded and not released (`runs/layout-17.rst`).
 - The datapath region of the placement reaches 58.4% local density against
   the planned 55%.
 - Each global route before detailed routing has 1 track over the adjusted
   capacity at one gcell edge, where the channel narrows at the prior macros.
   The edge has free tracks, and the detailed route closes clean.
+
+The layout picture colours the cells of each unit. The cells outside the
+units are named by the step that added them: the clock tree, hold buffers,
+timing and slew repairs, port buffers, antenna diodes with the macro feed
+buffers, and the top level's own logic and ties.
 
 Figures that rest on the typical-only SRAM models (SRAM timing through the
 constraints' derates, power and IR drop) are estimates.
@@ -94,6 +106,7 @@ constraints' derates, power and IR drop) are estimates.
 | `make test` | the checks of every landing: testbench, coverage and mutants, synthesis on both kits, the layout through placement, equivalence of the placed netlist, early sign-off of both configurations, and the floorplan and congestion checks with their failing cases |
 | `make synth`, `make synth-ihp` | synthesis for sky130hd and the IHP reference |
 | `make place`, `make cts`, `make route`, `make eco`, `make picture` | the layout stages, each from the database of the one before; the ECO stage writes the final GDS, DEF and netlist |
+| `make floorplan-trial TRIAL=name ARRANGEMENT=rows\|corner TRIAL_SETTINGS=file` | a floorplan trial to the global route before detailed routing, in `build/trial/name`, with its overflow, setup, density and a picture of the overflowing gcells |
 | `make views`, `make check-views` | the hand-off views of the signed-off layout, and their check |
 | `make signoff` | every result from a clean checkout to GDS, then sign-off and the project's own checks |
 
