@@ -507,8 +507,8 @@ its shared gaps carry two macros' port-0 wires and its 165 um channel still
 holds the canceller's cell side. The baseline at 1.551:1, with flush prior
 macros and the strip held to 40% beside the channel, reached detailed
 routing and the ECO but began its detailed routes with 3 and 309 tracks
-over and kept only 0.012 ns of setup after the ECO. The build therefore
-stays at 1.53:1. The write and far read-address wires of the corner
+over, and sign-off failed its ECO on setup and slew at the coefficient
+loads of the sequencer. The build therefore stays at 1.53:1. The write and far read-address wires of the corner
 arrangement are full-cycle paths. By estimate their unbuffered length adds
 under 1 ns against the 5 ns of slack that the same paths have in the 1.0
 layout, so it costs no pipeline stage.

@@ -209,7 +209,25 @@ The global route overflow before detailed routing is above the released
 layout's one track at both points, so this layout does not meet the aim of
 starting detailed routing with none.
 
-The layout's sign-off and the result are in the section below. Its
+Sign-off of the ECO's layout (``signoff run`` on the build, not a clean
+checkout) failed on two checks, and passed the others it reached (lock,
+design, structure, equivalence, testbench and gate-level runs, grid,
+crossings, placement, macros, coverage, mutants, antennas, parasitics,
+corners, routing, power, exceptions, constraints, clocks, SDC, IR drop and
+LVS). The run was stopped before DRC and the remaining checks once the
+verdict was settled (``runs/excerpts/signoff-layout17.txt``)::
+
+    FAIL  slack  setup/func/ss_100C_1v60: -0.14873 ns, u_regs/enable$_SDFFE_PP0P_/Q
+          to u_seq/coef[39]$_DFFE_PP_/D; 4 of 14225 endpoints miss
+    FAIL  electrical  slew/func/ss_100C_1v60: 64 pins over; worst
+          load_slew25422/A 2.366 ns (at most 0.75)
+          capacitance/func/ss_100C_1v60: 1 pin over, u_regs/load_slew25733/X
+
+Both come from the coefficient load: the ECO's long buffers on the load
+enable missed the slew limit on sign-off's parasitics, and the path it
+mended is 0.149 ns short there. The electrical check also found two AXI
+data inputs (``s_axi_wdata[5]`` and ``[11]``) without their port buffer
+after the ECO, which the next attempt must keep. Its
 settings are ``runs/trials/rows_155_flush.tcl``, and ``make
 floorplan-trial`` rebuilds it to the global route. Three changes come
 before it can be released: hold delay placed on the coefficient inputs of

@@ -37,3 +37,4 @@ layout-17,2026-12-25,b9f1989,place,1.016,0.000,0.337,0,,490640,54.2,1.551:1 with
 layout-17,2026-12-25,b9f1989,cts,0.232,0.000,0.070,,,511552,56.5,
 layout-17,2026-12-25,b9f1989,route,-1.149,-15.512,0.120,309,0,530351,58.6,364 macro feed buffers; 5 tracks over at the stage's first global route; 3 and 309 at the global routes before the two detailed routes; misses on axi_clk to clk coefficient loads
 layout-17,2026-12-25,b9f1989,eco,0.012,0.000,0.106,,0,532756,58.8,207 cells added and 50 resized; flow figures on its own extraction
+layout-17,2026-12-25,b9f1989,signoff,-0.149,,,,,,,sign-off of the ECO database failed on setup (4 endpoints) and slew (64 pins at ss) at the coefficient loads; stopped before drc (runs/excerpts/signoff-layout17.txt)

@@ -83,8 +83,9 @@ checks:
   prior macros unturned in the east corners around the loop logic (1.63:1),
   still had 1,155 tracks over after three placements. The released
   arrangement at 1.551:1 reached detailed routing and the ECO, but with
-  3 and 309 tracks over before its two detailed routes and 0.012 ns of
-  setup left, so it is recorded and not released (`runs/layout-17.rst`).
+  3 and 309 tracks over before its two detailed routes, and sign-off found
+  its coefficient loads 0.149 ns short of setup with 64 pins over the slew
+  limit, so it is recorded and not released (`runs/layout-17.rst`).
 - The datapath region of the placement reaches 58.4% local density against
   the planned 55%.
 - Each global route before detailed routing has 1 track over the adjusted
