@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crossing_hold.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -123,6 +124,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
+place_crossing_hold_delays $hold_margin -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

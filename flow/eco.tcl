@@ -1,6 +1,7 @@
 # Routed fixes
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crossing_hold.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -62,6 +63,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
+place_crossing_hold_delays $eco_hold_margin {}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Put a buffer beside each macro pin that failed sign-off's antenna check

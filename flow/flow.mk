@@ -36,11 +36,11 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl $(LAYOUT_COMMO
 	$(call layout_stage,place)
 	@grep -h '^worst slack\|^tns\|^Design area\|^Total ' $(LAYOUT_LOGS)/place.log
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,cts)
 	@grep -h '^Clock gates\|^AXI clock\|^worst slack\|^tns' $(LAYOUT_LOGS)/cts.log
 
-$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,route)
 	@grep -h '^Macro feed\|^worst slack\|^tns\|^Design area' $(LAYOUT_LOGS)/route.log
 	@grep -h 'Number of violations' $(LAYOUT_LOGS)/route.log | tail -1
@@ -66,7 +66,7 @@ $(ECO_SIGNOFF)/report.json: flow/finish.tcl flow/stream.py $(LAYOUT_COMMON) $(LA
 	@test -d $(ECO_SIGNOFF)/parasitics && test -f $(ECO_SIGNOFF)/antenna/antenna.rpt && test -f $@
 
 $(LAYOUT_DIR)/eco.odb: export ECO_SIGNOFF_DIR = $(ECO_SIGNOFF)
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
 	$(call layout_stage,eco)
 	@sed -n '/^Before the fixes/,/^worst slack min/p;/^Antenna feed/p;/^ECO cells/p;/^After the fixes/,/^worst slack min/p' $(LAYOUT_LOGS)/eco.log
 	@mkdir -p $(LAYOUT_LOGS)
@@ -108,14 +108,16 @@ check-floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/place.def
 	@set -o pipefail; CHECK_MODE=placed $(PNR) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read \|generated-by'
 
 # Hold the global routes to zero overflow
-# The placement's estimate must have none. The last global route before
-# detailed routing may stand open under its key in signoff/pending.
+# The placement's estimate must have none. The global routes before the
+# two detailed routes may stand open under their key in signoff/pending.
 check-congestion-place: $(LAYOUT_DIR)/place.def
 	@echo "congestion: global route of the placement"
 	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/place_congestion.rpt place_global_overflow
 
 check-congestion: check-congestion-place $(LAYOUT_DIR)/route.odb
-	@echo "congestion: last global route before detailed routing"
+	@echo "congestion: global route before the first detailed route"
+	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/route_congestion_first.rpt route_global_overflow
+	@echo "congestion: global route before the last detailed route"
 	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/route_congestion.rpt route_global_overflow
 
 # See the congestion check fail on a report with one edge over

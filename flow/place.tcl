@@ -38,22 +38,49 @@ check_placement -verbose
 # Sign-off wants a buffer between every port and its logic. The setup
 # repair of the tree stage removed three input buffers on one run, so each
 # input's buffer is kept from the repairs once this stage has sized it.
+# This stage's own setup repair removed two on layout-17, so an input
+# whose logic the port drives straight gets its buffer back first. Clock
+# inputs and inputs that drive nothing stay as they are.
+proc input_buffer {bterm} {
+  set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $cells 0] getMaster] getName]]} {
+    return [lindex $cells 0]
+  }
+  return ""
+}
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
 set kept 0
+set restored 0
 set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[[lindex $cells 0] getMaster] getName]]} {
-    [lindex $cells 0] setDoNotTouch 1
+  if {[input_buffer $bterm] eq "" && [llength [$net getITerms]] > 0
+      && ![dict exists $clock_ports [$bterm getName]]} {
+    insert_buffer -net [$net getName] -buffer_cell $input_buffer_cell \
+      -buffer_name input_restored -net_name input_restored
+    incr restored
+  }
+  set buffer [input_buffer $bterm]
+  if {$buffer ne ""} {
+    $buffer setDoNotTouch 1
     incr kept
   } else {
     lappend unbuffered [$bterm getName]
   }
 }
-puts "Input buffers kept: $kept, inputs without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
+if {$restored > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "Input buffers restored: $restored, kept: $kept, inputs without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
 
 # Save
 write_db $build_dir/place.odb

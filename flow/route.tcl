@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] crossing_hold.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -90,6 +91,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
+place_crossing_hold_delays $hold_margin -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $report_dir/route_congestion.rpt
@@ -97,6 +99,7 @@ global_route -end_incremental
 if {![file exists $report_dir/route_congestion.rpt]} {
   close [open $report_dir/route_congestion.rpt w]
 }
+file copy -force $report_dir/route_congestion.rpt $report_dir/route_congestion_first.rpt
 
 # Stop a floorplan trial before detailed routing
 if {[setting GLOBAL_ROUTE_ONLY 0]} {
@@ -116,9 +119,8 @@ detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $t
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Repair hold on the extracted wires
-# Only the new and resized cells move, and the router reroutes only the
-# nets that they touch. Timing sees the extraction only once it is read
-# back from SPEF.
+# Only the new and resized cells move. Timing sees the extraction only once
+# it is read back from SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_detailed.spef
 read_spef $build_dir/route_detailed.spef
@@ -127,7 +129,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+set full_reroute [expr {$routed_repair_reroute eq "full"}]
+if {!$full_reroute} {
+  global_route -start_incremental
+}
+place_crossing_hold_delays $routed_hold_margin {}
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set locked {}
@@ -150,12 +156,33 @@ foreach inst $locked {
 }
 puts "Routed hold repair: $added cells added, $resized resized"
 
-# Route the touched nets globally, then in detail
-# The last global route before detailed routing leaves its report behind.
-# The router writes none when nothing is over, so an empty one stands for
-# none.
+# Route again, globally, then in detail
+# The incremental route of the touched nets runs a few rounds around the
+# fixed wires of all others, and on layout-17 and its successor it left 309
+# and 288 tracks over at 250 to 290 gcell edges, where a full global route
+# of the same cells leaves about one. With routed_repair_reroute set to
+# full, every signal wire is removed and the design is routed again from
+# the start. The last global route before detailed routing leaves its
+# report behind. The router writes none when nothing is over, so an empty
+# one stands for none.
 file delete $report_dir/route_congestion.rpt
-global_route -end_incremental
+if {$full_reroute} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "Routed repair: wires of $removed nets removed, routed again in full"
+  global_route -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/route_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 if {![file exists $report_dir/route_congestion.rpt]} {
   close [open $report_dir/route_congestion.rpt w]
 }

@@ -187,6 +187,8 @@ set place_options [setting GLOBAL_PLACEMENT_ARGS ""]
 # an overfull die, are refused, so that overflow counts real tracks.
 set global_route_adjustments {met1 0.07 met2 0.03 met3 0.0 met4 0.0}
 set global_route_options {-keep_to_tracks}
+# After the routed hold repair: incremental (the touched nets) or full
+set routed_repair_reroute [setting ROUTED_REPAIR_REROUTE full]
 
 # Repair margins
 # Sign-off extracts with the kit's maximum RC at the slow corner, about 11%
@@ -234,6 +236,14 @@ set hold_margin 0.05
 # sign-off's parasitics, then only pads what is left.
 set routed_hold_margin 0.04
 set eco_hold_margin 0.01
+
+# Hold delay on the clock crossings (crossing_hold.tcl)
+# One delay cell takes about 1.3 ns at ss and 0.38 ns at ff. A pin gets one
+# only if 3 ns of setup slack stay: the cell, and room for the routed wires
+# and the repairs that follow.
+set crossing_hold_cell sky130_fd_sc_hd__dlygate4sd3_1
+set crossing_hold_rounds 3
+set crossing_hold_setup_keep 3.0
 set axi_delay_cell sky130_fd_sc_hd__clkbuf_2
 set axi_balance_step 0.1
 
@@ -246,6 +256,8 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set macro_feed_buffer sky130_fd_sc_hd__buf_4
 set macro_feed_reach 150.0
+# Input buffer put back where a repair removed one (place.tcl)
+set input_buffer_cell sky130_fd_sc_hd__buf_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Local override
