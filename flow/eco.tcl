@@ -104,53 +104,92 @@ foreach item [lsort -unique $failed] {
 puts "Antenna feed buffers: $antenna_feeds"
 
 # Legalize the new and resized cells alone
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [list $added $resized]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+lassign [legalize_changes $before] added resized
 puts "ECO cells: $added added, $resized resized"
 
-# Route the touched nets
+# Route the touched nets, fill, save and extract
 # The router cures the antennas of the nets it touches. A second round of
 # diodes and routing runs only if the check still finds one, because the
 # diode repair on a routed design rewires hundreds of nets.
-global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-  -output_drc $report_dir/eco_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
-if {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0} {
-  repair_antennas $diode_master -ratio_margin $antenna_margin
+proc route_changes {} {
+  global bottom_routing_layer top_routing_layer report_dir diode_master antenna_margin fill_masters \
+    build_dir platform_dir
+  global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
     -output_drc $report_dir/eco_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
-  check_antennas -report_file $report_dir/eco_antennas.rpt
+  if {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+      -output_drc $report_dir/eco_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
+    check_antennas -report_file $report_dir/eco_antennas.rpt
+  }
+
+  # Fill the rows again
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+
+  # Save
+  write_db $build_dir/eco.odb
+  write_def $build_dir/eco.def
+
+  # Extract
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef $build_dir/eco.spef
+}
+route_changes
+
+# Mend what the ECO's own wires break
+# The nets that the repair makes have no parasitics until they are routed,
+# so its buffers are chosen on estimates. On layout-17 its buffers on long
+# nets then missed the slew limit at sign-off on 64 pins. Each further
+# round repairs slew and load on the extraction of the last, and the rounds
+# end when a repair changes nothing or after eco_rounds in all.
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  puts [format "ECO round %d: %d slew and %d load violations on extracted wires" $round \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  lassign [legalize_changes $before] added resized
+  puts "ECO round $round cells: $added added, $resized resized"
+  if {$added + $resized == 0} {
+    global_route -end_incremental
+    filler_placement $fill_masters
+    global_connect
+    break
+  }
+  route_changes
 }
 
-# Fill the rows again
-filler_placement $fill_masters
-global_connect
-check_placement
-
-# Save
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-
 # Note the state after
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
 puts "After the fixes, on extracted wires"
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -101,6 +101,32 @@ if {![file exists $report_dir/route_congestion.rpt]} {
 }
 file copy -force $report_dir/route_congestion.rpt $report_dir/route_congestion_first.rpt
 
+# Route in detail until no violation is left
+# At the corners of the prior macros, where the channel narrows, one call
+# of the router stopped with 44 shorts and spacing violations ("more nets
+# than tracks") on the 1.553:1 layout. A further call goes on from its
+# wires. A route that still has violations after detailed_route_calls
+# stops the stage, since the extraction refuses shorts.
+proc route_in_detail {} {
+  global bottom_routing_layer top_routing_layer report_dir detailed_route_calls
+  for {set call 1} {$call <= $detailed_route_calls} {incr call} {
+    file delete $report_dir/route_drc.rpt
+    detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+      -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
+    if {![file exists $report_dir/route_drc.rpt]} {
+      error "the detailed route wrote no violation report"
+    }
+    set channel [open $report_dir/route_drc.rpt]
+    set left [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "Detailed route, call $call: $left violations"
+    if {$left == 0} {
+      return
+    }
+  }
+  error "detailed routing left $left violations after $detailed_route_calls calls"
+}
+
 # Stop a floorplan trial before detailed routing
 if {[setting GLOBAL_ROUTE_ONLY 0]} {
   estimate_parasitics -global_routing
@@ -114,8 +140,7 @@ if {[setting GLOBAL_ROUTE_ONLY 0]} {
 }
 
 # Route in detail
-detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-  -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
+route_in_detail
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Repair hold on the extracted wires
@@ -186,8 +211,7 @@ if {$full_reroute} {
 if {![file exists $report_dir/route_congestion.rpt]} {
   close [open $report_dir/route_congestion.rpt w]
 }
-detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-  -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
+route_in_detail
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Fill the rows
