@@ -82,7 +82,7 @@ foreach row {north south} {
       set ring [expr {($macro_height + $macro_halo) * ($macro_width + $macro_halo + $face_keepout)}]
     } else {
       set sides_x [expr {$column == 0 ? 1 : 2}]
-      set sides_y [expr {$column == 4 && $prior_corridor > 0 ? 2 : 1}]
+      set sides_y [expr {$column == 4 && [prior_inset $row] > 0 ? 2 : 1}]
       set ring [expr {($macro_width + $sides_x * $macro_halo) * ($macro_height + $sides_y * ($macro_halo + $face_keepout))}]
     }
     set keepout_area [expr {$keepout_area + $ring - $macro_width * $macro_height}]
@@ -185,7 +185,7 @@ foreach inst $macros {
   }
   set x [lindex $column_x $column]
   if {$macro_arrangement eq "rows"} {
-    set inset [expr {$column == 4 ? $prior_corridor : 0.0}]
+    set inset [expr {$column == 4 ? [prior_inset $row] : 0.0}]
     set height $macro_height
     set orientation [expr {$row eq "north" ? $north_orientation : $south_orientation}]
   } else {
@@ -219,8 +219,8 @@ if {$macro_arrangement eq "rows"} {
   set east_x0 [expr {[lindex $column_x 3] + $macro_width + $macro_halo}]
   set east_x1 [expr {[lindex $column_x 4] - $macro_halo}]
   set strip_x0 [expr {[lindex $column_x 4] + $macro_width + $macro_halo}]
-  set prior_y0 [expr {$core_y0 + $prior_corridor + $macro_height + $macro_halo}]
-  set prior_y1 [expr {$core_y1 - $prior_corridor - $macro_height - $macro_halo}]
+  set prior_y0 [expr {$core_y0 + [prior_inset south] + $macro_height + $macro_halo}]
+  set prior_y1 [expr {$core_y1 - [prior_inset north] - $macro_height - $macro_halo}]
   set east_area [expr {($east_x1 - $east_x0) * $core_height + ($strip_x0 - $east_x1) * ($prior_y1 - $prior_y0)
                        + ($core_x1 - $strip_x0) * $core_height}]
 } else {
@@ -313,7 +313,16 @@ if {$macro_arrangement eq "rows"} {
     set_io_pin_constraint -pin_names [port_names {prior_* eq_*}] -region right:$channel_range
   }
   set_io_pin_constraint -pin_names [port_names {clk axi_clk}] -region top:$clock_gap_range
-  set_io_pin_constraint -pin_names [port_names {s_axi_* irq rst_n axi_rst_n scan_* test_mode}] -region top:$strip_range
+  if {$north_pins_over eq "strip"} {
+    set north_range $strip_range
+  } elseif {$north_pins_over eq "datapath_gap"} {
+    # Over the gap before the prior column, whose north end holds the
+    # register block, so that its port wires do not cross the prior macro.
+    set north_range "[expr {[lindex $column_x 3] + $macro_width + $macro_halo}]-[expr {[lindex $column_x 4] - $macro_halo}]"
+  } else {
+    error "unknown north_pins_over $north_pins_over"
+  }
+  set_io_pin_constraint -pin_names [port_names {s_axi_* irq rst_n axi_rst_n scan_* test_mode}] -region top:$north_range
 } else {
   # The north pins stand over the second shared gap. The AXI, reset and
   # scan pins spread over the macros beside it, and their wires turn into

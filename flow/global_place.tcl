@@ -161,6 +161,24 @@ if {$macro_arrangement eq "rows" && $strip_band_density ne ""} {
     -region [lmap value [list $strip_x0 $band_y0 [$core xMax] $band_y1] {expr {$value / double($dbu)}}]]
 }
 
+# Thin the channel in front of each gap's mouth
+# The port-0 wires of each gap turn along the channel at its mouth, and the
+# global routes of the 1.551:1 layout overflowed by a track at those
+# turns. A band of the channel before each gap, the gap's width and
+# mouth_channel_reach on each side, is held to mouth_channel_density.
+if {$macro_arrangement eq "rows" && $mouth_channel_density ne ""} {
+  set reach [expr {round($mouth_channel_reach * $dbu)}]
+  set north [dict get $rows north]
+  set channel_y0 [expr {[lindex [dict get $rows south] 0 3] + $halo}]
+  set channel_y1 [expr {[lindex $north 0 1] - $halo}]
+  for {set column 0} {$column < [llength $north] - 1} {incr column} {
+    set x0 [expr {[lindex $north $column 2] - $reach}]
+    set x1 [expr {[lindex $north [expr {$column + 1}] 0] + $reach}]
+    lappend gap_blockages [create_blockage -max_density $mouth_channel_density \
+      -region [lmap value [list $x0 $channel_y0 $x1 $channel_y1] {expr {$value / double($dbu)}}]]
+  }
+}
+
 # Place the cells
 # The layer adjustments of the global route estimate are set only after
 # placement, because the placer reads them and would swell the cells.

@@ -48,10 +48,10 @@ set ground_net VGND
 # The aspect is the die's. The request buses of the stores run from gap to
 # gap through the 16 um above and below the macro rows, which is die without
 # rows and holds about 70 tracks for the 50 wires of each bus. At 45%
-# starting utilization the two macro rows leave the channel 214 um at 1.53,
+# starting utilization the two macro rows leave the channel 200 um at 1.552,
 # and 173 um at 1.6, where the global route overflowed.
 set target_utilization 0.45
-set aspect_ratio 1.53
+set aspect_ratio 1.552
 set core_margin_x [expr {22 * $site_width}]
 set core_margin_y [expr {6 * $row_height}]
 set write_corridor 0.0
@@ -60,7 +60,29 @@ set macro_halo 5.0
 # die margin, and its vertical tracks overflowed at 40 um.
 set column_gaps {60.0 40.0 40.0}
 set datapath_gap 120.0
-set prior_corridor 20.0
+# The prior macros stand flush with the core edge like the others. The die
+# margin reaches the six read control pins on their die-edge faces, and a
+# corridor off the edge narrowed the channel between them, where it
+# overflowed.
+set prior_corridor 0.0
+
+# The north prior macro stands 12 um below the core edge. The register
+# block sits north in the gap before the prior column and the AXI pins above
+# the east strip, so about 110 nets cross over that macro. Flush, the 16 um
+# die margin above it carried 71 of them, and 38 others went round through
+# the channel with 2.2 to 2.8 mm of wire, whose buffers the ECO could not
+# bring under the slew limit. With 8, 12 and 16 um the detours fell to 1 to 4
+# nets, none of them over this macro.
+set prior_corridor_north 12.0
+
+# A prior macro's distance from its core edge: prior_corridor_north, where
+# it is set, for the north one, and prior_corridor for both otherwise
+proc prior_inset {row} {
+  if {$row eq "north" && $::prior_corridor_north ne ""} {
+    return $::prior_corridor_north
+  }
+  return $::prior_corridor
+}
 set north_orientation R90
 set south_orientation MYR90
 set mouth_depth 60.0
@@ -120,12 +142,27 @@ set gap_density {15 25 25}
 set stage_near_height 70.0
 set stage_far_height 130.0
 set datapath_density 0.60
-set strip_band_density ""
+
+# Canceller cells that spilled through the channel between the prior macros
+# gathered in the strip beside the east pins, which overflowed vertically
+# there, so the strip is held to 40% within 50 um of the channel.
+set strip_band_density 40
 set strip_band_reach 50.0
+
+# A band of the channel before each gap's mouth can be held to a density
+# (global_place.tcl). At 40% it took the overflow at the global route
+# before detailed routing from 1 to 76 tracks (layout-18), so it is off.
+set mouth_channel_density ""
+set mouth_channel_reach 20.0
 
 # Pins
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
+# The AXI, irq, reset and scan pins on the north edge: over the east strip
+# (strip) or over the gap before the prior column (datapath_gap). Over the
+# gap they drew the register block and its buffers into the MMSE's gap,
+# and the placement's global route overflowed by 2,622 tracks (layout-18).
+set north_pins_over strip
 
 # Power grid
 # The band offsets are the centres of the macro's ring sides on met4, in

@@ -128,7 +128,7 @@ foreach row {north south} orientation {R90 MYR90} {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
       lappend faults "outside the core"
     }
-    set inset [expr {$column == 4 ? round($prior_corridor * $dbu) : 0}]
+    set inset [expr {$column == 4 ? round([prior_inset $row] * $dbu) : 0}]
     set edge_gap [expr {$row eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
     if {abs($edge_gap - $inset) > 10} {
       lappend faults [format "%.2f um off the core edge" [um $edge_gap]]

@@ -5,3 +5,5 @@
 # reaches with a 10 um corridor.
 set aspect_ratio 1.56
 set prior_corridor 10.0
+set strip_band_density ""
+set prior_corridor_north ""

@@ -6,3 +6,5 @@
 set aspect_ratio 1.56
 set prior_corridor 10.0
 set split_east_pins 1
+set strip_band_density ""
+set prior_corridor_north ""

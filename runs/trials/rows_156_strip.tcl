@@ -5,3 +5,4 @@
 set aspect_ratio 1.56
 set prior_corridor 10.0
 set strip_band_density 40
+set prior_corridor_north ""
