@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
+source [file join [file dirname [info script]] detours.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -145,6 +146,7 @@ proc route_changes {} {
       -output_drc $report_dir/eco_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
     check_antennas -report_file $report_dir/eco_antennas.rpt
   }
+  reroute_detours $report_dir/eco_drc.rpt
 
   # Fill the rows again
   filler_placement $fill_masters
@@ -166,8 +168,9 @@ route_changes
 # The nets that the repair makes have no parasitics until they are routed,
 # so its buffers are chosen on estimates. On layout-17 its buffers on long
 # nets then missed the slew limit at sign-off on 64 pins. Each further
-# round repairs slew and load on the extraction of the last, and the rounds
-# end when a repair changes nothing or after eco_rounds in all.
+# round repairs slew, load, setup and hold on the extraction of the last,
+# and the rounds end when a repair changes nothing or after eco_rounds in
+# all.
 for {set round 2} {$round <= $eco_rounds} {incr round} {
   puts [format "ECO round %d: %d slew and %d load violations on extracted wires" $round \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -178,6 +181,8 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
   lassign [legalize_changes $before] added resized
   puts "ECO round $round cells: $added added, $resized resized"
   if {$added + $resized == 0} {

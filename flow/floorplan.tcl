@@ -319,6 +319,12 @@ if {$macro_arrangement eq "rows"} {
     # Over the gap before the prior column, whose north end holds the
     # register block, so that its port wires do not cross the prior macro.
     set north_range "[expr {[lindex $column_x 3] + $macro_width + $macro_halo}]-[expr {[lindex $column_x 4] - $macro_halo}]"
+  } elseif {$north_pins_over eq "prior_west"} {
+    # Over the west end of the north prior macro, so that the port wires
+    # reach the register block west of it within the die margin and do not
+    # cross the whole macro.
+    set pins_x0 [expr {[lindex $column_x 4] + $macro_halo}]
+    set north_range "$pins_x0-[expr {$pins_x0 + $north_pin_span}]"
   } else {
     error "unknown north_pins_over $north_pins_over"
   }

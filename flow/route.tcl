@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
+source [file join [file dirname [info script]] detours.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -113,12 +114,7 @@ proc route_in_detail {} {
     file delete $report_dir/route_drc.rpt
     detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
       -output_drc $report_dir/route_drc.rpt {*}[setting DETAILED_ROUTE_ARGS ""]
-    if {![file exists $report_dir/route_drc.rpt]} {
-      error "the detailed route wrote no violation report"
-    }
-    set channel [open $report_dir/route_drc.rpt]
-    set left [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+    set left [route_violations $report_dir/route_drc.rpt]
     puts "Detailed route, call $call: $left violations"
     if {$left == 0} {
       return
@@ -160,7 +156,16 @@ if {!$full_reroute} {
 }
 place_crossing_hold_delays $routed_hold_margin {}
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair slew and load on these wires only if they stay
+# The repair puts its buffers along the routed wires. When every wire is
+# routed again, a buffer placed along a long wire of the first route lands
+# 60 um off a 14 um net of the second, and the ECO then strung 17 buffers
+# on it (a u_load gate on the 1.553:1 layout). The ECO repairs slew and load
+# on the final wires instead.
+if {!$full_reroute} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 set locked {}
 set added 0
 set resized 0
@@ -212,6 +217,7 @@ if {![file exists $report_dir/route_congestion.rpt]} {
   close [open $report_dir/route_congestion.rpt w]
 }
 route_in_detail
+reroute_detours $report_dir/route_drc.rpt
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Fill the rows

@@ -274,8 +274,8 @@ set hold_margin 0.05
 set routed_hold_margin 0.04
 set eco_hold_margin 0.01
 # Rounds of the ECO: the first on sign-off's parasitics, the others mend
-# slew and load on the ECO's own extraction
-set eco_rounds 3
+# slew, load, setup and hold on the ECO's own extraction
+set eco_rounds 4
 
 # Hold delay on the clock crossings (crossing_hold.tcl)
 # One delay cell takes about 1.3 ns at ss and 0.38 ns at ff. A pin gets one
@@ -293,6 +293,11 @@ set axi_balance_step 0.1
 set bottom_routing_layer met1
 set top_routing_layer met4
 set detailed_route_calls 3
+# Nets routed again first when their wire is over twice their span plus
+# 200 um (detours.tcl)
+set detour_factor 2.0
+set detour_allowance 200.0
+set detour_passes 2
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set macro_feed_buffer sky130_fd_sc_hd__buf_4
