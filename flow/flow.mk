@@ -120,10 +120,11 @@ check-congestion: check-congestion-place $(LAYOUT_DIR)/route.odb
 	@echo "congestion: global route before the last detailed route"
 	@tclsh scripts/check_congestion.tcl $(LAYOUT_DIR)/reports/route_congestion.rpt route_global_overflow
 
-# See the congestion check fail on a report with one edge over
+# See the congestion check fail on a report with one edge over, under a key
+# that signoff/pending does not list
 check-congestion-case:
 	@echo "congestion: tests/cases/congestion_over.rpt must fail"
-	@if tclsh scripts/check_congestion.tcl tests/cases/congestion_over.rpt place_global_overflow; then \
+	@if tclsh scripts/check_congestion.tcl tests/cases/congestion_over.rpt congestion_case_unlisted; then \
 		echo "the check passed a report with an edge over"; exit 1; fi
 	@echo "congestion: the check failed as it must"
 

@@ -72,7 +72,8 @@ set prior_corridor 0.0
 # die margin above it carried 71 of them, and 38 others went round through
 # the channel with 2.2 to 2.8 mm of wire, whose buffers the ECO could not
 # bring under the slew limit. With 8, 12 and 16 um the detours fell to 1 to 4
-# nets, none of them over this macro.
+# nets, none of them over this macro; at 9.04 um the margin above it still
+# overflowed by 64 tracks at placement (layout-18).
 set prior_corridor_north 12.0
 
 # A prior macro's distance from its core edge: prior_corridor_north, where
@@ -163,6 +164,9 @@ set vertical_pin_layer met2
 # gap they drew the register block and its buffers into the MMSE's gap,
 # and the placement's global route overflowed by 2,622 tracks (layout-18).
 set north_pins_over strip
+# Width of the pin range over the north prior macro's west end, for
+# north_pins_over prior_west, which overflowed by 904 tracks at placement
+set north_pin_span 150.0
 
 # Power grid
 # The band offsets are the centres of the macro's ring sides on met4, in

@@ -72,5 +72,5 @@ reason = "the widest register field ends at bit 17 (CONFIG.MODULATION), so the t
 # the chip feeds the grid at both ends of each met5 strap, on the west and east edges;
 # the layout's finish stage writes this list to build/gibli_eq/power_sources.toml
 [power]
-sources.VPWR = [["met5", 2464.34, 1591.01], ["met5", 0.80, 1591.01], ["met5", 2464.34, 1571.01], ["met5", 0.80, 1571.01], ["met5", 2464.34, 713.79], ["met5", 0.80, 713.79], ["met5", 2464.34, 693.79], ["met5", 0.80, 693.79], ["met5", 2464.34, 919.17], ["met5", 0.80, 919.17], ["met5", 2464.34, 899.17], ["met5", 0.80, 899.17], ["met5", 2464.34, 41.95], ["met5", 0.80, 41.95], ["met5", 2464.34, 21.95], ["met5", 0.80, 21.95], ["met5", 2464.34, 1581.52], ["met5", 0.80, 1581.52], ["met5", 2464.34, 1531.52], ["met5", 0.80, 1531.52], ["met5", 2464.34, 1481.52], ["met5", 0.80, 1481.52], ["met5", 2464.34, 1431.52], ["met5", 0.80, 1431.52], ["met5", 2464.34, 1381.52], ["met5", 0.80, 1381.52], ["met5", 2464.34, 1331.52], ["met5", 0.80, 1331.52], ["met5", 2464.34, 1281.52], ["met5", 0.80, 1281.52], ["met5", 2464.34, 1231.52], ["met5", 0.80, 1231.52], ["met5", 2464.34, 1181.52], ["met5", 0.80, 1181.52], ["met5", 2464.34, 1131.52], ["met5", 0.80, 1131.52], ["met5", 2464.34, 1081.52], ["met5", 0.80, 1081.52], ["met5", 2464.34, 1031.52], ["met5", 0.80, 1031.52], ["met5", 2464.34, 981.52], ["met5", 0.80, 981.52], ["met5", 2464.34, 931.52], ["met5", 0.80, 931.52], ["met5", 2464.34, 881.52], ["met5", 0.80, 881.52], ["met5", 2464.34, 831.52], ["met5", 0.80, 831.52], ["met5", 2464.34, 781.52], ["met5", 0.80, 781.52], ["met5", 2464.34, 731.52], ["met5", 0.80, 731.52], ["met5", 2464.34, 681.52], ["met5", 0.80, 681.52], ["met5", 2464.34, 631.52], ["met5", 0.80, 631.52], ["met5", 2464.34, 581.52], ["met5", 0.80, 581.52], ["met5", 2464.34, 531.52], ["met5", 0.80, 531.52], ["met5", 2464.34, 481.52], ["met5", 0.80, 481.52], ["met5", 2464.34, 431.52], ["met5", 0.80, 431.52], ["met5", 2464.34, 381.52], ["met5", 0.80, 381.52], ["met5", 2464.34, 331.52], ["met5", 0.80, 331.52], ["met5", 2464.34, 281.52], ["met5", 0.80, 281.52], ["met5", 2464.34, 231.52], ["met5", 0.80, 231.52], ["met5", 2464.34, 181.52], ["met5", 0.80, 181.52], ["met5", 2464.34, 131.52], ["met5", 0.80, 131.52], ["met5", 2464.34, 81.52], ["met5", 0.80, 81.52], ["met5", 2464.34, 31.52], ["met5", 0.80, 31.52]]
-sources.VGND = [["met5", 2464.34, 1594.41], ["met5", 0.80, 1594.41], ["met5", 2464.34, 1574.41], ["met5", 0.80, 1574.41], ["met5", 2464.34, 717.19], ["met5", 0.80, 717.19], ["met5", 2464.34, 697.19], ["met5", 0.80, 697.19], ["met5", 2464.34, 915.77], ["met5", 0.80, 915.77], ["met5", 2464.34, 895.77], ["met5", 0.80, 895.77], ["met5", 2464.34, 38.55], ["met5", 0.80, 38.55], ["met5", 2464.34, 18.55], ["met5", 0.80, 18.55], ["met5", 2464.34, 1556.52], ["met5", 0.80, 1556.52], ["met5", 2464.34, 1506.52], ["met5", 0.80, 1506.52], ["met5", 2464.34, 1456.52], ["met5", 0.80, 1456.52], ["met5", 2464.34, 1406.52], ["met5", 0.80, 1406.52], ["met5", 2464.34, 1356.52], ["met5", 0.80, 1356.52], ["met5", 2464.34, 1306.52], ["met5", 0.80, 1306.52], ["met5", 2464.34, 1256.52], ["met5", 0.80, 1256.52], ["met5", 2464.34, 1206.52], ["met5", 0.80, 1206.52], ["met5", 2464.34, 1156.52], ["met5", 0.80, 1156.52], ["met5", 2464.34, 1106.52], ["met5", 0.80, 1106.52], ["met5", 2464.34, 1056.52], ["met5", 0.80, 1056.52], ["met5", 2464.34, 1006.52], ["met5", 0.80, 1006.52], ["met5", 2464.34, 956.52], ["met5", 0.80, 956.52], ["met5", 2464.34, 906.52], ["met5", 0.80, 906.52], ["met5", 2464.34, 856.52], ["met5", 0.80, 856.52], ["met5", 2464.34, 806.52], ["met5", 0.80, 806.52], ["met5", 2464.34, 756.52], ["met5", 0.80, 756.52], ["met5", 2464.34, 706.52], ["met5", 0.80, 706.52], ["met5", 2464.34, 656.52], ["met5", 0.80, 656.52], ["met5", 2464.34, 606.52], ["met5", 0.80, 606.52], ["met5", 2464.34, 556.52], ["met5", 0.80, 556.52], ["met5", 2464.34, 506.52], ["met5", 0.80, 506.52], ["met5", 2464.34, 456.52], ["met5", 0.80, 456.52], ["met5", 2464.34, 406.52], ["met5", 0.80, 406.52], ["met5", 2464.34, 356.52], ["met5", 0.80, 356.52], ["met5", 2464.34, 306.52], ["met5", 0.80, 306.52], ["met5", 2464.34, 256.52], ["met5", 0.80, 256.52], ["met5", 2464.34, 206.52], ["met5", 0.80, 206.52], ["met5", 2464.34, 156.52], ["met5", 0.80, 156.52], ["met5", 2464.34, 106.52], ["met5", 0.80, 106.52], ["met5", 2464.34, 56.52], ["met5", 0.80, 56.52]]
+sources.VPWR = [["met5", 2482.74, 1577.41], ["met5", 0.80, 1577.41], ["met5", 2482.74, 1565.41], ["met5", 0.80, 1565.41], ["met5", 2482.74, 693.79], ["met5", 0.80, 693.79], ["met5", 2482.74, 905.57], ["met5", 0.80, 905.57], ["met5", 2482.74, 893.57], ["met5", 0.80, 893.57], ["met5", 2482.74, 21.95], ["met5", 0.80, 21.95], ["met5", 2482.74, 1558.92], ["met5", 0.80, 1558.92], ["met5", 2482.74, 1500.12], ["met5", 0.80, 1500.12], ["met5", 2482.74, 1441.32], ["met5", 0.80, 1441.32], ["met5", 2482.74, 1382.52], ["met5", 0.80, 1382.52], ["met5", 2482.74, 1323.72], ["met5", 0.80, 1323.72], ["met5", 2482.74, 1264.92], ["met5", 0.80, 1264.92], ["met5", 2482.74, 1206.12], ["met5", 0.80, 1206.12], ["met5", 2482.74, 1147.32], ["met5", 0.80, 1147.32], ["met5", 2482.74, 1088.52], ["met5", 0.80, 1088.52], ["met5", 2482.74, 1029.72], ["met5", 0.80, 1029.72], ["met5", 2482.74, 970.92], ["met5", 0.80, 970.92], ["met5", 2482.74, 912.12], ["met5", 0.80, 912.12], ["met5", 2482.74, 853.32], ["met5", 0.80, 853.32], ["met5", 2482.74, 794.52], ["met5", 0.80, 794.52], ["met5", 2482.74, 735.72], ["met5", 0.80, 735.72], ["met5", 2482.74, 676.92], ["met5", 0.80, 676.92], ["met5", 2482.74, 618.12], ["met5", 0.80, 618.12], ["met5", 2482.74, 559.32], ["met5", 0.80, 559.32], ["met5", 2482.74, 500.52], ["met5", 0.80, 500.52], ["met5", 2482.74, 441.72], ["met5", 0.80, 441.72], ["met5", 2482.74, 382.92], ["met5", 0.80, 382.92], ["met5", 2482.74, 324.12], ["met5", 0.80, 324.12], ["met5", 2482.74, 265.32], ["met5", 0.80, 265.32], ["met5", 2482.74, 206.52], ["met5", 0.80, 206.52], ["met5", 2482.74, 147.72], ["met5", 0.80, 147.72], ["met5", 2482.74, 88.92], ["met5", 0.80, 88.92], ["met5", 2482.74, 30.12], ["met5", 0.80, 30.12]]
+sources.VGND = [["met5", 2482.74, 1580.81], ["met5", 0.80, 1580.81], ["met5", 2482.74, 1568.81], ["met5", 0.80, 1568.81], ["met5", 2482.74, 697.19], ["met5", 0.80, 697.19], ["met5", 2482.74, 902.17], ["met5", 0.80, 902.17], ["met5", 2482.74, 890.17], ["met5", 0.80, 890.17], ["met5", 2482.74, 18.55], ["met5", 0.80, 18.55], ["met5", 2482.74, 1529.52], ["met5", 0.80, 1529.52], ["met5", 2482.74, 1470.72], ["met5", 0.80, 1470.72], ["met5", 2482.74, 1411.92], ["met5", 0.80, 1411.92], ["met5", 2482.74, 1353.12], ["met5", 0.80, 1353.12], ["met5", 2482.74, 1294.32], ["met5", 0.80, 1294.32], ["met5", 2482.74, 1235.52], ["met5", 0.80, 1235.52], ["met5", 2482.74, 1176.72], ["met5", 0.80, 1176.72], ["met5", 2482.74, 1117.92], ["met5", 0.80, 1117.92], ["met5", 2482.74, 1059.12], ["met5", 0.80, 1059.12], ["met5", 2482.74, 1000.32], ["met5", 0.80, 1000.32], ["met5", 2482.74, 941.52], ["met5", 0.80, 941.52], ["met5", 2482.74, 882.72], ["met5", 0.80, 882.72], ["met5", 2482.74, 823.92], ["met5", 0.80, 823.92], ["met5", 2482.74, 765.12], ["met5", 0.80, 765.12], ["met5", 2482.74, 706.32], ["met5", 0.80, 706.32], ["met5", 2482.74, 647.52], ["met5", 0.80, 647.52], ["met5", 2482.74, 588.72], ["met5", 0.80, 588.72], ["met5", 2482.74, 529.92], ["met5", 0.80, 529.92], ["met5", 2482.74, 471.12], ["met5", 0.80, 471.12], ["met5", 2482.74, 412.32], ["met5", 0.80, 412.32], ["met5", 2482.74, 353.52], ["met5", 0.80, 353.52], ["met5", 2482.74, 294.72], ["met5", 0.80, 294.72], ["met5", 2482.74, 235.92], ["met5", 0.80, 235.92], ["met5", 2482.74, 177.12], ["met5", 0.80, 177.12], ["met5", 2482.74, 118.32], ["met5", 0.80, 118.32], ["met5", 2482.74, 59.52], ["met5", 0.80, 59.52]]
