@@ -82,7 +82,8 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - serious
      - The datapath region is sized from the per-module areas of the first
        synthesis, at a local density of at most 55%. The placement of
-       layout-16 reaches 58.4%, which stays open.
+       layout-18 (release 1.1) reaches 56.6%, and layout-16 (release 1.0)
+       58.4%, which stays open.
      - trial synthesis record, CI placement check
    * - DR-11
      - The gap between columns 3 and 4 is oversubscribed at 50 um.

@@ -5,8 +5,9 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-16 (Gibli-EQ run records, Layout 16), which a
-clean checkout rebuilds (Sign-off from a clean checkout). Each
+The figures come from layout-18 (Gibli-EQ run records, Layout 18), the
+layout of release 1.1, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Each
 figure of the layout names its run and is given only once, so a new layout
 changes only the tables that carry it.
 
@@ -38,7 +39,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-16)
+.. list-table:: Clock latency (layout-18)
    :header-rows: 1
 
    * - clock
@@ -47,28 +48,28 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.80
-     - 5.05
+     - 5.60
+     - 5.96
    * - ``clk``
      - tt_025C_1v80
      - not measured
-     - 2.78
+     - 3.26
    * - ``clk``
      - ff_n40C_1v95
-     - 1.82
-     - 1.85
+     - 2.11
+     - 2.16
    * - ``axi_clk``
      - ss_100C_1v60
-     - 4.76
-     - 4.98
+     - 5.57
+     - 5.87
    * - ``axi_clk``
      - tt_025C_1v80
      - not measured
-     - 2.76
+     - 3.24
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 1.82
-     - 1.84
+     - 2.11
+     - 2.15
 
 The insertion delay is the project's clock report on the layout after the
 tree is built, with wires estimated from the placement. It runs at ss and ff
@@ -185,7 +186,7 @@ regenerate them from the project root:
 
 .. begin generated pin table
 
-.. list-table:: Outline (layout-16, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Outline (layout-18, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - area
@@ -193,15 +194,15 @@ regenerate them from the project root:
      - y (um)
      - size (um)
    * - die
-     - 0.00 to 2,465.14
-     - 0.00 to 1,612.96
-     - 2,465.14 x 1,612.96
+     - 0.00 to 2,483.54
+     - 0.00 to 1,599.36
+     - 2,483.54 x 1,599.36
    * - core (rows)
-     - 10.12 to 2,455.02
-     - 16.32 to 1,596.64
-     - 2,444.90 x 1,580.32
+     - 10.12 to 2,473.42
+     - 16.32 to 1,583.04
+     - 2,463.30 x 1,566.72
 
-.. list-table:: Pins (layout-16, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Pins (layout-18, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - interface
@@ -231,42 +232,42 @@ regenerate them from the project root:
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,420.75
+     - x = 2,419.83
    * - register reset
      - ``axi_rst_n``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,414.31
+     - x = 2,421.67
    * - cell stream
      - ``cell_*``
      - 66
      - west
      - met3
      - 0.800 x 0.300
-     - y = 717.74 to 908.14
+     - y = 715.70 to 873.46
    * - prior stream
      - ``prior_*``
      - 50
      - east
      - met3
      - 0.800 x 0.300
-     - y = 704.82 to 893.18
+     - y = 704.82 to 872.78
    * - equalized stream
      - ``eq_*``
      - 42
      - east
      - met3
      - 0.800 x 0.300
-     - y = 813.62 to 908.14
+     - y = 859.18 to 894.54
    * - AXI4-Lite slave
      - ``s_axi_*``
      - 98
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,359.11 to 2,454.79
+     - x = 2,359.11 to 2,473.19
    * - interrupt
      - ``irq``
      - 1
@@ -280,21 +281,21 @@ regenerate them from the project root:
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,385.33 to 2,447.43
+     - x = 2,382.57 to 2,466.29
    * - power
      - ``VPWR``
-     - 40 straps
+     - 33 straps
      - west and east
      - met5
      - 1.600 wide
-     - y = 21.95 to 1,591.01
+     - y = 21.95 to 1,577.41
    * - ground
      - ``VGND``
-     - 39 straps
+     - 32 straps
      - west and east
      - met5
      - 1.600 wide
-     - y = 18.55 to 1,594.41
+     - y = 18.55 to 1,580.81
 
 .. end generated pin table
 
@@ -314,7 +315,7 @@ strap at one end only, or leaves a strap open, is not covered by it.
 
 The straps stand in pairs at a regular pitch, with further pairs over the
 north and south ends of the macros, where the macros' rings lie. The
-regular pitch is 50 um (power grid stage of layout-16). Signals use met1 to
+regular pitch is 58.8 um (power grid stage of layout-18). Signals use met1 to
 met4 and have no wire on met5, so the rest of met5 over the block is free
 for the chip's east-west wires.
 
@@ -325,7 +326,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-16 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-18 sign-off)
    :header-rows: 1
 
    * - figure
@@ -337,11 +338,11 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 122.8 mW, of which 65.1 mW in the SRAMs
+     - 126.7 mW, of which 65.1 mW in the SRAMs
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.74% (13.2 mV)
+     - 0.87% (15.6 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 

@@ -259,9 +259,9 @@ Metal stack and power grid
      - none
      - the met5 straps, fed at their west and east ends
 
-The sky130 grid stage of layout-16 printed a met4 pitch of 114.2 um (four
-straps to a column) and a met5 pitch of 50 um, with 1.6 um straps on both
-layers. Rotated, each sky130
+The sky130 grid stage of layout-18 printed a met4 pitch of 114.2 um (four
+straps to a column) and a met5 pitch of 58.8 um, with 1.6 um straps on both
+layers (layout-16, in release 1.0: 114.2 um and 50 um). Rotated, each sky130
 macro's met4 ring sides run east to west, parallel to met5, so the grid adds
 a met5 pair over the ring bands at each end of every macro. The
 specification, section Power grid, gives the reasons.
@@ -272,24 +272,26 @@ Floorplan
 Only the sky130 block has a floorplan. The macros stand in two rows of five,
 rotated so that they are 416.54 um wide, with the north row R90 and the
 south row MYR90. The outline is derived from the synthesis at 45% starting
-utilization and a die aspect of 1.53:1, as the specification, section
-Floorplan, explains. Layout-16's floorplan stage printed these sizes:
+utilization and a die aspect of 1.553:1, as the specification, section
+Floorplan, explains; the north prior macro stands 12 um below the core
+edge. Release 1.0 (layout-16) had 1.53:1. Layout-18's floorplan stage
+printed these sizes:
 
-.. list-table:: Floorplan (layout-16)
+.. list-table:: Floorplan (layout-18)
    :header-rows: 1
 
    * - item
      - value
    * - core
-     - 2,444.90 x 1,580.32 um
+     - 2,463.30 x 1,566.72 um
    * - die
-     - 2,465.14 x 1,612.96 um
+     - 2,483.54 x 1,599.36 um
    * - channel between the rows
-     - 214.12 um
+     - 200.52 um, and 188.52 um between the prior macros
    * - column gaps
      - 60.02, 40.24 and 40.24 um, and 120.28 um before the prior column
    * - east strip
-     - 101.42 um
+     - 119.82 um
 
 The sky130 floorplan does not carry over to IHP. There the two macro types
 differ in size, and every signal pin of both lies on one face.
@@ -384,6 +386,10 @@ netlist, and compares the two output traces line by line. Its failing case,
    * - Sign-off from a clean checkout
      - 15c1e1b
      - ``final.v`` of layout-16, rebuilt from the clean checkout
+     - all 20,460 lines agree, and the altered trace fails
+   * - Sign-off from a clean checkout (release 1.1)
+     - 7fcb300
+     - ``final.v`` of layout-18, rebuilt from the clean checkout
      - all 20,460 lines agree, and the altered trace fails
 
 The comparison shows that the two netlists give the same output trace on

@@ -282,31 +282,38 @@ script prints the derivation, which at Q = 3 gives:
    * - free core at 45%
      - 905,607 um\ :sup:`2`
    * - macros and their keep-outs inside the core
-     - 2,957,949 um\ :sup:`2`
+     - 2,953,683 um\ :sup:`2`
    * - core
-     - 3,863,556 um\ :sup:`2`, 2,444.9 x 1,580.3 um
+     - 3,859,291 um\ :sup:`2`, 2,463.3 x 1,566.7 um
    * - die, with 10 um margins east and west and 16 um north and south
-     - 2,465.1 x 1,613.0 um, 1.53:1
+     - 2,483.5 x 1,599.4 um, 1.553:1
    * - channel between the rows
-     - 214 um
+     - 200.5 um, and 188.5 um between the prior macros
    * - column gaps
      - 60 um, 40 um, 40 um, and 120 um before the prior column
    * - east strip
-     - 101 um
+     - 120 um
 
-The aspect ratio of the die is 1.53:1 rather than 1.6:1. The two macro rows
-are 1,366 um tall, so at 45% starting utilization the channel is 214 um at
-1.53:1 and 173 to 184 um at 1.6:1, where three floorplans overflowed the
+The aspect ratio of the die is 1.553:1, at the foot of the band of 1.55:1
+to 1.65:1, rather than 1.6:1. The two macro rows are 1,366 um tall, so at
+45% starting utilization the channel is 214 um at 1.53:1, 200.5 um at
+1.553:1 and 173 to 184 um at 1.6:1, where three floorplans overflowed the
 global route (``runs/layout-16.rst``). 1.6:1 routes only at about 40%
-starting utilization. The north and south die margins are 16 um, without
-rows, and carry the request buses of the stores from gap to gap.
+starting utilization. Release 1.0 had 1.53:1; release 1.1 has 1.553:1
+(``runs/layout-18.rst``). The north and south die margins are 16 um,
+without rows, and carry the request buses of the stores from gap to gap.
 The macros (683.1 x 416.5 um, 2.85 mm\ :sup:`2`
 together) stand in two rows of five, rotated so that they are 416.5 um wide.
 The north row is R90 and the south row MYR90, so each macro's port-0 data
 pins lie on its east face near the channel, its port-0 control pins face the
 channel, and a prior macro's ``dout1`` faces west. The macros are flush with
-the north and south core edges, except the prior macros, which stand 20 um
-off them, and a channel of 214 um runs west to east between the rows.
+the north and south core edges, except the north prior macro, which stands
+12 um below the north edge, and a channel of 200.5 um runs west to east
+between the rows. The register block sits west of the north prior macro
+and the AXI pins east of it, so 107 nets cross above it; the 16 um die
+margin carries about 70 tracks there, and the 12 um corridor without rows
+adds about 50. Flush, 40 of those nets went round through the channel with
+over 2 mm of wire. Between the prior macros the channel is 188.5 um.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +334,8 @@ column. Each bank's read flip-flops sit beside its pins, and the read buses
 join eastward with a register stage every column. The canceller and MMSE
 (about 70% of the cells) were planned for the east part of the channel, the
 wide gap between columns 3 and 4 and the east strip, at a local density of
-at most 55%. As placed (layout-16), the canceller fills the whole channel
-from the loader to the prior column, and that region reaches 58%. The MMSE
+at most 55%. As placed (layout-18), the canceller fills the whole channel
+from the loader to the prior column, and that region reaches 56.6%. The MMSE
 takes the south half of the gap before the prior column, and the register
 block its north end. The narrow gaps are held to 15% to 25% of cells during
 global placement, so that they keep their vertical tracks for the SRAM
@@ -508,7 +515,14 @@ holds the canceller's cell side. The baseline at 1.551:1, with flush prior
 macros and the strip held to 40% beside the channel, reached detailed
 routing and the ECO but began its detailed routes with 3 and 309 tracks
 over, and sign-off failed its ECO on setup and slew at the coefficient
-loads of the sequencer. The build therefore stays at 1.53:1. The write and far read-address wires of the corner
+loads of the sequencer. Layout-18 (``runs/layout-18.rst``) mended those
+causes in the flow (hold delay on the crossing paths placed where setup
+allows, a full route after the routed hold repair, detours routed again
+first, an ECO in rounds on its own extraction), moved the north prior macro
+12 um below the core edge for the wires that cross above it, and signed off
+at 1.553:1. That is the outline of release 1.1. Its global routes before
+detailed routing still have 9 and 12 tracks over, so the aim of a route
+with no overflow is not met (``signoff/pending``). The write and far read-address wires of the corner
 arrangement are full-cycle paths. By estimate their unbuffered length adds
 under 1 ns against the 5 ns of slack that the same paths have in the 1.0
 layout, so it costs no pipeline stage.

@@ -38,3 +38,18 @@ layout-17,2026-12-25,b9f1989,cts,0.232,0.000,0.070,,,511552,56.5,
 layout-17,2026-12-25,b9f1989,route,-1.149,-15.512,0.120,309,0,530351,58.6,364 macro feed buffers; 5 tracks over at the stage's first global route; 3 and 309 at the global routes before the two detailed routes; misses on axi_clk to clk coefficient loads
 layout-17,2026-12-25,b9f1989,eco,0.012,0.000,0.106,,0,532756,58.8,207 cells added and 50 resized; flow figures on its own extraction
 layout-17,2026-12-25,b9f1989,signoff,-0.149,,,,,,,sign-off of the ECO database failed on setup (4 endpoints) and slew (64 pins at ss) at the coefficient loads; stopped before drc (runs/excerpts/signoff-layout17.txt)
+layout-18-b1,2026-12-25,f08a04c,route,0.710,0.000,0.122,257,0,,,layout-17 placement with crossing hold delays (152 cells at the tree stage); 8 and 29 tracks over before the first detailed route; 257 after the routed hold repair with the incremental route (50 and 150 rounds asked: same)
+layout-18-full,2026-12-25,f08a04c,route,0.258,0.000,0.118,2,0,533523,58.9,flush prior macros at 1.551:1; full route after the routed hold repair: 1 and 2 tracks over; 40 nets detoured 2.2 to 2.8 mm over the north prior macro
+layout-18-full,2026-12-25,f08a04c,signoff,,,,,,,,"route's sign-off: slack passed, 164 slew pins at ss on detoured nets; three ECO rounds added 196, 194 and 190 cells without converging"
+layout-18-mouth-40,2026-12-25,f08a04c,route,0.203,0.000,,76,,,,"floorplan trial, channel held to 40% before each gap mouth; 5 tracks at placement (0 and 1 without it)"
+layout-18-pins-gap,2026-12-25,fcc1ffe,route,0.508,0.000,0.052,2516,0,,,"AXI, reset, scan pins over the gap before the prior column; 2,622 tracks at placement"
+layout-18-north-12,2026-12-25,fcc1ffe,route,,,,12,0,,,"north prior macro 12 um down; 1 track at placement, 12 and 12 before the detailed routes; 4 detoured nets; ECO on own extraction 45, 3, 0 cells"
+layout-18-north-8,2026-12-25,ba8f67c,route,0.684,,,16,0,,,"north prior macro 8 um down; 14 tracks at placement, 7 and 16 before the detailed routes; 2 detoured nets"
+layout-18-north-16,2026-12-25,ba8f67c,route,0.504,,,31,0,,,"north prior macro 16 um down; 1 track at placement, 23 and 31 before the detailed routes; 1 detoured net"
+layout-18-pins-prior-west,2026-12-25,ba8f67c,route,,,,932,0,,,"AXI, reset, scan pins over the north prior macro's west 150 um; 904 tracks at placement"
+layout-18-north-9,2026-12-25,bcf3be6,place,,,,64,,,,"north prior macro 9.04 um down, edges 0.8 um above the gcell grid; 64 tracks at placement in the margin above it"
+layout-18,2026-12-25,bcf3be6,place,0.284,0.000,0.347,1,,488575,54.0,"1.553:1, north prior macro 12 um down; 1 track over at its channel corner; starting utilization 45.3%; datapath region 56.6%"
+layout-18,2026-12-25,bcf3be6,cts,0.321,0.000,0.055,,,517158,57.1,14 AXI clock delay cells
+layout-18,2026-12-25,bcf3be6,route,0.112,0.000,0.095,12,0,544129,60.1,"9 tracks over before the first detailed route (its first call left 44 violations at the prior macros' corners, the second none), 12 before the last; 14 detoured nets routed again, 2 left"
+layout-18,2026-12-25,bcf3be6,eco,0.068,0.000,0.095,,0,544607,60.1,"four rounds: 69, 18, 8, 1 cells added; figures on its own extraction"
+layout-18,2026-12-25,bcf3be6,signoff,0.173,0.000,0.074,,0,,,"SIGNOFF PASS gibli_eq: 29 passed, on the build (runs/excerpts/signoff-layout18.txt)"

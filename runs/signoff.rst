@@ -1,6 +1,113 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.1 (layout-18)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit 7fcb300 with ``THREADS=8``,
+beside the locked limits and with an empty ``HOME``, in about 45 minutes.
+It built the layout from synthesis to GDS, the ECO included, proved the
+routed netlist against the RTL, ran the sign-off command on both levels,
+wrote and checked the hand-off views, and ran the project's own checks. The
+layout came out the same as the build of layout-18: the same ``final.def``,
+byte for byte, and every sign-off figure equal but the simulator's run time.
+The record check compared the figures with ``runs/signoff.csv`` and passed.
+All 24 steps passed.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
+
+    24 passed, 0 failed
+
+The report lines are in ``runs/excerpts/signoff-7fcb300.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95
+     - 0.173 / 2.203 / 2.954 ns
+   * - setup slack, shift, ss / tt / ff
+     - 7.140 / 8.396 / 8.843 ns
+   * - hold slack, ss / tt / ff (both modes)
+     - 0.397 / 0.178 / 0.074 ns
+   * - clk mean arrival at ss / tt / ff (sign-off)
+     - 5.96 / 3.26 / 2.16 ns
+   * - axi_clk mean arrival at ss / tt / ff (sign-off)
+     - 5.87 / 3.24 / 2.15 ns
+   * - clk insertion delay and skew, ss / ff (own report)
+     - 5.60 / 2.11 ns, 0.383 / 0.216 ns
+   * - axi_clk insertion delay and skew, ss / ff
+     - 5.57 / 2.11 ns, 0.028 / 0.009 ns
+   * - clock skew, port skew, worst clock pin slew (sign-off)
+     - 0.548 ns, 0.308 ns, 98 ps
+   * - die, core
+     - 2,483.5 x 1,599.4 um (3.97 mm\ :sup:`2`, 1.553:1), 2,463.3 x 1,566.7 um
+   * - cells from synthesis, placed cells without fill and taps
+     - 34,898, 50,815
+   * - cell area
+     - 529,998 um\ :sup:`2`
+   * - wire length
+     - 3.35 m
+   * - IR drop
+     - 0.87% (15.6 mV)
+   * - power on the sustained workload
+     - 126.7 mW, of which 65.1 mW in the SRAMs and 14.9 mW in the clock
+   * - coverage, lines and branches
+     - 100%, 100%
+   * - mutants, all and control
+     - 100% (30 of 30), 100% (20 of 20)
+   * - routed netlist against the RTL (equivalence checker)
+     - equivalent, 684 of 684 compare points
+   * - IHP reference, cells from synthesis
+     - 54,485
+
+The project's own checks in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``check-power-sources``, and its case
+     - the ``[power]`` sources equal the layout's strap ends; a moved feed fails
+   * - ``check-views``, and its case
+     - 15 passed: the standalone SDC gives sign-off's worst setup and hold
+       within 0.8 ps at every corner and mode; the Liberty models' port
+       slacks lie within 14.8 ps of the flat run's (tolerance 50 ps)
+   * - ``check-floorplan``, and its case
+     - pass: die aspect 1.553 (1.55 to 1.65), starting utilization 45.3%,
+       pins on their edges; the datapath density (56.6%) open as listed in
+       ``signoff/pending``
+   * - ``check-congestion``, and its case
+     - 1 track over at placement, 9 before the first detailed route and 12
+       before the last, open as listed; the case fails under an unlisted key
+   * - ``clock-report``, and its case
+     - pass
+   * - ``four-state``, and its case
+     - 144 samples of 11 control outputs, none unknown
+   * - ``scan-shift``, and its case
+     - pass, all eight chains
+   * - ``ihp-bench``
+     - 12 passed
+   * - ``trace-compare``, and its case
+     - the IHP and routed sky130 traces agree on all 20,460 lines
+   * - ``equiv-final-case``
+     - the checker finds the changed gate
+
+Not run here: the layout with other placement seeds, and density fill,
+which the configuration does not ask for.
+
+Release 1.0 (layout-16)
+-----------------------
+
 ``make signoff`` ran on a fresh clone of commit 15c1e1b with
 ``THREADS=8``, beside the locked limits and with an empty ``HOME``. It built
 the layout from synthesis to GDS, the ECO included, proved the routed
@@ -100,8 +207,8 @@ The project's own checks in the same run:
 Not run here: the layout with other placement seeds, and density fill,
 which the configuration does not ask for.
 
-Release 1.0
------------
+Release 1.0 commit
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran again on a fresh clone of commit 6781043, which is
 release 1.0, with the same settings. It rebuilt the same layout, and every

@@ -12,85 +12,106 @@ IHP SG13G2 at 115 MHz is kept as a reference.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit 15c1e1b
-(`runs/signoff.rst`), whose layout is layout-16 (`runs/layout-16.rst`).
+Figures from `make signoff` on a clean checkout of commit 7fcb300
+(`runs/signoff.rst`), whose layout is layout-18 (`runs/layout-18.rst`).
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV | +0.552 ns slack |
-| scan shift, setup at ss (shift) | 20 MHz | +7.605 ns slack |
-| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.114 ns slack |
+| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV | +0.173 ns slack |
+| scan shift, setup at ss (shift) | 20 MHz | +7.140 ns slack |
+| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.074 ns slack |
 | four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles |
 | loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles |
 | port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met |
-| static IR drop, each rail | 3% | 0.74% (13.2 mV) |
+| static IR drop, each rail | 3% | 0.87% (15.6 mV) |
 | cells | about 38,000 (limit 76,000) | 34,887 logic cells at Q = 3 |
-| starting utilization | 45% | 45.7% |
-| outline | rectangular, about 1.6:1 | die 2,465.1 x 1,613.0 um, 1.53:1 (open) |
-| die area, set at RTL freeze | at most 4.10 mm² | 3.98 mm² |
+| starting utilization | 45% | 45.3% |
+| outline | rectangular, about 1.6:1; 1.55:1 to 1.65:1 in the specification | die 2,483.5 x 1,599.4 um, 1.553:1 |
+| die area, set at RTL freeze | at most 4.10 mm² | 3.97 mm² |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 |
+| pins | on their specified edges | cell stream west, prior and eq streams east, clocks, AXI, reset and scan north |
 | DRC, LVS, antennas | clean | clean |
 | coverage | 90% of lines and branches | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 |
 | routed netlist against the RTL | | proven equal, 684 of 684 compare points |
-| clk latency at ss, tt, ff | | 5.05, 2.78, 1.85 ns (mean arrival) |
-| power on the sustained workload (tt) | | 122.8 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
+| clk latency at ss, tt, ff | | 5.96, 3.26, 2.16 ns (mean arrival) |
+| power on the sustained workload (tt) | | 126.7 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
+| global route before detailed routing | no overflow | 9 and 12 tracks over (open) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of Gibli-EQ is commit 6781043. Its figures come from `make
-signoff` on a clean checkout of commit 15c1e1b, and the commits since then
-change only records and documents. `make signoff` on a clean checkout of
-6781043 itself gave the same figures (`runs/signoff.rst`, section Release
-1.0).
+Release 1.1 of Gibli-EQ is the same netlist (RTL frozen at a58ef9e) with an
+outline of 1.553:1, within the specification's band of 1.55:1 to 1.65:1,
+where release 1.0 (commit 6781043, recorded in `runs/signoff.rst`) had
+1.53:1. Its figures come from `make
+signoff` on a clean checkout of commit 7fcb300; section Release 1.1 of
+`runs/signoff.rst` says whether the release commit itself reproduced them.
 
-- Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 30 passed`,
-  with every project check passing in the same run.
-- Open: the die aspect (1.53:1 against about 1.6:1), the datapath density
-  (58.4% against 55%) and one track of global route overflow before
-  detailed routing, as listed in `signoff/pending` and under Status.
+- Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 29 passed`,
+  with every project check passing in the same run and three items open.
+- Open: the global routes before detailed routing (1 track over at
+  placement, 9 and 12 before the two detailed routes, against none), and
+  the datapath density (56.6% against 55%), as listed in `signoff/pending`
+  and under Status.
+- Changed for the chip: the outline and every pin position (Gibli-EQ
+  integration notes, section Outline and pins), the met5 strap pitch
+  (58.8 um) and the clock latencies. Ports, protocol, latency and
+  registers are unchanged.
 - Handed over: the GDS, LEF abstract, Liberty models at three corners,
   routed netlists, SPEF at three corners and standalone SDC of the block,
   and the IHP reference netlist with its SDC, written by `make views`
   (section Hand-off views), with the integration notes
   (`doc/integration.rst`) and the kit-change record (`doc/kit_change.rst`).
 
+The layout changes from release 1.0 are in the flow (`runs/layout-18.rst`):
+hold delay on the clock-crossing paths goes on the input with the most
+setup slack rather than on the load flip-flop, the design is routed again in
+full after the routed hold repair, nets that went a long way round are
+routed again first, and the ECO runs in rounds on its own extraction. The
+north prior macro stands 12 um below the core edge, so that the wires
+between the register block and the AXI pins cross above it.
+
 ## Status
 
-The sky130 block is signed off: the installed sign-off command gave
-`SIGNOFF PASS gibli_eq` from a clean checkout of commit 15c1e1b, and every
-step of `make signoff` passed, the project's own checks included. The IHP
-reference netlist (54,485 cells at 115 MHz) passes the twelve testbench
-runs, and its output trace on the sustained workload matches the routed
-sky130 netlist's line for line (`make ihp-bench`, `make trace-compare`). The
-IHP configuration is run by the sign-off command with
-`--only lock,design,bench,size` and `--early`, since it is synthesized only.
+The sky130 block is signed off at 1.553:1: the installed sign-off command
+gave `SIGNOFF PASS gibli_eq` from a clean checkout of commit 7fcb300, and
+every step of `make signoff` passed, the project's own checks included. The
+IHP reference netlist passes the twelve testbench runs, and its output trace
+on the sustained workload matches the routed sky130 netlist's line for line
+(`make ihp-bench`, `make trace-compare`). The IHP configuration is run by
+the sign-off command with `--only lock,design,bench,size` and `--early`,
+since it is synthesized only.
 
 The equivalence checker proves the routed netlist after the ECO equal to the
 RTL in functional mode at all 684 compare points: the 85 outputs, the 590
 macro input pins and 9 sequential inputs (`make equiv-final`, a step of
 `make signoff`). Registers are left free and are not paired, so the proof
-covers what the ports and macros see, not each register on its own. The RTL is frozen at
-commit a58ef9e.
+covers what the ports and macros see, not each register on its own. The RTL
+is frozen at commit a58ef9e.
 
 Three items stay open in `signoff/pending`, each shown by the project's own
 checks:
 
-- The die is 1.53:1 rather than about 1.6:1. At 45% starting utilization
-  the two SRAM rows leave a channel of 173 to 184 um at 1.6:1, and three
-  floorplans there overflowed the global route. 1.6:1 routes only at about
-  40% utilization (`runs/layout-16.rst`). A different arrangement, with the
-  prior macros unturned in the east corners around the loop logic (1.63:1),
-  still had 1,155 tracks over after three placements. The released
-  arrangement at 1.551:1 reached detailed routing and the ECO, but with
-  3 and 309 tracks over before its two detailed routes, and sign-off found
-  its coefficient loads 0.149 ns short of setup with 64 pins over the slew
-  limit, so it is recorded and not released (`runs/layout-17.rst`).
-- The datapath region of the placement reaches 58.4% local density against
+- The placement's global route has 1 track over the adjusted capacity at
+  the channel corner of the north prior macro, which stands 12 um into the
+  channel so that 107 nets can cross above the macro. Flush, 40 of them
+  went round through the channel with over 2 mm of wire and the ECO could
+  not buffer them under the slew limit.
+- The global routes before the two detailed routes have 9 and 12 tracks
+  over, along the west face of the prior column where the channel narrows
+  to 188.5 um, and at the macros' corners. Every such edge has free tracks
+  and both detailed routes close with no violation. The aim of starting
+  detailed routing with no overflow is therefore not met; release 1.0 had
+  1 track at each point.
+- The datapath region of the placement reaches 56.6% local density against
   the planned 55%.
-- Each global route before detailed routing has 1 track over the adjusted
-  capacity at one gcell edge, where the channel narrows at the prior macros.
-  The edge has free tracks, and the detailed route closes clean.
+
+The outline of about 1.6:1 itself was tried in other arrangements
+(`runs/layout-16.rst`, `runs/layout-17.rst`): at 1.6:1 the two macro rows
+leave a channel of 173 to 184 um, which overflowed the global route, and an
+arrangement with the prior macros unturned in the east corners (1.63:1)
+still had 1,155 tracks over after three placements. 1.553:1 is the
+nearest outline to 1.6:1 that signed off.
 
 The layout picture colours the cells of each unit. The cells outside the
 units are named by the step that added them: the clock tree, hold buffers,
