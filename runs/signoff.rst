@@ -105,6 +105,19 @@ The project's own checks in the same run:
 Not run here: the layout with other placement seeds, and density fill,
 which the configuration does not ask for.
 
+Release 1.1 commit
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran again on a fresh clone of commit d0a8ea8, which is
+release 1.1, with the same settings, in about 45 minutes. It rebuilt the
+same layout (the same ``final.def``, and a layout picture equal to the
+committed one), and every figure of the README came out equal:
+``SIGNOFF PASS gibli_eq: 30 passed`` with the record check passing, 24 of
+24 steps passed, the views check within the same 0.8 and 14.8 ps, the
+traces equal on all 20,460 lines, and the same three items open. Of the
+sign-off figures only the simulator's run time differs. The report lines
+are in ``runs/excerpts/signoff-d0a8ea8.txt``.
+
 Release 1.0 (layout-16)
 -----------------------
 

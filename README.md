@@ -40,14 +40,16 @@ Figures from `make signoff` on a clean checkout of commit 7fcb300
 
 ## Release 1.1
 
-Release 1.1 of Gibli-EQ is the same netlist (RTL frozen at a58ef9e) with an
-outline of 1.553:1, within the specification's band of 1.55:1 to 1.65:1,
-where release 1.0 (commit 6781043, recorded in `runs/signoff.rst`) had
-1.53:1. Its figures come from `make
-signoff` on a clean checkout of commit 7fcb300; section Release 1.1 of
-`runs/signoff.rst` says whether the release commit itself reproduced them.
+Release 1.1 of Gibli-EQ is commit d0a8ea8: the same netlist (RTL frozen at
+a58ef9e) with an outline of 1.553:1, within the specification's band of
+1.55:1 to 1.65:1, where release 1.0 (commit 6781043, recorded in
+`runs/signoff.rst`) had 1.53:1. Its figures come from `make signoff` on a
+clean checkout of commit 7fcb300, whose layout the release commit keeps;
+the commits since then change only records and documents. `make signoff`
+on a clean checkout of d0a8ea8 itself gave the same figures
+(`runs/signoff.rst`, section Release 1.1 commit).
 
-- Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 29 passed`,
+- Signed off: the flat sky130hd block, `SIGNOFF PASS gibli_eq: 30 passed`,
   with every project check passing in the same run and three items open.
 - Open: the global routes before detailed routing (1 track over at
   placement, 9 and 12 before the two detailed routes, against none), and
@@ -182,7 +184,7 @@ with a pin moved to met4 and AXI budgets that count from the clock pin.
 | `rtl/` | the RTL, one module per file; `rtl/kit/sky130` and `rtl/kit/ihp` hold the kit wrappers |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | constraints by mode (`func`, `shift`) and for the IHP reference |
-| `flow/` | the layout scripts, one per stage |
+| `flow/` | the layout scripts, one per stage, with the settings and the procedures that several stages share |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
 | `doc/` | the specification, the interface, the integration notes, the kit-change record and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
