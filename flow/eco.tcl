@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
 source [file join [file dirname [info script]] detours.tcl]
+source [file join [file dirname [info script]] changes.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -52,10 +53,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Keep the masters of every cell
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 
 # Repair on the routed design
 # Hold is repaired to a smaller margin than in the earlier stages, because
@@ -105,28 +103,6 @@ foreach item [lsort -unique $failed] {
 puts "Antenna feed buffers: $antenna_feeds"
 
 # Legalize the new and resized cells alone
-proc legalize_changes {before} {
-  set block [ord::get_db_block]
-  set locked {}
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      incr added
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  return [list $added $resized]
-}
 lassign [legalize_changes $before] added resized
 puts "ECO cells: $added added, $resized resized"
 
@@ -174,10 +150,7 @@ route_changes
 for {set round 2} {$round <= $eco_rounds} {incr round} {
   puts [format "ECO round %d: %d slew and %d load violations on extracted wires" $round \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LA
 	$(call layout_stage,cts)
 	@grep -h '^Clock gates\|^AXI clock\|^worst slack\|^tns' $(LAYOUT_LOGS)/cts.log
 
-$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl flow/crossing_hold.tcl flow/detours.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: flow/route.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,route)
 	@grep -h '^Macro feed\|^worst slack\|^tns\|^Design area' $(LAYOUT_LOGS)/route.log
 	@grep -h 'Number of violations' $(LAYOUT_LOGS)/route.log | tail -1
@@ -66,7 +66,7 @@ $(ECO_SIGNOFF)/report.json: flow/finish.tcl flow/stream.py $(LAYOUT_COMMON) $(LA
 	@test -d $(ECO_SIGNOFF)/parasitics && test -f $(ECO_SIGNOFF)/antenna/antenna.rpt && test -f $@
 
 $(LAYOUT_DIR)/eco.odb: export ECO_SIGNOFF_DIR = $(ECO_SIGNOFF)
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl flow/detours.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
 	$(call layout_stage,eco)
 	@sed -n '/^Before the fixes/,/^worst slack min/p;/^Antenna feed/p;/^ECO cells/p;/^After the fixes/,/^worst slack min/p' $(LAYOUT_LOGS)/eco.log
 	@mkdir -p $(LAYOUT_LOGS)

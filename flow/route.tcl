@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
 source [file join [file dirname [info script]] detours.tcl]
+source [file join [file dirname [info script]] changes.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -146,10 +147,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_detailed.spef
 read_spef $build_dir/route_detailed.spef
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 set full_reroute [expr {$routed_repair_reroute eq "full"}]
 if {!$full_reroute} {
   global_route -start_incremental
@@ -166,24 +164,7 @@ repair_timing -hold -hold_margin $routed_hold_margin
 if {!$full_reroute} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+lassign [legalize_changes $before] added resized
 puts "Routed hold repair: $added cells added, $resized resized"
 
 # Route again, globally, then in detail
