@@ -3,8 +3,10 @@ Gibli-EQ design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and were given only the requirements and the
-plan. A second review of the plan added the cases R2-1 to R2-6, and a review
-of the corner arrangement for a 1.6:1 outline added R3-1 to R3-6. Each row gives
+plan. A second review of the plan added the cases R2-1 to R2-6, a review
+of the corner arrangement for a 1.6:1 outline added R3-1 to R3-6, and a
+review of the scan test plan (specification, section Test) added R4-1 to
+R4-8. Each row gives
 the failing case, its severity, the change in the plan (or the reason for
 none) and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``); the others are flow and sign-off runs.
@@ -222,3 +224,69 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        met5 straps cross the unturned prior macros and join their ring
        sides where they cross.
      - ``check_power_grid`` in the corner trials, IR drop at sign-off
+   * - R4-1
+     - Shift faults would be marked tied or blocked before the chain test
+       grades them, because scan data pins are dead with ``scan_en`` at 0 in
+       capture.
+     - serious
+     - The shift faults and the shift path are graded first. Every capture
+       holds ``scan_en`` at 0 except the chain test.
+     - ``make atpg`` stops if a scan data pin, scan enable pin or flip-flop
+       output fault is in class UT
+   * - R4-2
+     - With ``test_mode`` fixed at 1, the functional side of the reset bypass
+       would leave the denominator as untestable.
+     - serious
+     - UT proofs leave ``test_mode``, ``scan_en`` and both capture clocks
+       free. Faults untestable only under the protocol are class ND test
+       mode.
+     - fault classes in the ATPG record, ND count for each cause
+   * - R4-3
+     - A search that stops at the SRAMs calls their input logic blocked, and
+       free macro outputs in both machines would make every fault
+       satisfiable.
+     - serious
+     - The fanout search runs through the macros. The faulty machine has its
+       own macro outputs only where the fault reaches that macro.
+     - the ATPG record's count of faults on macro input and clock nets, none
+       in class UT
+   * - R4-4
+     - No pattern targets a fault that is wrongly proven untestable, so
+       running the pattern set over the UT sample can hardly fail.
+     - serious
+     - The UT sample is also proven by the equivalence checker, and a
+       testable fault planted in the sample must fail that proof.
+     - ``make check-patterns`` and its failing case
+   * - R4-5
+     - Solver time limits and another solver release change the aborted
+       faults and so the pattern file's checksum.
+     - serious
+     - Conflict budgets, a pinned python-sat release, pattern blocks formed
+       in fault order.
+     - the pattern file's SHA-256 from two thread counts, in the sign-off
+       record
+   * - R4-6
+     - Counting an unknown value as a mismatch lets a false detection pass
+       the fault-injection check, and a sample by unit can miss the riskier
+       mechanisms.
+     - moderate
+     - A mismatch must show a known wrong value, except for faults that stop
+       a clock. The sample covers each mechanism as well as each unit.
+     - ``make check-patterns``
+   * - R4-7
+     - The integrator cannot apply patterns that pulse ``axi_clk`` alone
+       through the chip's divider, and cannot drive don't-care bits.
+     - moderate
+     - The integration notes require direct test access to every clock,
+       reset, test and scan port. The pattern file gives every driven bit,
+       and the chain description names routed instances with their
+       inversions.
+     - ``make check-views`` and its failing case with two flip-flops swapped
+   * - R4-8
+     - Cells added by placement, repair, hold fixing and the ECO carry no
+       unit path, so the unit table would not add up.
+     - moderate
+     - Flow buffers are counted by name, other cells by hierarchical prefix,
+       the rest as top level. The generator stops if the groups do not add
+       up.
+     - ``make atpg``

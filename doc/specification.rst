@@ -263,6 +263,326 @@ the flip-flops are swapped for scan flip-flops after the floorplan, and the
 chains are stitched by location after global placement. No chain ends on a
 synchronizer's first stage.
 
+Test
+----
+
+The block has full scan (section Clock gating and scan) and is tested for
+stuck-at faults with patterns that the project generates itself from the
+routed netlist after the ECO. This section is the plan of that test: the
+protocol at the ports, the fault model, the classes that every fault ends
+in, and the coverage target.
+
+Protocol
+~~~~~~~~
+
+``test_mode`` is 1 for the whole test. The tester runs cycles of 50 ns
+(20 MHz). In each cycle it applies the inputs at 0 ns, strobes the outputs at
+20 ns and gives each pulsed clock port one pulse, high from 25 ns to 50 ns.
+A clock port that is not pulsed stays low. A pattern has three phases.
+
+#. **Load.** ``scan_en`` = 1. Both ``clk`` and ``axi_clk`` are pulsed in
+   every cycle, for as many cycles as the longest chain has flip-flops. A
+   shorter chain takes its bits in the last cycles of the load, and its
+   ``scan_in`` is driven to 0 before them. During load and unload
+   ``rst_n`` and ``axi_rst_n`` are held at 1 and every other input at 0, so
+   the tester drives a known value in every cycle.
+#. **Capture,** two cycles. In the first, ``scan_en`` falls to 0 and the
+   pattern's primary inputs are applied; no clock is pulsed, so every clock
+   gate's latch settles on its functional enable during the low phase. In
+   the second, the inputs are held, the primary outputs are strobed at
+   20 ns, and one capture pulse is given on the pattern's capture clock:
+   ``clk`` or ``axi_clk``, never both. No pattern pulses both ports, so the
+   order and distance of two capture pulses never arise, and the paths that
+   cross from one domain to the other are tested by the patterns that pulse
+   the receiving domain while the sending flip-flops hold their loaded
+   values.
+#. **Unload.** ``scan_en`` returns to 1 and the chains are shifted out as
+   in the load; the next pattern's load is shifted in at the same time. The
+   bit at ``scan_out`` is strobed before each shift pulse.
+
+The first pattern is the chain test: ``scan_en`` stays 1 in its capture
+cycle and both ports are pulsed, so that it is one long shift of the
+sequence 0, 0, 1, 1 through every chain. A pattern of this kind is marked
+``shift`` in the pattern file. Every other pattern holds ``scan_en`` at 0 in
+its capture cycles. The chip must give the tester direct access to every
+clock, reset, test and scan port of the block in test mode: the patterns pulse
+``axi_clk`` on its own, which the functional divider outside the block
+cannot do.
+
+**Resets.** Both domains reset synchronously, and with ``test_mode`` = 1 the
+bypass mux of each reset synchronizer passes the reset port straight to the
+domain's reset tree. ``rst_n`` and ``axi_rst_n`` are therefore ordinary
+primary inputs of the capture cycle: a pattern that sets one to 0 captures
+the domain's reset values. The synchronizer flip-flops are in the chains and
+are captured like the others, but their output reaches only the functional
+side of the bypass mux, which ``test_mode`` holds off.
+
+**Clock gates.** Every clock gate (sky130 ``sdlclkp``) has its test enable on
+``scan_en``, so it is open during load and unload. In the capture cycle
+``scan_en`` is 0 and the gate passes the capture pulse only when its
+functional enable, computed from the loaded state and the inputs, is 1. A
+flip-flop behind a closed gate keeps its loaded value.
+
+**SRAMs.** The ten macros are black boxes. Their clocks run during the whole
+test, and the values they drive at the capture edge depend on their
+contents, which no pattern sets. Their outputs are therefore unknown (X)
+sources: any expected output or captured bit that depends on them is masked.
+Their inputs are not observed. The macros are not modelled; the faults that
+only their contents could reach or observe stay in the denominator.
+
+The tester time is the pattern count times (longest chain + 2) cycles, plus
+one unload, at 50 ns a cycle.
+
+Fault model
+~~~~~~~~~~~
+
+A fault is a single stuck-at 0 or stuck-at 1 on one signal pin, input or
+output, of one standard cell instance of the routed netlist after the ECO.
+A fault on an input pin acts on that pin alone; a fault on an output pin acts
+on the whole net. Supply pins carry no faults. These cells are left out of
+the fault list, with the counts of the release layout's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - reason
+   * - fill (``fill_1`` to ``fill_8``)
+     - 63,698
+     - no signal pin
+   * - tap (``tapvpwrvgnd_1``)
+     - 11,676
+     - no signal pin
+   * - decap
+     - 0
+     - none in the layout; they have no signal pin
+   * - antenna diode (``diode_2``)
+     - 100
+     - an input pin with no logic function; it cannot change a value
+   * - tie (``conb_1``)
+     - 133
+     - its outputs are constants by design; the pins it drives stay in the
+       list
+   * - inside the SRAM macros
+     - 10 macros
+     - not standard cells; the cells that drive and read the macros' pins
+       stay in the list
+
+Faults are collapsed by equivalence only, and dominance is not used:
+
+* on a net with one load, the driver's output stuck-at *v* is one fault with
+  the load's input stuck-at *v*;
+* an input stuck-at *v* that makes the cell's output the constant *c*, from
+  the cell's Liberty function, is one fault with the output stuck-at *c*
+  (for a single-output cell);
+* on the clock network (from a clock port through buffers, inverters and
+  clock gates to the clock pins), stuck-at 0 and stuck-at 1 on one pin both
+  stop the pulses behind it, and are one fault.
+
+Every figure is given on the full list, where each fault takes the class of
+the collapsed fault that it belongs to, and on the collapsed list.
+
+Each cell is counted in one group. A cell whose name the flow gave it as a
+buffer is counted by that name: clock tree (``clkbuf``, ``clkload``,
+``clkinv``, ``cts``), hold buffers (``hold``, ``crossing_hold``) and repair
+buffers (``rebuffer``, ``load_slew``, ``remap``, ``split``, ``wire``,
+``max_length``, ``max_cap``, ``antbuf``, ``antload``, ``input``,
+``output``), wherever it stands in the hierarchy. Every other cell is counted
+in the unit of its hierarchical prefix (``u_load``, ``u_cell_store``,
+``u_chan_store``, ``u_seq``, ``u_prior_store``, ``u_mapper``,
+``u_canceller``, ``u_mmse`` with its reciprocal, ``u_out``, ``u_regs``, and
+``u_core_rst`` and ``u_axi_rst`` as the reset synchronizers), and a cell with
+no prefix in the top level. The generator stops if a fault has no group or
+the groups do not add up to the totals.
+
+Model of the capture cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator sees the capture cycle as combinational logic, taking each
+cell's function from the kit's Liberty (tt_025C_1v80). Its inputs are the
+loaded flip-flop values, the primary inputs, ``scan_en`` and the capture
+clock of the pattern; ``test_mode`` is the constant 1; the SRAM outputs and
+the tie cells' outputs are X and constants. Its observed points are the
+primary outputs at the strobe and the value that each flip-flop holds after
+the capture pulse. Clock nets carry a pulse or none: a buffer or inverter
+passes it, a clock gate passes it when its enable (``GATE`` or ``SCE``) is 1,
+and a flip-flop without a pulse keeps its loaded value. Values have three
+states, 0, 1 and X, and every gate is evaluated from its Liberty function
+with X as unknown, which is never less pessimistic than the kit's simulation
+models. The model assumes that the load and the unload shift correctly.
+
+The faults that disturb the shift are therefore graded by the chain test
+first, and are never taken to this model:
+
+* a fault on the clock network that stops the pulses of at least one
+  flip-flop: that flip-flop never shifts, and the chain test's sequence,
+  which carries both values through it, comes out wrong;
+* a fault on the shift path of a chain (from ``scan_in`` through buffers
+  and each scan data pin and ``Q`` to the ``scan_out`` gate, and the
+  ``test_mode`` input of that gate stuck at 0): every bit of the chain test
+  passes the faulty pin, and half of them carry the other value;
+* a stuck-at 0 on a ``scan_en`` net or on a scan enable pin (flip-flops and
+  clock gates), which replaces a shift with a functional capture: these are
+  graded by a three-valued simulation of the whole chain test, cycle by
+  cycle from an unknown start, with the faulty machines in parallel, and
+  count as detected only where an output bit is known in both machines and
+  differs.
+
+Classes
+~~~~~~~
+
+Every fault ends in exactly one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - meaning
+     - proof
+   * - DT detected
+     - a pattern makes a strobed output or a captured bit known and
+       different in the good and the faulty machine; the first such pattern
+       is named
+     - fault simulation; for the chain test, the rules above
+   * - UT tied
+     - the stuck value is the constant that a tie cell puts on the net
+     - constant propagation through the netlist
+   * - UT blocked
+     - no path from the fault to an observed point or an SRAM pin is left
+       once the tie cells' constants are applied
+     - a structural search of the fault's fanout after constant propagation
+   * - UT redundant
+     - a path exists, but no input values make the fault visible, whatever
+       the SRAMs return
+     - the SAT solver returns unsatisfiable for the fault with the inputs,
+       the SRAM outputs and the test controls free, as set out below
+   * - ND SRAM shadow
+     - the fault can be made visible only through values that the SRAMs
+       return, or observed only at their inputs
+     - the SAT solver returns unsatisfiable with the SRAM outputs X, and
+       satisfiable with them free
+   * - ND shift
+     - a shift fault that the chain test does not show as known and wrong
+     - the chain-test simulation
+   * - ND aborted
+     - the solver ran out of its time limit, or gave no answer
+     - none; counted as not detected
+
+A fault is put in class UT only where no test of any protocol could detect
+it: the tie cells are the only constants, and ``test_mode``, ``scan_en`` and
+both capture clocks are free in the solver's proof. Each SRAM's outputs are
+free, and the faulty machine has its own copy of one macro's outputs only
+where the fault reaches that macro's inputs or clock. A fault that is
+untestable only because the protocol holds ``test_mode`` at 1 and
+``scan_en`` at 0 is in class ND, with its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - meaning
+     - proof
+   * - ND test mode
+     - the fault is untestable with ``test_mode`` = 1 and ``scan_en`` = 0 in
+       capture, and testable with them free (the functional side of the
+       reset bypass, for example)
+     - the two solver results
+
+The fault's fanout is searched through the SRAMs: a fault that reaches a
+macro's inputs or clock is never blocked, and a fault on a clock branch that
+reaches only macros is in class ND SRAM shadow. The shift faults and the
+faults on the shift path are graded before the tied and blocked faults are
+marked, and the generator stops if any fault on a scan data pin, scan enable
+pin or flip-flop output ends in class UT.
+
+Test coverage is DT / (all - UT). Fault coverage is DT / all.
+
+Target
+~~~~~~
+
+Stuck-at test coverage of at least 98%, on both the full and the collapsed
+list, with fault coverage reported beside it. Coverage is also given for each
+unit (loader, cell and channel stores, sequencer, prior store, soft mapper,
+canceller, MMSE, output FIFO, registers), sorted by instance name, and for the
+clock tree, hold buffers and repair buffers, sorted by the names that the
+flow gives them.
+
+Generator
+~~~~~~~~~
+
+#. Read the routed netlist and the kit's Liberty; build the capture model and
+   the fault list; collapse it; mark the tied and blocked faults.
+#. Grade the shift faults with the chain test.
+#. Fault-simulate random patterns, 64 at a time in each machine word, in a
+   three-valued, bit-parallel simulator written in C (compiled with -O2 and
+   no -march=native) with a fixed thread count and a fixed seed, one fault at
+   a time through its fanout cone, and drop each fault at its first
+   detection. Stop when a block of patterns detects fewer than a set number
+   of new faults.
+#. Take each remaining fault to a SAT solver (python-sat, pinned to one
+   release, with the CaDiCaL solver) in a dual-rail encoding, so that the X
+   of the SRAM outputs is kept. Each call has a conflict budget, not a time
+   limit, so that a loaded machine gives the same answers. Fill the bits that
+   the test leaves free at random, pack tests whose set bits agree into one
+   pattern, and fault-simulate each new block of patterns against all
+   remaining faults.
+#. Give every fault its class and write the pattern file, the fault list with
+   classes and named patterns, and the coverage report.
+
+Every random choice comes from the fixed seed, and the work is split over a
+fixed number of threads with results merged in fault order, and the pattern
+blocks are formed in fault order, so a rerun writes the same files at any
+thread count.
+
+Proof that the patterns work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The gate simulator of the scan shift check runs every pattern on the
+  routed netlist with the kit's cell models and the SRAM's simulation
+  model, under the protocol above, and compares every strobed bit that the
+  file does not mask. Every pattern must match.
+* A sample of at least 100 faults in class DT, drawn with a fixed seed from
+  every unit and from the clock tree, hold and repair buffers, is forced one
+  at a time in a copy of the netlist (an input pin disconnected and tied to
+  the stuck value, or an output pin's net driven by it), and each must make
+  its named pattern mismatch when that pattern is run alone. The sample
+  also covers every mechanism: the chain test, the shift faults, clock gate
+  enables, resets, ``axi_clk`` captures and flip-flop outputs. A mismatch
+  must show a known wrong value. An unknown value where a known one is
+  expected is accepted only for a fault that stops a clock, since the
+  stopped flip-flop holds a constant that the chain test's sequence cannot
+  match.
+* A smaller sample of faults in class UT runs over the whole pattern set,
+  and none may cause a mismatch. Because no pattern targets these faults,
+  the same sample is also proven untestable by the equivalence checker,
+  which compares the netlist with the faulty copy with the flip-flops
+  matched, the macro pins cut and every input free. A testable fault
+  planted in the sample must make that proof fail.
+* ``make check-patterns`` also runs a copy of the pattern file with one
+  expected bit flipped, and must see it fail.
+
+Pattern file
+~~~~~~~~~~~~
+
+A text file with a header and one block for each pattern. Lines starting
+with ``#`` are comments. The header gives the format version, the protocol
+(cycle, strobe and pulse times, the settings held constant), the chains (name,
+``scan_in`` and ``scan_out`` bits, length, clock), and the order of the primary
+inputs and outputs. Each pattern block gives its number, its kind
+(``capture`` or ``shift``), its capture clock, the load string of each chain,
+the primary inputs, the expected primary outputs, and the expected unload
+string of each chain. Strings use 0, 1 and X (masked). A chain string lists
+the flip-flops in shift order, the one next to ``scan_out`` first: the load
+string's first bit is the one shifted in first, and the unload string's first
+bit is the one strobed first. Strings hold port values, so an inversion on
+the shift path is already applied. The file gives a value for every bit that
+the tester drives. The chain description lists, for each chain, its ports,
+length and clock, and its flip-flops by routed instance name in the same
+order, each with the inversion between it and ``scan_out``. ``make
+check-views`` traces the chains in the routed netlist through buffers and
+inverters and compares them with the description.
+
 Floorplan
 ---------
 
