@@ -98,6 +98,17 @@ equiv-ihp: build/gibli_eq_ihp/synth/gibli_eq.v
 
 .PHONY: synth synth-ihp synth-trial equiv equiv-ihp
 
+# Equivalence of the routed netlist with a faulty copy of itself (scripts/prove_untestable.py)
+# {dir} is the run folder, with both copies in its in/ folder. Nothing is held constant, so test_mode
+# and scan_en stay free, and the macros are cut at their pins. Only exit 0 is a proof.
+FAULT_EQUIV_BUDGET ?= 170
+FAULT_EQUIV_LIB_FILES = $(realpath $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB))
+FAULT_EQUIV = cd {dir} && sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(FAULT_EQUIV_LIB_FILES),'$(lib)'))|" \
+  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(FAULT_EQUIV_BUDGET)|" $(CURDIR)/tools/fault_equiv.yaml > job.yaml && \
+  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  python3 $(CURDIR)/tools/fault_equiv_report.py $$status report.json result; exit $$status; }
+export FAULT_EQUIV
+
 # Simulator command lines for the project's own checks ({files} and {top} are filled in by the scripts)
 SIM_FOUR_STATE = $(SIM) sim --threads $(THREADS) --seed 1 -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
 SIM_RANDOM_START = $(SIM) sim --threads $(THREADS) --seed 1 --two-state=random:1 --two-state-module gibli_eq -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
