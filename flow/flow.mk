@@ -199,20 +199,25 @@ VIEW_IHP_NETLIST := build/gibli_eq_ihp/synth/gibli_eq.v
 VIEW_ENV = BUILD_DIR=$(VIEW_LAYOUT_DIR) SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR)
 
 # Run one part of the view script into its log
+# A failed part removes every layout view, so that the next make runs all parts again.
 define view_part
 	@echo "views: $(1), log in $(VIEW_WORK_DIR)/$(1).log"
 	@$(VIEW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(PNR) flow/views.tcl > $(VIEW_WORK_DIR)/$(1).log 2>&1 \
-		|| (tail -30 $(VIEW_WORK_DIR)/$(1).log; exit 1)
+		|| (tail -30 $(VIEW_WORK_DIR)/$(1).log; rm -f $(VIEW_LAYOUT_FILES); exit 1)
 endef
 
 $(VIEW_SIGNOFF_DIR)/report.json:
 	@echo "views: $@ is missing, run make signoff-sky130 on the layout first"
 	@exit 1
 
-$(HANDOFF_DIR)/SHA256SUMS: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON) $(VIEW_SIGNOFF_DIR)/report.json \
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LAYOUT_FILES := $(addprefix $(HANDOFF_DIR)/gibli_eq,.gds .lef .v _pg.v _func.sdc _shift.sdc _ihp.v _ihp.sdc \
+	$(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_func_%.lib))
+
+$(VIEW_LAYOUT_FILES) &: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON) $(VIEW_SIGNOFF_DIR)/report.json \
 		constraints/gibli_eq_func.sdc constraints/gibli_eq_shift.sdc constraints/gibli_eq_ihp.sdc $(VIEW_IHP_NETLIST) $(SRAM_LIB)
 	@mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
-	@rm -f $@
+	@rm -f $(VIEW_LAYOUT_FILES) $(HANDOFF_DIR)/SHA256SUMS
 	$(call view_part,layout,VIEW_PART=layout)
 	$(call view_part,sdc_func,VIEW_PART=sdc VIEW_MODE=func)
 	$(call view_part,sdc_shift,VIEW_PART=sdc VIEW_MODE=shift)
@@ -220,6 +225,21 @@ $(HANDOFF_DIR)/SHA256SUMS: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON
 	$(call view_part,model_tt_025C_1v80,VIEW_PART=model VIEW_CORNER=tt_025C_1v80)
 	$(call view_part,model_ff_n40C_1v95,VIEW_PART=model VIEW_CORNER=ff_n40C_1v95)
 	$(call view_part,ihp,VIEW_PART=ihp IHP_NETLIST=$(VIEW_IHP_NETLIST) IHP_LIBS="$(IHP_CELLS) $(IHP_SRAM_LIBS)")
+
+# Copy the scan test files of make atpg
+# They are copied apart from the layout views, so that a new pattern set does
+# not run the view parts again.
+ATPG_DIR ?= build/atpg
+VIEW_SCAN_FILES := $(addprefix $(HANDOFF_DIR)/,gibli_eq.patterns gibli_eq.chains gibli_eq.coverage)
+
+$(VIEW_SCAN_FILES): $(HANDOFF_DIR)/%: $(ATPG_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/SHA256SUMS
+	@echo "views: copying $< to $(HANDOFF_DIR)"
+	@cp $< $@.new && mv $@.new $@
+
+# List the checksums of every view
+$(HANDOFF_DIR)/SHA256SUMS: $(VIEW_SCAN_FILES) $(VIEW_LAYOUT_FILES)
 	@cd $(HANDOFF_DIR) && sha256sum gibli_eq* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "views: written to $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l gibli_eq* | awk '{printf "  %-36s %12d bytes\n", $$9, $$5}'
@@ -230,8 +250,8 @@ views: $(HANDOFF_DIR)/SHA256SUMS
 check-views: $(HANDOFF_DIR)/SHA256SUMS
 	@$(VIEW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(VIEW_WORK_DIR)/check OPENROAD="$(OPENROAD)" scripts/check_views.sh
 
-# See the check fail on views with a pin on the wrong layer and AXI budgets
-# that count from the clock pin
+# See the check fail on views with a pin on the wrong layer, AXI budgets
+# that count from the clock pin and two flip-flops swapped in a scan chain
 VIEW_CASE_DIR := $(VIEW_WORK_DIR)/views_misplaced
 
 check-views-case: $(HANDOFF_DIR)/SHA256SUMS
@@ -240,13 +260,19 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 	@for file in $(HANDOFF_DIR)/gibli_eq* $(HANDOFF_DIR)/SHA256SUMS; do ln -s $$(realpath $$file) $(VIEW_CASE_DIR)/handoff/; done
 	@for file in gibli_eq.lef gibli_eq_func.sdc; do rm $(VIEW_CASE_DIR)/handoff/$$file; \
 		sed -f tests/cases/views_misplaced.sed $(HANDOFF_DIR)/$$file > $(VIEW_CASE_DIR)/handoff/$$file; done
-	@echo "views: check of the views altered by tests/cases/views_misplaced.sed, log in $(VIEW_CASE_DIR)/check.log"
+	@rm $(VIEW_CASE_DIR)/handoff/gibli_eq.chains
+	@python3 tests/cases/chains_swapped.py $(HANDOFF_DIR)/gibli_eq.chains $(VIEW_CASE_DIR)/handoff/gibli_eq.chains
+	@echo "views: check of the views altered by tests/cases/views_misplaced.sed and tests/cases/chains_swapped.py," \
+		"log in $(VIEW_CASE_DIR)/check.log"
 	@if $(VIEW_ENV) HANDOFF_DIR=$(VIEW_CASE_DIR)/handoff CHECK_DIR=$(VIEW_CASE_DIR)/check OPENROAD="$(OPENROAD)" \
 		scripts/check_views.sh > $(VIEW_CASE_DIR)/check.log 2>&1; then \
-		echo "the check passed views with a misplaced pin and unresolved budgets"; exit 1; fi
+		echo "the check passed views with a misplaced pin, unresolved budgets and a reordered chain"; exit 1; fi
 	@grep 'FAIL' $(VIEW_CASE_DIR)/check.log
 	@grep -q 'cell_data\[0\]: LEF .*met4.*DEF .*met3' $(VIEW_CASE_DIR)/check.log
 	@grep -q 'FAIL func ff_n40C_1v95 hold' $(VIEW_CASE_DIR)/check.log
+	@grep -q 'FAIL chains: 2 differences' $(VIEW_CASE_DIR)/check.log
+	@grep -q 'chain 3 position 100: .* described, .* in the netlist' $(VIEW_CASE_DIR)/check.log
+	@grep -q 'chain 3 position 101: .* described, .* in the netlist' $(VIEW_CASE_DIR)/check.log
 	@echo "views: the check failed as it must"
 
 .PHONY: floorplan pdn scan global_place stitch place cts route finish eco picture floorplan-trial check-floorplan check-floorplan-case \

@@ -30,15 +30,16 @@ if [[ ! -f $handoff/SHA256SUMS ]]; then
   finish
 fi
 
-# Run one session and count its results
-# A session that stops before its last line counts as a failure.
-run() {
-  local step=$1 tool=$2
-  shift 2
-  local log=$check_dir/$step.log
-  echo "check_views: $step, log in $log"
-  env "$@" HANDOFF_DIR="$handoff" CHECK_DIR="$check_dir" $tool scripts/check_views.tcl > "$log" 2>&1
-  grep '^check_views: \(PASS\|FAIL\| \)' "$log"
+# Count the results of one step's log
+# A step that stops before its last line counts as a failure. Only the first
+# 50 detail lines are shown, because a wrong chain description can differ at
+# thousands of positions.
+count() {
+  local step=$1 log=$2
+  awk -v file="$log" '
+    /^check_views: (PASS|FAIL)/ { print }
+    /^check_views:  / && ++details <= 50 { print }
+    END { if (details > 50) printf "check_views:   %d more lines in %s\n", details - 50, file }' "$log"
   passed=$((passed + $(grep -c '^check_views: PASS' "$log")))
   failed=$((failed + $(grep -c '^check_views: FAIL' "$log")))
   if ! grep -q "^check_views: $(echo "$step" | cut -d_ -f1) done$" "$log"; then
@@ -48,8 +49,24 @@ run() {
   fi
 }
 
+# Run one session of the check script
+run() {
+  local step=$1 tool=$2
+  shift 2
+  local log=$check_dir/$step.log
+  echo "check_views: $step, log in $log"
+  env "$@" HANDOFF_DIR="$handoff" CHECK_DIR="$check_dir" $tool scripts/check_views.tcl > "$log" 2>&1
+  count "$step" "$log"
+}
+
 # Compare the abstract's pins with the routed DEF
 run pins "$PNR" CHECK_STEP=pins
+
+# Trace the scan chains of the routed netlist against their description
+log=$check_dir/chains.log
+echo "check_views: chains, log in $log"
+python3 scripts/check_chains.py "${BUILD_DIR:-build/gibli_eq}/final.v" "$handoff/gibli_eq.chains" > "$log" 2>&1
+count chains "$log"
 
 # Time the routed netlist with the hand-off SDC alone
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
