@@ -375,6 +375,14 @@ layout. The README lists their paths.
      - func and shift, one file each
    * - IHP reference netlist and its SDC
      - func at slow_1p08V_125C, synthesis only
+   * - scan test patterns, in the format of the Gibli-EQ specification,
+       section Pattern file
+     - test mode
+   * - scan chain description, with the flip-flops of each chain in shift
+       order and their inversion to ``scan_out``
+     - test mode
+   * - stuck-at coverage report
+     - no corner
 
 The Liberty models already carry the constraints' derates, the scaling of
 the typical SRAM view included, so do not derate the block's instance again.

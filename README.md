@@ -165,6 +165,9 @@ section Hand-off files, tells the chip team how to use them.
 | `gibli_eq_func.sdc`, `gibli_eq_shift.sdc` | constraints that read without the sign-off helper | func, shift | `make views` |
 | `gibli_eq_ihp.v` | IHP reference netlist | slow_1p08V_125C | `make synth-ihp`, copied by `make views` |
 | `gibli_eq_ihp.sdc` | its constraints, readable alone | func | `make views` |
+| `gibli_eq.patterns` | scan test patterns: protocol, chains, and the load, inputs, expected outputs and unload of every pattern | test mode | `make atpg`, copied by `make views` |
+| `gibli_eq.chains` | scan chain description: each chain's ports, length and clock, and its flip-flops in shift order with their inversion to `scan_out` | test mode | `make atpg`, copied by `make views` |
+| `gibli_eq.coverage` | stuck-at test and fault coverage, in total and by unit | | `make atpg`, copied by `make views` |
 | `SHA256SUMS` | checksums of the files above | | `make views` |
 
 In the two sky130 SDC files each port budget counts from one register whose
