@@ -23,6 +23,18 @@ scan-shift-case:
 	@grep "^scan_shift: chain 3 .*FAIL$$" build/verify/scan_shift/scan_cut_link/shift.log
 	@echo "scan shift failed on the cut chain, as it must"
 
+check-patterns:
+	@scripts/check_patterns.sh
+
+# Flip the first known unload bit of chain 3 in pattern 1
+check-patterns-case:
+	@if scripts/check_patterns.sh --flip tests/cases/patterns_flip_bit.py; then \
+		echo "the pattern check passed a flipped bit"; exit 1; fi
+	@cmp build/verify/patterns/patterns_flip_bit/mismatches.txt build/verify/patterns/patterns_flip_bit/flipped.txt
+	@echo "the pattern check failed on exactly the flipped bit, as it must"
+
+.PHONY: check-patterns check-patterns-case
+
 trace-compare: $(VERIFY_IHP_NETLIST)
 	@scripts/trace_compare.sh
 
