@@ -9,6 +9,8 @@ export THREADS
 include tools/tools.mk
 include flow/flow.mk
 -include tests/tests.mk
+include tests/atpg.mk
+-include tests/untestable.mk
 
 SIGNOFF_OUT := build/signoff
 

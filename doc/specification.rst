@@ -393,7 +393,8 @@ in the unit of its hierarchical prefix (``u_load``, ``u_cell_store``,
 ``u_chan_store``, ``u_seq``, ``u_prior_store``, ``u_mapper``,
 ``u_canceller``, ``u_mmse`` with its reciprocal, ``u_out``, ``u_regs``, and
 ``u_core_rst`` and ``u_axi_rst`` as the reset synchronizers), and a cell with
-no prefix in the top level. The generator stops if a fault has no group or
+no prefix or in one of the top level's clock gates (``u_gate_``) in the top
+level. The generator stops if a fault has no group or
 the groups do not add up to the totals.
 
 Model of the capture cycle

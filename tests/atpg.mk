@@ -1,0 +1,30 @@
+# Stuck-at test generation for the routed block
+
+ATPG_DIR ?= build/atpg
+ATPG_SEED ?= 1
+ATPG_NETLIST ?= $(LAYOUT_DIR)/final.v
+ATPG_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ATPG_SOURCES := $(wildcard scripts/atpg/*.py)
+ATPG_OUTPUTS := $(ATPG_DIR)/gibli_eq.patterns $(ATPG_DIR)/gibli_eq.chains $(ATPG_DIR)/gibli_eq.faults \
+	$(ATPG_DIR)/gibli_eq.coverage
+
+# The simulator core is portable C: no -march=native
+$(ATPG_DIR)/engine.so: scripts/atpg/engine.c
+	@mkdir -p $(@D)
+	gcc -O2 -fopenmp -shared -fPIC -o $@ $<
+
+# The final netlist is written with the ECO database
+$(ATPG_DIR)/gibli_eq.coverage: $(LAYOUT_DIR)/eco.odb $(ATPG_DIR)/engine.so $(ATPG_SOURCES)
+	@mkdir -p $(@D)
+	@echo "atpg: $(ATPG_NETLIST), seed $(ATPG_SEED), $(THREADS) threads, log in $(ATPG_DIR)/atpg.log"
+	@python3 scripts/atpg/generate.py --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
+		--engine $(ATPG_DIR)/engine.so --out $(ATPG_DIR) --threads $(THREADS) --seed $(ATPG_SEED) \
+		> $(ATPG_DIR)/atpg.log 2>&1 || (tail -20 $(ATPG_DIR)/atpg.log; exit 1)
+	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p;/^tester cycles/p;/^run time/p' $@
+	@cd $(ATPG_DIR) && sha256sum gibli_eq.patterns
+
+$(filter-out %.coverage,$(ATPG_OUTPUTS)): $(ATPG_DIR)/gibli_eq.coverage
+
+atpg: $(ATPG_DIR)/gibli_eq.coverage
+
+.PHONY: atpg
