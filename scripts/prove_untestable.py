@@ -157,7 +157,7 @@ def main():
     parser = argparse.ArgumentParser(description="Prove sampled UT faults untestable by equivalence of the "
                                                  "netlist with a faulty copy")
     parser.add_argument("--faults", help="fault list with classes")
-    parser.add_argument("--count", type=int, default=20, help="faults to draw, 0 for all")
+    parser.add_argument("--count", type=int, default=100, help="faults to draw, 0 for all")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", nargs=3, action="append", default=[], metavar=("INSTANCE", "PIN", "STUCK"),
                         help="a fault to prove besides the sample")

@@ -5,7 +5,7 @@ export FAULT_EQUIV
 
 UNTESTABLE_NETLIST ?= build/gibli_eq/final.v
 UNTESTABLE_FAULTS ?= build/atpg/gibli_eq.faults
-UNTESTABLE_COUNT ?= 20
+UNTESTABLE_COUNT ?= 100
 UNTESTABLE_SEED ?= 1
 UNTESTABLE_DIR := build/verify/untestable
 
