@@ -265,7 +265,7 @@ def main():
     proven = sum(passed for _, _, passed, _ in results)
     different = sum(result == "different" for _, result, _, _ in results)
     print(f"prove_untestable: {len(results)} faults in {time.monotonic() - started:.0f} s, {proven} proven "
-          f"untestable, {different} testable, {len(results) - proven - different} without a proof; "
+          f"untestable, {different} different, {len(results) - proven - different} without a proof; "
           f"table in {options.out}/results.tsv")
     sys.exit(0 if proven == len(results) else 1)
 
