@@ -190,15 +190,15 @@ if [[ -n $flip_script ]]; then
     finish
   fi
   echo "check_patterns: expecting exactly: $(cat "$out/flipped.txt")"
+
+  # Run the flipped pattern alone, since the good run covers the others
+  flipped=$(awk '{print $3; exit}' "$out/flipped.txt")
   start=$SECONDS
-  if ! totals=($(run_set "$out/flipped" "$netlist" "$out/flipped.patterns")); then
-    failed=$((failed + 1))
-    finish
-  fi
-  cat "$out"/flipped/range*/sim.log | grep '^scan_patterns: mismatch ' | sed 's/^scan_patterns: //' | sort > "$out/mismatches.txt"
+  run_range "$out/flipped" "$netlist" "$out/flipped.patterns" "$flipped" "$flipped" 100
+  grep '^scan_patterns: mismatch ' "$out/flipped/sim.log" | sed 's/^scan_patterns: //' > "$out/mismatches.txt"
   sed 's/^/  /' "$out/mismatches.txt"
-  echo "check_patterns: ${totals[0]} patterns, ${totals[1]} bits, ${totals[2]} wrong, ${totals[3]} unknown in $((SECONDS - start)) s"
-  if [[ ${totals[2]} -eq 0 && ${totals[3]} -eq 0 ]]; then
+  echo "check_patterns: $(cat "$out/flipped/result" | tr '\n' ' ')in $((SECONDS - start)) s"
+  if grep -q '^SCAN_PATTERNS PASS patterns 1 ' "$out/flipped/result"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -242,6 +242,7 @@ fi
 
 # Draw the fault samples
 echo "check_patterns: drawing $detected_count detected and $untestable_count untestable faults, seed $seed"
+rm -f "$out/detected.txt" "$out/untestable.txt"
 if python3 scripts/pattern_faults.py sample --netlist "$netlist" --faults "$faults" --patterns "$patterns" \
   --seed "$seed" --detected "$detected_count" --untestable "$untestable_count" \
   --out-detected "$out/detected.txt" --out-untestable "$out/untestable.txt" > "$out/sample.log" 2>&1; then
@@ -283,6 +284,7 @@ rm -f "$out/detected_results.txt.new"
 detected_hit=0
 detected_missed=0
 named_seen=0
+named_unseen=""
 while IFS=$'\t' read -r id instance pin stuck class mechanism group pattern where faulty cell tags; do
   [[ $id == \#* ]] && continue
   folder=$out/faults/detected/$id
@@ -294,9 +296,11 @@ while IFS=$'\t' read -r id instance pin stuck class mechanism group pattern wher
     detected_missed=$((detected_missed + 1))
   else
     named="named $where not seen"
-    if grep -q "^scan_patterns: mismatch pattern $pattern $where expected . got $faulty\$" "$folder/sim.log"; then
+    if grep -qxF "scan_patterns: mismatch pattern $pattern $where expected $((1 - faulty)) got $faulty" "$folder/sim.log"; then
       named="named $where seen"
       named_seen=$((named_seen + 1))
+    elif [[ $mechanism != clock ]]; then
+      named_unseen="$named_unseen $id"
     fi
     if [[ ${fields[1]} -gt 0 || ( $mechanism == clock && ${fields[2]} -gt 0 ) ]]; then
       verdict="${fields[1]} wrong, ${fields[2]} unknown, $named: ok"
@@ -318,6 +322,7 @@ tagged() {
   awk -F'\t' -v tag="$1" '!/^#/ && index("," $12 ",", "," tag ",") {n++} END {print n + 0}' "$out/detected.txt"
 }
 note "detected sample: $((detected_hit + detected_missed)) faults, $detected_hit mismatch, $detected_missed missed, named observation seen for $named_seen, $((SECONDS - start)) s"
+[[ -z $named_unseen ]] || note "detected sample: the named observation differs from the simulation for faults$named_unseen"
 note "detected sample covers: $(awk -F'\t' '!/^#/ {print $6}' "$out/detected.txt" | sort | uniq -c | awk '{printf "%s %s, ", $2, $1}')clock gate enables $(tagged clock_gate_enable), resets $(tagged reset), axi_clk captures $(tagged axi_capture), flip-flop outputs $(tagged flop_output)"
 note "detected sample groups: $(awk -F'\t' '!/^#/ {print $7}' "$out/detected.txt" | sort | uniq -c | awk '{printf "%s %s, ", $2, $1}' | sed 's/, $//')"
 if [[ $detected_missed -eq 0 && $detected_hit -ge $detected_count ]]; then

@@ -150,13 +150,13 @@ def sample(arguments):
         name, pin = fault["instance"], fault["pin"]
         if name not in netlist.cells:
             fail(f"fault {fault['id']}: no instance {name} in the netlist")
-        if pin not in netlist.pins[name]:
+        if pin not in netlist.pins[name] and pin not in OUTPUT_PINS:
             fail(f"fault {fault['id']}: {name} has no pin {pin}")
         cell = netlist.cells[name]
         tags = []
         if cell.startswith("sdlclkp") and pin in ("GATE", "SCE"):
             tags.append("clock_gate_enable")
-        if name.startswith(("u_core_rst/", "u_axi_rst/")) or netlist.pins[name][pin] in reset_nets:
+        if name.startswith(("u_core_rst/", "u_axi_rst/")) or netlist.pins[name].get(pin) in reset_nets:
             tags.append("reset")
         if fault["class"] == "DT" and clocks.get(fault["pattern"]) == "axi_clk":
             tags.append("axi_capture")
@@ -237,6 +237,13 @@ def inject(arguments):
     end = text.index(");\n", found.end())
     statement = text[found.start():end]
     connection = re.search(r"\." + arguments.pin + r"\(\s*(\\\S+ |[^()]*?)\s*\)", statement)
+
+    # Copy an open output as it is, since its stuck value reaches no load
+    if arguments.pin in OUTPUT_PINS and (not connection or not connection[1].strip()):
+        with open(arguments.out, "w") as handle:
+            handle.write(text)
+        print(f"{arguments.instance} {arguments.pin} (open) stuck at {arguments.stuck}")
+        return
     if not connection or not connection[1].strip():
         fail(f"{arguments.instance} has no connected pin {arguments.pin}")
     value = f"1'b{arguments.stuck}"
