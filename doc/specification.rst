@@ -428,7 +428,11 @@ first, and are never taken to this model:
   graded by a three-valued simulation of the whole chain test, cycle by
   cycle from an unknown start, with the faulty machines in parallel, and
   count as detected only where an output bit is known in both machines and
-  differs.
+  differs. A fault that this leaves unknown, usually because the flip-flop
+  feeds its own functional input, is simulated again in the same way
+  through the first 16 patterns run back to back, whose captures bring the
+  state to known values; it is then named by the pattern whose unload shows
+  it, and the proof runs the patterns before it too.
 
 Classes
 ~~~~~~~

@@ -33,6 +33,13 @@ step power-sources-case check-power-sources-case
 step signoff-sky130 signoff-sky130
 step signoff-ihp function-ihp
 
+# Generate the scan patterns and prove them on the routed netlist
+step atpg atpg
+step check-patterns check-patterns
+step check-patterns-case check-patterns-case
+step prove-untestable prove-untestable
+step prove-untestable-case prove-untestable-case
+
 # Write the hand-off views of the signed-off layout and check them
 step views views
 step check-views check-views

@@ -143,11 +143,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--budget", type=int, default=20000)
+    parser.add_argument("--budget", type=int, default=100000)
     parser.add_argument("--random-stop", type=int, default=32)
     parser.add_argument("--random-blocks", type=int, default=400)
     parser.add_argument("--sat-batch", type=int, default=256)
     parser.add_argument("--skip-sat", action="store_true")
+    parser.add_argument("--shift-patterns", type=int, default=16)
     args = parser.parse_args()
     started = time.time()
     random = numpy.random.Generator(numpy.random.PCG64(args.seed))
@@ -209,7 +210,9 @@ def main():
     # Equivalence collapsing
     groups = UnionFind(fault_count)
     fanout_count = numpy.diff(engine.out_first)
+    # A net that also feeds an output port or a macro pin has more than one load
     driven_output = set(node for _, node in model.outputs)
+    driven_output.update(node for _, pins, _ in model.macro_inputs for _, node in pins)
     site_of_node = {site[3]: index for index, site in enumerate(model.sites)}
     for index, (name, cell_name, pin, node, is_output) in enumerate(model.sites):
         if pulse[node]:
@@ -265,6 +268,7 @@ def main():
     rep_mechanism = numpy.array([class_mechanism[representative[f]] for f in range(fault_count)], dtype=numpy.int8)
 
     fault_class = numpy.full(fault_count, -1, dtype=numpy.int8)
+    cause = {}
     fault_pattern = numpy.full(fault_count, -1, dtype=numpy.int32)
     fault_where = numpy.full(fault_count, -1, dtype=numpy.int32)
     fault_value = numpy.full(fault_count, -1, dtype=numpy.int8)
@@ -288,28 +292,63 @@ def main():
     log(f"chain test: {len(sequence_faults)} collapsed faults on the clocks, the shift path and the scan enables")
     drive_names = list(netlist.inputs)
     drive_nodes = [model.inputs[name] for name in drive_names]
-    cycles = longest + 2 + longest
-    values = numpy.zeros((cycles, len(drive_nodes)), dtype=numpy.int8)
     column = {name: i for i, name in enumerate(drive_names)}
-    for cycle in range(cycles):
-        for name, value in shift_inputs.items():
-            values[cycle, column[name]] = value
-        values[cycle, column["test_mode"]] = 1
-        values[cycle, column["scan_en"]] = 1
-        pulsed = cycle != longest
-        values[cycle, column["clk"]] = int(pulsed)
-        values[cycle, column["axi_clk"]] = int(pulsed)
-        if cycle < longest:
-            for index, chain in enumerate(chains):
-                j = cycle - (longest - len(chain))
-                values[cycle, column[f"scan_in[{index}]"]] = load_strings[index][j] if j >= 0 else 0
     strobe_nodes = [node for _, node in model.outputs]
-    strobe_cycles = numpy.zeros((cycles, len(strobe_nodes)), dtype=numpy.int8)
-    strobe_cycles[longest + 1, :] = 1
     scan_out_index = {name: i for i, (name, _) in enumerate(model.outputs)}
-    for index, chain in enumerate(chains):
-        for i in range(len(chain)):
-            strobe_cycles[longest + 2 + i, scan_out_index[f"scan_out[{index}]"]] = 1
+    per_pattern = longest + 2
+
+    def schedule(chosen):
+        """Inputs and strobes of the protocol for patterns run back to back, and the pattern
+        whose response is strobed in each cycle"""
+        cycles = per_pattern * len(chosen) + longest
+        values = numpy.zeros((cycles, len(drive_nodes)), dtype=numpy.int8)
+        strobes = numpy.zeros((cycles, len(strobe_nodes)), dtype=numpy.int8)
+        owner = numpy.full(cycles, -1, dtype=numpy.int32)
+        shift_row = numpy.zeros(len(drive_nodes), dtype=numpy.int8)
+        for name, value in shift_inputs.items():
+            shift_row[column[name]] = value
+        shift_row[column["test_mode"]] = 1
+        for k, number in enumerate(list(chosen) + [None]):
+            start = k * per_pattern
+            pattern = patterns[number] if number is not None else None
+            previous = chosen[k - 1] if k > 0 else None
+            for i in range(longest):
+                row = values[start + i]
+                row[:] = shift_row
+                row[column["scan_en"]] = 1
+                row[column["clk"]] = 1
+                row[column["axi_clk"]] = 1
+                for index, chain in enumerate(chains):
+                    j = i - (longest - len(chain))
+                    if pattern is not None and j >= 0:
+                        flop, _, in_parity = chain[j]
+                        row[column[f"scan_in[{index}]"]] = pattern["state"][flop] ^ in_parity
+                    if previous is not None and i < len(chain):
+                        strobes[start + i, scan_out_index[f"scan_out[{index}]"]] = 1
+                        owner[start + i] = previous
+            if pattern is None:
+                break
+            for i in (0, 1):
+                row = values[start + longest + i]
+                row[:] = shift_row
+                for name in input_names:
+                    row[column[name]] = pattern["inputs"][name]
+                row[column["scan_en"]] = int(pattern["kind"] == "shift")
+                if i == 1:
+                    for port in pattern["clocks"]:
+                        row[column[port]] = 1
+            strobes[start + longest + 1, :] = 1
+            owner[start + longest + 1] = number
+        return values, strobes, owner
+
+    def spot(cycle, strobe):
+        offset = cycle % per_pattern
+        name = model.outputs[strobe][0]
+        if offset == longest + 1:
+            return ("output", name)
+        return ("unload", int(name[len("scan_out["):-1]), offset)
+
+    values, strobe_cycles, owner = schedule([0])
     state_nodes = [flop.state for flop in model.flops]
     capture_nodes = [flop.capture for flop in model.flops]
 
@@ -363,23 +402,21 @@ def main():
 
     def settle(fault, cycle, strobe):
         fault_class[fault] = 0
-        fault_pattern[fault] = 0
-        name = model.outputs[strobe][0]
-        if cycle == longest + 1:
-            sequence_where[fault] = ("output", name)
-        else:
-            sequence_where[fault] = ("unload", int(name[len("scan_out["):-1]), cycle - longest - 2)
+        fault_pattern[fault] = owner[cycle]
+        sequence_where[fault] = spot(cycle, strobe)
 
     for k, fault in enumerate(other_faults):
         if detected_x[k] >= 0:
             settle(fault, detected_x[k], where_x[k])
         else:
             fault_class[fault] = CLASSES.index("ND-shift")
+            cause[fault] = "shift fault left unknown by the chain test"
     for k, fault in enumerate(clock_faults):
         if detected_0[k] >= 0 and detected_1[k] >= 0:
             settle(fault, detected_0[k], where_0[k])
         else:
             fault_class[fault] = CLASSES.index("ND-shift")
+            cause[fault] = "shift fault left unknown by the chain test"
     shown = sum(1 for f in sequence_faults if fault_class[f] == 0)
     log(f"chain test: {shown} of {len(sequence_faults)} detected")
 
@@ -425,8 +462,10 @@ def main():
         elif rep_mechanism[root] == 0:
             # A clock branch that reaches no flip-flop
             fault_class[root] = CLASSES.index("ND-sram") if to_macro[node] else CLASSES.index("UT-blocked")
+            cause[root] = "SRAM clock branch"
         elif not to_observed[node]:
             fault_class[root] = CLASSES.index("ND-sram") if to_macro[node] else CLASSES.index("UT-blocked")
+            cause[root] = "observed only at SRAM inputs"
         else:
             capture_faults.append(root)
     log(f"structure: {len(capture_faults)} collapsed faults left for capture patterns")
@@ -527,7 +566,8 @@ def main():
                         cubes.append((fault, cube))
                     else:
                         fault_class[fault] = CLASSES.index(proof)
-                        sat_status[fault] = proof
+                        cause[fault] = {"ND-sram": "needs SRAM read data", "ND-test-mode": "held by test_mode or scan_en",
+                                        "ND-aborted": "solver budget"}.get(proof, "")
                 block = pack(cubes, random, model, input_names, state_nodes)
                 before = len(remaining)
                 for start in range(0, len(block), 64):
@@ -541,12 +581,14 @@ def main():
                 for fault in missed:
                     log(f"a solver test missed {model.label[fault_node[fault]]} stuck at {fault_stuck[fault]}")
                     fault_class[fault] = CLASSES.index("ND-aborted")
+                    cause[fault] = "solver test not confirmed"
                 remaining = numpy.array([f for f in remaining if fault_class[f] < 0], dtype=numpy.int64)
                 log(f"solver batch: {len(cubes)} tests in {len(block)} patterns, "
                     f"{before - len(remaining)} dropped, {len(remaining)} left, {time.time() - began:.0f} s")
     for fault in remaining:
         if fault_class[fault] < 0:
             fault_class[fault] = CLASSES.index("ND-aborted")
+            cause[fault] = "not targeted"
 
     # Final grading in pattern order names each fault's first pattern
     log(f"final grading of {len(patterns)} patterns")
@@ -581,6 +623,26 @@ def main():
     if len(remaining):
         raise RuntimeError(f"{len(remaining)} faults detected earlier are not detected by the final pattern set")
 
+    # Shift faults that the chain test leaves unknown, through the first patterns back to back,
+    # with every node evaluated
+    left = numpy.array([f for f in sequence_faults if fault_class[f] == CLASSES.index("ND-shift")
+                        and rep_mechanism[f] == 2], dtype=numpy.int64)
+    if len(left):
+        chosen = list(range(min(args.shift_patterns, len(patterns))))
+        values, strobe_cycles, owner = schedule(chosen)
+        began = time.time()
+        detected, where = engine.sequence_simulate(drive_nodes, values, state_nodes, capture_nodes, -1,
+                                                   strobe_nodes, strobe_cycles, observed_nodes,
+                                                   numpy.zeros(count, dtype=numpy.int8), [[] for _ in left],
+                                                   fault_node[left], effective[left])
+        for k, fault in enumerate(left):
+            if detected[k] >= 0:
+                settle(fault, detected[k], where[k])
+            else:
+                cause[fault] = f"shift fault left unknown by patterns 0 to {chosen[-1]}"
+        log(f"shift faults through patterns 0 to {chosen[-1]}: {int((detected >= 0).sum())} of {len(left)} "
+            f"detected in {time.time() - began:.0f} s")
+
     # Every fault takes its representative's class
     for fault in range(fault_count):
         root = representative[fault]
@@ -602,7 +664,7 @@ def main():
     write_outputs(args, netlist, model, cells, chains, chain_clock, longest, input_names, shift_inputs,
                   observed_names, patterns, expected, load_strings, fault_class, fault_pattern, fault_where,
                   fault_value, sequence_where, rep_mechanism, representative, representatives, flop_position,
-                  elapsed)
+                  elapsed, cause)
 
 
 def clock_port(model, node):
@@ -672,12 +734,12 @@ def pack(cubes, random, model, input_names, state_nodes):
 def write_outputs(args, netlist, model, cells, chains, chain_clock, longest, input_names, shift_inputs,
                   observed_names, patterns, expected, load_strings, fault_class, fault_pattern, fault_where,
                   fault_value, sequence_where, rep_mechanism, representative, representatives, flop_position,
-                  elapsed):
+                  elapsed, cause):
     import report
     report.write_all(args, netlist, model, cells, chains, chain_clock, longest, input_names, shift_inputs,
                      observed_names, patterns, expected, load_strings, fault_class, fault_pattern, fault_where,
                      fault_value, sequence_where, rep_mechanism, representative, representatives, flop_position,
-                     elapsed)
+                     elapsed, cause)
 
 
 if __name__ == "__main__":

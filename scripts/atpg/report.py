@@ -18,7 +18,7 @@ def flip(value, invert):
 def write_all(args, netlist, model, cells, chains, chain_clock, longest, input_names, shift_inputs,
               observed_names, patterns, expected, load_strings, fault_class, fault_pattern, fault_where,
               fault_value, sequence_where, rep_mechanism, representative, representatives, flop_position,
-              elapsed):
+              elapsed, cause):
     out = args.out
     output_names = [name for name, _ in model.outputs]
     output_index = {name: i for i, name in enumerate(output_names)}
@@ -83,7 +83,7 @@ def write_all(args, netlist, model, cells, chains, chain_clock, longest, input_n
             if kind == "DT":
                 if root in sequence_where:
                     spot = sequence_where[root]
-                    values = expected[0]
+                    values = expected[int(fault_pattern[fault])]
                     if spot[0] == "output":
                         good = values[output_index[spot[1]]]
                         where = f"output:{spot[1]}"
@@ -154,6 +154,18 @@ def write_all(args, netlist, model, cells, chains, chain_clock, longest, input_n
             write(f"{group:<16} {total:>10} {row[0]:>8} {sum(row[1:4]):>8} {sum(row[4:]):>8} {test:>9.2f}% "
                   f"{fault:>9.2f}% {short_test:>9.2f}%\n")
         total, test, fault = coverage(full)
+        causes = {}
+        for number in range(len(fault_class)):
+            kind = CLASSES[fault_class[number]]
+            if kind.startswith("ND"):
+                root = int(representative[number])
+                key = (kind, cause.get(root, ""))
+                counts = causes.setdefault(key, [0, 0])
+                counts[0] += 1
+                counts[1] += number == root
         write(f"{'total':<16} {total:>10} {full[0]:>8} {sum(full[1:4]):>8} {sum(full[4:]):>8} {test:>9.2f}% "
               f"{fault:>9.2f}%\n")
+        write("\nundetected          cause                                         full  collapsed\n")
+        for (kind, reason), (number, roots) in sorted(causes.items()):
+            write(f"{kind:<16}     {reason:<42} {number:>7} {roots:>10}\n")
     print(open(os.path.join(out, "gibli_eq.coverage")).read())
