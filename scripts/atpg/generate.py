@@ -287,8 +287,21 @@ def main():
     patterns.append({"kind": "shift", "clocks": ("clk", "axi_clk"), "state": chain_test_state,
                      "inputs": dict(shift_inputs)})
 
+    # Clock branches that end only on macros or on open pins stop no flip-flop
+    clocks_flops = numpy.zeros(count, dtype=bool)
+    stack = [flop.clock_pin for flop in model.flops]
+    for node in stack:
+        clocks_flops[node] = True
+    while stack:
+        node = stack.pop()
+        for source in model.fanin[node]:
+            if pulse[source] and not clocks_flops[source]:
+                clocks_flops[source] = True
+                stack.append(source)
+
     # Grade the shift faults by simulating the chain test cycle by cycle
-    sequence_faults = [r for r in representatives if rep_mechanism[r] < 3]
+    sequence_faults = [r for r in representatives
+                       if rep_mechanism[r] in (1, 2) or (rep_mechanism[r] == 0 and clocks_flops[fault_node[r]])]
     log(f"chain test: {len(sequence_faults)} collapsed faults on the clocks, the shift path and the scan enables")
     drive_names = list(netlist.inputs)
     drive_nodes = [model.inputs[name] for name in drive_names]
@@ -656,7 +669,8 @@ def main():
 
     # Faults that disturb the shift are graded by the chain test alone
     for fault in range(fault_count):
-        if rep_mechanism[fault] < 3 and CLASSES[fault_class[fault]].startswith("UT"):
+        shifting = rep_mechanism[fault] in (1, 2) or (rep_mechanism[fault] == 0 and clocks_flops[fault_node[fault]])
+        if shifting and CLASSES[fault_class[fault]].startswith("UT"):
             name, cell_name, pin, node, is_output = model.sites[fault // 2]
             raise RuntimeError(f"shift fault {name}/{pin} stuck at {fault % 2} is in class UT")
 
