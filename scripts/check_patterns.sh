@@ -322,7 +322,7 @@ tagged() {
   awk -F'\t' -v tag="$1" '!/^#/ && index("," $12 ",", "," tag ",") {n++} END {print n + 0}' "$out/detected.txt"
 }
 note "detected sample: $((detected_hit + detected_missed)) faults, $detected_hit mismatch, $detected_missed missed, named observation seen for $named_seen, $((SECONDS - start)) s"
-[[ -z $named_unseen ]] || note "detected sample: the named observation differs from the simulation for faults$named_unseen"
+[[ -z $named_unseen ]] || note "detected sample: the named observation is not known and wrong in the run alone for faults$named_unseen"
 note "detected sample covers: $(awk -F'\t' '!/^#/ {print $6}' "$out/detected.txt" | sort | uniq -c | awk '{printf "%s %s, ", $2, $1}')clock gate enables $(tagged clock_gate_enable), resets $(tagged reset), axi_clk captures $(tagged axi_capture), flip-flop outputs $(tagged flop_output)"
 note "detected sample groups: $(awk -F'\t' '!/^#/ {print $7}' "$out/detected.txt" | sort | uniq -c | awk '{printf "%s %s, ", $2, $1}' | sed 's/, $//')"
 if [[ $detected_missed -eq 0 && $detected_hit -ge $detected_count ]]; then
