@@ -33,6 +33,7 @@ step check-floorplan check-floorplan
 step check-floorplan-case check-floorplan-case
 step check-congestion check-congestion-place
 step check-congestion-case check-congestion-case
+step atpg-placed atpg-placed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,3 +28,17 @@ $(filter-out %.coverage,$(ATPG_OUTPUTS)): $(ATPG_DIR)/gibli_eq.coverage
 atpg: $(ATPG_DIR)/gibli_eq.coverage
 
 .PHONY: atpg
+
+# Short run on the placed netlist for every landing: the chain test and a few random blocks, no solver
+ATPG_PLACED_DIR ?= build/atpg_placed
+
+atpg-placed: $(LAYOUT_DIR)/place.odb $(ATPG_DIR)/engine.so
+	@mkdir -p $(ATPG_PLACED_DIR)
+	@echo "atpg: short run on $(LAYOUT_DIR)/place.v, log in $(ATPG_PLACED_DIR)/atpg.log"
+	@python3 scripts/atpg/generate.py --netlist $(LAYOUT_DIR)/place.v --liberty $(ATPG_LIBERTY) \
+		--engine $(ATPG_DIR)/engine.so --out $(ATPG_PLACED_DIR) --threads $(THREADS) --seed $(ATPG_SEED) \
+		--skip-sat --random-blocks 4 --shift-patterns 2 \
+		> $(ATPG_PLACED_DIR)/atpg.log 2>&1 || (tail -20 $(ATPG_PLACED_DIR)/atpg.log; exit 1)
+	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p' $(ATPG_PLACED_DIR)/gibli_eq.coverage
+
+.PHONY: atpg-placed

@@ -1,10 +1,16 @@
 # Test generation and untestability proofs by SAT
 
+import pysat
 from pysat.solvers import Solver
 
 from model import INPUT, CONST0, CONST1, XSOURCE, BUF, NOT, AND, OR, NAND, NOR, XOR, XNOR
 
 SOLVER = "cadical195"
+
+# Another release can return other models, and so other patterns
+RELEASE = "1.9.dev27"
+if pysat.__version__ != RELEASE:
+    raise ImportError(f"python-sat {RELEASE} is needed, {pysat.__version__} is installed")
 
 
 class Encoder:
