@@ -255,14 +255,17 @@ else
 fi
 
 # Run one detected fault on its own pattern
+# A shift fault is graded from the first pattern on, so its run starts there too.
 run_detected() {
-  local id=$1 instance=$2 pin=$3 stuck=$4 pattern=$5
+  local id=$1 instance=$2 pin=$3 stuck=$4 pattern=$5 mechanism=$6
   local folder=$out/faults/detected/$id
+  local first=$pattern
+  [[ $mechanism == shift ]] && first=0
   rm -rf "$folder"
   mkdir -p "$folder"
   if python3 "$root/scripts/pattern_faults.py" inject "$netlist" "$folder/netlist.v" \
     "$instance" "$pin" "$stuck" > "$folder/inject.log" 2>&1; then
-    run_range "$folder" "$folder/netlist.v" "$PATTERN_FILE" "$pattern" "$pattern" 100000
+    run_range "$folder" "$folder/netlist.v" "$PATTERN_FILE" "$first" "$pattern" 100000
   else
     echo "exit inject" > "$folder/result"
   fi
@@ -274,7 +277,7 @@ echo "check_patterns: detected sample, each fault on its own pattern, logs in $o
 start=$SECONDS
 rm -rf "$out/faults/detected"
 export PATTERN_FILE=$patterns
-awk -F'\t' '!/^#/ {print $1, $2, $3, $4, $8}' "$out/detected.txt" \
+awk -F'\t' '!/^#/ {print $1, $2, $3, $4, $8, $6}' "$out/detected.txt" \
   | xargs -P "$jobs" -L 1 --process-slot-var=PATTERN_SLOT bash -c 'run_detected "$@"' run_detected &
 watch_runs $! "$(grep -vc '^#' "$out/detected.txt")" "detected sample" "$out/faults/detected/*/result"
 
@@ -288,7 +291,7 @@ named_unseen=""
 while IFS=$'\t' read -r id instance pin stuck class mechanism group pattern where faulty cell tags; do
   [[ $id == \#* ]] && continue
   folder=$out/faults/detected/$id
-  fields=($(sed -n 's/^SCAN_PATTERNS \(PASS\|FAIL\) patterns 1 bits \([0-9]*\) wrong \([0-9]*\) unknown \([0-9]*\) .*/\2 \3 \4/p' \
+  fields=($(sed -n 's/^SCAN_PATTERNS \(PASS\|FAIL\) patterns [0-9]* bits \([0-9]*\) wrong \([0-9]*\) unknown \([0-9]*\) .*/\2 \3 \4/p' \
     "$folder/result" 2> /dev/null))
   label="fault $id $mechanism $group $cell $instance $pin stuck-at $stuck pattern $pattern"
   if [[ ${#fields[@]} -ne 3 ]]; then
