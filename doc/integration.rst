@@ -169,6 +169,51 @@ in functional mode. Move a reset in shift mode only while the scan clock is
 stopped, because ``test_mode`` then takes the reset ports straight to the
 flip-flops.
 
+Scan test
+---------
+
+The block comes with stuck-at patterns for your tester (``gibli_eq.patterns``),
+the chain description (``gibli_eq.chains``) and the coverage report
+(``gibli_eq.coverage``). The patterns assume direct test access from chip
+pins to every port in the Scan table above and to both resets: they pulse
+``axi_clk`` on its own, so a divider that makes ``axi_clk`` from ``clk`` must
+be bypassed in test mode, and they drive ``rst_n`` and ``axi_rst_n`` as data
+in the capture cycles. Apply them in order, starting with pattern 0, the
+chain test.
+
+Each pattern loads the chains in 922 cycles of 50 ns with ``scan_en`` = 1
+and both clocks pulsed, spends two cycles in capture with ``scan_en`` = 0,
+and is unloaded while the next one loads. The capture pulse is on ``clk`` or
+on ``axi_clk``, never on both. The file's header gives the strobe and pulse
+times. The Gibli-EQ specification, section Test, gives the protocol and the
+file format in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - patterns
+     - 2,149, pattern 0 being the chain test
+   * - tester time at 20 MHz
+     - 1,986,598 cycles, 99.3 ms
+   * - stuck-at test coverage
+     - 98.13% of 355,880 faults (98.68% of 224,975 after collapsing)
+   * - stuck-at fault coverage
+     - 97.88%
+
+The figures come from the routed netlist of release 1.2 (Gibli-EQ run
+records, Scan test generation). The scan test does not cover:
+
+* the SRAM arrays, since the block has no memory BIST, and the logic whose
+  faults show only through the data that the macros return or only at their
+  inputs (5,364 faults);
+* delay faults, since no transition patterns are generated;
+* the functional side of the reset synchronizers, which ``test_mode`` holds
+  off.
+
+Scan overwrites the SRAM contents, so reload them after a test.
+
 Outline and pins
 ----------------
 

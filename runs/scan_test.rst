@@ -1,0 +1,332 @@
+Scan test generation
+====================
+
+The stuck-at patterns of release 1.2 come from ``make atpg`` on the routed
+netlist after the ECO of layout-18 (``build/gibli_eq/final.v``), at commit
+e132350, with seed 1 and 8 threads. The generator and its model are set out
+in the Gibli-EQ specification, section Test. The run took 676 s, of which
+about 100 s went to the chain test's simulation of the shift faults and 390 s
+to their second simulation through the first 16 patterns.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full list
+     - collapsed list
+   * - faults
+     - 355,880
+     - 224,975
+   * - detected (DT)
+     - 348,322
+     - 221,291
+   * - proven untestable (UT)
+     - 914
+     - 727
+   * - not detected (ND)
+     - 6,644
+     - 2,957
+   * - test coverage
+     - 98.13%
+     - 98.68%
+   * - fault coverage
+     - 97.88%
+     - 98.36%
+
+The target of 98% test coverage is met on both lists, by 0.13 points on the
+full list. There are 2,149 patterns, pattern 0 being the chain test, and
+they take 1,986,598 tester cycles, 99.3 ms at 20 MHz. The pattern file's
+SHA-256 is ``38c7862a714f722e072fd89d34369293c40fbaa09520d57f9dd4f1250e331cc0``.
+
+The excluded cells are 63,698 fill, 11,676 tap, 100 antenna diode and 133
+tie cells, and no decap cells. The faults sit on 177,940 pins of 50,582
+cells.
+
+Classes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - full
+     - collapsed
+   * - UT-tied
+     - tie cell constant
+     - 29
+     - 28
+   * - UT-blocked
+     - no path to an observed point or SRAM pin (mostly the antenna load
+       buffers, whose outputs are open)
+     - 114
+     - 71
+   * - UT-redundant
+     - solver proof with every input, test control and SRAM output free
+     - 771
+     - 628
+   * - ND-sram
+     - observed only at SRAM inputs
+     - 3,304
+     - 836
+   * - ND-sram
+     - needs SRAM read data
+     - 2,060
+     - 1,030
+   * - ND-sram
+     - clock branch that ends only on SRAM clock pins
+     - 104
+     - 13
+   * - ND-test-mode
+     - testable only with ``test_mode`` at 0 or ``scan_en`` at 1 in capture
+       (the functional side of the reset bypass, and the scan-out gates'
+       ``test_mode`` input stuck at 1)
+     - 40
+     - 20
+   * - ND-shift
+     - scan enable stuck at 0 that the simulation of patterns 0 to 15 leaves
+       unknown
+     - 1,131
+     - 1,053
+   * - ND-aborted
+     - conflict budget of 100,000 spent
+     - 5
+     - 5
+
+Coverage by group
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - faults
+     - DT
+     - UT
+     - ND
+     - test coverage
+     - fault coverage
+   * - loader
+     - 2,308
+     - 2,268
+     - 37
+     - 3
+     - 99.87%
+     - 98.27%
+   * - cell store
+     - 6,554
+     - 5,419
+     - 2
+     - 1,133
+     - 82.71%
+     - 82.68%
+   * - channel store
+     - 6,534
+     - 5,384
+     - 2
+     - 1,148
+     - 82.42%
+     - 82.40%
+   * - sequencer
+     - 15,816
+     - 15,749
+     - 31
+     - 36
+     - 99.77%
+     - 99.58%
+   * - prior store
+     - 2,884
+     - 2,380
+     - 16
+     - 488
+     - 82.98%
+     - 82.52%
+   * - soft mapper
+     - 25,292
+     - 24,849
+     - 330
+     - 113
+     - 99.55%
+     - 98.25%
+   * - canceller
+     - 172,732
+     - 172,358
+     - 225
+     - 149
+     - 99.91%
+     - 99.78%
+   * - MMSE
+     - 23,444
+     - 23,386
+     - 31
+     - 27
+     - 99.88%
+     - 99.75%
+   * - output FIFO
+     - 23,058
+     - 23,025
+     - 1
+     - 32
+     - 99.86%
+     - 99.86%
+   * - registers
+     - 8,790
+     - 8,434
+     - 113
+     - 243
+     - 97.20%
+     - 95.95%
+   * - reset synchronizers
+     - 56
+     - 50
+     - 0
+     - 6
+     - 89.29%
+     - 89.29%
+   * - top level
+     - 892
+     - 881
+     - 2
+     - 9
+     - 98.99%
+     - 98.77%
+   * - clock tree
+     - 6,632
+     - 6,528
+     - 0
+     - 104
+     - 98.43%
+     - 98.43%
+   * - hold buffers
+     - 6,328
+     - 6,326
+     - 0
+     - 2
+     - 99.97%
+     - 99.97%
+   * - repair buffers
+     - 54,560
+     - 51,285
+     - 116
+     - 3,159
+     - 94.20%
+     - 94.00%
+
+The three stores lose most: their write address, data and mask logic is
+observed only at the macros, and their read registers capture macro data. The
+repair buffers lose 3,159 faults for the same reason, since most of them
+drive macro pins (``macro_feed`` nets).
+
+Test points
+~~~~~~~~~~~
+
+The target is met, so none is added. These would gain the most, each a job of
+its own because it changes the RTL and the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test point
+     - faults it would reach (full list)
+   * - an observation register on each macro's address, data, mask and
+       select inputs, in the chains
+     - up to 3,304 (ND-sram, observed only at SRAM inputs)
+   * - a test-mode bypass from each macro's write data to its read data, or
+       a write followed by a read in a capture of two cycles with the macro
+       modelled
+     - up to 2,060 (ND-sram, needs SRAM read data)
+   * - none: a grading that follows each flip-flop that feeds its own input
+       from both of its start values would claim most of the shift faults
+     - up to 1,131 (ND-shift)
+
+How the figure was reached
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ND-shift (collapsed)
+     - test coverage, full / collapsed
+   * - atpg-1, commit d754908
+     - shift faults graded by the chain test alone
+     - 3,105
+     - 97.49% / 97.77%
+   * - atpg-2, a trial of commit f048d27 with 6 patterns
+     - shift faults left unknown simulated again through patterns 0 to 5
+     - 1,551
+     - 97.98% / 98.46%
+   * - atpg-3, commit f048d27
+     - the same through patterns 0 to 15, and macro pins kept out of
+       single-load collapsing
+     - 1,068
+     - 98.13% / 98.68%
+   * - atpg-4, commit e132350
+     - clock branches with no flip-flop behind them taken out of the chain
+       test
+     - 1,053
+     - 98.13% / 98.68%
+
+The chain test starts from an unknown state, so a flip-flop whose scan enable
+is stuck at 0 and whose functional input depends on itself, or on the
+flip-flops behind it on its chain, stays unknown in three-valued simulation
+(3,090 collapsed faults after the chain test). The captures of the following
+patterns load such flip-flops with known values. The 1,053 that remain feed
+their own input (accumulators and hold loops) or take SRAM data.
+
+The equivalence proof of the untestable faults (below) found the one fault of
+the generator: a buffer output on a net that also drives a macro pin was
+collapsed onto its only standard-cell load, an antenna load buffer, and so
+classed UT-blocked instead of ND-sram (4 faults). Macro pins and output ports
+now count as loads.
+
+Repeatability
+-------------
+
+Commit f048d27 was run at 8 and at 4 threads. The pattern file, the chain
+description and the fault list were equal byte for byte, and the coverage
+reports differed only in their thread count and run time (643 s and 1,099 s).
+The solver runs with a conflict budget and python-sat 1.9.dev27, which the
+generator requires.
+
+Proof on the routed netlist
+---------------------------
+
+``make check-patterns`` (4 threads) ran the patterns in the simulator of the
+scan shift check, under the protocol of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - every pattern
+     - 2,149 patterns, 14,400,012 bits compared, no wrong and no unknown
+       value, 75 s
+   * - one expected bit flipped (``check-patterns-case``)
+     - fails on exactly pattern 1, ``unload:3:0``
+   * - 100 detected faults from every group and mechanism, each forced in a
+       netlist copy
+     - 100 of 100 mismatch on their named pattern; the 8 clock faults show
+       unknown values only, which the plan accepts
+   * - 8 untestable faults over all patterns
+     - no mismatch, 614 s
+
+``make prove-untestable`` proves a sample of 100 UT faults equal to the
+netlist with the equivalence checker, with the flip-flops paired, every input
+free and the SRAM pins cut. Over all 905 UT faults of the first list it proved
+901 and found the four collapsing faults above; its failing case (a testable
+fault planted in the sample) fails.
+
+Not run
+-------
+
+* No SRAM model: faults that need macro data stay undetected.
+* No delay-fault (transition) patterns.
+* The check of the 100 detected faults runs each fault's named pattern
+  alone, or patterns 0 to its named one for a shift fault, not the whole
+  set.

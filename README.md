@@ -13,7 +13,9 @@ IHP SG13G2 at 115 MHz is kept as a reference.
 ## Targets and results
 
 Figures from `make signoff` on a clean checkout of commit 7fcb300
-(`runs/signoff.rst`), whose layout is layout-18 (`runs/layout-18.rst`).
+(`runs/signoff.rst`), whose layout is layout-18 (`runs/layout-18.rst`), and
+for the scan test from `make atpg` at commit e132350 on that layout
+(`runs/scan_test.rst`).
 
 | target | limit | measured |
 |---|---|---|
@@ -34,9 +36,29 @@ Figures from `make signoff` on a clean checkout of commit 7fcb300
 | coverage | 90% of lines and branches | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 |
 | routed netlist against the RTL | | proven equal, 684 of 684 compare points |
+| stuck-at test coverage of the routed netlist (`make atpg`) | at least 98% | 98.13% of 355,880 faults (98.68% collapsed), fault coverage 97.88%, 2,149 patterns, 99.3 ms at 20 MHz |
 | clk latency at ss, tt, ff | | 5.96, 3.26, 2.16 ns (mean arrival) |
 | power on the sustained workload (tt) | | 126.7 mW, 65.1 mW of it in the SRAMs (estimate, typical-only SRAM models) |
 | global route before detailed routing | no overflow | 9 and 12 tracks over (open) |
+
+## Release 1.2
+
+Release 1.2 adds the scan test to the layout of release 1.1, which it keeps
+unchanged (RTL frozen at a58ef9e): stuck-at patterns for the routed block,
+the chain description and the coverage report, written by `make atpg` with
+the project's own test generator and handed over by `make views`
+(Gibli-EQ specification, section Test; integration notes, section Scan
+test). Test coverage is 98.13% against the 98% target. The patterns pass on
+the routed netlist in the simulator, 100 sampled detected faults each make
+their pattern fail, and a sample of 100 untestable faults is proven
+untestable by the equivalence checker (`runs/scan_test.rst`).
+
+- Open from the scan test: 6,644 faults stay undetected, 5,468 of them in
+  the shadow of the SRAMs, which the block has no bypass or memory BIST
+  for, and 1,131 scan enables stuck at 0 that the three-valued grading of
+  the shift leaves unknown. No delay-fault patterns are generated.
+- Open from release 1.1: the global routes before detailed routing and the
+  datapath density, as below.
 
 ## Release 1.1
 
@@ -135,13 +157,17 @@ constraints' derates, power and IR drop) are estimates.
 | `make synth`, `make synth-ihp` | synthesis for sky130hd and the IHP reference |
 | `make place`, `make cts`, `make route`, `make eco`, `make picture` | the layout stages, each from the database of the one before; the ECO stage writes the final GDS, DEF and netlist |
 | `make floorplan-trial TRIAL=name ARRANGEMENT=rows\|corner TRIAL_SETTINGS=file` | a floorplan trial to the global route before detailed routing, in `build/trial/name`, with its overflow, setup, density and a picture of the overflowing gcells; `TRIAL_ROUTE=full` goes on through the detailed routes and `TRIAL_SEED=N` draws another placement |
+| `make atpg` | stuck-at patterns, chain description, fault list and coverage report of the routed netlist, in `build/atpg` |
+| `make check-patterns`, `make prove-untestable` | the patterns on the routed netlist in the simulator with a fault-injection sample, and the equivalence proof of a sample of untestable faults; each has a `-case` target that must fail |
 | `make views`, `make check-views` | the hand-off views of the signed-off layout, and their check |
 | `make signoff` | every result from a clean checkout to GDS, then sign-off and the project's own checks |
 
 The project needs the sign-off command `signoff` (its configurations are in
 `signoff/`), OpenROAD, KLayout, Verilator and the house tools listed in
 [tools/README.rst](tools/README.rst), with the sky130A and ihp-sg13g2 kits
-under `$PDK_ROOT`. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+under `$PDK_ROOT`. The test generator needs gcc with OpenMP and the Python
+packages NumPy and python-sat 1.9.dev27 (`.ci/run` installs the latter).
+Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Hand-off views
 
