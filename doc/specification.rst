@@ -468,8 +468,9 @@ Every fault ends in exactly one class:
      - the SAT solver returns unsatisfiable with the SRAM outputs X, and
        satisfiable with them free
    * - ND shift
-     - a shift fault that the chain test does not show as known and wrong
-     - the chain-test simulation
+     - a shift fault that neither the chain test nor the first 16 patterns
+       show as known and wrong
+     - the simulation of those patterns
    * - ND aborted
      - the solver ran out of its time limit, or gave no answer
      - none; counted as not detected
@@ -551,7 +552,8 @@ Proof that the patterns work
   every unit and from the clock tree, hold and repair buffers, is forced one
   at a time in a copy of the netlist (an input pin disconnected and tied to
   the stuck value, or an output pin's net driven by it), and each must make
-  its named pattern mismatch when that pattern is run alone. The sample
+  its named pattern mismatch when that pattern is run alone (a shift fault
+  from pattern 0 on, as it was graded). The sample
   also covers every mechanism: the chain test, the shift faults, clock gate
   enables, resets, ``axi_clk`` captures and flip-flop outputs. A mismatch
   must show a known wrong value. An unknown value where a known one is
