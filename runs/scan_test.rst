@@ -306,21 +306,26 @@ scan shift check, under the protocol of the specification:
      - result
    * - every pattern
      - 2,149 patterns, 14,400,012 bits compared, no wrong and no unknown
-       value, 75 s
+       value, 79 s
    * - one expected bit flipped (``check-patterns-case``)
      - fails on exactly pattern 1, ``unload:3:0``
    * - 100 detected faults from every group and mechanism, each forced in a
        netlist copy
-     - 100 of 100 mismatch on their named pattern; the 8 clock faults show
+     - 100 of 100 mismatch on their named pattern (76 capture, 11 chain, 8
+       clock and 5 shift faults, from all 15 groups); the 92 that are not
+       clock faults show the named bit known and wrong, the 8 clock faults
        unknown values only, which the plan accepts
-   * - 8 untestable faults over all patterns
-     - no mismatch, 614 s
+   * - 8 untestable faults over all patterns (1 tied, 1 blocked, 6
+       redundant)
+     - no mismatch, 621 s
 
-``make prove-untestable`` proves a sample of 100 UT faults equal to the
-netlist with the equivalence checker, with the flip-flops paired, every input
-free and the SRAM pins cut. Over all 905 UT faults of the first list it proved
-901 and found the four collapsing faults above; its failing case (a testable
-fault planted in the sample) fails.
+``make prove-untestable`` proves a sample of UT faults equal to the netlist
+with the equivalence checker, with the flip-flops and clock gates paired,
+every input free, the SRAM outputs shared and their input pins compared. On
+the fault list of e132350 it proved all 100 of its sample in 79 s. Over all
+905 UT faults of the first list it proved 901 and found the four collapsing
+faults above. Its failing case, a testable fault planted in the sample,
+fails.
 
 Not run
 -------
