@@ -1,6 +1,50 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.2 (layout-18 with the scan test)
+-------------------------------------------
+
+``make signoff`` ran on a fresh clone of commit c5968cf, the release 1.2
+commit, with ``THREADS=8``, beside the locked limits and with an empty
+``HOME``, in 59 minutes. It now also generates the scan patterns, checks them
+on the routed netlist with the fault-injection sample, proves a sample of
+untestable faults with the equivalence checker, and hands the pattern file,
+chain description and coverage report over with the views. All 29 steps
+passed.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
+
+    29 passed, 0 failed
+
+It reproduced the README:
+
+* The layout is the build of layout-18 byte for byte (``route.def``,
+  ``final.def`` and ``final.v``), the layout picture equals the committed
+  one, and every sign-off figure equals release 1.1's (setup +0.173 ns,
+  hold +0.074 ns, 126.7 mW).
+* ``make atpg`` gave the same figures as ``runs/scan_test.rst``: 2,149
+  patterns, test coverage 98.13% (98.68% collapsed), fault coverage 97.88%,
+  in 692 s. The pattern file's SHA-256 is the recorded
+  ``38c7862a714f722e072fd89d34369293c40fbaa09520d57f9dd4f1250e331cc0``, and
+  the chain description and fault list equal the recorded run's. The
+  coverage report differed from it only in its run-time line.
+* ``make check-patterns``: every one of the 2,149 patterns matches
+  (14,400,012 bits, 45 s), the flipped bit is caught alone, 100 of 100
+  sampled detected faults mismatch, and 8 untestable faults run over all
+  patterns without a mismatch (330 s). ``make prove-untestable`` proved 100
+  of 100 sampled untestable faults, and both failing cases failed.
+* ``make check-views`` found the chain description equal to the routed
+  netlist's chains, and failed on the copy with two flip-flops swapped.
+
+The report lines are in ``runs/excerpts/signoff-c5968cf.txt``.
+
 Release 1.1 (layout-18)
 -----------------------
 

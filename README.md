@@ -12,10 +12,9 @@ IHP SG13G2 at 115 MHz is kept as a reference.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean checkout of commit 7fcb300
-(`runs/signoff.rst`), whose layout is layout-18 (`runs/layout-18.rst`), and
-for the scan test from `make atpg` at commit e132350 on that layout
-(`runs/scan_test.rst`).
+Figures from `make signoff` on a clean checkout of commit c5968cf, release
+1.2 (`runs/signoff.rst`), whose layout is layout-18 (`runs/layout-18.rst`)
+and whose scan test is recorded in `runs/scan_test.rst`.
 
 | target | limit | measured |
 |---|---|---|
@@ -43,15 +42,19 @@ for the scan test from `make atpg` at commit e132350 on that layout
 
 ## Release 1.2
 
-Release 1.2 adds the scan test to the layout of release 1.1, which it keeps
-unchanged (RTL frozen at a58ef9e): stuck-at patterns for the routed block,
+Release 1.2 of Gibli-EQ is commit c5968cf. It adds the scan test to the
+layout of release 1.1, which it keeps unchanged (RTL frozen at a58ef9e): stuck-at patterns for the routed block,
 the chain description and the coverage report, written by `make atpg` with
 the project's own test generator and handed over by `make views`
 (Gibli-EQ specification, section Test; integration notes, section Scan
 test). Test coverage is 98.13% against the 98% target. The patterns pass on
 the routed netlist in the simulator, 100 sampled detected faults each make
 their pattern fail, and a sample of 100 untestable faults is proven
-untestable by the equivalence checker (`runs/scan_test.rst`).
+untestable by the equivalence checker (`runs/scan_test.rst`). `make signoff`
+on a clean checkout of c5968cf passed all 29 steps with
+`SIGNOFF PASS gibli_eq: 30 passed`, rebuilt the release 1.1 layout byte for
+byte and wrote the same pattern file (SHA-256 `38c7862a…`), with the
+figures of this README (`runs/signoff.rst`, section Release 1.2).
 
 - Open from the scan test: 6,644 faults stay undetected, 5,468 of them in
   the shadow of the SRAMs, which the block has no bypass or memory BIST
@@ -100,8 +103,9 @@ between the register block and the AXI pins cross above it.
 ## Status
 
 The sky130 block is signed off at 1.553:1: the installed sign-off command
-gave `SIGNOFF PASS gibli_eq` from a clean checkout of commit 7fcb300, and
-every step of `make signoff` passed, the project's own checks included. The
+gave `SIGNOFF PASS gibli_eq` from a clean checkout of commit c5968cf
+(release 1.2), and every step of `make signoff` passed, the project's own
+checks and the scan test included. The
 IHP reference netlist passes the twelve testbench runs, and its output trace
 on the sustained workload matches the routed sky130 netlist's line for line
 (`make ihp-bench`, `make trace-compare`). The IHP configuration is run by
