@@ -290,6 +290,8 @@ Repeatability
 Commit f048d27 was run at 8 and at 4 threads. The pattern file, the chain
 description and the fault list were equal byte for byte, and the coverage
 reports differed only in their thread count and run time (643 s and 1,099 s).
+Since the commit after release 1.2 the coverage report holds neither, and
+the run log gives them, so that all four files repeat.
 The solver runs with a conflict budget and python-sat 1.9.dev27, which the
 generator requires.
 

@@ -20,7 +20,8 @@ $(ATPG_DIR)/gibli_eq.coverage: $(LAYOUT_DIR)/eco.odb $(ATPG_DIR)/engine.so $(ATP
 	@python3 scripts/atpg/generate.py --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
 		--engine $(ATPG_DIR)/engine.so --out $(ATPG_DIR) --threads $(THREADS) --seed $(ATPG_SEED) \
 		> $(ATPG_DIR)/atpg.log 2>&1 || (tail -20 $(ATPG_DIR)/atpg.log; exit 1)
-	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p;/^tester cycles/p;/^run time/p' $@
+	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p;/^tester cycles/p' $@
+	@grep '^run time' $(ATPG_DIR)/atpg.log
 	@cd $(ATPG_DIR) && sha256sum gibli_eq.patterns
 
 $(filter-out %.coverage,$(ATPG_OUTPUTS)): $(ATPG_DIR)/gibli_eq.coverage

@@ -131,9 +131,7 @@ def write_all(args, netlist, model, cells, chains, chain_clock, longest, input_n
         write("Gibli-EQ stuck-at coverage, written by the test generator\n\n")
         write(f"netlist            {os.path.basename(args.netlist)}\n")
         write(f"seed               {args.seed}\n")
-        write(f"threads            {args.threads}\n")
         write(f"conflict budget    {args.budget}\n")
-        write(f"run time           {elapsed:.0f} s\n")
         write(f"patterns           {len(patterns)} (1 chain test)\n")
         write(f"tester cycles      {cycles}, {cycles * CYCLE_NS / 1e6:.2f} ms at {1000 // CYCLE_NS} MHz\n")
         write(f"excluded cells     " + ", ".join(f"{kind} {n}" for kind, n in model.excluded.items()) +
@@ -168,4 +166,7 @@ def write_all(args, netlist, model, cells, chains, chain_clock, longest, input_n
         write("\nundetected          cause                                         full  collapsed\n")
         for (kind, reason), (number, roots) in sorted(causes.items()):
             write(f"{kind:<16}     {reason:<42} {number:>7} {roots:>10}\n")
+    # The report holds nothing that depends on the run, so that its checksum repeats
     print(open(os.path.join(out, "gibli_eq.coverage")).read())
+    print(f"threads            {args.threads}")
+    print(f"run time           {elapsed:.0f} s")
