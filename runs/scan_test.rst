@@ -215,6 +215,14 @@ Coverage by group
      - 94.20%
      - 94.00%
 
+Of the causes that a chip's test programme usually counts apart, clock
+control is the 104 faults on clock branches that end only on SRAM clock pins
+(counted as SRAM shadow above), and reset control is the 6 faults of the
+reset synchronizers that only the functional side of the bypass mux, held
+off by ``test_mode``, can show (counted as held by ``test_mode``). The reset
+ports themselves are ordinary inputs of the capture cycle, and no fault of
+the reset trees stays undetected.
+
 The three stores lose most: their write address, data and mask logic is
 observed only at the macros, and their read registers capture macro data. The
 repair buffers lose 3,159 faults for the same reason, since most of them
@@ -278,7 +286,11 @@ flip-flops behind it on its chain, stays unknown in three-valued simulation
 patterns load such flip-flops with known values. The 1,053 that remain feed
 their own input (accumulators and hold loops) or take SRAM data.
 
-The equivalence proof of the untestable faults (below) found the one fault of
+The pattern check (below) found that two shift faults named in pattern 1
+left their named bit unknown when that pattern ran alone, because the
+generator had graded them from pattern 0 on. The check now runs a shift
+fault's sample from pattern 0 to its named pattern, and both show the named
+value. The equivalence proof of the untestable faults found the one fault of
 the generator: a buffer output on a net that also drives a macro pin was
 collapsed onto its only standard-cell load, an antenna load buffer, and so
 classed UT-blocked instead of ND-sram (4 faults). Macro pins and output ports
