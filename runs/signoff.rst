@@ -45,6 +45,20 @@ It reproduced the README:
 
 The report lines are in ``runs/excerpts/signoff-c5968cf.txt``.
 
+Commit 30a3ea7
+~~~~~~~~~~~~~~
+
+Commit 30a3ea7 keeps the thread count and run time out of the coverage
+report. ``make signoff`` ran on a fresh clone of it with the same settings,
+in 59 minutes, and passed all 29 steps with ``SIGNOFF PASS gibli_eq: 30
+passed``. The layout was again the build of layout-18 byte for byte. All four
+scan test files equal those of the build folder's own run of the same
+content, the coverage report included (SHA-256 ``1d5b811f…``), and the
+pattern file is again ``38c7862a…``. The pattern check matched all 2,149
+patterns, 100 of 100 sampled detected faults mismatched, and 100 of 100
+sampled untestable faults were proven. The report lines are in
+``runs/excerpts/signoff-30a3ea7.txt``.
+
 Release 1.1 (layout-18)
 -----------------------
 

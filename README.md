@@ -54,7 +54,9 @@ untestable by the equivalence checker (`runs/scan_test.rst`). `make signoff`
 on a clean checkout of c5968cf passed all 29 steps with
 `SIGNOFF PASS gibli_eq: 30 passed`, rebuilt the release 1.1 layout byte for
 byte and wrote the same pattern file (SHA-256 `38c7862a…`), with the
-figures of this README (`runs/signoff.rst`, section Release 1.2).
+figures of this README (`runs/signoff.rst`, section Release 1.2). So did a
+clean checkout of commit 30a3ea7, which keeps run figures out of the
+coverage report so that all four scan test files repeat.
 
 - Open from the scan test: 6,644 faults stay undetected, 5,468 of them in
   the shadow of the SRAMs, which the block has no bypass or memory BIST
