@@ -463,8 +463,14 @@ edge in that span is lost, and one at the edge where the reset takes effect
 still counts but is cleared at the next edge. A load whose set edge comes after the reset has
 ended sets LOADED, even if its last beat was taken during the reset.
 
-``PARAMS.REVISION`` tells the metal versions apart. It reads 0 in releases
-1.0 to 1.3 and 1 in release 1.4.
+``PARAMS.REVISION`` counts revisions of this register map. It starts at 0
+and goes up by one with each release that adds, removes or changes a
+register field or its behaviour; a release that changes only the layout,
+the timing or the test logic keeps it. It reads 0 in releases 1.0 to 1.3,
+whose register maps are the same, and 1 in releases 1.4 and 2.0, which have
+the map given here: release 1.4 added LOADED by a metal-only change and
+release 2.0 carries the same change in its RTL. Software that needs LOADED
+checks for a REVISION of 1 or more.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

@@ -1056,8 +1056,9 @@ they stay.
 Metal-only method
 ~~~~~~~~~~~~~~~~~
 
-A change starts from the final database of release 1.3
-(``build/gibli_eq/eco.odb``), which make rebuilds from the checkout. The
+A change starts from the final database of a released base, release 1.3
+for the release 1.4 change (``build/gibli_eq/eco.odb``), which make
+rebuilds from the checkout. The
 release records the SHA-256 of its ``final.def`` and ``final.gds``
 (``eco/base.sha256``), and the stage ``metal_eco`` stops if the rebuild
 differs, so that a change is never laid onto a base that was not released.
@@ -1098,11 +1099,42 @@ via2 and via3 between them. The mask check compares the GDS of the two
 releases layer by layer, lists the layers that differ, and fails if any
 other layer differs, every layer below mcon among them.
 
+Pointing the method at a new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries the release 1.4 change in its RTL, so at its commit
+no change is pending: ``eco/`` holds no patch, ``make signoff`` runs only
+the mask check's own failing case, and ``flow/metal_eco.tcl`` keeps
+release 1.4's change table as the worked example. Releases 1.3 and 1.4
+stay buildable at their commit. A later change on release 2.0, or on any
+other released base, goes in by these steps:
+
+#. On the released commit, run ``make eco-base-sums`` to write the base's
+   ``final.def`` and ``final.gds`` checksums to ``eco/base.sha256``, and
+   keep the release's netlist names, since the change table names cells
+   and nets of that netlist.
+#. Put the change into ``eco/`` as patches to ``rtl/`` and ``tb/``. The
+   make targets apply them to a copy of the sources, which the change's
+   synthesis, equivalence, bench and IHP reference read.
+#. Replace the change table, the reused nets and the weak drivers in
+   ``flow/metal_eco.tcl`` with the new change's, found in the base's
+   netlist.
+#. Point ``signoff/gibli_eq_eco.toml`` and ``designs/gibli_eq_eco.json``
+   at the new base's final DEF in their ``[frozen]`` table, and add the
+   change's steps back to ``make signoff`` (layout, mask check, sign-off,
+   scan patterns, views and the IHP trace comparison).
+
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.4 adds ``IRQ_STATUS.LOADED``, ``IRQ_ENABLE.LOADED`` and
-``PARAMS.REVISION`` (Gibli-EQ interface, section Registers). The RTL patch
+``PARAMS.REVISION`` (Gibli-EQ interface, section Registers).
+``PARAMS.REVISION`` counts revisions of the register map, not of the
+masks: it goes up by one with each release that adds, removes or changes a
+register field or its behaviour, and stays with a release that changes
+only the layout. It is 0 up to release 1.3 and 1 from release 1.4. Release
+2.0 folds the release 1.4 patches into ``rtl/`` and ``tb/`` and keeps the
+release 1.4 register map, so its REVISION reads 1 too. The RTL patch
 adds three ``axi_clk`` registers (``loading_last``, ``irq_loaded`` and
 ``irq_enable_loaded``) and changes the read word, ``irq`` and the
 ``PARAMS`` constant. The bench patch adds the tests of the change. The

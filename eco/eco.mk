@@ -1,4 +1,12 @@
-# Release 1.4, a metal-only change on release 1.3
+# Metal-only change on the spare cells of a released base
+#
+# A late change goes in as patches to the RTL and bench in eco/, a change
+# table in flow/metal_eco.tcl and the base's checksums in eco/base.sha256
+# (specification, section Spare cells and metal-only changes). The change
+# of release 1.4 has since moved into the RTL, so no patch is pending and
+# make signoff runs none of these targets except the mask check's own test.
+# The change table in flow/metal_eco.tcl is release 1.4's, kept as the
+# worked example, and eco/base.sha256 holds the release 1.3 base.
 
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -52,10 +60,10 @@ MASK_CASE_DIR := build/eco/masks_li1
 check-masks: $(ECO_DIR)/metal_eco.odb
 	@set -o pipefail; $(PYTHON_EXE) scripts/compare_masks.py $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds | tee $(ECO_DIR)/masks.txt
 
-# See it fail on a copy of the change with one li1 box added
-check-masks-case: $(ECO_DIR)/metal_eco.odb
+# See it fail on a copy of the base with one li1 box added
+check-masks-case: $(LAYOUT_DIR)/eco.odb
 	@mkdir -p $(MASK_CASE_DIR)
-	@$(PYTHON_EXE) tests/cases/mask_shape_added.py $(ECO_DIR)/final.gds $(MASK_CASE_DIR)/final.gds 67 20
+	@$(PYTHON_EXE) tests/cases/mask_shape_added.py $(LAYOUT_DIR)/final.gds $(MASK_CASE_DIR)/final.gds 67 20
 	@if $(PYTHON_EXE) scripts/compare_masks.py $(LAYOUT_DIR)/final.gds $(MASK_CASE_DIR)/final.gds \
 		> $(MASK_CASE_DIR)/compare.txt 2>&1; then echo "the mask check passed an added li1 box"; exit 1; fi
 	@grep 'FAIL' $(MASK_CASE_DIR)/compare.txt
@@ -95,8 +103,11 @@ views-eco: $(ECO_DIR)/metal_eco.odb
 check-views-eco: $(ECO_DIR)/metal_eco.odb
 	@$(MAKE) --no-print-directory check-views $(ECO_VIEW_VARS) ECO_VIEWS=no
 
+# make views writes the change's views too while a change is pending
+ifneq ($(ECO_PATCHES),)
 ifneq ($(ECO_VIEWS),no)
 views: views-eco
+endif
 endif
 
 .PHONY: atpg-eco views-eco check-views-eco

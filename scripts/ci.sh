@@ -23,7 +23,6 @@ step() {
 }
 
 step function function
-step function-eco function-eco
 step synth synth
 step synth-ihp synth-ihp
 step place place

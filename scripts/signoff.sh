@@ -22,23 +22,19 @@ step() {
   fi
 }
 
-# Build the release 1.3 layout to GDS, the routed fix stage included
+# Build the layout to GDS, the routed fix stage included
 step layout eco finish
 step equiv-final equiv-final
 step synth-ihp synth-ihp
 
-# Lay the release 1.4 change onto the spare cells
-step eco-synth synth-eco synth-eco-ihp
-step eco-layout metal-eco
-step check-masks check-masks
+# See the mask comparison of metal-only changes fail on an added li1 box
 step check-masks-case check-masks-case
 
-# Run the sign-off command on both levels and on the change
+# Run the sign-off command on both levels
 step power-sources check-power-sources
 step power-sources-case check-power-sources-case
 step signoff-sky130 signoff-sky130
 step signoff-ihp function-ihp
-step signoff-eco signoff-eco
 
 # Generate the scan patterns and prove them on the routed netlist
 step atpg atpg
@@ -46,13 +42,11 @@ step check-patterns check-patterns
 step check-patterns-case check-patterns-case
 step prove-untestable prove-untestable
 step prove-untestable-case prove-untestable-case
-step atpg-eco atpg-eco
 
 # Write the hand-off views of the signed-off layout and check them
 step views views
 step check-views check-views
 step check-views-case check-views-case
-step check-views-eco check-views-eco
 
 # Run the project's own checks
 step check-floorplan check-floorplan
@@ -68,8 +62,6 @@ step scan-shift-case scan-shift-case
 step ihp-bench ihp-bench
 step trace-compare trace-compare
 step trace-compare-case trace-compare-case
-step ihp-bench-eco ihp-bench-eco
-step trace-compare-eco trace-compare-eco
 step equiv-final-case equiv-final-case
 
 echo "$passed passed, $failed failed"
