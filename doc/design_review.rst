@@ -8,7 +8,11 @@ of the corner arrangement for a 1.6:1 outline added R3-1 to R3-6, and a
 review of the scan test plan (specification, section Test) added R4-1 to
 R4-8, and a review of the spare cells and the release 1.4 change
 (specification, section Spare cells and metal-only changes) added R5-1 to
-R5-9. Each row gives
+R5-9, and a review of the clock distribution of release 2.0
+(specification, section Clock distribution) added R6-1 to R6-11. Release
+2.0 did not release the own network that R6-1, R6-3, R6-4, R6-7, R6-8 and
+R6-10 are about; their fixes stand in ``flow/clock_tree.tcl`` and were
+measured in layout-21. Each row gives
 the failing case, its severity, the change in the plan (or the reason for
 none) and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``); the others are flow and sign-off runs.
@@ -371,3 +375,93 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - None. The RTL is frozen for release 1.3, and the release 1.4 decode is
        five gates, which the spares carry.
      - none
+   * - R6-1
+     - The trunk nets from the root to the spines are long, and nothing in
+       the plan held their slew, which the later repairs cannot mend once
+       the network is ``dont_touch``.
+     - serious
+     - The nets above the taps take a rule of double width and spacing on
+       met3 and met4, the network's own sizing sets each buffer for its
+       load, and the slew at every pin is sign-off's ``electrical`` and
+       ``clocks`` check at each corner, which the project does not repeat.
+     - sign-off ``clocks`` and ``electrical`` of release 2.0
+   * - R6-2
+     - Insertion falls by about 2 ns at ss, so an integrator who keeps
+       release 1.4's latencies balances the chip's clocks against the wrong
+       figure.
+     - serious
+     - The views are written from the routed database, one corner to a
+       session, and the integration notes give each clock's latency by
+       corner for release 2.0.
+     - ``make views``, ``make check-views``, Gibli-EQ integration notes,
+       section Release 2.0
+   * - R6-3
+     - Merging inferred gates by enable alone could put registers behind a
+       top gate that they were never behind, and the copies were only proven
+       at sign-off.
+     - serious
+     - Gates merge only where both the top gate above them and the enable
+       net are the same. The gate copies' enable and test enable nets stay
+       free for repair. The netlist after the clock stage is proven against
+       the RTL in CI.
+     - ``make equiv-cts`` (CI), ``make equiv-final``
+   * - R6-4
+     - Delay cells in front of taps and first-level cells cannot reach the
+       spread inside a subtree, and each round of padding raises the target.
+     - moderate
+     - No padding: the buffers of each level are sized toward the delay of
+       the gates beside them, and then toward the median arrival, leaves
+       first. Trials with padding (layout-21) raised the mean by 0.45 ns.
+     - the clock stage's log, ``make clock-report`` at three corners
+   * - R6-5
+     - The crossing argument treated hold uncertainty as margin, where it is
+       added to the clocks' real offset.
+     - moderate
+     - The specification now budgets crossing hold from the data path: the
+       crossing hold stage puts delay cells on the crossing ends, and the
+       report gives the two clocks' offset at each corner.
+     - sign-off ``slack`` at ff, the crossing hold stage's count
+   * - R6-6
+     - A scan hop between clocks or between far leaves has no logic to
+       hold it.
+     - moderate
+     - None in the network. Each chain stays on one clock, and the repairs
+       see ``scan_en`` free, so hops between leaves get hold cells.
+     - sign-off ``slack`` in ``shift`` at ff, ``make scan-shift``
+   * - R6-7
+     - The cell count was not derived, and leaves behind small gate copies
+       can exceed it.
+     - moderate
+     - The clock stage prints the count by level, and the report fails
+       above 900 tree cells.
+     - the clock stage's log, ``make clock-report``
+   * - R6-8
+     - ``dont_touch`` stops the resizer but not the legalizer, so later
+       stages could move the network after it was balanced.
+     - moderate
+     - Every network cell is made FIRM once legalized, which the later
+       legalizations keep. No check compares the positions at the end.
+     - the final clock report
+   * - R6-9
+     - The report left out the AXI clock's skew, sinks without an arrival,
+       and failing cases for its other checks.
+     - moderate
+     - The report checks the AXI clock's skew and fails on a sink without an
+       arrival. Its failing cases are the placed design and a tap delayed by
+       a delay cell. The cell count, offset and macro checks have no case of
+       their own.
+     - ``make clock-report-case``
+   * - R6-10
+     - k-means seeded at random would give a different network on each
+       rebuild, and an ECO script could not find its cells.
+     - moderate
+     - The seeds are the first sink and then the farthest ones, with a fixed
+       number of rounds, and cells are named by level, region and serial.
+       No spare clock cell is added: a leaf drives at most 24 sinks, so most
+       leaves can take one more register.
+     - the clean ``make signoff`` run, which rebuilds the layout
+   * - R6-11
+     - The SRAM clock pins are timed on a typical view with derates.
+     - minor
+     - Their arrivals are reported apart and read as estimates.
+     - ``make clock-report``

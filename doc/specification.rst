@@ -869,6 +869,238 @@ the met5 straps at the block edges. met5 is shared with the chip's routing,
 so the straps take no more than about a third of its tracks. The static drop
 must stay within 3% on each rail with every SRAM counted at 4 mW.
 
+Clock distribution
+------------------
+
+Both clock pins stand on the north edge over the gap between the third and
+fourth store columns (x 1,392 um and 1,400 um). Release 2.0 builds both
+trees with the layout tool's tree builder, as releases 1.0 to 1.4 did, with
+a looser slew aim on the tree's inner nets. A network of the project's own,
+designed below, was built and measured for release 2.0 and not released:
+on the routed layout its mean arrival at ss was 4.47 ns, but its skew was
+1.05 ns and 744 register clock pins missed sign-off's slew limit, where its
+leaves had been made smaller to balance it (layout-21). It stays in the
+flow (``CLOCK_TREE_METHOD=own``) for a later release.
+
+Released trees
+~~~~~~~~~~~~~~
+
+The builder clusters the sinks of each clock net into leaves of at most
+64 sinks within 250 um, joins the leaves by binary levels, and balances
+the branches behind the clock gates against the rest within 0.2 ns. It
+holds every net of the tree to four fifths of the slew set on the clock
+paths. In release 1.4 that was 0.15 ns, which spaced its buffers about
+300 um apart and, with the branch of the canceller and MMSE gate at the
+west end of the die, gave 19 to 21 cells from the pin to a register.
+Release 2.0 sets 0.4 ns on the inner nets and holds the register clock
+pins to 0.2 ns at ss with the builder's sink limit, which is about 0.13 ns
+at tt against sign-off's 150 ps. The cells are ``clkbuf_4``, ``clkbuf_8``
+and ``clkbuf_16``, on met3 and met4 where the router can, with the
+builder's own non-default rule on the upper levels. The SRAM clock pins
+are sinks of the register tree.
+
+The gates are not copied. The builder's own copying of gates
+(``-clone_clock_gates``) made 112 copies and raised the mean arrival by
+1 ns at the same slew settings, and the own network's regional copies
+came with the skew above.
+
+``axi_clk`` is built the same way and brought to the mean of the ``clk``
+registers at the crossing by delay cells at its root (``clkdlybuf4s25_1``
+while it is more than 0.55 ns early, then ``clkbuf_2`` while more than
+0.1 ns). The constraints add 0.35 ns of hold uncertainty between the clocks
+to their real offset, so a direct crossing from one register to another,
+with 0.1 to 0.15 ns of clock-to-output at ff, misses hold by about 0.25 ns
+before repair. The crossing hold stage puts delay cells on those ends, and
+the hold repair after it covers the rest.
+
+``shift`` uses the same trees: ``scan_en`` holds every gate open, so the
+arrivals are those of ``func`` and only the period differs.
+
+Own network (tried)
+~~~~~~~~~~~~~~~~~~~
+
+The own network follows the floorplan's data flow: down the clock gap to
+the channel, along the channel to both halves of the die, and out to the
+gaps and strips from there. It was designed to take the die-wide gated
+branch apart, with every gate copied near its registers.
+
+Structure of the own ``clk`` network
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The trunk follows the floorplan's data flow: down the clock gap to the
+channel, along the channel to both halves of the die, and out to the gaps
+and strips from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed
+   * - root
+     - 1 ``clkbuf_16``
+     - in the rows under the pin
+   * - trunk
+     - 1 ``clkbuf_16``
+     - in the channel below the clock gap (1,380 um, 800 um), 700 um down
+       the gap
+   * - halves
+     - 2 ``clkbuf_16``
+     - between the trunk cell and the spine cells of the west and east half
+   * - spines
+     - 1 ``clkbuf_16`` to every three taps
+     - at the centre of their taps, found by k-means over the taps of the
+       half
+   * - taps
+     - 1 ``clkbuf_16`` to at most 6 first-level cells of a region
+     - at the centre of the cells that it drives
+   * - first level
+     - a copy of a top gate driving 2 second-level cells, or a ``clkbuf_4``
+       driving up to 8 for the sinks behind no top gate
+     - at the centre of the cells that it drives
+   * - second level
+     - a copy of an inferred gate driving 1 leaf, or a ``clkbuf_4`` driving
+       up to 3 leaves for the sinks behind no inferred gate
+     - at the centre of the leaf cells that it drives
+   * - leaves
+     - 1 ``clkbuf_16`` to at most 24 sinks
+     - at the centre of its sinks
+
+The regions are found by k-means over the sinks from 20 seeds, with
+regions of more than 420 sinks split again, which gives 27. A sink is a
+register clock pin or an SRAM clock pin. Every sink reaches its tap through
+exactly three cells (first level, second level and leaf), each a gate or a
+buffer, so that the branches are balanced by their structure and not by
+padding. The largest gate cell, ``sdlclkp_4``, drives about as well as a
+``clkbuf_4``, so a gate copy drives few cells close by.
+
+The remaining differences come from the trunk's unequal wires and from
+the gates, which are slower than the buffers beside them. Two steps at ss,
+on the placement's parasitics, size the buffers and add no cell. First the
+buffers of each level move, one size a round for three rounds, toward the
+median stage delay of the gates of their level (the leaves toward their
+own median). Then, for two rounds and level by level from the leaves up to
+the spines, a buffer whose registers arrive more than 0.05 ns before the
+median register is made one size smaller, and one whose registers arrive
+more than 0.05 ns after it one size larger. Delay cells in front of early
+cells were tried and raised the mean by 0.45 ns, because each round padded
+to a later latest arrival.
+
+The nets from the root to the spines run on met3 and met4 with a
+non-default rule of double width and double spacing, which halves their
+resistance and their coupling. The nets below the spines use the default
+rule on met1 to met4. The layout tool has no shielding, so none is used.
+Once the network is built and legalized, its cells are placed FIRM, which
+later legalizations keep, and its cells and nets are ``dont_touch``, which
+the repairs keep. The enable and test enable nets of the gate copies and
+the nets from the clock pins stay free for repair.
+
+Gate copies of the own network
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three gates of the RTL (canceller and MMSE, mapper, loader) are top
+gates. Synthesis adds 289 gates on register enables, with 98 distinct
+enables, because it splits an enable over gates of 4 to 16 registers.
+
+* A top gate gets one copy for each pair of second-level cells in a
+  region, placed at their centre. The canceller and MMSE gate, which
+  drove 1,085 registers and 126 inferred gates over the whole die, becomes
+  one copy near each group of its registers.
+* The inferred gates are merged where both the top gate above them and the
+  enable net are the same, and copied by region: each region gets one copy
+  for each leaf of such a group. A gate left without registers is
+  removed.
+
+Every copy keeps the original's GATE and SCE nets, so its test enable stays
+on ``scan_en``. The clock tree stage checks that every gate's SCE is reached
+from ``scan_en`` after the build, as before. The copies have the original's
+function on the same inputs, and the equivalence check proves them on the
+netlist written after the clock stage (in CI) and on the routed one.
+
+Macros and the AXI clock in the own network
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The twelve SRAM clock pins are sinks of their regions like register pins,
+behind the same three levels, so they are balanced with the registers and
+held in the same skew limit.
+
+``axi_clk`` is built the same way from its own root at its pin: its 316
+registers in the register block form two regions, and every sink reaches
+its tap through three buffers. Its mean arrival is then brought to the
+mean of the ``clk`` registers at the crossing by delay cells at its root
+(``clkdlybuf4s25_1`` while it is more than 0.55 ns early, then
+``clkbuf_2`` while more than 0.1 ns), as in release 1.4. The constraints
+add 0.35 ns of hold uncertainty between the clocks to their real offset,
+so a direct crossing from one register to another, with 0.1 to 0.15 ns
+of clock-to-output at ff, misses hold by about 0.25 ns before repair. The
+crossing hold stage puts delay cells on those ends, and the hold repair
+after it covers the rest.
+
+Budget
+~~~~~~
+
+The budget counts from the levels. At ss a ``clkbuf_16`` on a trunk net
+takes about 0.45 ns, a tap or buffer below it 0.3 ns, and a gate copy
+0.35 ns. The port and root take 0.4 ns, trunk, half and spine 1.4 ns, the
+tap 0.4 ns and the three levels below 1.0 ns, about 3.2 ns in all. The
+typical and fast corners scale by 0.55 and 0.36, as release 1.4's
+arrivals did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` mean arrival
+     - 3.2 ns (at most 4.0)
+     - 1.8 ns
+     - 1.2 ns
+   * - skew over every register and SRAM clock pin
+     - at most 0.30 ns
+     - 0.17 ns
+     - 0.11 ns
+   * - tree cells (buffers and delay cells, both clocks)
+     - about 750, at most 900
+     -
+     -
+   * - gate cells
+     - about 400 (292 in release 1.4)
+     -
+     -
+   * - hold buffers
+     - at most 700
+     -
+     -
+
+The clock network drew 15.5 mW of release 1.4's 127.6 mW on the sustained
+workload at tt. With half the buffers and a shorter wire it is expected
+below 13 mW, and the gate copies gate the leaves closer to the registers.
+With skew at ff near 0.11 ns, hold repair is left with the paths that are
+short by design (scan shift, crossings, synchronizers), which took about
+700 of release 1.4's 1,433 hold buffers.
+
+Measurement
+~~~~~~~~~~~
+
+The clock report (``make clock-report``) reads the final database, after
+the routed fixes, with sign-off's extracted parasitics of each corner, one
+corner to a session, because with several corners loaded a generated
+clock's latency mixes them. For each clock and corner it gives the count of register and
+macro clock pins, the least, mean and largest arrival (midway between the
+early and the late arrival, so without the derates), the skew over every
+register and SRAM clock pin, and the tree's buffers, delay cells and gate
+cells by level, with the hold buffers of the layout's repairs. It fails if
+a clock has no tree or a sink without an arrival, if ``clk`` has more than
+0.30 ns of skew or a mean arrival over 4.0 ns at any corner, if a macro
+clock pin lies outside the registers' span, if ``axi_clk`` has more than
+0.30 ns of skew, if the two clocks' means are more than 0.3 ns apart, or
+if the networks have more than 900 tree cells. It is seen to fail on the
+placed design, which has no tree, and on a copy of the final database
+with a delay cell put in front of one tap. The clock network's power is
+sign-off's ``clock_power_mw`` figure.
+
 Spare cells and metal-only changes
 ----------------------------------
 
