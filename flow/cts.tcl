@@ -21,50 +21,56 @@ set block [ord::get_db_block]
 # Check that every clock gate's test enable is on scan_en
 # Synthesis ties the inferred gates' SCE low and the scan swap moves it, so
 # a gate that the scan_en tree does not reach stops the run.
-set reached [dict create]
-set nets [list [$block findNet scan_en]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+proc check_test_enables {} {
+  set block [ord::get_db_block]
+  set reached [dict create]
+  set nets [list [$block findNet scan_en]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} [[$inst getMaster] getName]]} {
+        foreach pin {X Y} {
+          set output [$inst findITerm $pin]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        dict set reached $iterm 1
+      }
+    }
+  }
+  set gates 0
+  foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} [[$inst getMaster] getName]]} {
-      foreach pin {X Y} {
-        set output [$inst findITerm $pin]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    } else {
-      dict set reached $iterm 1
+    if {![dict exists $reached $enable]} {
+      error "clock gate [$inst getName] has its test enable off scan_en"
     }
+    incr gates
   }
+  puts "Clock gates: $gates, every test enable on scan_en"
 }
-set gates 0
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $reached $enable]} {
-    error "clock gate [$inst getName] has its test enable off scan_en"
-  }
-  incr gates
-}
-puts "Clock gates: $gates, every test enable on scan_en"
+check_test_enables
 
-# Build the trees
-# The macro clock pins stay on the nets, and the tree builder puts them on
-# the register tree. The clock report holds each within 0.5 ns of the
-# registers. A bound on skew, which only some tree builders take, comes
-# with the tool's other options in CTS_ARGS.
+# Build the clock networks
+# The macro clock pins stay on the nets and become sinks like registers.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set_max_transition -clock_path $cts_max_slew [all_clocks]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter {*}[setting CTS_ARGS ""]
+if {$clock_tree_method eq "own"} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+  check_test_enables
+} else {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}[setting CTS_ARGS ""]
+}
 
 # Time the bare tree
 set_propagated_clock [all_clocks]
@@ -105,11 +111,13 @@ set core_pins [clock_pins_of [concat $axi_ends $axi_starts] clk]
 set core_mean [mean_latency $core_pins]
 set axi_root [[$block findBTerm axi_clk] getNet]
 set delays 0
-while {[set lag [expr {$core_mean - [mean_latency $axi_pins]}]] > $axi_balance_step} {
-  insert_buffer -net [$axi_root getName] -buffer_cell $axi_delay_cell \
-    -buffer_name axi_clk_delay -net_name axi_clk_delay
-  incr delays
-  estimate_parasitics -placement
+foreach {cell above} $axi_delay_cells {
+  while {[set lag [expr {$core_mean - [mean_latency $axi_pins]}]] > $above} {
+    insert_buffer -net [$axi_root getName] -buffer_cell $cell \
+      -buffer_name axi_clk_delay -net_name axi_clk_delay
+    incr delays
+    estimate_parasitics -placement
+  }
 }
 puts [format "AXI clock: %d delay cells, %.3f ns behind clk at %d crossing registers" $delays [expr {-$lag}] [llength $core_pins]]
 
@@ -135,6 +143,7 @@ check_placement -verbose
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
 write_sdc $build_dir/cts.sdc
+write_verilog $build_dir/cts.v
 
 # Report the corners
 estimate_parasitics -placement

@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl $(LAYOUT_COMMO
 	$(call layout_stage,place)
 	@grep -h '^worst slack\|^tns\|^Design area\|^Total \|^Spare distance' $(LAYOUT_LOGS)/place.log
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/clock_tree.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,cts)
 	@grep -h '^Clock gates\|^AXI clock\|^worst slack\|^tns' $(LAYOUT_LOGS)/cts.log
 
@@ -160,20 +160,37 @@ check-power-sources-case: $(LAYOUT_DIR)/eco.odb
 		echo "the check passed a moved feed"; exit 1; fi
 	@echo "power sources: the check failed as it must"
 
-# Report the clock trees at both corners
-clock-report: $(LAYOUT_DIR)/cts.odb
-	@set -o pipefail; $(PNR) scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1140\|^read \|generated-by'
+# Report the clock networks of the final database, one corner to a session
+CLOCK_REPORT_DIR := build/layout/clock_report
 
-# See the clock report fail on the placed design, which has no tree
+clock-report: $(LAYOUT_DIR)/eco.odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@failed=0; for corner in ss tt ff; do \
+		CLOCK_REPORT_CORNER=$$corner $(PNR) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || failed=1; \
+		grep -v '^\[INFO\|^\[WARNING\|^read \|generated-by\|^wrote ' $(CLOCK_REPORT_DIR)/$$corner.log; \
+	done; exit $$failed
+
+# Worst register-to-register setup slack at ss, for a later speed grade
+register-slack: $(LAYOUT_DIR)/eco.odb
+	@set -o pipefail; $(PNR) scripts/register_slack.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING\|^read \|generated-by'
+
+# See the clock report fail on the placed design, which has no tree, and on
+# the final database with two delay cells in front of one leaf
 CLOCK_CASE_LOG := build/layout/clock_no_tree.log
+CLOCK_LATE_LOG := build/layout/clock_late_leaf.log
 
-clock-report-case: $(LAYOUT_DIR)/place.odb
+clock-report-case: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/eco.odb
 	@mkdir -p $(dir $(CLOCK_CASE_LOG))
 	@echo "layout: clock report with tests/cases/clock_no_tree.tcl, log in $(CLOCK_CASE_LOG)"
 	@if SETTINGS_OVERRIDE=tests/cases/clock_no_tree.tcl $(PNR) scripts/clock_report.tcl > $(CLOCK_CASE_LOG) 2>&1; then \
 		echo "the clock report passed a design without a tree"; exit 1; fi
 	@grep 'FAIL' $(CLOCK_CASE_LOG)
 	@grep -q 'clk has no tree' $(CLOCK_CASE_LOG)
+	@echo "layout: clock report with tests/cases/clock_late_leaf.tcl, log in $(CLOCK_LATE_LOG)"
+	@if SETTINGS_OVERRIDE=tests/cases/clock_late_leaf.tcl $(PNR) scripts/clock_report.tcl > $(CLOCK_LATE_LOG) 2>&1; then \
+		echo "the clock report passed a leaf delayed by two delay cells"; exit 1; fi
+	@grep 'FAIL' $(CLOCK_LATE_LOG)
+	@grep -q 'FAIL  clk has .* ns of skew over its registers' $(CLOCK_LATE_LOG)
 	@echo "layout: the clock report failed as it must"
 
 # See the check fail on a floorplan whose south row is turned MXR90
@@ -283,4 +300,4 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 
 .PHONY: floorplan pdn scan global_place spares stitch place cts route finish eco picture floorplan-trial check-floorplan check-floorplan-case \
 	check-congestion-place check-congestion check-congestion-case check-power-sources check-power-sources-case \
-	clock-report clock-report-case views check-views check-views-case
+	clock-report clock-report-case register-slack views check-views check-views-case

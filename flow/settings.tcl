@@ -322,19 +322,54 @@ proc read_constraints {} {
 set corner_libs [dict create ss [list $slow_lib $sram_lib] ff [list $fast_lib $sram_lib]]
 
 # Clock tree
-# The slew aim at the slow corner gives the 150 ps that sign-off allows at
-# the typical one, with room for routed wires.
+# builder builds the trees with the tool's tree builder, own with
+# flow/clock_tree.tcl (specification, section Clock distribution), which
+# release 2.0 tried and did not release (layout-21).
+set clock_tree_method [setting CLOCK_TREE_METHOD builder]
+
+# The builder's settings
+# The builder holds every net of its tree to four fifths of the slew set on
+# the clock paths, which spaced its buffers about 300 um apart at 0.15 ns.
+# 0.4 ns on the inner nets, with the register pins held to 0.2 ns by the
+# builder's sink limit (CTS_ARGS), took 450 buffers and 0.6 ns of insertion
+# off (layout-21). 0.2 ns at ss gives about 0.13 ns at tt, under the 150 ps
+# that sign-off allows. Leaves of up to 64 sinks within 250 um took one
+# level off the branch of the canceller and MMSE gate, which spans the die.
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_max_slew 0.15
-
-# Leaves of up to 64 sinks within 250 um
-# The gate of the canceller and MMSE drives 2,945 registers over the whole
-# die, and its branch sets the depth that every other branch is padded to.
-# Larger leaves took one level off it: 4.80 ns of insertion at ss against
-# 5.57 ns with leaves of 24, at the same skew, and 235 fewer buffers.
+set cts_max_slew 0.4
 set cts_cluster_size 64
 set cts_cluster_diameter 250
+
+# The own network's settings
+# Regions start from 20 k-means seeds and split above 420 sinks. A gate
+# copy drives its leaves alone, because the largest gate cell is as weak
+# as a clkbuf_4, and a top gate copy drives two second-level cells.
+set clock_top_gates u_gate_*
+set clock_region_seeds 20
+set clock_region_sinks 420
+set clock_axi_regions 2
+set clock_leaf_sinks 24
+set clock_gate_leaves 1
+set clock_second_fanout 3
+set clock_first_fanout 8
+set clock_top_gate_fanout 2
+set clock_tap_fanout 6
+set clock_taps_per_spine [setting CLOCK_TAPS_PER_SPINE 3]
+set clock_half_fanout [setting CLOCK_HALF_FANOUT 4]
+set clock_centre {1380.0 800.0}
+set clock_macro_keepout 6.0
+set clock_max_wire [setting CLOCK_MAX_WIRE 0]
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
+set clock_first_cell sky130_fd_sc_hd__clkbuf_4
+set clock_second_cell sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_equalize_rounds 3
+set clock_equalize_tolerance 0.04
+set clock_trim_rounds 2
+set clock_trim_tolerance 0.05
 set hold_margin 0.05
 
 # Hold margins after routing
@@ -356,8 +391,9 @@ set eco_rounds 4
 set crossing_hold_cell sky130_fd_sc_hd__dlygate4sd3_1
 set crossing_hold_rounds 3
 set crossing_hold_setup_keep 3.0
-set axi_delay_cell sky130_fd_sc_hd__clkbuf_2
-set axi_balance_step 0.1
+# Delay cells at the AXI clock's root, each kind while the lag is over its
+# value. The own network leaves axi_clk about 1.8 ns ahead of clk at ss.
+set axi_delay_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 sky130_fd_sc_hd__clkbuf_2 0.1}
 
 # Routing
 # Signals stay on met1 to met4, because met5 carries the grid and the
@@ -369,7 +405,10 @@ set detailed_route_calls 3
 # 200 um (detours.tcl)
 set detour_factor 2.0
 set detour_allowance 200.0
-set detour_passes 2
+# One pass: on release 2.0 a second pass over seven register block nets at
+# the north-east corner of the north prior macro left seven shorts after
+# three calls of the router (layout-21).
+set detour_passes 1
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 # Antennas are mended with diodes and metal bridges only. The router's own
