@@ -135,8 +135,10 @@ SIM_RANDOM_START = $(SIM) sim --threads $(THREADS) --seed 1 --two-state=random:1
 NETLIST_SIM = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
 export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
 
-# Tree builder options: bound the skew so that it is not spent on timing
-export CTS_ARGS = -max_skew 0.2
+# Tree builder options: bound the skew so that it is not spent on timing,
+# and hold the register clock pins to 0.2 ns of slew at ss under the looser
+# aim of the inner nets
+export CTS_ARGS = -max_skew 0.2 -max_sink_slew 0.2
 
 # Timer settings for the hand-off models, sourced by flow/views.tcl
 export VIEW_TIMER_HOOK = tools/timing_model.tcl
