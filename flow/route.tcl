@@ -85,9 +85,6 @@ foreach {layer adjustment} $global_route_adjustments {
 file delete $report_dir/route_congestion.rpt
 global_route -allow_congestion {*}$global_route_options -congestion_report_file $report_dir/route_congestion.rpt
 
-# Repair antennas on the global routes
-repair_antennas $diode_master -ratio_margin $antenna_margin {*}$antenna_repair_args
-
 # Repair timing on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -98,6 +95,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $report_dir/route_congestion.rpt
 global_route -end_incremental
+
+# Repair antennas on the global routes
+# The diodes go in after the timing repair. Placed before it, they stayed
+# on inverters whose loads the repair then moved to a copy, which left two
+# inverters driving a diode alone in release 1.3.
+repair_antennas $diode_master -ratio_margin $antenna_margin {*}$antenna_repair_args
 if {![file exists $report_dir/route_congestion.rpt]} {
   close [open $report_dir/route_congestion.rpt w]
 }
