@@ -33,6 +33,10 @@ early-ihp: build/gibli_eq_ihp/synth/gibli_eq.v
 equiv-placed: build/gibli_eq/place.def
 	$(MAKE) equiv EQUIV_NETLIST=build/gibli_eq/place.v
 
+# Netlist with the clock networks against the RTL, which proves the gate copies
+equiv-cts: build/gibli_eq/cts.odb
+	$(MAKE) equiv EQUIV_NETLIST=build/gibli_eq/cts.v
+
 # Routed netlist after the ECO against the RTL
 # Stop the search after ten minutes so that sign-off is not held up. Running out of time fails the step.
 equiv-final: $(LAYOUT_DIR)/eco.odb
@@ -54,4 +58,4 @@ help:
 	@echo "make signoff    every result from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make synth | synth-ihp | floorplan | place | cts | route | finish | eco | picture"
 
-.PHONY: function function-ihp early early-ihp equiv-placed equiv-final signoff signoff-sky130 test help
+.PHONY: function function-ihp early early-ihp equiv-placed equiv-cts equiv-final signoff signoff-sky130 test help

@@ -27,6 +27,8 @@ step synth synth
 step synth-ihp synth-ihp
 step place place
 step equiv equiv-placed
+step cts cts
+step equiv-cts equiv-cts
 step early early
 step early-ihp early-ihp
 step check-floorplan check-floorplan
