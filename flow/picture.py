@@ -21,7 +21,7 @@ units = [
 # Cells outside the units, by the step that added them
 other_kinds = [
     ("spare cells", r"^spare_", "#000000"),
-    ("clock tree", r"^(clkbuf|clkload|clkinv|cts)", "#8c8c8c"),
+    ("clock tree", r"^(clkbuf|clkload|clkinv|cts|clk_|axi_clk_)", "#8c8c8c"),
     ("hold buffers", r"^hold", "#b4b4b4"),
     ("repairs", r"^(rebuffer|load_slew|split|wire|max_length|max_cap|buffer)", "#d2d2d2"),
     ("port buffers", r"^(input|output)\d", "#a0a0a0"),
@@ -88,9 +88,38 @@ with open(def_file) as stream:
             components = list(statements(stream))
         elif words[:1] == ["PINS"]:
             pins = list(statements(stream))
+        elif words[:1] == ["NETS"]:
             break
 if die is None or not components or not pins:
     raise RuntimeError(f"picture: no DIEAREA, COMPONENTS or PINS in {def_file}")
+
+# Read the clock trunk's nets, from the root cells to the taps
+# The own network names a trunk net net_ and the cell that drives it; the
+# tree builder names its nets by level, and its trunk is every level of the
+# clock roots' trees and the top gates' trees but the leaves.
+trunk_pattern = re.compile(r"^(net_(clk_(root|centre|half|quarter|spine)|axi_clk_root)(_[a-z]+)?_\d+"
+                           r"|clknet_\d+_.*(_clk|_axi_clk|__0926_|__0927_|__0928_))$")
+trunk_nets = {}
+with open(def_file) as stream:
+    in_nets = False
+    current = None
+    for line in stream:
+        words = line.split()
+        if words[:1] == ["NETS"]:
+            in_nets = True
+            continue
+        if not in_nets:
+            continue
+        if words[:1] == ["END"]:
+            break
+        if words[:1] == ["-"]:
+            current = words[1] if trunk_pattern.match(words[1]) else None
+            if current:
+                trunk_nets[current] = []
+        if current:
+            trunk_nets[current] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
+            if words[-1:] == [";"] or line.strip().startswith("+"):
+                current = None if words[-1:] == [";"] else current
 
 
 # Find the placement point in nanometres and the orientation
@@ -109,6 +138,8 @@ cell_boxes = [[] for _ in units]
 other_boxes = [[] for _ in other_kinds]
 macros = []
 skipped = 0
+centres = {}
+gate_points = []
 for tokens in components:
     name = tokens[1].replace("\\", "")
     master = masters.get(tokens[2])
@@ -122,6 +153,9 @@ for tokens in components:
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = pya.Box(x, y, x + width, y + height)
+    centres[name] = box.center()
+    if "dlclkp" in tokens[2]:
+        gate_points.append(box.center())
     kind = master["class"]
     if kind.startswith("BLOCK"):
         macros.append((name, box))
@@ -236,6 +270,37 @@ for number, (_, _, color) in enumerate(units):
     for box in cell_boxes[number]:
         shapes.insert(box)
 
+# Clock trunk as lines from each driver to its loads, and the clock gates
+trunk_color = "#0047ab"
+gate_color = "#00a651"
+shapes = layer(trunk_color)
+trunk_wide = px(2)
+trunk_lines = 0
+for net, members in trunk_nets.items():
+    driver = None
+    points = []
+    for name, pin in members:
+        name = name.replace("\\", "")
+        if name not in centres:
+            continue
+        if pin in ("X", "Y", "GCLK"):
+            driver = centres[name]
+        else:
+            points.append(centres[name])
+    for point in points:
+        if driver is None or point == driver:
+            continue
+        corner = pya.Point(point.x, driver.y)
+        for a, b in ((driver, corner), (corner, point)):
+            shapes.insert(pya.Box(min(a.x, b.x) - trunk_wide // 2, min(a.y, b.y) - trunk_wide // 2,
+                                  max(a.x, b.x) + trunk_wide // 2, max(a.y, b.y) + trunk_wide // 2))
+        trunk_lines += 1
+shapes = layer(gate_color)
+mark = px(2)
+for point in gate_points:
+    shapes.insert(pya.Box(point.x - mark, point.y - mark, point.x + mark, point.y + mark))
+print(f"picture: {len(trunk_nets)} trunk nets with {trunk_lines} branches, {len(gate_points)} clock gates")
+
 # Overflowing gcells of a global route, for floorplan trials
 overflow_boxes = []
 congestion_report = globals().get("congestion", "")
@@ -329,8 +394,8 @@ for edge, found in edge_pins.items():
             write(labels, text, x, top_y, align="center")
 
 # Legend beside the die
-swatch = px(14)
-row = px(22)
+swatch = px(13)
+row = px(20)
 x = die.right + px(margin_east)
 y = die.top
 write(labels, "gibli_eq", x, y, size_px=16)
@@ -355,6 +420,16 @@ shapes = layer(pin_color)
 shapes.insert(pya.Box(x + swatch // 2 - tick_wide // 2, y - swatch, x + swatch // 2 + tick_wide // 2, y))
 write(labels, "pin", x + swatch + px(8), y - px(1))
 write(labels, f"{sum(len(p) for p in edge_pins.values())}", x + px(legend_px - 12), y - px(1), align="right")
+y -= row
+shapes = layer(trunk_color)
+shapes.insert(pya.Box(x, y - swatch // 2 - trunk_wide // 2, x + swatch, y - swatch // 2 + trunk_wide // 2))
+write(labels, "clock trunk", x + swatch + px(8), y - px(1))
+write(labels, f"{len(trunk_nets)}", x + px(legend_px - 12), y - px(1), align="right")
+y -= row
+shapes = layer(gate_color)
+shapes.insert(pya.Box(x + swatch // 2 - mark, y - swatch // 2 - mark, x + swatch // 2 + mark, y - swatch // 2 + mark))
+write(labels, "clock gate", x + swatch + px(8), y - px(1))
+write(labels, f"{len(gate_points)}", x + px(legend_px - 12), y - px(1), align="right")
 y -= row
 if congestion_report:
     shapes = layer("#ff0000")
