@@ -136,9 +136,11 @@ NETLIST_SIM = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL -
 export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
 
 # Tree builder options: bound the skew so that it is not spent on timing,
-# and hold the register clock pins to 0.2 ns of slew at ss under the looser
-# aim of the inner nets
-export CTS_ARGS = -max_skew 0.2 -max_sink_slew 0.2
+# hold the register clock pins to 0.2 ns of slew at ss under the looser aim
+# of the inner nets, and give the tree's nets no wide rule, whose longer
+# nets took 269 to 441 tracks over in the global routes above the north
+# prior macro
+export CTS_ARGS = -max_skew 0.2 -max_sink_slew 0.2 -apply_ndr none
 
 # Timer settings for the hand-off models, sourced by flow/views.tcl
 export VIEW_TIMER_HOOK = tools/timing_model.tcl
