@@ -100,6 +100,12 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
+# Keep a released core where one is given
+if {$core_size ne ""} {
+  puts [format "  derived core               %7.2f x %.2f um, replaced by the released one" $core_width $core_height]
+  lassign $core_size core_width core_height
+}
+
 puts "Outline derivation ($macro_arrangement)"
 puts [format "  cells from synthesis       %10.0f um2 (%d cells)" $cell_area $cell_count]
 puts [format "  scan flop growth           %10.0f um2 (%d flops)" $scan_growth $flop_count]

@@ -52,6 +52,11 @@ set ground_net VGND
 # and 173 um at 1.6, where the global route overflowed.
 set target_utilization 0.45
 set aspect_ratio 1.552
+
+# The core of release 1.4, which release 2.0 keeps with its pins, macros and
+# power grid. Derived from release 2.0's netlist, whose cells take a little
+# less area, the core would be two sites narrower. Empty derives it.
+set core_size {2463.30 1566.72}
 set core_margin_x [expr {22 * $site_width}]
 set core_margin_y [expr {6 * $row_height}]
 set write_corridor 0.0
@@ -334,12 +339,15 @@ set clock_tree_method [setting CLOCK_TREE_METHOD builder]
 # builder's sink limit (CTS_ARGS), took 450 buffers and 0.6 ns of insertion
 # off (layout-21). 0.2 ns at ss gives about 0.13 ns at tt, under the 150 ps
 # that sign-off allows. Leaves of up to 64 sinks within 250 um took one
-# level off the branch of the canceller and MMSE gate, which spans the die.
+# level off the branch of the canceller and MMSE gate, which spans the die;
+# within 300 um, with 0.3 ns of skew allowed (CTS_ARGS), the tree of
+# release 2.0's placement fell from 1,107 to 897 cells and its mean arrival
+# on estimates from 5.14 to 4.32 ns, at 0.29 ns of skew (layout-21).
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_slew 0.4
 set cts_cluster_size 64
-set cts_cluster_diameter 250
+set cts_cluster_diameter 300
 
 # The own network's settings
 # Regions start from 20 k-means seeds and split above 420 sinks. A gate
