@@ -135,12 +135,13 @@ SIM_RANDOM_START = $(SIM) sim --threads $(THREADS) --seed 1 --two-state=random:1
 NETLIST_SIM = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
 export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
 
-# Tree builder options: bound the skew so that it is not spent on timing,
+# Tree builder options: bound the skew so that it is not spent on timing
+# (0.3 ns, where 0.2 ns padded release 2.0's tree with 200 more cells),
 # hold the register clock pins to 0.2 ns of slew at ss under the looser aim
 # of the inner nets, and give the tree's nets no wide rule, whose longer
 # nets took 269 to 441 tracks over in the global routes above the north
 # prior macro
-export CTS_ARGS = -max_skew 0.2 -max_sink_slew 0.2 -apply_ndr none
+export CTS_ARGS = -max_skew 0.3 -max_sink_slew 0.2 -apply_ndr none
 
 # Timer settings for the hand-off models, sourced by flow/views.tcl
 export VIEW_TIMER_HOOK = tools/timing_model.tcl
