@@ -25,7 +25,7 @@ other_kinds = [
     ("hold buffers", r"^hold", "#b4b4b4"),
     ("repairs", r"^(rebuffer|load_slew|split|wire|max_length|max_cap|buffer)", "#d2d2d2"),
     ("port buffers", r"^(input|output)\d", "#a0a0a0"),
-    ("antenna, feeds", r"^(antbuf|ANTENNA|macro_feed|eco)", "#c4c4c4"),
+    ("diodes, feeds", r"^(antbuf|ANTENNA|macro_feed|eco)", "#c4c4c4"),
     ("top level", r"", "#e4e4e4"),
 ]
 macro_edge = "#303030"

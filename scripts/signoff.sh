@@ -55,6 +55,7 @@ step check-congestion check-congestion
 step check-congestion-case check-congestion-case
 step clock-report clock-report
 step clock-report-case clock-report-case
+step register-slack register-slack
 step four-state four-state
 step four-state-case four-state-case
 step scan-shift scan-shift
