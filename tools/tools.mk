@@ -136,7 +136,8 @@ NETLIST_SIM = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL -
 export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
 
 # Tree builder options: bound the skew so that it is not spent on timing
-# (0.3 ns, where 0.2 ns padded release 2.0's tree with 200 more cells),
+# (0.3 ns, where 0.2 ns padded release 2.0's tree with about 100 more
+# cells and 1 ns more insertion on the placement's estimates),
 # hold the register clock pins to 0.2 ns of slew at ss under the looser aim
 # of the inner nets, and give the tree's nets no wide rule, whose longer
 # nets took 269 to 441 tracks over in the global routes above the north
