@@ -25,6 +25,6 @@ if {[llength $paths] == 0} {
   puts "FAIL no register-to-register path found"
   exit 1
 }
-set worst [get_property [lindex $paths 0] slack]
+set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 report_checks -from [all_registers] -to [all_registers] -path_delay max -format end -group_path_count 5 -digits 3
 puts [format "Worst register-to-register setup slack at ss_100C_1v60: %.3f ns" $worst]
