@@ -2,6 +2,10 @@
 
 ATPG_DIR ?= build/atpg
 ATPG_SEED ?= 1
+# Patterns through which the shift faults that the chain test leaves unknown
+# are simulated back to back. With 16, release 2.0's netlist ended at
+# 97.99% test coverage.
+ATPG_SHIFT_PATTERNS ?= 24
 ATPG_NETLIST ?= $(LAYOUT_DIR)/final.v
 ATPG_LAYOUT ?= $(LAYOUT_DIR)/eco.odb
 ATPG_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -15,12 +19,12 @@ $(ATPG_DIR)/engine.so: scripts/atpg/engine.c
 	gcc -O2 -fopenmp -shared -fPIC -o $@ $<
 
 # The final netlist is written with the ECO database
-$(ATPG_DIR)/gibli_eq.coverage: $(ATPG_LAYOUT) $(ATPG_DIR)/engine.so $(ATPG_SOURCES)
+$(ATPG_DIR)/gibli_eq.coverage: $(ATPG_LAYOUT) $(ATPG_DIR)/engine.so $(ATPG_SOURCES) tests/atpg.mk
 	@mkdir -p $(@D)
 	@echo "atpg: $(ATPG_NETLIST), seed $(ATPG_SEED), $(THREADS) threads, log in $(ATPG_DIR)/atpg.log"
 	@python3 scripts/atpg/generate.py --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
 		--engine $(ATPG_DIR)/engine.so --out $(ATPG_DIR) --threads $(THREADS) --seed $(ATPG_SEED) \
-		> $(ATPG_DIR)/atpg.log 2>&1 || (tail -20 $(ATPG_DIR)/atpg.log; exit 1)
+		--shift-patterns $(ATPG_SHIFT_PATTERNS) > $(ATPG_DIR)/atpg.log 2>&1 || (tail -20 $(ATPG_DIR)/atpg.log; exit 1)
 	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p;/^tester cycles/p' $@
 	@grep '^run time' $(ATPG_DIR)/atpg.log
 	@cd $(ATPG_DIR) && sha256sum gibli_eq.patterns
