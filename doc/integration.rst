@@ -5,12 +5,12 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-20 (Gibli-EQ run records, Layout 20), the
-layout of release 1.3, which a clean checkout rebuilds (Sign-off from a
-clean checkout). Release 1.3 keeps the floorplan, pins and power grid of
-layout-18, so the outline and pin tables still name that run. Each
-figure of the layout names its run and is given only once, so a new layout
-changes only the tables that carry it.
+The figures come from layout-21 (Gibli-EQ run records, Layout 21), the
+layout of release 2.0, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Release 2.0 keeps the outline, pins, macros and power grid
+of release 1.4, which keeps those of layout-18, so the outline and pin
+tables still name that run. Each figure of the layout names its run and is
+given only once, so a new layout changes only the tables that carry it.
 
 Clocks
 ------
@@ -40,45 +40,38 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-20)
+.. list-table:: Clock latency (layout-21, sign-off)
    :header-rows: 1
 
    * - clock
      - corner
-     - insertion delay after the tree is built (ns)
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 5.28
-     - 5.63
+     - 4.83
    * - ``clk``
      - tt_025C_1v80
-     - not measured
-     - 3.08
+     - 2.70
    * - ``clk``
      - ff_n40C_1v95
-     - 1.99
-     - 2.04
+     - 1.77
    * - ``axi_clk``
      - ss_100C_1v60
-     - 5.36
-     - 5.65
+     - 4.79
    * - ``axi_clk``
      - tt_025C_1v80
-     - not measured
-     - 3.13
+     - 2.63
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 2.04
-     - 2.07
+     - 1.73
 
-The insertion delay is the project's clock report on the layout after the
-tree is built, with wires estimated from the placement. It runs at ss and ff
-only, so it has no typical figure. The mean arrival is sign-off's, on the
-routed layout with extracted parasitics at all three corners. The tree is
-the tool's own, with leaves of up to 64 registers within 250 um. No trunk
-along the channel cut the latency without losing skew or the clock slew
-limit (Gibli-EQ run records, Layout 16).
+The mean arrival is sign-off's, on the routed layout with extracted
+parasitics at each corner. Release 2.0's trees are 0.8 ns earlier at ss
+than release 1.4's (5.63 ns for ``clk``), so rebalance the chip's tree to
+these figures. The trees are the tool's own, with leaves of up to 64
+registers within 300 um and a looser slew aim on their inner nets (Gibli-EQ
+specification, section Clock distribution). The project's clock report
+(``make clock-report``) gives the spread of the arrivals at each corner.
 
 Port timing
 -----------
@@ -396,6 +389,19 @@ estimates:
 The block's Liberty views rest on the same typical SRAM view. Sign-off's
 DRC and LVS treat the SRAM as a black box, so your chip checks are the first
 to look inside it.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new set of all masks. The register change of release 1.4
+(``IRQ_STATUS.LOADED``, ``IRQ_ENABLE.LOADED``, ``PARAMS.REVISION``) is now
+in the RTL, and the registers, their timing and their reset behaviour are
+release 1.4's, so ``PARAMS[23:16]`` (REVISION) still reads 1. The outline,
+pins, macro arrangement and power grid are those of release 1.4, and the
+spare modules stand in the same mix and count. Everything below the pins
+is new: placement, clock trees, routing, scan chains and every mask, so
+take the timing views, the netlist, the SPEF, the patterns and the chain
+description of release 2.0, and the clock latencies above.
 
 Release 1.4
 -----------

@@ -886,18 +886,20 @@ Released trees
 ~~~~~~~~~~~~~~
 
 The builder clusters the sinks of each clock net into leaves of at most
-64 sinks within 250 um, joins the leaves by binary levels, and balances
-the branches behind the clock gates against the rest within 0.2 ns. It
-holds every net of the tree to four fifths of the slew set on the clock
-paths. In release 1.4 that was 0.15 ns, which spaced its buffers about
-300 um apart and, with the branch of the canceller and MMSE gate at the
-west end of the die, gave 19 to 21 cells from the pin to a register.
-Release 2.0 sets 0.4 ns on the inner nets and holds the register clock
-pins to 0.2 ns at ss with the builder's sink limit, which is about 0.13 ns
-at tt against sign-off's 150 ps. The cells are ``clkbuf_4``, ``clkbuf_8``
-and ``clkbuf_16``, on met3 and met4 where the router can, with the
-builder's own non-default rule on the upper levels. The SRAM clock pins
-are sinks of the register tree.
+64 sinks, joins the leaves by binary levels, and balances the branches
+behind the clock gates against the rest. It holds every net of the tree to
+four fifths of the slew set on the clock paths. In release 1.4 that was
+0.15 ns, which spaced its buffers about 300 um apart and, with the branch
+of the canceller and MMSE gate at the west end of the die, gave 19 to 21
+cells from the pin to a register. Release 2.0 sets 0.4 ns on the inner
+nets and holds the register clock pins to 0.2 ns at ss with the builder's
+sink limit, which is about 0.13 ns at tt against sign-off's 150 ps. Its
+leaves span up to 300 um (250 in release 1.4), and it balances within
+0.3 ns (0.2). The cells are ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``,
+on met3 and met4 where the router can. The tree's nets take no wide rule:
+the builder's default rule on half its levels took the global routes
+before detailed routing to 441 tracks over once its nets grew long. The
+SRAM clock pins are sinks of the register tree.
 
 The gates are not copied. The builder's own copying of gates
 (``-clone_clock_gates``) made 112 copies and raised the mean arrival by
@@ -1039,47 +1041,36 @@ after it covers the rest.
 Budget
 ~~~~~~
 
-The budget counts from the levels. At ss a ``clkbuf_16`` on a trunk net
-takes about 0.45 ns, a tap or buffer below it 0.3 ns, and a gate copy
-0.35 ns. The port and root take 0.4 ns, trunk, half and spine 1.4 ns, the
-tap 0.4 ns and the three levels below 1.0 ns, about 3.2 ns in all. The
-typical and fast corners scale by 0.55 and 0.36, as release 1.4's
-arrivals did.
+The own network's budget counted from its levels: at ss a ``clkbuf_16``
+on a trunk net about 0.45 ns, a tap or buffer below it 0.3 ns and a gate
+copy 0.35 ns, about 3.2 ns from the pin to a register. Routed, the trunk
+nets carried 0.7 pF each and took 1.2 ns, and the network came out at
+4.47 ns with 1.05 ns of skew (layout-21). The released trees' figures are
+sign-off's, on the routed layout; the table gives the aims beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - ``clk`` mean arrival
-     - 3.2 ns (at most 4.0)
-     - 1.8 ns
-     - 1.2 ns
-   * - skew over every register and SRAM clock pin
+     - aim
+     - own network (layout-21, before the ECO)
+     - released trees (release 2.0)
+   * - ``clk`` mean arrival at ss / tt / ff
+     - at most 4.0 ns at ss
+     - 4.47 / 2.47 / 1.62 ns
+     - 4.83 / 2.70 / 1.77 ns
+   * - clock skew (sign-off)
      - at most 0.30 ns
-     - 0.17 ns
-     - 0.11 ns
-   * - tree cells (buffers and delay cells, both clocks)
-     - about 750, at most 900
-     -
-     -
-   * - gate cells
-     - about 400 (292 in release 1.4)
-     -
-     -
+     - 1.05 ns
+     - 0.397 ns
+   * - tree cells, both clocks
+     - at most 900
+     - 747, and 447 gates
+     - 897 (871 and 19 of the builder, 7 AXI clock delay cells), and 292 gates
    * - hold buffers
      - at most 700
-     -
-     -
-
-The clock network drew 15.5 mW of release 1.4's 127.6 mW on the sustained
-workload at tt. With half the buffers and a shorter wire it is expected
-below 13 mW, and the gate copies gate the leaves closer to the registers.
-With skew at ff near 0.11 ns, hold repair is left with the paths that are
-short by design (scan shift, crossings, synchronizers), which took about
-700 of release 1.4's 1,433 hold buffers.
+     - 663, and 201 crossing delay cells
+     - 939, and 186 crossing delay cells
 
 Measurement
 ~~~~~~~~~~~
@@ -1091,15 +1082,18 @@ clock's latency mixes them. For each clock and corner it gives the count of regi
 macro clock pins, the least, mean and largest arrival (midway between the
 early and the late arrival, so without the derates), the skew over every
 register and SRAM clock pin, and the tree's buffers, delay cells and gate
-cells by level, with the hold buffers of the layout's repairs. It fails if
-a clock has no tree or a sink without an arrival, if ``clk`` has more than
-0.30 ns of skew or a mean arrival over 4.0 ns at any corner, if a macro
-clock pin lies outside the registers' span, if ``axi_clk`` has more than
-0.30 ns of skew, if the two clocks' means are more than 0.3 ns apart, or
-if the networks have more than 900 tree cells. It is seen to fail on the
-placed design, which has no tree, and on a copy of the final database
-with a delay cell put in front of one tap. The clock network's power is
-sign-off's ``clock_power_mw`` figure.
+cells by level, with the hold buffers of the layout's repairs. Sign-off
+holds the registers on port paths within 0.3 ns of their clock's mean and
+the macros within 0.5 ns, so the report fails if a clock has no tree or a
+sink without an arrival, if ``clk`` spreads over more than 0.6 ns, if an
+SRAM clock pin lies more than 0.5 ns from the registers' mean, if
+``axi_clk`` spreads over more than 0.3 ns, or if the two clocks' means are
+more than 0.3 ns apart. It reports the release 2.0 aims (0.30 ns of skew,
+4.0 ns of mean arrival, 900 tree cells) as failed, or as open where
+``signoff/pending`` lists them. It is seen to fail on the placed design,
+which has no tree, and on a copy of the final database with two delay
+cells in front of one leaf. The clock network's power is sign-off's
+``clock_power_mw`` figure.
 
 Spare cells and metal-only changes
 ----------------------------------

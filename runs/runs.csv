@@ -65,3 +65,8 @@ layout-20c,2026-12-26,7d5b103,place,0.570,,,,,,,"crowded core sites moved to the
 layout-20d,2026-12-26,7d5b103,eco,0.173,0.000,0.090,,0,,,"crowded sites moved within 100 um; release 1.4 change missed slew by 0.1 ns at the slave's read data gate"
 layout-20,2026-12-26,f7b1dd8,signoff,0.119,0.000,0.084,48/54,0,538535,59.9,"release 1.3: 44 core and 6 register spare modules, 1000 cells; SIGNOFF PASS gibli_eq"
 metal-eco-01,2026-12-26,e8ed9d8,signoff,0.119,0.000,0.084,,0,538535,59.9,"release 1.4: 33 spare cells, 61 nets touched, 349 rerouted; SIGNOFF PASS gibli_eq_eco"
+layout-21a,2026-12-26,37de2fa,route,0.336,0.000,0.099,30/32,0,,,"own clock network (CLOCK_TREE_METHOD=own), sign-off before the ECO: mean clk arrival 4.47 ns at ss, skew 1.05 ns, 744 clock pins over the slew limit at tt; not released"
+layout-21b,2026-12-26,8170ea5,route,0.497,0.000,0.069,269/441,0,,,"tree builder, slew aim 0.4 ns, sink slew 0.2 ns, default wide rule on half its levels; sign-off before the ECO: 5.14 ns, skew 0.40 ns"
+layout-21c,2026-12-26,66b4142,signoff,0.804,0.000,0.070,30/32,0,529537,87.9,"builder without the wide rule; core derived from the new netlist two sites narrow (die 2482.6 um); 124.1 mW; sign-off failed only on ir (power sources off the narrower die) and record"
+layout-21d,2026-12-26,66b4142,route,0.604,0.000,0.077,47/51,0,,,"release 1.4's core kept (die 2483.5 um); builder at 0.2 ns of skew within 250 um: 1,107 tree cells, sign-off before the ECO 5.76 ns mean and 0.45 ns skew at ss, 1,465 hold buffers"
+layout-21,2026-12-26,bc4d37f,signoff,0.570,0.000,0.080,0/5/7,0,511116,87.4,"release 2.0: tree builder with 0.4 ns inner slew, 0.2 ns at the sinks, leaves to 300 um, 0.3 ns of balance, no wide rule; clk 4.83 ns at ss, skew 0.397 ns, 897 tree cells; 121.2 mW; SIGNOFF PASS gibli_eq"

@@ -235,3 +235,40 @@ routed netlist of layout-16 (``runs/signoff.rst``)::
     equivalence: 17 s of 600 s, peak 1392 MB
 
 and the failing case failed as it must.
+
+Release 2.0
+-----------
+
+Release 2.0 moves the register change of release 1.4 into ``rtl/`` and its
+bench checks into ``tb/`` (commit d208be3), so the bench equals the locked
+one again. These checks ran on that RTL with four to six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``
+       (``make function``)
+     - all pass; bench 16 of 16 runs, 100% of lines and branches
+   * - mutants
+     - pass, with two control mutants surviving in the write merge of the
+       register block: the ``ADDR_IRQ_ENABLE`` arm never taken (mutant 98)
+       and its case match stuck at 1 (mutant 105)
+   * - synthesized netlist against the RTL (``make equiv``)
+     - 684 of 684 compare points, 26 s
+   * - IHP reference synthesized again, on the bench (``make ihp-bench``)
+     - 12 of 12 runs pass
+
+The two survivors need a write to ``IRQ_ENABLE`` without byte 0 whose
+read-back is checked, which the locked bench does not make; they stay
+listed. The register block's own unit bench (``tests/unit``) predates the
+release 1.4 change and is run by no make target: run by hand on release
+2.0's RTL it fails 696 of 5,574 checks on LOADED and REVISION, so it does not
+stand in for the missing test.
+
+On the layouts of release 2.0 the equivalence check took 38 s on the
+routed netlist of the released trees. On the own clock network's netlist,
+with 447 gate copies, it had not ended after 36 minutes, and with the
+nets renamed after 8 minutes; neither run was let to finish, and that
+network was not released.

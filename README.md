@@ -13,40 +13,100 @@ reference.
 
 ## Targets and results
 
-Release 1.3 is the base with spare cells (layout-20, `runs/layout-20.rst`),
-and release 1.4 is the metal-only register change on it
-(`runs/metal-eco-01.rst`). Figures come from `make signoff` on a clean
-checkout of commit eaa5ae6, which builds both releases (`runs/signoff.rst`,
-section Releases 1.3 and 1.4), and the scan test from `runs/scan_test.rst`.
+Release 2.0 is a new set of all masks: the release 1.4 register change in
+the RTL, the clock trees built again, and the layout closed again on the
+same outline, pins, macros and power grid (layout-21, `runs/layout-21.rst`).
+Its figures come from `make signoff` on commit 6d9a041 (`runs/signoff.rst`,
+section Release 2.0), release 1.4's from the clean run of eaa5ae6
+(section Releases 1.3 and 1.4). Aims that release 2.0 set itself are marked
+aim; an aim that was missed is listed in `signoff/pending` with its best
+figure and what limits it.
 
-| target | limit | release 1.3 | release 1.4 |
+| target | limit or aim | release 1.4 | release 2.0 |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV | +0.119 ns slack | +0.119 ns slack |
-| scan shift, setup at ss (shift) | 20 MHz | +7.548 ns slack | +7.436 ns slack |
-| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.084 ns slack | +0.084 ns slack |
+| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV; aim +0.35 ns | +0.119 ns slack | +0.570 ns slack |
+| register-to-register setup at ss, port paths aside | recorded for a later speed grade | | +0.568 ns slack |
+| scan shift, setup at ss (shift) | 20 MHz | +7.436 ns slack | +7.279 ns slack |
+| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty | +0.084 ns slack | +0.080 ns slack |
+| `clk` mean arrival at ss (sign-off) | aim at most 4.0 ns | 5.63 ns | 4.83 ns (open) |
+| clock skew (sign-off) | aim at most 0.30 ns | 0.540 ns | 0.397 ns (open) |
+| clock tree cells, both clocks | aim at most 900 | 1,546 | 897 |
+| hold buffers (cells named by the hold repair) | aim at most 700 | 1,453, and 154 crossing delay cells | 939, and 186 (open) |
+| repair cells (setup, slew, load and macro feed repairs) | aim at most 5,000 | 13,557 by the same count | 11,091 (open) |
+| power on the sustained workload (tt) | aim at most 124 mW | 127.6 mW, 15.5 mW in the clock network | 121.2 mW, 12.3 mW in the clock network |
+| global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 2, 48 and 54 tracks | 0, 5 and 7 tracks (0 at best open) |
+| datapath region density | aim at most 55% | 56.7% | 59.6% (open) |
+| cells with an open output, spare cells aside | aim 0 | 6 by this count (2 were listed) | 0 |
+| spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse | 207, 218 and 373 um | 223, 236 and 199 (gate and `clk` flip-flop open) um |
 | four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | 6,851 cycles |
 | loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | 18 cycles |
 | port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | met |
-| static IR drop, each rail | 3% | 0.87% (15.7 mV) | 0.87% (15.7 mV) |
+| static IR drop, each rail | 3% | 0.87% (15.7 mV) | 0.86% (15.4 mV) |
 | starting utilization | 45% | 45.3% | 45.3% |
 | pins | on their specified edges | cell stream west, prior and eq streams east, clocks, AXI, reset and scan north | the same |
-| cells | about 38,000 (limit 76,000) | 34,887 logic cells at Q = 3, and 1,000 spare cells | the same |
+| cells | about 38,000 (limit 76,000) | 34,887 logic cells at Q = 3, and 1,000 spare cells | 34,048 logic cells, and 1,000 spare cells |
 | outline | rectangular, about 1.6:1; 1.55:1 to 1.65:1 in the specification | die 2,483.5 x 1,599.4 um, 1.553:1 | the same |
 | die area, set at RTL freeze | at most 4.10 mm² | 3.97 mm² | 3.97 mm² |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 | the same |
 | DRC, LVS, antennas | clean | clean | clean |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% of the patched RTL |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (commit a57b712; 19 of 20 at eaa5ae6) |
-| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | equal to the patched RTL, synthesized again |
-| stuck-at test coverage of the routed netlist (`make atpg`, `make atpg-eco`) | at least 98% | 98.13% of 361,144 faults, 1,935 patterns, 90.6 ms at 20 MHz | 98.14%, 1,965 patterns, 92.0 ms |
-| spare cells | about 1% to 2% of the logic | 1,000 cells, 8,571 um², 1.6%; spare gate within 207 um of every logic cell | 33 used |
-| metal-only change (`[frozen]`, `make check-masks`) | base layers, placement, clock tree and pins kept; masks below met1 unchanged | | kept; 0 cells added, removed, resized or moved; mcon, met1 to met4 and via to via3 changed, li1 and every base layer unchanged |
-| power on the sustained workload (tt) | | 127.6 mW (estimate, typical-only SRAM models) | 127.6 mW |
-| global route before detailed routing | no overflow | 48 and 54 tracks over (open) | |
+| coverage | 90% of lines and branches | 100% and 100% of the patched RTL | 100% and 100% |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (commit a57b712) | 30 of 30, 18 of 20 (two survivors in the `IRQ_ENABLE` write merge, listed) |
+| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | equal |
+| stuck-at test coverage of the routed netlist (`make atpg`) | at least 98% | 98.14%, 1,965 patterns | 98.11% of 342,374 faults, 2,137 patterns, 100.1 ms at 20 MHz |
+| spare cells | about 1% to 2% of the logic | 1,000 cells, 33 used by the release 1.4 change | 1,000 cells, all free |
+| IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | 20,460 lines equal |
+
+Release 1.4's hold, repair and open-output counts are taken from its final
+database with `scripts/cell_count.tcl`, as release 2.0's are.
+
+## Release 2.0
+
+Release 2.0 of Gibli-EQ is commit 6d9a041. It is a new base for all
+masks, with the register change of release 1.4 (`IRQ_STATUS.LOADED`,
+`IRQ_ENABLE.LOADED`, `PARAMS.REVISION` = 1) in `rtl/` and its tests in the
+bench (RTL freeze d208be3). Its register map is release 1.4's, so
+`PARAMS.REVISION` still reads 1 (Gibli-EQ interface, section Registers).
+`make signoff` at the head builds release 2.0; releases 1.3 and 1.4 stay
+buildable at commit eaa5ae6, whose `make signoff` builds both. A sign-off of
+eaa5ae6 against the current lock reports the bench as changed, because the
+locked bench is now release 1.4's.
+
+- Signed off: `SIGNOFF PASS gibli_eq: 29 passed` in the build's run that recorded the figures (`record` not applicable there).
+- Clock trees: the tool's builder, with a slew aim of 0.4 ns on its inner
+  nets, 0.2 ns at the register clock pins and no wide rule, took the mean
+  `clk` arrival at ss from 5.63 to 4.83 ns, the skew from 0.540 to
+  0.397 ns and the tree from 1,546 to 897 cells (Gibli-EQ specification,
+  section Clock distribution), with leaves of up to 300 um and 0.3 ns of
+  balance. The clock network of the project's own
+  design reached 4.47 ns but with 1.05 ns of skew and clock pins over the
+  slew limit, so it is not released; it stays in the flow as
+  `CLOCK_TREE_METHOD=own` (`runs/layout-21.rst`). The aims of 4.0 ns and
+  0.30 ns are open; the one of 900 cells is met.
+- Layout: the antenna diodes now go in after the route stage's timing
+  repair, which leaves no cell with an open output. The spare modules, the
+  outline, the pins, the macros and the power grid are those of release
+  1.4.
+- Scan test: `make atpg` reaches 98.11% test coverage of 342,374 faults (98.69% of the collapsed list) with 2,137 patterns, 100.1 ms at 20 MHz. The shift faults that the chain test leaves unknown are now simulated through 24 patterns: with 16 the same patterns graded 97.99%. The chains were stitched again on the new placement: seven on `clk` of 934 flip-flops and one on `axi_clk` of 316.
+- IHP reference: synthesized again from `rtl/`, it passes the twelve
+  testbench runs, and its workload trace equals the routed sky130
+  netlist's on all 20,460 lines.
+- Closed against release 1.4: setup (+0.570 ns against the aim of
+  +0.35), power (121.2 mW against 124, 12.3 mW of it in the clock network
+  against 15.5), tree cells (897), the global routes (0, 5 and 7 tracks
+  over, each at most 12), and no cell with an open output.
+- Open: the mean clock arrival and skew, hold buffers, repair cells, the
+  global routes' aim of no overflow, the datapath density (59.6%), the
+  spare reach of the gates and `clk` flip-flops (223 and 236 um against
+  207 and 218) and the 1.553:1 outline, in `signoff/pending`; two control
+  mutants of the `IRQ_ENABLE` write merge survive the locked bench.
+- Metal-only changes: the method, `flow/metal_eco.tcl` and the mask
+  comparison stay for the next late change (Gibli-EQ specification,
+  section Pointing the method at a new base); no change is pending.
 
 ## Release 1.4
 
-Release 1.4 of Gibli-EQ is commit eaa5ae6. It adds `IRQ_STATUS.LOADED`,
+Release 1.4 of Gibli-EQ is commit eaa5ae6, whose `make signoff` builds it
+and release 1.3. It adds `IRQ_STATUS.LOADED`,
 `IRQ_ENABLE.LOADED` and `PARAMS.REVISION` = 1 (Gibli-EQ interface, section
 Registers) in metal only, on the spare cells of release 1.3. The frozen RTL
 and the locked bench stay as they are: the change is the patches in `eco/`,
@@ -83,7 +143,7 @@ resized or moved cell.
   steps in 90 minutes, with `SIGNOFF PASS` on both configurations, the base
   rebuilt to the checksums recorded for release 1.3, and the figures of
   this README (`runs/signoff.rst`, section Releases 1.3 and 1.4).
-- Handed over: `make views` writes release 1.4's views into
+- Handed over: `make views` at eaa5ae6 writes release 1.4's views into
   `build/gibli_eq_eco/handoff/`, beside release 1.3's in
   `build/gibli_eq/handoff/`. The integration notes, section Release 1.4,
   list the register change and the masks.
@@ -182,39 +242,30 @@ between the register block and the AXI pins cross above it.
 
 ## Status
 
-The sky130 block is signed off at 1.553:1 in both releases: the installed
-sign-off command gave `SIGNOFF PASS gibli_eq` on release 1.3 and
-`SIGNOFF PASS gibli_eq_eco` on release 1.4. The IHP reference netlist of
-each release passes the twelve testbench runs, and its output trace on the
-sustained workload matches the routed sky130 netlist's line for line. The
-IHP configuration is run by the sign-off command with
-`--only lock,design,bench,size` and `--early`, since it is synthesized only.
+The sky130 block of release 2.0 is signed off at 1.553:1 (`SIGNOFF PASS gibli_eq: 29 passed` in the build's run that recorded the figures (`record` not applicable there)), as
+releases 1.3 and 1.4 were at eaa5ae6. The IHP reference netlist passes the
+twelve testbench runs, and its output trace on the sustained workload
+matches the routed sky130 netlist's line for line. The IHP configuration is
+run by the sign-off command with `--only lock,design,bench,size` and
+`--early`, since it is synthesized only.
 
-The equivalence checker of the project also proves release 1.3's routed
-netlist equal to the RTL in functional mode (`make equiv-final`), at the
-outputs and the macro inputs. Registers are left free and are not paired,
-so that proof covers what the ports and macros see. The sign-off command's
-own `equiv` and `rtl` checks compare register by register. The RTL is frozen
-at commit a58ef9e; release 1.4's RTL is that RTL with `eco/gibli_axi_regs.patch`.
+The equivalence checker of the project also proves the routed netlist equal
+to the RTL in functional mode (`make equiv-final`), at the outputs and the
+macro inputs, and CI proves the netlist after the clock stage the same way
+(`make equiv-cts`). Registers are left free and are not paired, so that
+proof covers what the ports and macros see. The sign-off command's own
+`equiv` and `rtl` checks compare register by register. The RTL is frozen
+at commit d208be3.
 
-Three items stay open in `signoff/pending`, each shown by the project's own
-checks:
-
-- The placement's global route has 2 tracks over the adjusted capacity at
-  2 gcell edges, at the west face of the prior column. The north prior
-  macro stands 12 um into the channel so that 107 nets can cross above it.
-  Flush, 40 of them went round through the channel with over 2 mm of wire
-  and the ECO could not buffer them under the slew limit.
-- The global routes before the two detailed routes have 48 and 54 tracks
-  over, 1 or 2 at each edge, along the west face of the prior column where
-  the channel narrows to 188.5 um, and at the macros' corners. Every such
-  edge has free tracks and both detailed routes close with no violation.
-  The aim of starting detailed routing with no overflow is therefore not
-  met; release 1.2 had 9 and 12, release 1.0 1 at each. Three floorplan
-  changes and the placer's full routability mode, each judged over several
-  placement seeds (`runs/layout-19.rst`), did not lower it in every draw.
-- The datapath region of the placement reaches 56.7% local density against
-  the planned 55%.
+The open items are in `signoff/pending`, each with its best figure, what
+limits it and what was tried: the clock aims of release 2.0 (mean arrival,
+skew, tree cells), the hold buffers and repair cells, the placement's
+the global routes before the two detailed
+routes (5 and 7 tracks over, every edge with free tracks, both detailed
+routes clean, against the aim of none), the datapath density (59.6%
+against 55%) and the spare reach. The clock
+report (`make clock-report`) and the floorplan and congestion checks show
+them as open.
 
 The outline of about 1.6:1 itself was tried in other arrangements
 (`runs/layout-16.rst`, `runs/layout-17.rst`): at 1.6:1 the two macro rows
@@ -226,7 +277,8 @@ nearest outline to 1.6:1 that signed off.
 The layout picture colours the cells of each unit. The cells outside the
 units are named by the step that added them: the clock tree, hold buffers,
 timing and slew repairs, port buffers, antenna diodes with the macro feed
-buffers, and the top level's own logic and ties.
+buffers, and the top level's own logic and ties. The clock trunk is drawn as
+lines from each of its buffers to its loads, and the clock gates as dots.
 
 Figures that rest on the typical-only SRAM models (SRAM timing through the
 constraints' derates, power and IR drop) are estimates.
@@ -241,14 +293,14 @@ constraints' derates, power and IR drop) are estimates.
 | `make floorplan-trial TRIAL=name ARRANGEMENT=rows\|corner TRIAL_SETTINGS=file` | a floorplan trial to the global route before detailed routing, in `build/trial/name`, with its overflow, setup, density and a picture of the overflowing gcells; `TRIAL_ROUTE=full` goes on through the detailed routes and `TRIAL_SEED=N` draws another placement |
 | `make atpg` | stuck-at patterns, chain description, fault list and coverage report of the routed netlist, in `build/atpg` |
 | `make check-patterns`, `make prove-untestable` | the patterns on the routed netlist in the simulator with a fault-injection sample, and the equivalence proof of a sample of untestable faults; each has a `-case` target that must fail |
-| `make views`, `make check-views` | the hand-off views of the signed-off layout, release 1.4's beside release 1.3's, and their check (`make check-views-eco` for release 1.4) |
-| `make spares` | the spare modules of release 1.3, after global placement |
-| `make eco-src`, `make function-eco` | the patched copy of the RTL, bench and model in `build/eco/src`, and the changed bench on it |
-| `make synth-eco`, `make synth-eco-ihp` | the patched RTL synthesized for sky130hd and the IHP reference |
-| `make metal-eco`, `make signoff-eco` | the metal-only change of release 1.4 on release 1.3's database, in `build/gibli_eq_eco`, and its sign-off |
-| `make check-masks`, `make check-masks-case` | the layer-by-layer comparison of the two releases' GDS, and its failing case with one li1 box added |
-| `make atpg-eco`, `make ihp-bench-eco`, `make trace-compare-eco` | the scan patterns of release 1.4, the changed bench on its IHP reference, and the trace comparison of the two |
-| `make eco-base-sums` | writes `eco/base.sha256` from a release 1.3 build; run it only when a new base is released |
+| `make views`, `make check-views` | the hand-off views of the signed-off layout, and their check |
+| `make clock-report`, `make register-slack` | the clock trees of the final database at ss, tt and ff on sign-off's parasitics, and the worst register-to-register setup slack at ss |
+| `make equiv-cts` | the netlist after the clock stage against the RTL |
+| `make cts CLOCK_TREE_METHOD=own` | the clock stage with the own network of the specification instead of the tool's builder (not released) |
+| `make spares` | the spare modules, after global placement |
+| `make eco-src`, `make synth-eco`, `make metal-eco`, `make signoff-eco` | a metal-only change on the spare cells of a released base: the patched sources, their synthesis, the change on the base's database and its sign-off (no change is pending at this commit) |
+| `make check-masks`, `make check-masks-case` | the layer-by-layer comparison of two releases' GDS, and its failing case with one li1 box added |
+| `make eco-base-sums` | writes `eco/base.sha256` from a release build; run it only when a new base is released |
 | `make signoff` | every result from a clean checkout to GDS, then sign-off and the project's own checks |
 
 The project needs the sign-off command `signoff` (its configurations are in
@@ -261,10 +313,8 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 ## Hand-off views
 
 `make views` writes the views of the signed-off layout into
-`build/gibli_eq/handoff/` (release 1.3) and `build/gibli_eq_eco/handoff/`
-(release 1.4), with the same file names. Run it after `make signoff-sky130`
-and `make signoff-eco`, because the parasitics are sign-off's own
-extraction. It stops if sign-off's report names
+`build/gibli_eq/handoff/`. Run it after `make signoff-sky130`, because the
+parasitics are sign-off's own extraction. It stops if sign-off's report names
 another `final.def` than the layout folder holds. Gibli-EQ integration notes,
 section Hand-off files, tells the chip team how to use them.
 
