@@ -407,3 +407,59 @@ Not run
 * The check of the 100 detected faults runs each fault's named pattern
   alone, or patterns 0 to its named one for a shift fault, not the whole
   set.
+
+Release 2.0
+-----------
+
+Release 2.0's netlist is new (the release 1.4 register change in the RTL),
+and so are its placement, its chains and its clock trees, so the patterns
+are generated again on its routed netlist (``make atpg``, seed 1, 14
+threads, 634 s). The chains, stitched on the new placement, are seven of
+934 flip-flops on ``clk`` and one of 316 on ``axi_clk``.
+
+With the shift faults simulated through the first 16 patterns, as before,
+the patterns graded 97.99% of test coverage, under the 98% target: 1,472
+shift faults stayed unknown. Through 24 patterns (``ATPG_SHIFT_PATTERNS``)
+the same 2,137 patterns detect 398 more of them, and the pattern file is
+the same (SHA-256 ``54b02064…``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - faults (full list)
+     - 361,144
+     - 342,374
+   * - test coverage, full and collapsed list
+     - 98.14%, 98.69%
+     - 98.11%, 98.69%
+   * - fault coverage
+     - 96.69%
+     - 96.39%
+   * - patterns, tester time at 20 MHz
+     - 1,965, 92.0 ms
+     - 2,137, 100.1 ms
+
+.. list-table::
+   :header-rows: 1
+
+   * - undetected (full list)
+     - faults
+   * - SRAM shadow (observed only at SRAM inputs, needs SRAM read data,
+       SRAM clock branches)
+     - 5,250
+   * - shift faults left unknown by patterns 0 to 23
+     - 1,074
+   * - held by ``test_mode`` or ``scan_en``
+     - 36
+   * - solver budget
+     - 9
+
+By unit, the canceller is at 99.91%, the MMSE at 99.98%, the output FIFO
+at 99.91%, the mapper at 99.48%, the sequencer at 99.46% and the registers
+at 97.23%; the three stores stay at 82.6% to 83.1% in the SRAM shadow. The
+pattern check, the injected-fault check and the untestable proof sample
+ran in the clean run of release 2.0 (``runs/signoff.rst``, section Release
+2.0).

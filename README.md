@@ -16,9 +16,10 @@ reference.
 Release 2.0 is a new set of all masks: the release 1.4 register change in
 the RTL, the clock trees built again, and the layout closed again on the
 same outline, pins, macros and power grid (layout-21, `runs/layout-21.rst`).
-Its figures come from `make signoff` on commit 6d9a041 (`runs/signoff.rst`,
-section Release 2.0), release 1.4's from the clean run of eaa5ae6
-(section Releases 1.3 and 1.4). Aims that release 2.0 set itself are marked
+Its figures come from the build of layout-21 with the flow of commit
+6d9a041 and its sign-off (`runs/excerpts/signoff-layout21.txt`), release
+1.4's from the clean run of eaa5ae6 (`runs/signoff.rst`, section Releases
+1.3 and 1.4). Aims that release 2.0 set itself are marked
 aim; an aim that was missed is listed in `signoff/pending` with its best
 figure and what limits it.
 
@@ -37,7 +38,7 @@ figure and what limits it.
 | global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 2, 48 and 54 tracks | 0, 5 and 7 tracks (0 at best open) |
 | datapath region density | aim at most 55% | 56.7% | 59.6% (open) |
 | cells with an open output, spare cells aside | aim 0 | 6 by this count (2 were listed) | 0 |
-| spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse | 207, 218 and 373 um | 223, 236 and 199 (gate and `clk` flip-flop open) um |
+| spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse | 207, 218 and 373 um | 223, 236 and 199 um (gate and `clk` flip-flop open) |
 | four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | 6,851 cycles |
 | loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | 18 cycles |
 | port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | met |
@@ -49,7 +50,7 @@ figure and what limits it.
 | die area, set at RTL freeze | at most 4.10 mm² | 3.97 mm² | 3.97 mm² |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 | the same |
 | DRC, LVS, antennas | clean | clean | clean |
-| coverage | 90% of lines and branches | 100% and 100% of the patched RTL | 100% and 100% |
+| coverage | 90% of lines and branches | 100% and 100% of the patched RTL | 99.8% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (commit a57b712) | 30 of 30, 18 of 20 (two survivors in the `IRQ_ENABLE` write merge, listed) |
 | final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | equal |
 | stuck-at test coverage of the routed netlist (`make atpg`) | at least 98% | 98.14%, 1,965 patterns | 98.11% of 342,374 faults, 2,137 patterns, 100.1 ms at 20 MHz |
@@ -97,8 +98,9 @@ locked bench is now release 1.4's.
 - Open: the mean clock arrival and skew, hold buffers, repair cells, the
   global routes' aim of no overflow, the datapath density (59.6%), the
   spare reach of the gates and `clk` flip-flops (223 and 236 um against
-  207 and 218) and the 1.553:1 outline, in `signoff/pending`; two control
-  mutants of the `IRQ_ENABLE` write merge survive the locked bench.
+  207 and 218), in `signoff/pending`; the 1.553:1 outline against about
+  1.6:1, as in every release; two control mutants of the `IRQ_ENABLE`
+  write merge survive the locked bench.
 - Metal-only changes: the method, `flow/metal_eco.tcl` and the mask
   comparison stay for the next late change (Gibli-EQ specification,
   section Pointing the method at a new base); no change is pending.
