@@ -63,7 +63,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_offsets",
-      "+test=axi_races",
+      "+test=axi_races +loaded",
       "+test=pilots",
       "+test=back_to_back",
       "+test=prior_edges"
