@@ -252,20 +252,24 @@ one again. These checks ran on that RTL with four to six threads:
        (``make function``)
      - all pass; bench 16 of 16 runs, 100% of lines and branches
    * - mutants
-     - pass, with two control mutants surviving in the write merge of the
-       register block: the ``ADDR_IRQ_ENABLE`` arm never taken (mutant 98)
-       and its case match stuck at 1 (mutant 105)
+     - pass; with the bench as the release 1.4 configuration ran it, two
+       control mutants survived in the write merge of the register block
+       (the ``ADDR_IRQ_ENABLE`` arm never taken, mutant 98, and its case
+       match stuck at 1, mutant 105); with ``+loaded`` none survives
    * - synthesized netlist against the RTL (``make equiv``)
      - 684 of 684 compare points, 26 s
    * - IHP reference synthesized again, on the bench (``make ihp-bench``)
      - 12 of 12 runs pass
 
-The two survivors need a write to ``IRQ_ENABLE`` without byte 0 whose
-read-back is checked, which the locked bench does not make; they stay
-listed. The register block's own unit bench (``tests/unit``) predates the
-release 1.4 change and is run by no make target: run by hand on release
-2.0's RTL it fails 696 of 5,574 checks on LOADED and REVISION, so it does not
-stand in for the missing test.
+The locked bench checks LOADED and the ``IRQ_ENABLE`` byte strobes only
+under ``+loaded``, which only the release 1.4 change's configuration gave
+its ``axi_races`` run. The release 2.0 configuration ran without it at
+first, so its sign-off bench did not exercise the change, and the two
+mutants survived. With ``+test=axi_races +loaded`` in both configurations
+(commit e5df14f) ``make function`` passes the bench, coverage and mutants
+with no survivor. The register block's own unit bench (``tests/unit``)
+predates the release 1.4 change and is run by no make target: run by hand
+on release 2.0's RTL it fails 696 of 5,574 checks on LOADED and REVISION.
 
 On the layouts of release 2.0 the equivalence check took 38 s on the
 routed netlist of the released trees. On the own clock network's netlist,
