@@ -236,6 +236,13 @@ outputs were the two listed inverters, three tie cells and one more
 inverter of the route stage's repair; with the diodes placed after that
 repair there are none.
 
+The worst setup and hold paths of sign-off are in
+``runs/excerpts/layout21-paths.txt``. The setup path's launch clock runs
+through ``u_gate_datapath/u_cell``, the RTL's canceller and MMSE gate,
+which is an ``sdlclkp_1``: the builder sizes no gate, so its gated tree
+starts from the weakest cell. Sizing the top gates up is not tried in this
+release.
+
 Not checked
 -----------
 
