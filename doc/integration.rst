@@ -188,17 +188,16 @@ file format in full.
    * - figure
      - value
    * - patterns
-     - 1,935, pattern 0 being the chain test
+     - 2,137, pattern 0 being the chain test
    * - tester time at 20 MHz
-     - 1,812,094 cycles, 90.6 ms
+     - 2,001,166 cycles, 100.1 ms
    * - stuck-at test coverage
-     - 98.13% of 361,144 faults (98.69% of 229,219 after collapsing)
+     - 98.11% of 342,374 faults (98.69% of 226,386 after collapsing)
    * - stuck-at fault coverage
-     - 96.65% (the spare cells' faults count as untestable)
+     - 96.39% (the spare cells' faults count as untestable)
 
-The figures come from the routed netlist of release 1.3 (Gibli-EQ run
-records, Scan test generation). Release 1.4 has patterns of its own, with
-the figures in its coverage report. The scan test does not cover:
+The figures come from the routed netlist of release 2.0 (Gibli-EQ run
+records, Scan test generation, section Release 2.0). The scan test does not cover:
 
 * the SRAM arrays, since the block has no memory BIST, and the logic whose
   faults show only through the data that the macros return or only at their
@@ -366,7 +365,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-20 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-21 sign-off)
    :header-rows: 1
 
    * - figure
@@ -378,11 +377,11 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 127.6 mW, of which 65.1 mW in the SRAMs
+     - 121.2 mW, of which 65.1 mW in the SRAMs
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.87% (15.7 mV)
+     - 0.86% (15.4 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 
