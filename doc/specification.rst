@@ -430,7 +430,8 @@ first, and are never taken to this model:
   count as detected only where an output bit is known in both machines and
   differs. A fault that this leaves unknown, usually because the flip-flop
   feeds its own functional input, is simulated again in the same way
-  through the first 16 patterns run back to back, whose captures bring the
+  through the first 24 patterns run back to back (16 before release 2.0),
+  whose captures bring the
   state to known values; it is then named by the pattern whose unload shows
   it, and the proof runs the patterns before it too.
 
@@ -468,7 +469,7 @@ Every fault ends in exactly one class:
      - the SAT solver returns unsatisfiable with the SRAM outputs X, and
        satisfiable with them free
    * - ND shift
-     - a shift fault that neither the chain test nor the first 16 patterns
+     - a shift fault that neither the chain test nor the first 24 patterns
        show as known and wrong
      - the simulation of those patterns
    * - ND aborted
@@ -1221,7 +1222,8 @@ After placement, the stage ``place`` reports the largest distance from any
 logic cell to the nearest spare gate, from any ``clk`` cell to the nearest
 ``clk`` spare flip-flop, and from any register cell to the nearest
 ``axi_clk`` one. On release 1.3 (layout-20) these are 207 um, 218 um and
-373 um, the last at the far end of the coefficient sets.
+373 um, the last at the far end of the coefficient sets; on release 2.0
+(layout-21) 223 um, 236 um and 199 um.
 
 The outline and the die stay as in release 1.2. The modules raise the
 cells' share of the standard-cell rows from 58.9% to 59.9%, and the
