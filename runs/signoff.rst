@@ -1,6 +1,50 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 2.0 (layout-21)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit e5df14f with
+``THREADS=8``, beside the locked limits and with an empty ``HOME``, in
+58 minutes. Release 2.0 has 31 steps: the metal-only change's steps are
+gone, and the clock report now runs on the final database at three
+corners, followed by the register-to-register slack. 30 passed and one
+failed.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
+
+    30 passed, 1 failed
+
+It reproduced the README:
+
+* The layout was rebuilt byte for byte: ``final.def`` equals the build's,
+  and ``final.gds`` has the same SHA-256 (``7fe1eb5c…``). Every sign-off
+  figure equals the recorded one (``record`` 17 of 17): setup +0.570 ns,
+  hold +0.080 ns, 121.16 mW, ``clk`` at 4.830 ns with 0.397 ns of skew. The
+  bench ran ``axi_races`` with ``+loaded``: 100% of lines and branches,
+  30 of 30 and 20 of 20 mutants.
+* ``make atpg`` wrote the same pattern file (SHA-256 ``54b02064…``) and the
+  same coverage report as the build: 2,137 patterns, 98.11%.
+  ``check-patterns`` matched all patterns, its 100 sampled detected faults
+  all mismatch, and ``prove-untestable`` proved 100 of 100 sampled
+  untestable faults. ``check-views`` passed 16 of 16, the IHP trace agrees
+  on all 20,460 lines, and the clock report passed at ss, tt and ff with
+  the two release 2.0 aims shown open.
+* ``equiv-final-case`` failed: it turns the first NAND or NOR that reads
+  ``u_canceller/partial_den[10]`` into its dual, and in release 2.0's
+  netlist no NAND or NOR reads that bit any more, so the case stopped before
+  the check ran. The equivalence check itself passed (``equiv-final``,
+  684 of 684 compare points). A variant that takes any bit of the register
+  (``partial_den[0]``) left the checker with no answer after 17 minutes in
+  the build, so the case is not shown failing on release 2.0 and stays open.
+
 Releases 1.3 and 1.4 (layout-20 and the metal-only change)
 -----------------------------------------------------------
 

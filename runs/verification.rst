@@ -276,3 +276,11 @@ routed netlist of the released trees. On the own clock network's netlist,
 with 447 gate copies, it had not ended after 36 minutes, and with the
 nets renamed after 8 minutes; neither run was let to finish, and that
 network was not released.
+
+The failing case of ``make equiv-final`` (``tests/cases/equiv_swap_gate.py``)
+turns the first NAND or NOR that reads ``u_canceller/partial_den[10]`` into
+its dual. Release 2.0's netlist has no such gate, so the case stops before
+the check runs and fails in ``make signoff``. Taking any bit of the register
+instead chose ``u_canceller/_24500_`` on ``partial_den[0]``, and the checker
+gave no answer within its budget (17 minutes), so that variant was not
+kept; the case stays open.

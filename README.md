@@ -16,10 +16,10 @@ reference.
 Release 2.0 is a new set of all masks: the release 1.4 register change in
 the RTL, the clock trees built again, and the layout closed again on the
 same outline, pins, macros and power grid (layout-21, `runs/layout-21.rst`).
-Its figures come from the build of layout-21 with the flow of commit
-6d9a041 and its sign-off (`runs/excerpts/signoff-layout21.txt`), release
-1.4's from the clean run of eaa5ae6 (`runs/signoff.rst`, section Releases
-1.3 and 1.4). Aims that release 2.0 set itself are marked
+Its figures come from `make signoff` on a clean checkout of commit
+e5df14f, which rebuilt the layout of the build (layout-21) byte for byte
+(`runs/signoff.rst`, section Release 2.0); release 1.4's come from the
+clean run of eaa5ae6 (section Releases 1.3 and 1.4). Aims that release 2.0 set itself are marked
 aim; an aim that was missed is listed in `signoff/pending` with its best
 figure and what limits it.
 
@@ -50,7 +50,7 @@ figure and what limits it.
 | die area, set at RTL freeze | at most 4.10 mm² | 3.97 mm² | 3.97 mm² |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 | the same |
 | DRC, LVS, antennas | clean | clean | clean |
-| coverage | 90% of lines and branches | 100% and 100% of the patched RTL | 99.8% and 99.7% |
+| coverage | 90% of lines and branches | 100% and 100% of the patched RTL | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (commit a57b712) | 30 of 30, 20 of 20 |
 | final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | equal |
 | stuck-at test coverage of the routed netlist (`make atpg`) | at least 98% | 98.14%, 1,965 patterns | 98.11% of 342,374 faults, 2,137 patterns, 100.1 ms at 20 MHz |
@@ -62,7 +62,8 @@ database with `scripts/cell_count.tcl`, as release 2.0's are.
 
 ## Release 2.0
 
-Release 2.0 of Gibli-EQ is commit 6d9a041. It is a new base for all
+Release 2.0 of Gibli-EQ is commit e5df14f; the commits after it change
+only records and documents. It is a new base for all
 masks, with the register change of release 1.4 (`IRQ_STATUS.LOADED`,
 `IRQ_ENABLE.LOADED`, `PARAMS.REVISION` = 1) in `rtl/` and its tests in the
 bench (RTL freeze d208be3). Its register map is release 1.4's, so
@@ -72,7 +73,12 @@ buildable at commit eaa5ae6, whose `make signoff` builds both. A sign-off of
 eaa5ae6 against the current lock reports the bench as changed, because the
 locked bench is now release 1.4's.
 
-- Signed off: `SIGNOFF PASS gibli_eq: 29 passed` in the build's run that recorded the figures (`record` not applicable there).
+- Signed off: `SIGNOFF PASS gibli_eq: 30 passed` in the clean run of
+  commit e5df14f, which rebuilt the layout byte for byte and passed 30 of
+  its 31 steps (`runs/signoff.rst`, section Release 2.0). The one that
+  failed is the equivalence check's failing case, whose changed gate reads
+  a register bit that no NAND or NOR reads in release 2.0's netlist; the
+  equivalence check itself passed, and the case stays open.
 - Clock trees: the tool's builder, with a slew aim of 0.4 ns on its inner
   nets, 0.2 ns at the register clock pins and no wide rule, took the mean
   `clk` arrival at ss from 5.63 to 4.83 ns, the skew from 0.540 to
@@ -95,7 +101,8 @@ locked bench is now release 1.4's.
   +0.35), power (121.2 mW against 124, 12.3 mW of it in the clock network
   against 15.5), tree cells (897), the global routes (0, 5 and 7 tracks
   over, each at most 12), and no cell with an open output.
-- Open: the mean clock arrival and skew, hold buffers, repair cells, the
+- Open: the equivalence check's failing case (above); the mean clock
+  arrival and skew, hold buffers, repair cells, the
   global routes' aim of no overflow, the datapath density (59.6%), the
   spare reach of the gates and `clk` flip-flops (223 and 236 um against
   207 and 218), in `signoff/pending`; the 1.553:1 outline against about
@@ -243,7 +250,8 @@ between the register block and the AXI pins cross above it.
 
 ## Status
 
-The sky130 block of release 2.0 is signed off at 1.553:1 (`SIGNOFF PASS gibli_eq: 29 passed` in the build's run that recorded the figures (`record` not applicable there)), as
+The sky130 block of release 2.0 is signed off at 1.553:1
+(`SIGNOFF PASS gibli_eq: 30 passed`), as
 releases 1.3 and 1.4 were at eaa5ae6. The IHP reference netlist passes the
 twelve testbench runs, and its output trace on the sustained workload
 matches the routed sky130 netlist's line for line. The IHP configuration is
