@@ -48,16 +48,20 @@ trace-compare-case: $(VERIFY_IHP_NETLIST)
 ihp-bench: $(VERIFY_IHP_NETLIST)
 	@scripts/trace_compare.sh --bench $(VERIFY_IHP_NETLIST)
 
-# Turn one gate of the canceller's denominator sum into its dual in a copy of the routed netlist
+# Turn the two-input gate nearest a compared output into its dual in a copy of the routed netlist
+# The gate is chosen on each netlist, so the case follows a new layout. The checker gets five minutes,
+# over three times what release 2.0's netlist took, and running out of time fails the case like any
+# result but different.
 EQUIV_CASE := verify/equiv_final/swap_gate
 
 equiv-final-case: $(LAYOUT_DIR)/eco.odb
-	@mkdir -p build/$(EQUIV_CASE)
-	@python3 tests/cases/equiv_swap_gate.py $(LAYOUT_DIR)/final.v build/$(EQUIV_CASE)/final.v
+	@rm -rf build/$(EQUIV_CASE) && mkdir -p build/$(EQUIV_CASE)
+	@python3 tests/cases/equiv_swap_gate.py $(SKY130_CELLS) $(LAYOUT_DIR)/final.v build/$(EQUIV_CASE)/final.v scan_out
 	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/$(EQUIV_CASE)/final.v \
-		EQUIV_FOLDER=$(EQUIV_CASE)/equiv EQUIV_BUDGET=600; then \
+		EQUIV_FOLDER=$(EQUIV_CASE)/equiv EQUIV_BUDGET=300; then \
 		echo "the equivalence check passed a netlist with a changed gate"; exit 1; fi
-	@grep -qx different build/$(EQUIV_CASE)/equiv/result
+	@result=$$(cat build/$(EQUIV_CASE)/equiv/result 2>/dev/null); if [ "$$result" != different ]; then \
+		echo "the equivalence check ended as '$${result:-not run}', where it must find a difference"; exit 1; fi
 	@echo "the equivalence check found the changed gate, as it must"
 
 .PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
