@@ -174,6 +174,60 @@ clock-report: $(LAYOUT_DIR)/eco.odb
 register-slack: $(LAYOUT_DIR)/eco.odb
 	@set -o pipefail; $(PNR) scripts/register_slack.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING\|^read \|generated-by'
 
+# Account for the repair and hold cells of a layout, and split its power
+# Both read a layout folder and its sign-off run, so a kept release can be
+# read as well as build/gibli_eq. They do not depend on the layout's rules,
+# which would build a kept folder anew. The account's hold part times at ff
+# in a session of its own.
+SIGNOFF_DIR ?= build/signoff/gibli_eq
+REPAIR_ACCOUNT_DIR ?= build/layout/repair_account
+REPAIR_ACCOUNT_ENV = BUILD_DIR=$(LAYOUT_DIR) REPAIR_ACCOUNT_SIGNOFF=$(SIGNOFF_DIR) REPAIR_ACCOUNT_DIR=$(REPAIR_ACCOUNT_DIR)
+POWER_SPLIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+define repair_account_part
+	@echo "repair account: $(1) part, log in $(REPAIR_ACCOUNT_DIR)/$(1).log"
+	@$(REPAIR_ACCOUNT_ENV) REPAIR_ACCOUNT_PART=$(1) $(PNR) scripts/repair_account.tcl > $(REPAIR_ACCOUNT_DIR)/$(1).log 2>&1 \
+		|| (grep 'FAIL\|Error' $(REPAIR_ACCOUNT_DIR)/$(1).log; exit 1)
+endef
+
+repair-account: $(SRAM_LIB)
+	@mkdir -p $(REPAIR_ACCOUNT_DIR)
+	$(call repair_account_part,setup)
+	$(call repair_account_part,hold)
+	@cat $(REPAIR_ACCOUNT_DIR)/setup.txt $(REPAIR_ACCOUNT_DIR)/hold.txt
+
+power-split:
+	@mkdir -p $(REPAIR_ACCOUNT_DIR)
+	@set -o pipefail; python3 scripts/power_split.py --signoff $(SIGNOFF_DIR) --liberty $(POWER_SPLIT_LIB) \
+		--out $(REPAIR_ACCOUNT_DIR)/power_split.tsv | tee $(REPAIR_ACCOUNT_DIR)/power_split.txt
+
+# See the account fail on a layout folder without the clock stage's
+# netlist, and the split on a report with 0.2 mW more than its instances
+REPAIR_CASE_DIR := build/layout/repair_account_case
+
+repair-account-case: $(SRAM_LIB)
+	@rm -rf $(REPAIR_CASE_DIR)
+	@sh tests/cases/repair_account_no_cts.sh $(LAYOUT_DIR) $(REPAIR_CASE_DIR)/layout
+	@echo "repair account: layout made by tests/cases/repair_account_no_cts.sh, log in $(REPAIR_CASE_DIR)/setup.log"
+	@if $(REPAIR_ACCOUNT_ENV) BUILD_DIR=$(REPAIR_CASE_DIR)/layout REPAIR_ACCOUNT_DIR=$(REPAIR_CASE_DIR) REPAIR_ACCOUNT_PART=setup \
+		$(PNR) scripts/repair_account.tcl > $(REPAIR_CASE_DIR)/setup.log 2>&1; then \
+		echo "the account passed a layout without the clock stage's netlist"; exit 1; fi
+	@grep 'FAIL' $(REPAIR_CASE_DIR)/setup.log
+	@grep -q 'no netlist of the cts stage' $(REPAIR_CASE_DIR)/setup.log
+	@echo "repair account: the account failed as it must"
+
+power-split-case:
+	@rm -rf $(REPAIR_CASE_DIR)/signoff
+	@mkdir -p $(REPAIR_CASE_DIR)/signoff
+	@ln -s $(realpath $(SIGNOFF_DIR))/power $(realpath $(SIGNOFF_DIR))/layout $(REPAIR_CASE_DIR)/signoff/
+	@python3 tests/cases/power_total_raised.py $(SIGNOFF_DIR)/report.json $(REPAIR_CASE_DIR)/signoff/report.json
+	@echo "power split: report altered by tests/cases/power_total_raised.py, log in $(REPAIR_CASE_DIR)/power_split.log"
+	@if python3 scripts/power_split.py --signoff $(REPAIR_CASE_DIR)/signoff --liberty $(POWER_SPLIT_LIB) \
+		> $(REPAIR_CASE_DIR)/power_split.log 2>&1; then echo "the split passed a total 0.2 mW off"; exit 1; fi
+	@grep 'FAIL' $(REPAIR_CASE_DIR)/power_split.log
+	@grep -q 'the parts add up to .* report.json gives' $(REPAIR_CASE_DIR)/power_split.log
+	@echo "power split: the split failed as it must"
+
 # See the clock report fail on the placed design, which has no tree, and on
 # the final database with two delay cells in front of one leaf
 CLOCK_CASE_LOG := build/layout/clock_no_tree.log
@@ -300,4 +354,5 @@ check-views-case: $(HANDOFF_DIR)/SHA256SUMS
 
 .PHONY: floorplan pdn scan global_place spares stitch place cts route finish eco picture floorplan-trial check-floorplan check-floorplan-case \
 	check-congestion-place check-congestion check-congestion-case check-power-sources check-power-sources-case \
-	clock-report clock-report-case register-slack views check-views check-views-case
+	clock-report clock-report-case register-slack views check-views check-views-case \
+	repair-account repair-account-case power-split power-split-case
