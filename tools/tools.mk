@@ -133,7 +133,11 @@ export FAULT_EQUIV
 SIM_FOUR_STATE = $(SIM) sim --threads $(THREADS) --seed 1 -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
 SIM_RANDOM_START = $(SIM) sim --threads $(THREADS) --seed 1 --two-state=random:1 --two-state-module gibli_eq -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
 NETLIST_SIM = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
-export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
+
+# Unit benches (tests/unit), where the first $error ends the run so that the kit benches' collision
+# check sees the wrapper assertion stop it
+SIM_UNIT = $(SIM) sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps --stop-after-errors 1 -DFUNCTIONAL -DUNIT_DELAY= -f {files} --top {top}
+export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM SIM_UNIT PNR
 
 # Tree builder options: bound the skew so that it is not spent on timing
 # (0.3 ns, where 0.2 ns padded release 2.0's tree with about 100 more
