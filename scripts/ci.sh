@@ -23,6 +23,8 @@ step() {
 }
 
 step function function
+step unit unit
+step unit-case unit-case
 step synth synth
 step synth-ihp synth-ihp
 step place place

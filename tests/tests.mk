@@ -1,7 +1,7 @@
 # Verification scripts
 
 # The run commands come from the house tools include
-export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM PNR
+export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM SIM_UNIT PNR
 
 VERIFY_IHP_NETLIST := build/gibli_eq_ihp/synth/gibli_eq.v
 
@@ -64,5 +64,22 @@ equiv-final-case: $(LAYOUT_DIR)/eco.odb
 		echo "the equivalence check ended as '$${result:-not run}', where it must find a difference"; exit 1; fi
 	@echo "the equivalence check found the changed gate, as it must"
 
+# Unit benches of the blocks
+UNIT_SCRIPTS := run_datapath run_regs run_core
+
+unit:
+	@failed=0; for script in $(UNIT_SCRIPTS); do \
+		echo "unit: tests/unit/$$script.sh"; \
+		bash tests/unit/$$script.sh || { echo "unit: tests/unit/$$script.sh FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "unit: $$failed of $(words $(UNIT_SCRIPTS)) scripts failed"; [ $$failed -eq 0 ]
+
+# Flip bit 1 of PARAMS.REVISION in a copy of the register slave
+unit-case:
+	@if bash tests/unit/run_regs.sh --alter tests/cases/regs_revision_bit.sed; then \
+		echo "the register bench passed a changed REVISION"; exit 1; fi
+	@grep -m1 "^FAIL .*read 3c: 0003..../., expected 0001" build/unit/regs_revision_bit/axi_regs.log
+	@echo "the register bench failed on the changed REVISION, as it must"
+
 .PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
-	equiv-final-case
+	equiv-final-case unit unit-case

@@ -27,7 +27,8 @@ module gibli_axi_regs_tb;
 
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
   localparam logic [31:0] CONFIG_MASK = 32'h0003_37FF;
-  localparam logic [31:0] PARAMS_VALUE = 32'h0000_2000 | 32'(Q);
+  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [31:0] PARAMS_VALUE = {8'd0, REVISION, 8'd32, 6'd0, 2'(Q)};
 
   logic                    clk = 1'b0;
   logic                    axi_clk = 1'b0;
@@ -82,6 +83,7 @@ module gibli_axi_regs_tb;
   int                      axi_cycle = 0;
   int                      done_events = 0;
   int                      monitor_errors = 0;
+  int                      last_reset_cycle = 0;
   logic [4:0]              core_reset_pipe = '0;
   logic                    expected_hold;
 
@@ -234,6 +236,9 @@ module gibli_axi_regs_tb;
 
   always @(posedge axi_clk) begin
     axi_cycle <= axi_cycle + 1;
+    if (axi_reset) begin
+      last_reset_cycle <= axi_cycle;
+    end
     if (dut.done_event) begin
       done_events++;
     end
@@ -425,7 +430,7 @@ module gibli_axi_regs_tb;
     write_expect(CONFIG, 32'hFFFF_FFFF, 4'hF, OKAY);
     read_expect(CONFIG, CONFIG_MASK, OKAY);
     write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY);
-    read_expect(IRQ_ENABLE, 32'h1, OKAY);
+    read_expect(IRQ_ENABLE, 32'h3, OKAY);
     write_expect(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
     read_expect(IRQ_ENABLE, 32'h0, OKAY);
     write_expect(CTRL, 32'hFFFF_FFFD, 4'hF, OKAY);
@@ -501,6 +506,11 @@ module gibli_axi_regs_tb;
     core_applied_from = 8'h00;
     settle();
     read_expect(STATUS, 32'h0, OKAY);
+
+    // The fall of LOADING has set LOADED
+    read_expect(IRQ_STATUS, 32'h2, OKAY);
+    write_expect(IRQ_STATUS, 32'h2, 4'h1, OKAY);
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
   endtask
 
   task automatic test_handshakes();
@@ -634,6 +644,185 @@ module gibli_axi_regs_tb;
     settle();
     read_expect(STATUS, 32'h0, OKAY);
     write_expect(CTRL, 32'h0, 4'h1, OKAY);
+  endtask
+
+  // Raise LOADING as a load starts
+  task automatic start_load();
+    @(negedge clk);
+    core_loading = 1'b1;
+    settle();
+  endtask
+
+  // Let LOADING fall before a clk edge of the given phase, and take a read of
+  // IRQ_STATUS, or a clear of LOADED, at the given axi_clk edge after the fall.
+  // Also return the edge after the fall at which irq rose, 0 for none.
+  task automatic end_load(input int phase, input int access_edge, input bit clear, output logic [31:0] data,
+                          output int irq_edge);
+    int edge_index;
+    wait_clk_phase(phase);
+    core_loading = 1'b0;
+    irq_edge = 0;
+    fork
+      for (edge_index = 1; edge_index <= access_edge + 2; edge_index++) begin
+        @(posedge axi_clk);
+        #1ns;
+        if (irq && irq_edge == 0) begin
+          irq_edge = edge_index;
+        end
+      end
+      begin
+        if (access_edge > 1) begin
+          repeat (access_edge - 1) @(posedge axi_clk);
+          @(negedge axi_clk);
+        end
+        if (clear) begin
+          s_axi_awaddr = IRQ_STATUS;
+          s_axi_wdata = 32'h2;
+          s_axi_wstrb = 4'h1;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = IRQ_STATUS;
+          s_axi_arvalid = 1'b1;
+        end
+        @(posedge axi_clk);
+        check(clear ? s_axi_awready : s_axi_arready, $sformatf("IRQ_STATUS access not taken at edge %0d", access_edge));
+        @(negedge axi_clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        @(posedge axi_clk);
+        data = s_axi_rdata;
+        @(negedge axi_clk);
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic clear_loaded();
+    write_expect(IRQ_STATUS, 32'h2, 4'h1, OKAY);
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
+  task automatic test_loaded();
+    logic [31:0] data;
+    int          irq_edge;
+
+    $display("regs bench: LOADED and irq at the second axi_clk edge after LOADING falls");
+    write_expect(IRQ_ENABLE, 32'h2, 4'h2, OKAY);
+    read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    write_expect(IRQ_ENABLE, 32'h2, 4'h1, OKAY);
+    read_expect(IRQ_ENABLE, 32'h2, OKAY);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int access_edge = 1; access_edge <= 4; access_edge++) begin
+        start_load();
+        read_expect(IRQ_STATUS, 32'h0, OKAY);
+        check(!irq, "irq high in a load");
+        end_load(phase, access_edge, 1'b0, data, irq_edge);
+        check(irq_edge == 2, $sformatf("phase %0d: irq rose at edge %0d after the fall", phase, irq_edge));
+        check(data == {30'd0, access_edge > 2, 1'b0},
+              $sformatf("phase %0d: IRQ_STATUS read at edge %0d after the fall gave %h", phase, access_edge, data));
+        settle();
+        read_expect(IRQ_STATUS, 32'h2, OKAY);
+        clear_loaded();
+        check(!irq, "irq high after LOADED was cleared");
+        settle();
+        read_expect(IRQ_STATUS, 32'h0, OKAY);
+      end
+    end
+
+    $display("regs bench: LOADED clear in the cycle of the set");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int access_edge = 1; access_edge <= 4; access_edge++) begin
+        start_load();
+        end_load(phase, access_edge, 1'b1, data, irq_edge);
+        settle();
+        read_expect(IRQ_STATUS, {30'd0, access_edge <= 2, 1'b0}, OKAY);
+        check(irq == (access_edge <= 2), $sformatf("phase %0d: irq after a clear at edge %0d", phase, access_edge));
+        if (access_edge <= 2) begin
+          clear_loaded();
+        end
+      end
+    end
+
+    $display("regs bench: writes that leave LOADED");
+    write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
+    start_load();
+    end_load(0, 1, 1'b0, data, irq_edge);
+    settle();
+    check(!irq && irq_edge == 0, "irq with IRQ_ENABLE.LOADED at 0");
+    write_expect(IRQ_STATUS, 32'h1, 4'h1, OKAY);
+    read_expect(IRQ_STATUS, 32'h2, OKAY);
+    write_expect(IRQ_STATUS, 32'h2, 4'h0, OKAY);
+    read_expect(IRQ_STATUS, 32'h2, OKAY);
+    write_expect(IRQ_STATUS, 32'hFFFF_FFFF, 4'hE, OKAY);
+    read_expect(IRQ_STATUS, 32'h2, OKAY);
+    write_expect(IRQ_STATUS, 32'hFFFF_FFFD, 4'hF, OKAY);
+    read_expect(IRQ_STATUS, 32'h2, OKAY);
+    clear_loaded();
+
+    $display("regs bench: irq for each pairing of DONE and LOADED with their enables");
+    for (int pending = 0; pending < 4; pending++) begin
+      write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
+      if (pending[0]) begin
+        done_pulse(0);
+      end
+      if (pending[1]) begin
+        start_load();
+        end_load(1, 1, 1'b0, data, irq_edge);
+      end
+      settle();
+      read_expect(IRQ_STATUS, 32'(pending), OKAY);
+      for (int enables = 0; enables < 4; enables++) begin
+        write_expect(IRQ_ENABLE, 32'(enables), 4'h1, OKAY);
+        check(irq == |(pending[1:0] & enables[1:0]), $sformatf("irq %0d with IRQ_STATUS %0d and IRQ_ENABLE %0d",
+                                                              irq, pending, enables));
+      end
+      write_expect(IRQ_STATUS, 32'h3, 4'h1, OKAY);
+      read_expect(IRQ_STATUS, 32'h0, OKAY);
+    end
+    write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
+  endtask
+
+  // Move the fall of LOADING across a register reset. LOADED must survive
+  // exactly when its set edge comes after the last edge that sees the reset.
+  task automatic test_loaded_reset();
+    int kept = 0;
+    int lost = 0;
+
+    $display("regs bench: LOADED around a register reset");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int shift = 0; shift < 16; shift++) begin
+        int          set_cycle;
+        logic [31:0] data;
+        logic [1:0]  response;
+        start_load();
+        fork
+          axi_reset_pulse(8);
+          begin
+            repeat (shift) @(posedge axi_clk);
+            wait_clk_phase(phase);
+            set_cycle = axi_cycle + 1;
+            core_loading = 1'b0;
+          end
+        join
+        settle();
+        axi_read(IRQ_STATUS, data, response);
+        check(data == {30'd0, set_cycle > last_reset_cycle, 1'b0},
+              $sformatf("set edge at cycle %0d, last reset edge %0d: IRQ_STATUS %h", set_cycle, last_reset_cycle, data));
+        if (data[1]) begin
+          kept++;
+          clear_loaded();
+        end else begin
+          lost++;
+        end
+      end
+    end
+    $display("regs bench: %0d loads kept LOADED and %0d lost it to the register reset", kept, lost);
+    check(kept > 0 && lost > 0, "register reset sweep missed an outcome");
   endtask
 
   task automatic test_irq();
@@ -894,11 +1083,13 @@ module gibli_axi_regs_tb;
     test_handshakes();
     test_apply();
     test_irq();
+    test_loaded();
     test_set_clear_race();
     test_write_hold();
     test_core_reset_sweep();
     test_event_near_reset();
     test_axi_reset();
+    test_loaded_reset();
 
     check(monitor_errors == 0, $sformatf("protocol monitor found %0d errors", monitor_errors));
     $display("regs bench: %0d axi_clk cycles, %0d done events", axi_cycle, done_events);
