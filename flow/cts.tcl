@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] recover.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
 
 # Read both corners
@@ -14,6 +15,9 @@ read_db $build_dir/place.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {$optimization_config ne ""} {
+  set_opt_config {*}$optimization_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -59,6 +63,21 @@ proc check_test_enables {} {
   puts "Clock gates: $gates, every test enable on scan_en"
 }
 check_test_enables
+
+# Size the top clock gates
+# The tree builder sizes no gate, and in release 2.0 the canceller and MMSE
+# gate, an sdlclkp_1, started the launch clock of the worst setup path.
+if {$top_clock_gate_cell ne ""} {
+  set master [[ord::get_db] findMaster $top_clock_gate_cell]
+  set sized {}
+  foreach inst [$block getInsts] {
+    if {[string match $clock_top_gates [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+      $inst swapMaster $master
+      lappend sized [$inst getName]
+    }
+  }
+  puts "Top clock gates sized to $top_clock_gate_cell: [join $sized {, }]"
+}
 
 # Build the clock networks
 # The macro clock pins stay on the nets and become sinks like registers.
@@ -131,7 +150,23 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}[dict get $setup_repair_options cts]
+# Recover power and area on paths with slack to spare
+if {[dict exists $power_recovery cts]} {
+  repair_timing {*}[dict get $power_recovery cts]
+}
+# Take back repair cells on paths with slack to spare
+if {[dict exists $recovery cts]} {
+  set_max_fanout 50 [current_design]
+  recover_repair_cells [dict get $recovery cts]
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup {*}[dict get $setup_repair_options cts]
+}
+# Merge the repairs' inverter pairs
+if {[dict exists $pair_merge cts]} {
+  merge_inverter_pairs [dict get $pair_merge cts]
+}
 place_crossing_hold_delays $hold_margin -placement
 repair_timing -hold -hold_margin $hold_margin
 

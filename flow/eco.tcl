@@ -18,6 +18,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {$optimization_config ne ""} {
+  set_opt_config {*}$optimization_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -61,7 +64,7 @@ set before [cell_masters]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[dict get $setup_repair_options eco]
 place_crossing_hold_delays $eco_hold_margin {}
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -161,7 +164,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup {*}[dict get $setup_repair_options eco]
   repair_timing -hold -hold_margin $eco_hold_margin
   lassign [legalize_changes $before] added resized
   puts "ECO round $round cells: $added added, $resized resized"

@@ -8,6 +8,9 @@ read_db $build_dir/scan.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {$optimization_config ne ""} {
+  set_opt_config {*}$optimization_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Check the constraints

@@ -1,6 +1,7 @@
 # Repair and detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] recover.tcl]
 
 read_liberty $slow_lib
 read_liberty $sram_lib
@@ -8,6 +9,9 @@ read_db $build_dir/stitch.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {$optimization_config ne ""} {
+  set_opt_config {*}$optimization_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Buffer the ports
@@ -19,7 +23,7 @@ buffer_ports
 # of its nets to 50 pins.
 estimate_parasitics -placement
 set_max_fanout 50 [current_design]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$place_design_repair_options
 
 # Legalize
 set_placement_padding -masters $padded_masters -left 1 -right 1
@@ -29,7 +33,23 @@ detailed_placement
 # The canceller's queue selects fan out over hundreds of microns, which cost
 # up to 1.7 ns after legalization on the first netlists.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[dict get $setup_repair_options place]
+# Recover power and area on paths with slack to spare
+if {[dict exists $power_recovery place]} {
+  repair_timing {*}[dict get $power_recovery place]
+}
+# Take back repair cells on paths with slack to spare
+if {[dict exists $recovery place]} {
+  set_max_fanout 50 [current_design]
+  recover_repair_cells [dict get $recovery place]
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup {*}[dict get $setup_repair_options place]
+}
+# Merge the repairs' inverter pairs
+if {[dict exists $pair_merge place]} {
+  merge_inverter_pairs [dict get $pair_merge place]
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] recover.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
 source [file join [file dirname [info script]] detours.tcl]
 source [file join [file dirname [info script]] changes.tcl]
@@ -18,6 +19,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {$optimization_config ne ""} {
+  set_opt_config {*}$optimization_config
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
@@ -89,7 +93,15 @@ global_route -allow_congestion {*}$global_route_options -congestion_report_file 
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}[dict get $setup_repair_options route]
+# Recover power and area on paths with slack to spare
+if {[dict exists $power_recovery route]} {
+  repair_timing {*}[dict get $power_recovery route]
+}
+# Merge the repairs' inverter pairs
+if {[dict exists $pair_merge route]} {
+  merge_inverter_pairs [dict get $pair_merge route]
+}
 place_crossing_hold_delays $hold_margin -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

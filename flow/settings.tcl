@@ -304,6 +304,21 @@ set global_route_options {-keep_to_tracks}
 # After the routed hold repair: incremental (the touched nets) or full
 set routed_repair_reroute [setting ROUTED_REPAIR_REROUTE full]
 
+# Repair settings
+# set_opt_config options for every stage that repairs, the extra options of
+# each stage's setup repair, and a power recovery after it where a stage
+# has one (repair_timing -recover_power with its options).
+set optimization_config {}
+set setup_repair_options {place {} cts {} route {} eco {-skip_pin_swap}}
+set place_design_repair_options {}
+set power_recovery {}
+# Stages that take back repair cells on paths with more setup slack than
+# the value given, before repairing slew, load and setup again
+set recovery {}
+# Stages that merge the repairs' inverter pairs into buffers, with the
+# setup slack that a pair must have
+set pair_merge {}
+
 # Repair margins
 # Sign-off extracts with the kit's maximum RC at the slow corner, about 11%
 # over the flow's estimates, so slew and load keep 15% in hand.
@@ -348,6 +363,9 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_max_slew 0.4
 set cts_cluster_size 64
 set cts_cluster_diameter 300
+# The top clock gates (clock_top_gates) take this cell before the tree is
+# built; empty leaves them as synthesis chose them.
+set top_clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 
 # The own network's settings
 # Regions start from 20 k-means seeds and split above 420 sinks. A gate
@@ -378,7 +396,13 @@ set clock_equalize_rounds 3
 set clock_equalize_tolerance 0.04
 set clock_trim_rounds 2
 set clock_trim_tolerance 0.05
-set hold_margin 0.05
+
+# Hold margin before routing
+# The tree stage and the global routes mend only the ends that miss hold on
+# estimates. At 0.05 ns they padded 827 ends of release 2.0, and sign-off
+# found 845 of those paths over 0.05 ns without their buffers (layout-22).
+# The routed repair and the ECO keep their margins on extracted wires.
+set hold_margin -0.001
 
 # Hold margins after routing
 # On the signed-off layout-15, the flow's extraction read hold at ff 0.006 ns
