@@ -407,10 +407,11 @@ set hold_margin -0.001
 # Hold margins after routing
 # On the signed-off layout-15, the flow's extraction read hold at ff 0.006 ns
 # better than sign-off's parasitics on average at the ends within 0.2 ns,
-# 99% of them within 0.029 ns and one 0.062 ns, so the routed design is
-# repaired to 0.04 ns on its own extraction. The ECO, which times on
-# sign-off's parasitics, then only pads what is left.
-set routed_hold_margin 0.04
+# 99% of them within 0.029 ns and one 0.062 ns. Repaired to 0.04 ns on its
+# own extraction, the routed design of release 2.1 took 422 hold buffers
+# with no end missing, so it mends only misses, and the ECO, which times
+# on sign-off's parasitics, pads the rest to its own margin (layout-22).
+set routed_hold_margin -0.001
 set eco_hold_margin 0.01
 # Rounds of the ECO: the first on sign-off's parasitics, the others mend
 # slew, load, setup and hold on the ECO's own extraction
