@@ -56,6 +56,10 @@ step check-congestion-case check-congestion-case
 step clock-report clock-report
 step clock-report-case clock-report-case
 step register-slack register-slack
+step repair-account repair-account
+step repair-account-case repair-account-case
+step power-split power-split
+step power-split-case power-split-case
 step four-state four-state
 step four-state-case four-state-case
 step scan-shift scan-shift
