@@ -61,12 +61,16 @@ set before [cell_masters]
 # Repair on the routed design
 # Hold is repaired to a smaller margin than in the earlier stages, because
 # these parasitics are sign-off's own and every new buffer reroutes a net.
+# Only ends under the margin get buffers: padding the ends that met it,
+# against coupling and variation that sign-off already counts, took 367
+# hold buffers on release 2.1's routed layout, whose least hold slack at
+# sign-off was 0.047 ns.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup {*}[dict get $setup_repair_options eco]
 place_crossing_hold_delays $eco_hold_margin {}
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # Put a buffer beside each macro pin that failed sign-off's antenna check
 # The router's check passes these pins, so its diode repair never sees
@@ -165,7 +169,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup {*}[dict get $setup_repair_options eco]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   lassign [legalize_changes $before] added resized
   puts "ECO round $round cells: $added added, $resized resized"
   if {$added + $resized == 0} {
