@@ -148,5 +148,11 @@ export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM SIM_UNIT PNR
 # prior macro
 export CTS_ARGS = -max_skew 0.3 -max_sink_slew 0.2 -apply_ndr none
 
+# Repair options: on the global routes, setup repair changes only the cells of
+# paths under 0.2 ns, where sizing every cell together spent 8,000 um2 for less
+# slack; in the ECO, hold repair pads no end that already meets its margin
+export ROUTE_SETUP_ARGS = -few_cells -setup_margin 0.2
+export ECO_HOLD_ARGS = -hold_missed_only
+
 # Timer settings for the hand-off models, sourced by flow/views.tcl
 export VIEW_TIMER_HOOK = tools/timing_model.tcl

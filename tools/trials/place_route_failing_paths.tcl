@@ -1,0 +1,2 @@
+# Layout 22: setup repair of paths under 0.2 ns alone at placement and on the global routes
+set setup_repair_options {place {-few_cells -setup_margin 0.2} cts {} route {-few_cells -setup_margin 0.2} eco {-skip_pin_swap}}
