@@ -70,7 +70,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup {*}[dict get $setup_repair_options eco]
 place_crossing_hold_delays $eco_hold_margin {}
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $eco_hold_margin {*}[setting ECO_HOLD_ARGS ""]
 
 # Put a buffer beside each macro pin that failed sign-off's antenna check
 # The router's check passes these pins, so its diode repair never sees
@@ -169,7 +169,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup {*}[dict get $setup_repair_options eco]
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[setting ECO_HOLD_ARGS ""]
   lassign [legalize_changes $before] added resized
   puts "ECO round $round cells: $added added, $resized resized"
   if {$added + $resized == 0} {

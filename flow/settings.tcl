@@ -307,9 +307,14 @@ set routed_repair_reroute [setting ROUTED_REPAIR_REROUTE full]
 # Repair settings
 # set_opt_config options for every stage that repairs, the extra options of
 # each stage's setup repair, and a power recovery after it where a stage
-# has one (repair_timing -recover_power with its options).
+# has one (repair_timing -recover_power with its options). On the global
+# routes the setup repair changes only the cells of paths under its margin
+# (ROUTE_SETUP_ARGS, tools/). Sizing every cell together there took release
+# 2.1's placement to 513,900 um2 of cells at 0.29 ns of slack, and the
+# failing paths alone, with 0.2 ns in hand, to 506,000 um2 at 0.32 ns
+# (layout-22).
 set optimization_config {}
-set setup_repair_options {place {} cts {} route {} eco {-skip_pin_swap}}
+set setup_repair_options [dict create place {} cts {} route [setting ROUTE_SETUP_ARGS ""] eco {-skip_pin_swap}]
 set place_design_repair_options {}
 set power_recovery {}
 # Stages that take back repair cells on paths with more setup slack than

@@ -1,0 +1,5 @@
+# Layout 22: repair cells with 1.0 ns of slack taken back at placement and after the tree
+set hold_margin 0.05
+set top_clock_gate_cell ""
+set recovery {place 1.0 cts 1.0}
+set setup_repair_options {place {} cts {} route {} eco {-skip_pin_swap}}
