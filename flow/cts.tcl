@@ -66,13 +66,15 @@ check_test_enables
 
 # Size the top clock gates
 # The tree builder sizes no gate, and in release 2.0 the canceller and MMSE
-# gate, an sdlclkp_1, started the launch clock of the worst setup path.
+# gate, an sdlclkp_1, started the launch clock of the worst setup path. The
+# setup repairs sized it back down unless it is kept.
 if {$top_clock_gate_cell ne ""} {
   set master [[ord::get_db] findMaster $top_clock_gate_cell]
   set sized {}
   foreach inst [$block getInsts] {
     if {[string match $clock_top_gates [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
       $inst swapMaster $master
+      $inst setDoNotTouch 1
       lappend sized [$inst getName]
     }
   }

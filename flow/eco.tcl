@@ -68,7 +68,7 @@ set before [cell_masters]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup {*}[dict get $setup_repair_options eco]
+repair_timing -setup -setup_margin $eco_setup_margin {*}[dict get $setup_repair_options eco]
 place_crossing_hold_delays $eco_hold_margin {}
 repair_timing -hold -hold_margin $eco_hold_margin {*}[setting ECO_HOLD_ARGS ""]
 
@@ -168,7 +168,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup {*}[dict get $setup_repair_options eco]
+  repair_timing -setup -setup_margin $eco_round_setup_margin {*}[dict get $setup_repair_options eco]
   repair_timing -hold -hold_margin $eco_hold_margin {*}[setting ECO_HOLD_ARGS ""]
   lassign [legalize_changes $before] added resized
   puts "ECO round $round cells: $added added, $resized resized"

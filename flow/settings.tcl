@@ -418,6 +418,15 @@ set hold_margin -0.001
 # on sign-off's parasitics, pads the rest to its own margin (layout-22).
 set routed_hold_margin -0.001
 set eco_hold_margin 0.01
+
+# Setup margins of the ECO
+# Its slew repair put a buffer on a canceller path of release 2.1 and took
+# sign-off's setup from 0.428 to 0.300 ns, under the aim of 0.35 ns. Its
+# setup repair keeps 0.35 ns on sign-off's parasitics, and 0.25 ns in the
+# later rounds on its own extraction, which read setup 0.09 ns below
+# sign-off's on that layout.
+set eco_setup_margin 0.35
+set eco_round_setup_margin 0.25
 # Rounds of the ECO: the first on sign-off's parasitics, the others mend
 # slew, load, setup and hold on the ECO's own extraction
 set eco_rounds 4
