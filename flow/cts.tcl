@@ -64,10 +64,24 @@ proc check_test_enables {} {
 }
 check_test_enables
 
+# Build the clock networks
+# The macro clock pins stay on the nets and become sinks like registers.
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set_max_transition -clock_path $cts_max_slew [all_clocks]
+if {$clock_tree_method eq "own"} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+  check_test_enables
+} else {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}[setting CTS_ARGS ""]
+}
+
 # Size the top clock gates
 # The tree builder sizes no gate, and in release 2.0 the canceller and MMSE
 # gate, an sdlclkp_1, started the launch clock of the worst setup path. The
-# setup repairs sized it back down unless it is kept.
+# gates are sized once their trees stand and are kept from the repairs,
+# which sized the datapath gate back down. Kept from the builder too, they
+# made it build a later tree: 6.08 ns of mean arrival at ss against 4.85.
 if {$top_clock_gate_cell ne ""} {
   set master [[ord::get_db] findMaster $top_clock_gate_cell]
   set sized {}
@@ -79,18 +93,6 @@ if {$top_clock_gate_cell ne ""} {
     }
   }
   puts "Top clock gates sized to $top_clock_gate_cell: [join $sized {, }]"
-}
-
-# Build the clock networks
-# The macro clock pins stay on the nets and become sinks like registers.
-set_placement_padding -masters $padded_masters -left 1 -right 1
-set_max_transition -clock_path $cts_max_slew [all_clocks]
-if {$clock_tree_method eq "own"} {
-  source [file join [file dirname [info script]] clock_tree.tcl]
-  check_test_enables
-} else {
-  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter {*}[setting CTS_ARGS ""]
 }
 
 # Time the bare tree
