@@ -5,8 +5,9 @@
 # (specification, section Spare cells and metal-only changes). The change
 # of release 1.4 has since moved into the RTL, so no patch is pending and
 # make signoff runs none of these targets except the mask check's own test.
-# The change table in flow/metal_eco.tcl is release 1.4's, kept as the
-# worked example, and eco/base.sha256 holds the release 1.3 base.
+# The change table in flow/metal_eco.tcl is release 1.4's on the release
+# 1.3 base, kept as the worked example, and eco/base.sha256 holds the
+# current release's base, to which the next change is pointed.
 
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -28,10 +29,12 @@ eco-src: $(ECO_SRC)/applied
 .PHONY: eco-src
 
 # Record the released base
-# Run once on the release 1.3 build: the ECO stage stops on any base that
+# Run once on the build of a release: the ECO stage stops on any base that
 # differs from these checksums.
+ECO_BASE_RELEASE ?= 2.1
+
 eco-base-sums: $(LAYOUT_DIR)/eco.odb
-	@(echo "# SHA-256 of the release 1.3 base, written by make eco-base-sums"; \
+	@(echo "# SHA-256 of the release $(ECO_BASE_RELEASE) base, written by make eco-base-sums"; \
 		cd $(LAYOUT_DIR) && sha256sum final.def final.gds) > eco/base.sha256
 	@cat eco/base.sha256
 

@@ -1,19 +1,19 @@
 name,figure,value
 gibli_eq,bench_loop_latency_cycles,18
 gibli_eq,bench_pass_cycles,6851
-gibli_eq,cell_area_um2,511116
+gibli_eq,cell_area_um2,501221
 gibli_eq,core_area_um2,3.8593e+06
 gibli_eq,die_area_um2,3.97207e+06
 gibli_eq,excepted_endpoints,2178
 gibli_eq,exceptions,7
-gibli_eq,hold_slack_ns,0.080023
+gibli_eq,hold_slack_ns,0.032859
 gibli_eq,max_delays_ns,63.333
 gibli_eq,period_ns,13.333
-gibli_eq,power_mw,121.157
-gibli_eq,setup_slack_ns,0.569589
+gibli_eq,power_mw,120.42
+gibli_eq,setup_slack_ns,0.501277
 gibli_eq,synth_cells,34059
 gibli_eq,timed_endpoints,36001
-gibli_eq,wire_length_um,3.08001e+06
+gibli_eq,wire_length_um,3.08466e+06
 gibli_eq_eco,bench_loop_latency_cycles,18
 gibli_eq_eco,bench_pass_cycles,6851
 gibli_eq_eco,cell_area_um2,538535
