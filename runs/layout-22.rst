@@ -324,7 +324,9 @@ Causes
 - The setup repairs of the place and clock stages add 3,617 cells to
   designs without a failing endpoint, 2,944 of them only on paths over
   1 ns.
-- Slew and load buffers are few (420) and follow long wires.
+- The cells named by the slew and load repair are few (420) and follow
+  long wires. The trials below show that most of the placement's own
+  buffers serve the same limits.
 - The hold buffers come mostly from the route stage's repair on the global
   routes, and sign-off's timing keeps hold on their paths without them.
   Skew does not explain them: the groups' skews stay within 0.12 ns.
@@ -340,3 +342,337 @@ the routed wires, which was not timed. The power gains are bounds from
 the instance table, with the switching of the buffers' own input pins left
 out. The drive estimate uses one slew and load for every cell. Nothing was
 taken off the layout in this record.
+
+Trials
+------
+
+Every trial ran ``make floorplan-trial`` with four threads from release
+2.0's synthesized netlist, with the settings file named in the table (in
+``runs/trials`` unless the table gives ``tools/trials``, where the files
+that hold options of the layout tool's own stand), and was judged on the
+global routes before detailed routing. The figures come from each stage's database: cell area without
+fill and taps, the repair cells (setup, slew, load and macro feeds), the
+hold buffers and crossing delay cells, and the flow's setup slack at ss at
+placement, after the tree and on the global routes. The first row
+reproduces release 2.0 (the global routes' area is within 700 um2 of its
+final 511,116 um2), and the others differ from it in the settings named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (settings file)
+     - cause aimed at
+     - area, um2
+     - repair cells
+     - hold, crossing
+     - setup: place, tree, global routes (ns)
+   * - release 2.0's settings (``release_20``)
+     -
+     - 510,467
+     - 11,049
+     - 827, 186
+     - 0.766, 0.745, 0.445
+   * - a quarter of the repairs' default area price of speed (``tools/trials/area_per_period``)
+     - area spent on speed far from the target
+     - 512,374
+     - 11,128
+     - 916, 179
+     - 0.716, 0.720, 0.176
+   * - slack beyond the target given back for area and power (``tools/trials/spend_slack``)
+     - sizing of paths that met
+     - 520,764
+     - 11,392
+     - 1,031, 218
+     - 0.247, 0.278, 0.186
+   * - setup repair of failing paths alone (``tools/trials/few_cells``)
+     - sizing of paths that met
+     - 516,644
+     - 11,842
+     - 1,469, 212
+     - 0.365, 0.225, 0.005
+   * - timing-driven placement keeps no buffers (``placement_keeps_nothing``)
+     - the placement's repair on clumped cells
+     - 554,494
+     - 15,929
+     - 508, 212
+     - 0.560, -0.066, -13.815
+   * - it keeps its second pass only (``placement_keeps_late``)
+     - the same
+     - 526,570
+     - 14,223
+     - 873, 146
+     - 1.066, 0.884, 0.926
+   * - power recovery after the placement's setup repair (``recover_power_place``)
+     - sizes on paths with slack
+     - 521,296
+     - 10,453
+     - 904, 164
+     - 0.285, 0.303, 0.194
+   * - the same at placement, tree and global routes (``recover_power_all``)
+     - the same
+     - 521,998
+     - 10,468
+     - 1,001, 168
+     - 0.285, 0.303, 0.152
+   * - repair cells with 1.5 ns of slack taken out at placement (``recovery_place``)
+     - cells off critical paths
+     - 522,545
+     - 11,023
+     - 944, 199
+     - 0.845, 0.648, 0.496
+   * - the same after the tree (``recovery_tree``)
+     - the same
+     - 522,094
+     - 10,396
+     - 810, 182
+     - 0.766, 0.375, 0.492
+   * - 1.0 ns at placement and after the tree (``recovery_both``)
+     - the same
+     - 521,294
+     - 8,422
+     - 996, 159
+     - 0.819, 0.608, 0.563
+   * - slew and load margins of 5% (``margins_5``)
+     - the slew buffers' margin
+     - 522,721
+     - 11,374
+     - 931, 188
+     - 0.920, 0.664, 0.536
+   * - every net buffered anew at placement (``pre_placement``)
+     - buffer trees planned one net at a time
+     - 513,887
+     - 11,105
+     - 814, 151
+     - 0.854, 0.868, 0.755
+   * - no drive-1 or drive-2 buffers and inverters (``strong_repair_cells``)
+     - more buffers for each long wire
+     - 528,011
+     - 10,818
+     - 810, 136
+     - 0.803, 0.369, 0.603
+   * - hold repaired before routing only where it misses (``hold_under_zero``)
+     - the hold margin of 0.05 ns
+     - 514,770
+     - 11,354
+     - 149, 176
+     - 0.766, 0.745, 0.637
+   * - the same with sdlclkp_4 top clock gates (released)
+     - the weak top gate
+     - 513,943
+     - 10,880
+     - 203, 179
+     - 0.766, 0.564, 0.294
+   * - with inverter pairs merged at placement (``pair_merge_place``)
+     - two cells where one buffer serves
+     - 514,325
+     - 11,272
+     - 262, 116
+     - 0.296, 0.411, 0.376
+   * - merged at each stage (``pair_merge_all``)
+     - the same
+     - 513,726
+     - 11,168
+     - 262, 116
+     - 0.296, 0.411, -0.021
+   * - merged at each stage, 1.5 ns, buffer where the second inverter stood (``pair_merge_all_15``)
+     - the same
+     - 513,878
+     - 11,008
+     - 158, 105
+     - 0.232, 0.089, 0.423
+   * - no room for routes in placement (``tools/trials/no_routability``)
+     - wires stretched by the routability spreading
+     - 510,118
+     - 10,568
+     - 208, 227
+     - 0.890, 0.552, 0.761
+
+The repair cells follow the wires. Without its own repair, the
+timing-driven placement left 4,046 slew and 2,097 load violations and
+-9.48 ns of setup, and the placement stage then needed 4,938 slew and load
+buffers and 8,136 setup buffers. Taken out on paths with over 1 or 1.5 ns
+of slack, 5,500 to 7,000 repair cells came back at once from the slew
+and load repair, as larger buffers (3,092 load_slew cells and 34,136 um2
+in ``recovery_both`` against 358 and 2,540 um2), because the 0.75 ns slew
+limit at ss holds a drive-1 gate to about 100 um of wire and the nets
+that they stand on span 400 um to over 1 mm (the slot registers of the
+canceller, the sequencer's enables, the store request buses). The setup
+repairs' prices and margins, the drive strengths and the power recovery
+moved the count by under 10% and the area upwards. Merging the inverter
+pairs into buffers cost 0.5 ns of setup at placement, because a buffer is
+slower than the pair of the same drive, and the later repairs put back
+what it saved. Counts between trials move by up to 5% with the draw of the
+tree and the repairs.
+
+The hold margin is the one cause that a setting removes: hold repaired
+before routing only where an end misses took the hold buffers on the
+global routes from 827 to 149, and sign-off's own account above showed
+those paths keep their hold without them.
+
+Release 2.1 takes the hold margins of just under zero and the sdlclkp_4
+top gates. The recovery of repair cells and the merging of inverter pairs
+stay in ``flow/recover.tcl`` as settings that are off, with the repair
+options that the trials used (``flow/settings.tcl``, section Repair
+settings).
+
+Release 2.1 layout
+------------------
+
+The released settings were built in full four times before the last one
+(``runs/runs.csv``, layout-22a to layout-22d), each signed off or timed on
+sign-off's parasitics:
+
+- With hold repaired only where it misses before routing (layout-22a), the
+  routed repair still padded 422 ends to its 0.04 ns margin with no end
+  missing, and the ECO padded 367 more that met its margin, where
+  sign-off's least hold slack before the ECO was 0.047 ns: 570 hold
+  buffers. The routed repair now mends only misses, and the ECO gives
+  buffers only to ends under its margin (layout-22b: 203 hold buffers).
+  Sign-off then failed only its ``record`` check, on 2,186 excepted
+  endpoints against 2,178; release 2.1's sign-off recorded its own.
+- Layout-22b had 514,228 um2 of cells, more than release 2.0, because the
+  setup repair on the global routes sized every cell together. With that
+  repair on paths under 0.2 ns alone (layout-22c) the cells took
+  506,352 um2, but sign-off's setup was 0.300 ns: the ECO's slew repair
+  had put a buffer on a canceller path that sign-off read at 0.428 ns
+  before it, and the setup repairs had sized the datapath gate back to an
+  ``sdlclkp_1``.
+- The ECO's setup repair now keeps 0.35 ns on sign-off's parasitics and
+  0.25 ns in its later rounds on its own extraction. Kept from the
+  repairs before the tree was built, the ``sdlclkp_4`` gates made the tree
+  builder build a later tree (layout-22d: 6.08 ns of mean arrival at ss,
+  13.9 mW in the clock network). The gates are now sized and kept once the
+  trees stand.
+
+The release (layout-22) signs off with ``SIGNOFF PASS gibli_eq: 29
+passed`` at +0.501 ns of setup and +0.033 ns of hold. Its placement is
+release 2.0's, since nothing before the clock stage changed, so the
+datapath density (59.6%), the spare reach (223, 236 and 199 um) and the
+placement's global route (no overflow) are release 2.0's too.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Sign-off figures come from ``make signoff-sky130`` of each build (the runs
+that recorded ``runs/signoff.csv``), the cells from ``scripts/cell_count.tcl``
+and ``make repair-account``, the power split from ``make power-split``, the
+clock figures from ``make clock-report`` and the overflow from
+``make check-congestion``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - aim
+   * - repair cells (setup, slew, load, macro feeds)
+     - 11,091
+     - 10,999
+     - at most 5,000 (open)
+   * - hold buffers and crossing delay cells
+     - 939 + 186 = 1,125
+     - 179 + 177 = 356
+     - at most 700
+   * - cell area, counted as for release 2.0
+     - 511,116 um2
+     - 501,221 um2
+     - at most 470,000 (open)
+   * - power, sustained workload at tt
+     - 121.2 mW
+     - 120.4 mW
+     - at most 116 mW (open)
+   * - of it: clock network, SRAMs, registers
+     - 12.3, 65.1, 14.7 mW
+     - 12.4, 65.1, 14.7 mW
+     -
+   * - of it: combinational logic, repair cells, hold and crossing cells
+     - 13.6, 15.2, 0.2 mW
+     - 13.5, 14.8, 0.0 mW
+     -
+   * - datapath region density (placement)
+     - 59.6%
+     - 59.6%
+     - at most 55% (open)
+   * - setup at ss, ``func``
+     - +0.570 ns
+     - +0.501 ns
+     - at least +0.35 ns
+   * - worst register-to-register setup at ss
+     - +0.568 ns
+     - +0.502 ns
+     - recorded
+   * - hold at ff
+     - +0.080 ns
+     - +0.033 ns
+     - at least 0
+   * - ``clk`` mean arrival at ss, tt, ff
+     - 4.83, 2.70, 1.77 ns
+     - 4.87, 2.71, 1.78 ns
+     - at most 4.0 ns at ss (open)
+   * - clock skew
+     - 0.397 ns
+     - 0.451 ns
+     - at most 0.30 ns (open)
+   * - clock tree cells
+     - 897
+     - 897
+     - at most 900
+   * - wire length
+     - 3.080 m
+     - 3.085 m
+     - no worse (open by 0.15%)
+   * - global route overflow: placement, before the first and the last
+       detailed route
+     - 0, 5, 7 tracks
+     - 0, 5, 4 tracks
+     - at most 12 each, aim 0 (0 open)
+   * - cells with an open output
+     - 0
+     - 0
+     - 0
+   * - spare reach: gate, ``clk`` flip-flop, ``axi_clk`` flip-flop
+     - 223, 236, 199 um
+     - 223, 236, 199 um
+     - no worse
+   * - static IR drop
+     - 0.86% (15.4 mV)
+     - 0.85% (15.4 mV)
+     - within 3%
+
+The hold buffers fell by 760, because no stage pads ends that meet hold
+any more. The cell area fell by 9,900 um2, most of it in the setup repair
+on the global routes. Power fell by 0.7 mW, 0.5 mW of it in the
+combinational logic and the repair cells, and the clock network is
+release 2.0's tree with the top gates sized. Setup gave up 0.07 ns of the
+0.22 ns that the aim left to spend.
+
+The repair cells moved by 0.8%. Of release 2.1's 10,999, the timing-driven
+global placement added 6,833, and 8,713 of the 11,355 repair, hold and
+crossing cells lie only on paths with over 1 ns of setup slack
+(``make repair-account``). They stand for the slew and load limits on long
+wires, as the trials showed, so the aim of 5,000 needs shorter nets between
+the units, which only another floorplan or unit placement gives. The area
+aim falls with them. The power aim is limited the same way: of the repair
+cells' 14.8 mW, 12.9 mW is the switching of the nets they drive, which
+would move to their drivers, and the SRAMs' 65.1 mW holds 40 mW of
+sign-off's estimate. The clock figures are the builder's, within the draw
+of its placement: the sized gates kept their tree, and the mean arrival
+and skew stay open, as in release 2.0 (layout-21).
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup and hold paths of sign-off are in
+``runs/excerpts/layout22-paths.txt``.
+
+Not checked
+-----------
+
+The trials were judged on the global routes of one placement draw each
+and with four threads, so their figures differ from the released build's
+by up to 5%. Power was compared only in sign-off, on the released builds;
+the trials' power was not estimated. Hold at tt was not checked by the
+project's own scripts. The wire length is 0.15% over release 2.0's; the
+builds layout-22b and layout-22c were under it (3.072 and 3.063 m), and no
+attempt aimed at it.

@@ -70,3 +70,7 @@ layout-21b,2026-12-26,8170ea5,route,0.497,0.000,0.069,269/441,0,,,"tree builder,
 layout-21c,2026-12-26,66b4142,signoff,0.804,0.000,0.070,30/32,0,529537,87.9,"builder without the wide rule; core derived from the new netlist two sites narrow (die 2482.6 um); 124.1 mW; sign-off failed only on ir (power sources off the narrower die) and record"
 layout-21d,2026-12-26,66b4142,route,0.604,0.000,0.077,47/51,0,,,"release 1.4's core kept (die 2483.5 um); builder at 0.2 ns of skew within 250 um: 1,107 tree cells, sign-off before the ECO 5.76 ns mean and 0.45 ns skew at ss, 1,465 hold buffers"
 layout-21,2026-12-26,bc4d37f,signoff,0.570,0.000,0.080,0/5/7,0,511116,87.4,"release 2.0: tree builder with 0.4 ns inner slew, 0.2 ns at the sinks, leaves to 300 um, 0.3 ns of balance, no wide rule; clk 4.83 ns at ss, skew 0.397 ns, 897 tree cells; 121.2 mW; SIGNOFF PASS gibli_eq"
+layout-22a,2026-12-26,c6d31c3,eco,0.371,0.000,0.073,,0,,,"hold repaired before routing only where it misses, top gates sdlclkp_4; routed repair to 0.04 ns took 422 hold buffers and the ECO padded 367 more: 570 hold buffers, 179 crossing cells, 10,943 repair cells; sign-off slack and electrical only"
+layout-22b,2026-12-26,2e9480a,signoff,0.498,0.000,0.046,,0,514228,87.4,"routed and ECO hold repair only where ends miss: 203 hold buffers, 179 crossing cells, 10,941 repair cells; clk 4.81 ns at ss, skew 0.425 ns; 121.3 mW; sign-off failed only on record (excepted endpoints 2,186 against 2,178)"
+layout-22c,2026-12-26,d19cd46,signoff,0.300,0.000,0.042,,0,506352,87.2,"setup repair on the global routes only on paths under 0.2 ns: 10,300 repair cells, 203 hold buffers, 179 crossing cells; 120.3 mW; clk 4.85 ns, skew 0.452 ns; the ECO's slew repair took setup from 0.428 to 0.300 ns and the repairs had sized the datapath gate back to sdlclkp_1; SIGNOFF PASS gibli_eq, setup under the aim of 0.35 ns"
+layout-22d,2026-12-26,18b5fa5,signoff,0.480,0.000,0.055,,0,507857,87.3,"top gates sized and kept before the tree, ECO setup repair to 0.35 ns: 11,073 repair cells, 287 hold buffers, 190 crossing cells; the builder then made a later tree, clk 6.08 ns at ss, skew 0.459 ns, 13.9 mW in the clock network, 122.1 mW; SIGNOFF PASS gibli_eq"

@@ -284,3 +284,38 @@ the check runs and fails in ``make signoff``. Taking any bit of the register
 instead chose ``u_canceller/_24500_`` on ``partial_den[0]``, and the checker
 gave no answer within its budget (17 minutes), so that variant was not
 kept; the case stays open.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's RTL (freeze d208be3) and bench, so
+``make function`` and the IHP reference are unchanged. Two checks of the
+project changed before the layout.
+
+The failing case of ``make equiv-final`` now chooses its gate by the
+netlist's structure: it walks the fan-in of every compared output, with
+``scan_out`` left out, back to registers, macros and inputs, and turns the
+two-input AND, OR, NAND or NOR nearest an output into its dual, the first
+output in the netlist's order winning a tie. The case fails the step
+unless the result is ``different`` within its budget of 300 s, so a
+time-out fails it too. On release 2.0's routed netlist it chose ``_1103_``
+(``and2_1`` to ``or2_1``), which gates the output-valid register with the
+core's reset release in front of ``eq_valid``, and the checker answered in
+72 s: "differ at eq_valid in frame 1; suspect cell _1103_". The same gate
+is chosen on the placed and clock-stage netlists. With a budget of 10 s
+the run ended with no answer and the case failed, as it must.
+
+The unit benches in ``tests/unit`` now run by ``make unit``, in
+``make test`` and so in CI (about 2 s at four threads): the register
+block, the reset synchronizer and the kit wrappers
+(``run_regs.sh``), the canceller, MMSE and soft mapper
+(``run_datapath.sh``) and the core (``run_core.sh``). The register
+block's bench was brought to the register map of Gibli-EQ interface,
+section Registers: ``PARAMS.REVISION`` reads 1, and LOADED is set with
+``irq`` at the second ``axi_clk`` edge after LOADING falls, at both phases
+of ``clk``, cleared only by a 1 in bit 1, with a set winning over a clear,
+and across a register reset. It passes 5,985 checks, where it failed 696
+of 5,574 before. ``make unit-case`` runs it on a copy of the register
+block with ``PARAMS.REVISION`` at 3 and fails, as it must ("read 3c:
+00032003/0, expected 00012003/0"). Seven hand changes to the block's
+LOADED logic were each caught; they are not kept as cases.
