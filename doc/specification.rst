@@ -874,8 +874,8 @@ Clock distribution
 ------------------
 
 Both clock pins stand on the north edge over the gap between the third and
-fourth store columns (x 1,392 um and 1,400 um). Release 2.0 builds both
-trees with the layout tool's tree builder, as releases 1.0 to 1.4 did, with
+fourth store columns (x 1,392 um and 1,400 um). Releases 2.0 and 2.1
+build both trees with the layout tool's tree builder, as releases 1.0 to 1.4 did, with
 a looser slew aim on the tree's inner nets. A network of the project's own,
 designed below, was built and measured for release 2.0 and not released:
 on the routed layout its mean arrival at ss was 4.47 ns, but its skew was
@@ -900,7 +900,11 @@ leaves span up to 300 um (250 in release 1.4), and it balances within
 on met3 and met4 where the router can. The tree's nets take no wide rule:
 the builder's default rule on half its levels took the global routes
 before detailed routing to 441 tracks over once its nets grew long. The
-SRAM clock pins are sinks of the register tree.
+SRAM clock pins are sinks of the register tree. The builder sizes no gate,
+so from release 2.1 the three top gates (``u_gate_loader``,
+``u_gate_mapper`` and ``u_gate_datapath``) are set to ``sdlclkp_4`` before
+the tree is built. In release 2.0 the canceller and MMSE gate was an
+``sdlclkp_1`` and started the launch clock of the worst setup path.
 
 The gates are not copied. The builder's own copying of gates
 (``-clone_clock_gates``) made 112 copies and raised the mean arrival by
@@ -1056,22 +1060,27 @@ sign-off's, on the routed layout; the table gives the aims beside them.
      - aim
      - own network (layout-21, before the ECO)
      - released trees (release 2.0)
+     - released trees (release 2.1)
    * - ``clk`` mean arrival at ss / tt / ff
      - at most 4.0 ns at ss
      - 4.47 / 2.47 / 1.62 ns
      - 4.83 / 2.70 / 1.77 ns
+     - 4.87 / 2.71 / 1.78 ns
    * - clock skew (sign-off)
      - at most 0.30 ns
      - 1.05 ns
      - 0.397 ns
+     - 0.451 ns
    * - tree cells, both clocks
      - at most 900
      - 747, and 447 gates
      - 897 (871 and 19 of the builder, 7 AXI clock delay cells), and 292 gates
+     - 897, as in release 2.0, and 292 gates
    * - hold buffers
      - at most 700
      - 663, and 201 crossing delay cells
      - 939, and 186 crossing delay cells
+     - 179, and 177 crossing delay cells
 
 Measurement
 ~~~~~~~~~~~
@@ -1095,6 +1104,69 @@ more than 0.3 ns apart. It reports the release 2.0 aims (0.30 ns of skew,
 which has no tree, and on a copy of the final database with two delay
 cells in front of one leaf. The clock network's power is sign-off's
 ``clock_power_mw`` figure.
+
+Timing repair
+-------------
+
+Each layout stage repairs slew, load and setup on its own view of the
+wires, and hold after the tree is built. The timing-driven global
+placement buffers and sizes on estimated wires with ideal clocks, the
+placement stage repairs slew, load and setup before the tree, the tree
+stage repairs them again with propagated clocks, the route stage repairs
+on the global routes and hold again on the extracted wires, and the ECO
+repairs what sign-off's own parasitics still show.
+
+The 0.75 ns slew limit at ss keeps a drive-1 gate to about 100 um of wire,
+and the nets between the units span 400 um to over 1 mm, so most repair
+cells are buffers and inverter pairs along long wires. Taken out where
+their paths had more than 1 ns of setup slack, 5,500 to 7,000 of them came
+back at once from the slew and load repair as larger buffers (layout-22).
+The repair cells therefore follow the floorplan, and their count is not
+a setting of the flow.
+
+Setup and hold margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup repair
+     - hold repair
+   * - placement
+     - every cell sized together
+     - none
+   * - clock tree
+     - every cell sized together
+     - ends that miss, on estimates
+   * - global routes
+     - cells of paths under 0.2 ns alone
+     - ends that miss, on estimates
+   * - extracted wires
+     - none
+     - ends that miss, on the flow's extraction
+   * - ECO
+     - paths under 0.35 ns on sign-off's parasitics, then under 0.25 ns
+       on its own extraction, logic and pins kept
+     - ends under 0.01 ns, on sign-off's parasitics
+
+Until release 2.0 the stages before the ECO repaired hold to 0.05 ns on
+estimates and 0.04 ns on the flow's extraction, and each pass also padded
+ends that met the margin narrowly. Sign-off later found 845 of the paths
+of release 2.0's 939 hold buffers over 0.05 ns without them, so release
+2.1 leaves every margin before the ECO at zero. The ECO works on
+sign-off's parasitics, which read hold on average 0.006 ns worse than the
+flow's extraction, and mends what is left to 0.01 ns.
+
+On the global routes the setup repair changes only the cells of paths
+under 0.2 ns. Sizing every cell together there, as the earlier stages do,
+spent 8,000 um2 of cell area for less slack on release 2.1's placement.
+At placement the same restriction cost 15,000 um2 on the global routes,
+so the earlier stages size every cell together. The ECO's slew repair
+can put a buffer on a path that met, as it did on a canceller path of
+release 2.1 (0.428 to 0.300 ns), so its setup repair keeps the aim of
+0.35 ns. Its later rounds time on the flow's own extraction, which read
+setup 0.09 ns below sign-off's, and keep 0.25 ns.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1330,11 +1402,12 @@ other layer differs, every layer below mcon among them.
 Pointing the method at a new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 carries the release 1.4 change in its RTL, so at its commit
+Release 2.0 carries the release 1.4 change in its RTL, so from its commit
 no change is pending: ``eco/`` holds no patch, ``make signoff`` runs only
 the mask check's own failing case, and ``flow/metal_eco.tcl`` keeps
 release 1.4's change table as the worked example. Releases 1.3 and 1.4
-stay buildable at their commit. A later change on release 2.0, or on any
+stay buildable at their commit. ``eco/base.sha256`` holds release 2.1's
+base, so step 1 below is done for it. A later change on release 2.0, or on any
 other released base, goes in by these steps:
 
 #. On the released commit, run ``make eco-base-sums`` to write the base's
