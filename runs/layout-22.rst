@@ -456,7 +456,7 @@ final 511,116 um2), and the others differ from it in the settings named.
      - 11,354
      - 149, 176
      - 0.766, 0.745, 0.637
-   * - the same with sdlclkp_4 top clock gates (released)
+   * - the same with sdlclkp_4 top clock gates, sized before the tree (released, with the gates sized after it)
      - the weak top gate
      - 513,943
      - 10,880
@@ -480,6 +480,36 @@ final 511,116 um2), and the others differ from it in the settings named.
      - 11,008
      - 158, 105
      - 0.232, 0.089, 0.423
+   * - setup repair of failing paths alone on the global routes (``tools/trials/route_failing_paths``)
+     - sizing of paths that met, where most cells are sized
+     - 505,382
+     - 10,229
+     - 203, 179
+     - 0.766, 0.564, 0.141
+   * - the same, paths under 0.1 ns (``tools/trials/route_failing_paths_01``)
+     - the same, with slack in hand
+     - 505,674
+     - 10,229
+     - 203, 179
+     - 0.766, 0.564, 0.256
+   * - the same, paths under 0.2 ns (released)
+     - the same
+     - 506,018
+     - 10,229
+     - 203, 179
+     - 0.766, 0.564, 0.324
+   * - paths under 0.2 ns alone at placement too (``tools/trials/place_route_failing_paths``)
+     - the same at placement
+     - 521,022
+     - 10,114
+     - 162, 131
+     - 0.520, 0.401, 0.066
+   * - and after the tree (``tools/trials/all_failing_paths``)
+     - the same
+     - 524,512
+     - 12,135
+     - 211, 121
+     - 0.520, 0.425, 0.086
    * - no room for routes in placement (``tools/trials/no_routability``)
      - wires stretched by the routability spreading
      - 510,118
@@ -504,13 +534,19 @@ slower than the pair of the same drive, and the later repairs put back
 what it saved. Counts between trials move by up to 5% with the draw of the
 tree and the repairs.
 
-The hold margin is the one cause that a setting removes: hold repaired
+On the global routes the setup repair of release 2.0 sized every cell
+together wherever an end failed. Held to the paths under 0.2 ns, it left
+8,000 um2 less cell area and more slack; held so at placement too, the
+later stages spent 15,000 um2 more.
+
+The hold margin is the one cause that a setting removes outright: hold repaired
 before routing only where an end misses took the hold buffers on the
 global routes from 827 to 149, and sign-off's own account above showed
 those paths keep their hold without them.
 
-Release 2.1 takes the hold margins of just under zero and the sdlclkp_4
-top gates. The recovery of repair cells and the merging of inverter pairs
+Release 2.1 takes the hold margins of just under zero, the sdlclkp_4
+top gates and the setup repair of paths under 0.2 ns on the global
+routes. The recovery of repair cells and the merging of inverter pairs
 stay in ``flow/recover.tcl`` as settings that are off, with the repair
 options that the trials used (``flow/settings.tcl``, section Repair
 settings).
