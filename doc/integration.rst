@@ -5,10 +5,11 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-21 (Gibli-EQ run records, Layout 21), the
-layout of release 2.0, which a clean checkout rebuilds (Sign-off from a
-clean checkout). Release 2.0 keeps the outline, pins, macros and power grid
-of release 1.4, which keeps those of layout-18, so the outline and pin
+The figures come from layout-22 (Gibli-EQ run records, Layout 22), the
+layout of release 2.1, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Release 2.1 keeps the ports, registers, outline, pins,
+macros and power grid of release 2.0, which keeps those of release 1.4 and
+so of layout-18, so the outline and pin
 tables still name that run. Each figure of the layout names its run and is
 given only once, so a new layout changes only the tables that carry it.
 
@@ -40,7 +41,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-21, sign-off)
+.. list-table:: Clock latency (layout-22, sign-off)
    :header-rows: 1
 
    * - clock
@@ -48,13 +49,13 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.83
+     - 4.87
    * - ``clk``
      - tt_025C_1v80
-     - 2.70
+     - 2.71
    * - ``clk``
      - ff_n40C_1v95
-     - 1.77
+     - 1.78
    * - ``axi_clk``
      - ss_100C_1v60
      - 4.79
@@ -66,9 +67,10 @@ latencies from the pin to the registers when you balance the chip's tree:
      - 1.73
 
 The mean arrival is sign-off's, on the routed layout with extracted
-parasitics at each corner. Release 2.0's trees are 0.8 ns earlier at ss
-than release 1.4's (5.63 ns for ``clk``), so rebalance the chip's tree to
-these figures. The trees are the tool's own, with leaves of up to 64
+parasitics at each corner. Release 2.1's trees are release 2.0's, with
+the three top clock gates one size larger, and ``clk`` arrives 0.04 ns
+later at ss (4.83 ns in release 2.0, 5.63 ns in release 1.4), so
+rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
 registers within 300 um and a looser slew aim on their inner nets (Gibli-EQ
 specification, section Clock distribution). The project's clock report
 (``make clock-report``) gives the spread of the arrivals at each corner.
@@ -188,16 +190,16 @@ file format in full.
    * - figure
      - value
    * - patterns
-     - 2,137, pattern 0 being the chain test
+     - 2,230, pattern 0 being the chain test
    * - tester time at 20 MHz
-     - 2,001,166 cycles, 100.1 ms
+     - 2,088,214 cycles, 104.4 ms
    * - stuck-at test coverage
-     - 98.11% of 342,374 faults (98.69% of 226,386 after collapsing)
+     - 98.09% of 339,224 faults (98.69% of 226,511 after collapsing)
    * - stuck-at fault coverage
-     - 96.39% (the spare cells' faults count as untestable)
+     - 96.36% (the spare cells' faults count as untestable)
 
-The figures come from the routed netlist of release 2.0 (Gibli-EQ run
-records, Scan test generation, section Release 2.0). The scan test does not cover:
+The figures come from the routed netlist of release 2.1 (Gibli-EQ run
+records, Scan test generation, section Release 2.1). The scan test does not cover:
 
 * the SRAM arrays, since the block has no memory BIST, and the logic whose
   faults show only through the data that the macros return or only at their
@@ -365,7 +367,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-21 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-22 sign-off)
    :header-rows: 1
 
    * - figure
@@ -377,17 +379,31 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 121.2 mW, of which 65.1 mW in the SRAMs
+     - 120.4 mW, of which 65.1 mW in the SRAMs
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.86% (15.4 mV)
+     - 0.85% (15.4 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 
 The block's Liberty views rest on the same typical SRAM view. Sign-off's
 DRC and LVS treat the SRAM as a black box, so your chip checks are the first
 to look inside it.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new set of all masks on release 2.0's RTL. The ports,
+registers and pins are release 2.0's, and so are the outline, the pin
+order, the macro arrangement, the power grid and the spare modules. The
+placement before the clock trees is release 2.0's as well, and the trees
+are built the same way with the three top clock gates one size larger.
+The timing repairs after them changed: 770 fewer hold buffers and crossing
+delay cells and 9,900 um2 less cell area, with +0.501 ns of setup and
++0.033 ns of hold at sign-off. Every mask from the cells up is new, so take
+release 2.1's timing views, netlist, SPEF, patterns and chain description,
+and the clock latencies above.
 
 Release 2.0
 -----------

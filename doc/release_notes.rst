@@ -12,6 +12,68 @@ The sections were first written for the README and are kept here as they
 stood there. Where one speaks of this README, its Status or its Hand-off
 views, it means the README of that release.
 
+Release 2.1
+-----------
+
+Release 2.1 of Gibli-EQ is commit 86b6b54; the commits after it change
+only records and documents. It keeps release 2.0's RTL (freeze d208be3),
+ports, registers, pins and pin order, outline, macro arrangement, power
+grid and spare modules, and takes back area and hold buffers that the
+layout's repairs spent where timing did not need them (Gibli-EQ
+specification, section Timing repair). Release 2.0 stays buildable at
+commit e5df14f.
+
+- Signed off: ``SIGNOFF PASS gibli_eq: 30 passed`` in the clean run of
+  commit 86b6b54, which rebuilt the layout byte for byte and passed all 35
+  of its steps (``runs/signoff.rst``, section Release 2.1).
+- Cause first: ``make repair-account`` and ``make power-split`` account
+  for the repair and hold cells of a final database by stage, repair call,
+  place, setup slack and net, and split sign-off's power by part
+  (``runs/layout-22.rst``). On release 2.0, 10,400 of its 12,216 repair,
+  hold and crossing cells lay only on paths with over 1 ns of setup slack,
+  and the paths of 845 of its 939 hold buffers kept their hold without
+  them.
+- Hold: every stage before the ECO now mends only the ends that miss, and
+  the ECO gives buffers only to ends under its 0.01 ns margin on
+  sign-off's parasitics: 179 hold buffers and 177 crossing delay cells,
+  against 939 and 186.
+- Setup repair on the global routes changes only the cells of paths under
+  0.2 ns, and the ECO's setup repair keeps the 0.35 ns aim: 501,221 um2 of
+  cells against 511,116, at +0.501 ns of setup (+0.570).
+- The three top clock gates are ``sdlclkp_4``, sized once their trees
+  stand. The tree is release 2.0's: 897 cells, 4.87 ns of mean ``clk``
+  arrival at ss and 0.451 ns of skew.
+- Trials: 25 settings were judged on the global routes before detailed
+  routing. Taking repair cells off paths with slack, repair prices and
+  margins, drive strengths, power recovery and merging inverter pairs
+  moved the repair cells by under 10%, because the 0.75 ns slew limit at
+  ss on the long nets between the units calls for them
+  (``runs/layout-22.rst``, section Trials).
+- Checks: ``make equiv-final-case`` chooses its gate by the netlist's
+  structure and fails on release 2.0's and release 2.1's netlists within
+  300 s; the unit benches in ``tests/unit`` run by ``make unit`` in
+  ``make test``, the register block's bench on release 2.0's map
+  (``runs/verification.rst``, section Release 2.1); the repair account and
+  the power split, with their failing cases, run in ``make signoff``.
+- Scan test: the chains were stitched again (seven on ``clk`` of 934
+  flip-flops and one on ``axi_clk`` of 316), and ``make atpg`` reaches
+  98.09% test coverage of 339,224 faults (98.69% of the collapsed list)
+  with 2,230 patterns, 104.4 ms at 20 MHz.
+- IHP reference: unchanged, and its workload trace equals the routed
+  sky130 netlist's on all 20,460 lines.
+- Metal-only method: ``eco/base.sha256`` holds release 2.1's base.
+- Closed: setup (+0.501 ns against +0.35), hold (+0.033 ns), hold buffers
+  and crossing cells (356 against 700), tree cells (897 against 900), no
+  cell with an open output, the spare reach against release 2.0 and the
+  global routes' 12 tracks (0, 5 and 4).
+- Open (``signoff/pending``): repair cells (10,999 against 5,000), cell
+  area (501,221 um2 against 470,000), power (120.4 mW against 116, with
+  the split of ``runs/layout-22.rst`` for both releases), the mean clock
+  arrival and skew (4.87 and 0.451 ns against 4.0 and 0.30), the wire
+  length (3.085 m, 0.15% over release 2.0's), the global routes' aim of
+  no overflow, the datapath density (59.6%) and the spare reach against
+  release 1.4.
+
 Release 2.0
 -----------
 

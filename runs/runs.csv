@@ -74,3 +74,4 @@ layout-22a,2026-12-26,c6d31c3,eco,0.371,0.000,0.073,,0,,,"hold repaired before r
 layout-22b,2026-12-26,2e9480a,signoff,0.498,0.000,0.046,,0,514228,87.4,"routed and ECO hold repair only where ends miss: 203 hold buffers, 179 crossing cells, 10,941 repair cells; clk 4.81 ns at ss, skew 0.425 ns; 121.3 mW; sign-off failed only on record (excepted endpoints 2,186 against 2,178)"
 layout-22c,2026-12-26,d19cd46,signoff,0.300,0.000,0.042,,0,506352,87.2,"setup repair on the global routes only on paths under 0.2 ns: 10,300 repair cells, 203 hold buffers, 179 crossing cells; 120.3 mW; clk 4.85 ns, skew 0.452 ns; the ECO's slew repair took setup from 0.428 to 0.300 ns and the repairs had sized the datapath gate back to sdlclkp_1; SIGNOFF PASS gibli_eq, setup under the aim of 0.35 ns"
 layout-22d,2026-12-26,18b5fa5,signoff,0.480,0.000,0.055,,0,507857,87.3,"top gates sized and kept before the tree, ECO setup repair to 0.35 ns: 11,073 repair cells, 287 hold buffers, 190 crossing cells; the builder then made a later tree, clk 6.08 ns at ss, skew 0.459 ns, 13.9 mW in the clock network, 122.1 mW; SIGNOFF PASS gibli_eq"
+layout-22,2026-12-26,86b6b54,signoff,0.501,0.000,0.033,0/5/4,0,501221,87.1,"release 2.1: hold repaired only where it misses before the ECO, ECO hold only under its margin, setup repair on the global routes only on paths under 0.2 ns, ECO setup to 0.35 ns, top gates sdlclkp_4 after the tree; 10,999 repair cells, 179 hold buffers, 177 crossing cells; clk 4.87 ns at ss, skew 0.451 ns, 897 tree cells; 120.4 mW; SIGNOFF PASS gibli_eq, clean run 35 of 35"

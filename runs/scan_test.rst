@@ -463,3 +463,47 @@ at 97.23%; the three stores stay at 82.6% to 83.1% in the SRAM shadow. The
 pattern check, the injected-fault check and the untestable proof sample
 ran in the clean run of release 2.0 (``runs/signoff.rst``, section Release
 2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's netlist and placement up to the clock
+stage, so its chains are stitched again to the same order: seven of 934
+flip-flops on ``clk`` and one of 316 on ``axi_clk``. The routed netlist
+differs in its repair, hold and crossing cells, so the patterns are
+generated again on it (``make atpg``, seed 1, 8 threads, 1,031 s in the
+clean run of 86b6b54), with the shift faults simulated through 24
+patterns as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - faults (full list)
+     - 342,374
+     - 339,224
+   * - test coverage, full and collapsed list
+     - 98.11%, 98.69%
+     - 98.09%, 98.69%
+   * - fault coverage
+     - 96.39%
+     - 96.36%
+   * - patterns, tester time at 20 MHz
+     - 2,137, 100.1 ms
+     - 2,230, 104.4 ms
+   * - pattern file, SHA-256
+     - ``54b02064…``
+     - ``00ea205b…``
+
+The 3,150 fewer faults are those of the 760 hold buffers and crossing
+delay cells that release 2.1 no longer has. The undetected faults keep
+their causes: 5,260 in the SRAM shadow, 1,072 shift faults left unknown by
+patterns 0 to 23, 36 held by ``test_mode`` or ``scan_en`` and 9 at the
+solver's budget. By unit the figures are release 2.0's to within 0.01%:
+the canceller at 99.91%, the MMSE at 99.98%, the output FIFO at 99.91%,
+the mapper at 99.48%, the sequencer at 99.46%, the registers at 97.23%
+and the three stores at 82.6% to 82.8%. The pattern check, the
+injected-fault check and the untestable proof sample ran in the same
+clean run (``runs/signoff.rst``, section Release 2.1).

@@ -1,6 +1,51 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 2.1 (layout-22)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit 86b6b54 with
+``THREADS=8``, beside the locked limits and with an empty ``HOME``, in
+64 minutes. Release 2.1 has 35 steps: release 2.0's 31, and the repair
+account and the power split with their failing cases. All 35 passed.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
+
+    35 passed, 0 failed
+
+It reproduced the README:
+
+* The layout was rebuilt byte for byte: ``final.def`` and ``final.gds``
+  have the SHA-256 that ``eco/base.sha256`` records for the build
+  (``b1dc5fb9…`` and ``29d58684…``), and the layout picture equals the
+  committed one. Every sign-off figure equals the build's but the RTL
+  simulation time (``record`` 17 of 17): setup +0.501 ns, hold +0.033 ns,
+  501,221 um2 of cells, 120.42 mW, ``clk`` at 4.872 ns with 0.451 ns of
+  skew, 3.085 m of wire.
+* ``make atpg`` wrote 2,230 patterns at 98.09% test coverage (SHA-256
+  ``00ea205b…``). ``check-patterns`` matched them, its 100 sampled
+  detected faults all mismatch and its 8 sampled untestable faults none,
+  and ``prove-untestable`` proved 100 of 100 sampled untestable faults.
+  ``check-views`` passed 16 of 16, the IHP bench 12 of 12 and its trace
+  agrees on all 20,460 lines, and the clock report passed at ss, tt and ff
+  with the clock aims shown open.
+* ``equiv-final`` proved 684 of 684 compare points. ``equiv-final-case``
+  changed ``_1103_`` from ``and2_1`` into ``or2_1`` in front of
+  ``eq_valid``, and the checker found the difference in 53 s of its 300 s.
+* The repair account and the power split equal the build's: 10,999
+  repair cells, 179 hold buffers, 177 crossing delay cells, and parts that
+  add up to 120.420 mW. Their failing cases failed, as they must.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of 86b6b54 in
+16 minutes, with the unit benches and their failing case now among them.
+
 Release 2.0 (layout-21)
 -----------------------
 
