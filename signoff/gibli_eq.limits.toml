@@ -91,6 +91,11 @@ max = 6999
 figure = "bench_loop_latency_cycles"
 max = 20
 
+# memory self-test of all ten SRAMs, at most 1 ms at 75 MHz
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 75000
+
 # outline at 45% starting utilization, fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
