@@ -392,12 +392,12 @@ other accesses answer OKAY.
      - IRQ_STATUS
      - rw1c
      - 0
-     - [0] DONE, [1] LOADED (from release 1.4)
+     - [0] DONE, [1] LOADED (from release 1.4), [2] TESTED (from release 3.0)
    * - 0x0C
      - IRQ_ENABLE
      - rw
      - 0
-     - [0] DONE, [1] LOADED (from release 1.4)
+     - [0] DONE, [1] LOADED (from release 1.4), [2] TESTED (from release 3.0)
    * - 0x10
      - CONFIG
      - rw
@@ -423,6 +423,36 @@ other accesses answer OKAY.
      - ro
      - Q
      - [1:0] Q, [15:8] FIFO depth (32), [23:16] REVISION
+   * - 0x40
+     - MBIST_CTRL
+     - rw
+     - 0
+     - [0] START (write 1 to start, reads 0), [1] FORCE
+   * - 0x44
+     - MBIST_FORCE
+     - rw
+     - 0
+     - [8:0] ADDRESS, [13:9] BIT, [17:14] MACRO
+   * - 0x48
+     - MBIST_STATUS
+     - ro
+     - 0
+     - [0] BUSY, [1] DONE, [2] PASS, [3] REFUSED, [25:16] FAIL_MAP
+   * - 0x4C
+     - MBIST_FAIL
+     - ro
+     - 0
+     - [8:0] ADDRESS, [13:9] BIT, [17:14] MACRO, [31] VALID
+   * - 0x50
+     - MBIST_EXPECTED
+     - ro
+     - 0
+     - [31:0] the expected word of the first failure
+   * - 0x54
+     - MBIST_READ
+     - ro
+     - 0
+     - [31:0] the word read at the first failure
 
 ``CONFIG`` and the ``COEF`` registers are shadows: a read returns what was
 written. A ``COEF`` register of a tap beyond Q reads 0 and ignores writes
@@ -440,6 +470,29 @@ number of the first symbol that took the newest applied set, and
 ``APPLY_PENDING`` is 1 from an APPLY until a load start takes that set.
 ``CORE_RESET`` is 1 while the core is in reset as seen from the register
 clock. These fields lag the core by up to three ``axi_clk`` cycles.
+
+Registers 0x40 to 0x54 (from release 3.0) run the memory self-test, whose
+algorithm, macro numbers and failure order are in Gibli-EQ specification,
+section Memory self-test. Writing 1 to ``MBIST_CTRL.START`` asks the core to
+start a test. The core takes it only while the sequencer is idle, the core's
+``CTRL.ENABLE`` is 0 and no test runs; otherwise it sets
+``MBIST_STATUS.REFUSED`` and changes nothing else. A test that is taken
+clears DONE, PASS, REFUSED, FAIL_MAP and the first failure, sets BUSY, and
+copies ``MBIST_CTRL.FORCE`` and ``MBIST_FORCE`` for its whole run. BUSY is 1
+while the test owns the macros. DONE is set, and BUSY cleared, when the
+result of the last operation is in; PASS is DONE with FAIL_MAP at 0.
+FAIL_MAP bit m is set when macro m fails a read. ``MBIST_FAIL.VALID`` is set
+with the first failure, and ``MBIST_FAIL``, ``MBIST_EXPECTED`` and
+``MBIST_READ`` then hold it until the next test that is taken. The test takes
+32,768 ``clk`` cycles from the one after the core takes START, and
+``MBIST_STATUS.DONE`` reads 1 within 32,800 ``clk`` cycles of the ``axi_clk``
+edge that takes the START write.
+
+While BUSY is 1, the core sees ``CTRL.ENABLE`` as 0: no load starts and the
+stream ports accept nothing. A test destroys the contents of every store,
+which no later symbol reads (section Resets). The status fields lag the core
+by up to three ``axi_clk`` cycles, as ``STATUS`` does. ``IRQ_STATUS.TESTED``
+is set when DONE rises as seen from the register clock.
 
 ``IRQ_STATUS.DONE`` is set four ``axi_clk`` cycles after a symbol's last
 output beat leaves.
@@ -468,9 +521,11 @@ and goes up by one with each release that adds, removes or changes a
 register field or its behaviour; a release that changes only the layout,
 the timing or the test logic keeps it. It reads 0 in releases 1.0 to 1.3,
 whose register maps are the same, and 1 in releases 1.4 and 2.0, which have
-the map given here: release 1.4 added LOADED by a metal-only change and
-release 2.0 carries the same change in its RTL. Software that needs LOADED
-checks for a REVISION of 1 or more.
+the map of release 2.1: release 1.4 added LOADED by a metal-only change and
+release 2.0 carries the same change in its RTL. It reads 2 from release 3.0,
+which adds the self-test registers 0x40 to 0x54 and ``IRQ_STATUS.TESTED``.
+Software that needs LOADED checks for a REVISION of 1 or more, and software
+that runs the self-test for 2 or more.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -524,6 +579,20 @@ Where accesses meet
      - never happens; the newest writes are read from a forward buffer
    * - cell beats offered outside a load
      - not accepted
+   * - ``MBIST_CTRL.START`` while a symbol is in flight, with ENABLE at 1,
+       or while a test runs
+     - refused; ``MBIST_STATUS.REFUSED`` is set and the symbol or test goes
+       on
+   * - START taken after a write of ENABLE = 1, with the symbol not yet
+       loading
+     - refused, since the core's ENABLE is 1 when it takes START
+   * - ENABLE written during a test
+     - the load starts when the test ends
+   * - ``MBIST_FORCE`` or FORCE written during a test
+     - the running test keeps the setting that it copied at its start
+   * - ``IRQ_STATUS.TESTED`` cleared by software in the cycle in which it is
+       set
+     - TESTED stays set
 
 Resets
 ------
@@ -556,7 +625,8 @@ first cycle after the port rises is therefore not taken.
        values of ``CONFIG`` and ``COEF``, ``irq``, responses in flight
      - the symbol in flight, which finishes with its copied set; no further
        load starts because ENABLE is 0; ``SYMBOLS`` and ``APPLIED_FROM``,
-       which the core keeps
+       which the core keeps; a self-test in flight, which finishes with the
+       setting that it copied, and its result
    * - both
      - 16 ``clk`` cycles
      - everything
@@ -565,6 +635,14 @@ first cycle after the port rises is therefore not taken.
 A symbol whose last beat leaves while the register domain is in reset, or
 within four ``axi_clk`` cycles before that reset takes effect, may not set
 DONE.
+
+A core reset during a self-test ends the test, and every ``MBIST_STATUS``,
+``MBIST_FAIL``, ``MBIST_EXPECTED`` and ``MBIST_READ`` field reads 0 after
+it. A self-test that ends while the register domain is in reset does not
+set TESTED. After any core reset, or any self-test, the stores hold no data
+that the next symbol reads: its load writes every cell and channel word
+that its passes read, pass 1 takes zero priors, and each later pass reads
+only priors of the same symbol.
 
 A core reset alone aborts the symbol in flight. Its partly sent output is
 lost, and the sources must restart their streams at carrier 0 of a new

@@ -211,10 +211,250 @@ With block banking at most one cell bank, one channel bank and both prior
 macros are active at a time. The clock tree reaches twelve macro clock pins:
 ``clk0`` of every macro and ``clk1`` of the two prior macros.
 
-A macro is selected only for a request of the loader, the sequencer or the
-mapper, and once for each. No macro is therefore selected between symbols,
-from a symbol's last output beat, or from the end of a core reset, until the
-next load takes its first cell beat.
+A macro is selected only for a request of the loader, the sequencer, the
+mapper or the memory self-test, and once for each. Outside a self-test no
+macro is therefore selected between symbols, from a symbol's last output
+beat, or from the end of a core reset, until the next load takes its first
+cell beat.
+
+Memory self-test
+----------------
+
+From release 3.0 the block tests its ten macros itself. Software, or the
+tester through the AXI4-Lite port, writes ``MBIST_CTRL.START`` while no
+symbol is in flight. The test runs at speed on ``clk``, takes all ten
+macros together for 32,768 cycles (0.44 ms at 75 MHz) and reports pass or
+fail, a map of the failing macros and the first failure. The registers are
+in Gibli-EQ interface, section Registers.
+
+Macro numbers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - store and bank
+     - ports tested
+   * - 0 to 3
+     - cell store, banks 0 to 3
+     - port 0, read and write
+   * - 4 to 7
+     - channel store, banks 0 to 3
+     - port 0, read and write
+   * - 8, 9
+     - prior store, banks 0 and 1
+     - port 0 write with the byte mask, port 1 read
+
+Port 1 of the store macros is not used by the function and is not tested.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- run once for each of six data backgrounds, followed by
+one element that tests the byte mask of the prior macros. Background g sets
+bit j of the word D\ :sub:`g` to bit g-1 of j, and D\ :sub:`0` is zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - g
+     - D\ :sub:`g`
+   * - 0
+     - 0x0000_0000
+   * - 1
+     - 0xAAAA_AAAA
+   * - 2
+     - 0xCCCC_CCCC
+   * - 3
+     - 0xF0F0_F0F0
+   * - 4
+     - 0xFF00_FF00
+   * - 5
+     - 0xFFFF_0000
+
+For each g from 0 to 5 the elements run in this order, with ~D the inverted
+word, over the 512 addresses upward (a = 0 to 511) or downward:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each address
+   * - M0
+     - up
+     - write D
+   * - M1
+     - up
+     - read D, write ~D
+   * - M2
+     - up
+     - read ~D, write D
+   * - M3
+     - down
+     - read D, write ~D
+   * - M4
+     - down
+     - read ~D, write D
+   * - M5
+     - up
+     - read D
+
+The mask element M6 then runs upward on macros 8 and 9 only, starting from
+D\ :sub:`5` in every word: write 0x0000_FFFF under byte mask 0011, read
+0xFFFF_FFFF, write 0x0000_0000 under byte mask 1100, read 0x0000_FFFF. The
+first write proves that the masked upper bytes keep their value and the
+second that the masked lower bytes keep theirs. Macros 0 to 7 are not
+selected during M6, because their wrappers write whole words.
+
+Every operation takes one cycle and all macros take the same operation in
+the same cycle, so the test has 6 x 10 x 512 + 4 x 512 = 32,768 operations
+and as many cycles. The operations of an address follow each other in
+consecutive cycles, so a read and a write of one word never meet on the two
+ports of a prior macro in one cycle.
+
+March C- detects stuck-at, transition and address decoder faults and the
+inversion, idempotent and state coupling faults between two words. The
+backgrounds make every pair of bits of a word differ in at least one of
+them, so the same faults between two bits of one word are detected too. The
+count in the table below is what the unit bench injects (section Memory
+self-test checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault class
+     - injected as
+   * - stuck-at 0 and 1
+     - the bit always reads 0 or 1
+   * - transition up and down
+     - the bit cannot rise, or cannot fall
+   * - address decoder
+     - an access to address a also reaches address b, or reaches b instead
+   * - coupling between words
+     - a rise of a bit in one word inverts, forces or is forced by a bit of
+       another word (inversion, idempotent, state)
+   * - coupling within a word
+     - the same between two bits of one word
+   * - byte mask
+     - a masked byte lane is written anyway, or an enabled one is not
+
+Compare and result
+~~~~~~~~~~~~~~~~~~
+
+Each read is compared with the word that it must return, beside its macro,
+from the read flip-flops that the wrapper already has, so that no new path
+starts at a macro output. The results of the operation issued in cycle t
+reach the controller in cycle t + 7 from all ten macros together. A macro fails when any of its
+reads differs in any bit. ``MBIST_STATUS.FAIL_MAP`` keeps a bit for each
+macro that failed.
+
+The first failure is the failing read that comes first in the order of the
+operations, and among macros that fail on the same operation the one with the
+lowest number. ``MBIST_FAIL`` holds its macro, its address and the lowest bit
+that differs, and ``MBIST_EXPECTED`` and ``MBIST_READ`` hold the two words.
+Later failures change only the map.
+
+The diagnostic setting ``MBIST_CTRL.FORCE`` inverts bit ``MBIST_FORCE.BIT`` of
+the expected word at every read of address ``MBIST_FORCE.ADDRESS`` on macro
+``MBIST_FORCE.MACRO``. A fault-free macro then fails at its first read of that
+address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 << BIT and
+``MBIST_READ`` = 0. This proves the compare, the map and the report in the
+field, and it is how the testbench sees a failure, since it may not reach
+inside the design. A macro number above 9 forces nothing.
+
+Control and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The self-test controller (``gibli_mbist``) runs on ``clk`` and is reset by
+the core reset. ``MBIST_CTRL.START`` is a one-cycle ``axi_clk`` pulse, so
+the core sees it high for two cycles and takes its rising edge once. In the
+core cycle that sees the rising edge, the start is taken if the sequencer is
+idle (``STATUS.BUSY`` would read 0), the core's copy of ``CTRL.ENABLE`` is 0
+and no test is running. The controller then copies the ``MBIST_FORCE``
+setting, clears the result and the map, and owns the macros from the next
+cycle. Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and
+nothing else changes. A start that is taken clears REFUSED.
+
+While the test runs, the sequencer sees ``CTRL.ENABLE`` as 0. No load
+starts, so ``cell_ready`` and ``prior_ready`` stay low and ``eq_valid``
+has nothing to send. ENABLE written during the test takes effect when the
+test ends. The status words cross to ``axi_clk`` as levels, as the other
+status fields do, and lag the core by up to three ``axi_clk`` cycles.
+``IRQ_STATUS.TESTED`` is set when ``MBIST_STATUS.DONE`` rises as seen from
+the register clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - START while a symbol is loaded, equalized or drained, or with
+       ``CTRL.ENABLE`` at 1
+     - refused; REFUSED is set
+   * - START while a test runs
+     - refused; REFUSED is set and the running test goes on
+   * - core reset during a test
+     - the test ends; BUSY, DONE, PASS, REFUSED, the map and the first
+       failure read 0 after the reset
+   * - register reset during a test
+     - the test runs on with the setting that it copied; its result stays
+       readable, and TESTED is set only if DONE rises after the reset has
+       ended
+   * - ENABLE set during a test
+     - the next load starts in the cycle after the test ends
+
+After a whole test the store macros hold D\ :sub:`5` and the prior macros
+0x0000_FFFF in every word, and after an aborted test they hold what the
+test had written. Neither matters to the function: a load writes every cell
+and channel word that its passes read, pass 1 takes zero priors, and every
+later pass reads only priors written during the same symbol. The next
+symbol's output is therefore the same as after any other symbol.
+
+Wiring and timing
+~~~~~~~~~~~~~~~~~
+
+The controller sits with the sequencer and the register block and drives
+each store at the same place as the function does:
+
+* Cell and channel store. A test request enters the request bus at its west
+  entry, in the multiplexers that already choose between the loader and the
+  sequencer, and travels east through the register stage of each column as
+  a functional request does. A test request carries a broadcast flag, so it
+  selects the bank of every column it passes instead of stopping at one, and
+  bank b takes it b cycles after bank 0. The macro pins are driven by the
+  same request flip-flops as before, so no multiplexer stands between them.
+  Each bank regenerates the expected word from a 4-bit code (background and
+  inversion) that travels with the request, and its compare reads the
+  wrapper's read flip-flops. The read bus that joins east carries, during
+  the test, the word of the westmost failing bank, and a 4-bit failure
+  vector joins east beside it, so that both arrive at the east end together
+  with the operation's other results.
+* Prior store. The controller's operation is delayed four cycles and
+  registered in the prior store, beside the macros' write pins. A 2:1
+  multiplexer selected by a static flag stands in front of each port-0 and
+  port-1 input pin. The compare reads the wrappers' read flip-flops.
+
+The only test logic on a path into a macro pin is therefore the
+multiplexers of the prior store, whose cost is measured in layout 3.0
+(runs/layout-23.rst). Every other test net ends on a flip-flop, and the
+compares add a 32-bit XOR and OR beside each bank on the path from the read
+flip-flops to the read bus stage, which has most of a cycle.
+
+SRAM shadow
+~~~~~~~~~~~
+
+With ``test_mode`` = 1 each wrapper's read flip-flops take, in every cycle,
+the macro's input word folded into 32 bits instead of the macro's output:
+the write data, with the addresses, selects, write enable and mask added
+bitwise (XOR). The macro's inputs are then observed by the scan chains
+through the read flip-flops, and the logic behind them is controlled from
+the flip-flops that drive the macro. The fold is a 2:1 multiplexer on each
+read data bit between the macro output and the read flip-flop, plus an OR
+on the flip-flops' enable. With ``test_mode`` = 0 by case analysis in the
+``func`` mode the function is unchanged; the multiplexer's delay on the
+half-cycle read path is measured in layout 3.0.
 
 Clocks, resets and modes
 ------------------------
