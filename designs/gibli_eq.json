@@ -13,10 +13,12 @@
     "rtl/gibli_reciprocal.sv",
     "rtl/gibli_mmse.sv",
     "rtl/gibli_ici_canceller.sv",
+    "rtl/gibli_mbist_compare.sv",
     "rtl/gibli_loader.sv",
     "rtl/gibli_bank_store.sv",
     "rtl/gibli_prior_store.sv",
     "rtl/gibli_out_fifo.sv",
+    "rtl/gibli_mbist.sv",
     "rtl/gibli_sequencer.sv",
     "rtl/gibli_eq.sv"
   ],

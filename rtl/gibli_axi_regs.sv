@@ -36,13 +36,32 @@ module gibli_axi_regs
   input  logic                    core_set_taken,
   input  logic [3:0]              core_generation,
 
+  // self-test status
+  input  logic                    test_busy,
+  input  logic                    test_done,
+  input  logic                    test_refused,
+  input  logic [MACROS-1:0]       test_fail_map,
+  input  logic                    test_fail_valid,
+  input  logic [3:0]              test_fail_macro,
+  input  logic [8:0]              test_fail_address,
+  input  logic [4:0]              test_fail_bit,
+  input  logic [31:0]             test_fail_expected,
+  input  logic [31:0]             test_fail_read,
+
   // control and applied set
   output logic                    enable,
   output logic [3:0]              generation,
   output logic [CARRIER_BITS-1:0] last_carrier,
   output logic [1:0]              last_pass,
   output logic [1:0]              modulation,
-  output logic [TAPS-1:0][15:0]   coef
+  output logic [TAPS-1:0][15:0]   coef,
+
+  // self-test control
+  output logic                    test_start,
+  output logic                    test_force,
+  output logic [8:0]              test_force_address,
+  output logic [4:0]              test_force_bit,
+  output logic [3:0]              test_force_macro
 );
 
   // register offsets
@@ -54,6 +73,12 @@ module gibli_axi_regs
   localparam logic [7:0] ADDR_COEF_FIRST = 8'h20;
   localparam logic [7:0] ADDR_COEF_LAST = 8'h34;
   localparam logic [7:0] ADDR_PARAMS = 8'h3C;
+  localparam logic [7:0] ADDR_MBIST_CTRL = 8'h40;
+  localparam logic [7:0] ADDR_MBIST_FORCE = 8'h44;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h48;
+  localparam logic [7:0] ADDR_MBIST_FAIL = 8'h4C;
+  localparam logic [7:0] ADDR_MBIST_EXPECTED = 8'h50;
+  localparam logic [7:0] ADDR_MBIST_READ = 8'h54;
 
   // responses
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -61,7 +86,7 @@ module gibli_axi_regs
 
   // fixed values
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
-  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [7:0] REVISION = 8'd2;
   localparam logic [31:0] PARAMS_WORD = {8'd0, REVISION, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
 
   logic                    core_reset_seen;
@@ -85,6 +110,14 @@ module gibli_axi_regs
   logic                    irq_enable_done;
   logic                    irq_loaded;
   logic                    irq_enable_loaded;
+  logic                    irq_tested;
+  logic                    irq_enable_tested;
+  logic                    test_busy_seen;
+  logic                    test_done_seen;
+  logic                    test_done_last;
+  logic                    test_refused_seen;
+  logic [MACROS-1:0]       test_fail_map_seen;
+  logic                    tested_event;
   logic                    apply_pending;
   logic [CARRIER_BITS-1:0] shadow_last_carrier;
   logic [1:0]              shadow_last_pass;
@@ -115,6 +148,8 @@ module gibli_axi_regs
   function automatic logic is_register(input logic [7:0] address);
     case (address)
       ADDR_CTRL, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_CONFIG, ADDR_PARAMS: return 1'b1;
+      ADDR_MBIST_CTRL, ADDR_MBIST_FORCE, ADDR_MBIST_STATUS, ADDR_MBIST_FAIL: return 1'b1;
+      ADDR_MBIST_EXPECTED, ADDR_MBIST_READ: return 1'b1;
       default: return is_coef_address(address);
     endcase
   endfunction
@@ -126,10 +161,16 @@ module gibli_axi_regs
     case (address)
       ADDR_CTRL: word[0] = enable;
       ADDR_STATUS: word = {8'd0, applied_from_seen, symbols_seen, 4'd0, apply_pending, loading_seen, core_reset_seen, busy_seen};
-      ADDR_IRQ_STATUS: word[1:0] = {irq_loaded, irq_done};
-      ADDR_IRQ_ENABLE: word[1:0] = {irq_enable_loaded, irq_enable_done};
+      ADDR_IRQ_STATUS: word[2:0] = {irq_tested, irq_loaded, irq_done};
+      ADDR_IRQ_ENABLE: word[2:0] = {irq_enable_tested, irq_enable_loaded, irq_enable_done};
       ADDR_CONFIG: word = {14'd0, shadow_modulation, 2'd0, shadow_last_pass, 1'b0, shadow_last_carrier};
       ADDR_PARAMS: word = PARAMS_WORD;
+      ADDR_MBIST_CTRL: word[1] = test_force;
+      ADDR_MBIST_FORCE: word[17:0] = {test_force_macro, test_force_bit, test_force_address};
+      ADDR_MBIST_STATUS: word = {6'd0, test_fail_map_seen, 12'd0, test_refused_seen, test_done_seen && test_fail_map_seen == '0, test_done_seen, test_busy_seen};
+      ADDR_MBIST_FAIL: word = {test_fail_valid, 13'd0, test_fail_macro, test_fail_bit, test_fail_address};
+      ADDR_MBIST_EXPECTED: word = test_fail_expected;
+      ADDR_MBIST_READ: word = test_fail_read;
       default: word = 32'd0;
     endcase
     for (int tap = 0; tap < TAPS; tap++) begin
@@ -164,6 +205,22 @@ module gibli_axi_regs
     set_taken_seen <= core_set_taken;
     generation_seen <= core_generation;
   end
+
+  // Capture self-test status
+  always_ff @(posedge axi_clk) begin
+    test_busy_seen <= test_busy;
+    test_done_seen <= test_done;
+    test_refused_seen <= test_refused;
+    test_fail_map_seen <= test_fail_map;
+  end
+
+  // Trail DONE of the self-test by one cycle. This flop has no reset, so
+  // that a test that ends during a register reset sets no TESTED after it.
+  always_ff @(posedge axi_clk) begin
+    test_done_last <= test_done_seen;
+  end
+
+  assign tested_event = test_done_seen && !test_done_last && !reset;
 
   // Trail LOADING by one cycle. This flop has no reset, so that a load that
   // ends just after a register reset still sets LOADED.
@@ -234,18 +291,61 @@ module gibli_axi_regs
     end
   end
 
+  // IRQ_STATUS.TESTED, set wins over clear
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      irq_tested <= 1'b0;
+    end else if (tested_event) begin
+      irq_tested <= 1'b1;
+    end else if (write_take && s_axi_awaddr == ADDR_IRQ_STATUS && s_axi_wstrb[0] && s_axi_wdata[2]) begin
+      irq_tested <= 1'b0;
+    end
+  end
+
   // IRQ_ENABLE
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       irq_enable_done <= 1'b0;
       irq_enable_loaded <= 1'b0;
+      irq_enable_tested <= 1'b0;
     end else if (write_take && s_axi_awaddr == ADDR_IRQ_ENABLE) begin
       irq_enable_done <= write_merged[0];
       irq_enable_loaded <= write_merged[1];
+      irq_enable_tested <= write_merged[2];
     end
   end
 
-  assign irq = (irq_done && irq_enable_done || irq_loaded && irq_enable_loaded) && !reset;
+  assign irq = (irq_done && irq_enable_done || irq_loaded && irq_enable_loaded || irq_tested && irq_enable_tested) && !reset;
+
+  // MBIST_CTRL.START, one cycle
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      test_start <= 1'b0;
+    end else begin
+      test_start <= write_take && s_axi_awaddr == ADDR_MBIST_CTRL && write_merged[0];
+    end
+  end
+
+  // MBIST_CTRL.FORCE and MBIST_FORCE
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      test_force <= 1'b0;
+    end else if (write_take && s_axi_awaddr == ADDR_MBIST_CTRL) begin
+      test_force <= write_merged[1];
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (reset) begin
+      test_force_address <= '0;
+      test_force_bit <= '0;
+      test_force_macro <= '0;
+    end else if (write_take && s_axi_awaddr == ADDR_MBIST_FORCE) begin
+      test_force_address <= write_merged[8:0];
+      test_force_bit <= write_merged[13:9];
+      test_force_macro <= write_merged[17:14];
+    end
+  end
 
   // CONFIG shadow
   always_ff @(posedge axi_clk) begin

@@ -2,9 +2,12 @@
 
 module gibli_bank_store
   import gibli_pkg::*;
-(
+#(
+  parameter int MACRO_BASE = 0
+) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    test_mode,
 
   // writes from the loader
   input  logic                    write_valid,
@@ -14,7 +17,18 @@ module gibli_bank_store
   // reads from the sequencer, data seven cycles later
   input  logic                    read_valid,
   input  logic [CARRIER_BITS-1:0] read_carrier,
-  output logic [31:0]             read_data
+  output logic [31:0]             read_data,
+
+  // self-test requests, broadcast to every bank
+  input  logic                    test_active,
+  input  logic                    test_valid,
+  input  logic                    test_write,
+  input  logic [8:0]              test_address,
+  input  logic [3:0]              test_code,
+  input  logic                    test_force,
+  input  logic [3:0]              force_macro,
+  input  logic [4:0]              force_bit,
+  output logic [3:0]              test_fail
 );
 
   localparam int BANKS = 4;
@@ -26,21 +40,38 @@ module gibli_bank_store
   logic [8:0]  request_address [BANKS];
   logic [31:0] request_data [BANKS];
   logic        bank_select [BANKS];
+  logic        request_test [BANKS];
+  logic [3:0]  request_code [BANKS];
+  logic        request_force [BANKS];
 
   // Read bus, joined eastward
   logic        read_pending [BANKS];
   logic        read_arrived [BANKS];
   logic [31:0] bank_data [BANKS];
   logic [31:0] joined_data [BANKS];
+  logic [3:0]  joined_fail [BANKS];
+
+  // Self-test reads on their way through each macro
+  logic        check_pending [BANKS];
+  logic        check_arrived [BANKS];
+  logic [3:0]  code_pending [BANKS];
+  logic [3:0]  code_arrived [BANKS];
+  logic        force_pending [BANKS];
+  logic        force_arrived [BANKS];
+  logic        mismatch [BANKS];
 
   // Request at the west entry
   logic                    entry_valid;
   logic                    entry_write;
   logic [CARRIER_BITS-1:0] entry_carrier;
+  logic [31:0]             entry_data;
 
-  assign entry_valid = write_valid || read_valid;
-  assign entry_write = write_valid;
-  assign entry_carrier = write_valid ? write_carrier : read_carrier;
+  // Self-test requests enter here while the test owns the macros, so that
+  // no multiplexer stands in front of the macro pins
+  assign entry_valid = write_valid || read_valid || test_valid;
+  assign entry_write = test_active ? test_write : write_valid;
+  assign entry_carrier = test_active ? {2'b00, test_address} : write_valid ? write_carrier : read_carrier;
+  assign entry_data = test_active ? mbist_pattern(test_code) : write_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
 
@@ -50,31 +81,45 @@ module gibli_bank_store
     logic [8:0]              upstream_address;
     logic [31:0]             upstream_data;
     logic [31:0]             upstream_joined;
+    logic                    upstream_test;
+    logic [3:0]              upstream_code;
+    logic                    upstream_force;
+    logic [3:0]              upstream_fail;
 
     if (b == 0) begin : gen_west
       assign upstream_valid = entry_valid;
       assign upstream_write = entry_write;
       assign upstream_bank = entry_carrier[10:9];
       assign upstream_address = entry_carrier[8:0];
-      assign upstream_data = write_data;
+      assign upstream_data = entry_data;
       assign upstream_joined = '0;
+      assign upstream_test = test_valid;
+      assign upstream_code = test_code;
+      assign upstream_force = test_force;
+      assign upstream_fail = '0;
     end else begin : gen_inner
-      assign upstream_valid = request_valid[b-1] && request_bank[b-1] != 2'(b - 1);
+      assign upstream_valid = request_valid[b-1] && (request_test[b-1] || request_bank[b-1] != 2'(b - 1));
       assign upstream_write = request_write[b-1];
       assign upstream_bank = request_bank[b-1];
       assign upstream_address = request_address[b-1];
       assign upstream_data = request_data[b-1];
       assign upstream_joined = joined_data[b-1];
+      assign upstream_test = request_test[b-1];
+      assign upstream_code = request_code[b-1];
+      assign upstream_force = request_force[b-1];
+      assign upstream_fail = joined_fail[b-1];
     end
 
     // Pass the request east until it reaches its bank
     always_ff @(posedge clk) begin
       if (reset) begin
         request_valid[b] <= 1'b0;
+        request_test[b] <= 1'b0;
         bank_select[b] <= 1'b0;
       end else begin
         request_valid[b] <= upstream_valid;
-        bank_select[b] <= upstream_valid && upstream_bank == 2'(b);
+        request_test[b] <= upstream_valid && upstream_test;
+        bank_select[b] <= upstream_valid && (upstream_test || upstream_bank == 2'(b));
       end
     end
 
@@ -83,6 +128,8 @@ module gibli_bank_store
         request_write[b] <= upstream_write;
         request_bank[b] <= upstream_bank;
         request_address[b] <= upstream_address;
+        request_code[b] <= upstream_code;
+        request_force[b] <= upstream_force;
       end
       if (upstream_valid && upstream_write) begin
         request_data[b] <= upstream_data;
@@ -91,6 +138,7 @@ module gibli_bank_store
 
     gibli_sram_sp u_sram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .select     (bank_select[b]),
       .write      (request_write[b]),
       .address    (request_address[b]),
@@ -103,20 +151,54 @@ module gibli_bank_store
       if (reset) begin
         read_pending[b] <= 1'b0;
         read_arrived[b] <= 1'b0;
+        check_pending[b] <= 1'b0;
+        check_arrived[b] <= 1'b0;
       end else begin
         read_pending[b] <= bank_select[b] && !request_write[b];
         read_arrived[b] <= read_pending[b];
+        check_pending[b] <= bank_select[b] && !request_write[b] && request_test[b];
+        check_arrived[b] <= check_pending[b];
       end
     end
 
-    // Join the read bus
     always_ff @(posedge clk) begin
-      joined_data[b] <= read_arrived[b] ? bank_data[b] : upstream_joined;
+      code_pending[b] <= request_code[b];
+      code_arrived[b] <= code_pending[b];
+      force_pending[b] <= request_force[b];
+      force_arrived[b] <= force_pending[b];
+    end
+
+    // Compare a self-test read beside the macro
+    gibli_mbist_compare #(
+      .MACRO (MACRO_BASE + b)
+    ) u_compare (
+      .check       (check_arrived[b]),
+      .code        (code_arrived[b]),
+      .force_read  (force_arrived[b]),
+      .force_macro (force_macro),
+      .force_bit   (force_bit),
+      .read_data   (bank_data[b]),
+      .mismatch    (mismatch[b])
+    );
+
+    // Join the read bus. During a self-test it carries the word of the
+    // westmost failing bank, with the failing banks beside it.
+    always_ff @(posedge clk) begin
+      joined_data[b] <= read_arrived[b] && upstream_fail == 4'd0 ? bank_data[b] : upstream_joined;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        joined_fail[b] <= '0;
+      end else begin
+        joined_fail[b] <= upstream_fail | (4'(mismatch[b]) << b);
+      end
     end
 
   end
 
   assign read_data = joined_data[BANKS-1];
+  assign test_fail = joined_fail[BANKS-1];
 
 `ifndef SYNTHESIS
   // Arm the checks once reset has acted, since any start state is legal before

@@ -88,6 +88,23 @@ module gibli_eq
   logic [1:0]              applied_modulation;
   logic [TAPS-1:0][15:0]   applied_coef;
 
+  // Self-test status and control
+  logic                    test_start;
+  logic                    test_force;
+  logic [8:0]              test_force_address;
+  logic [4:0]              test_force_bit;
+  logic [3:0]              test_force_macro;
+  logic                    test_active;
+  logic                    test_done;
+  logic                    test_refused;
+  logic [MACROS-1:0]       test_fail_map;
+  logic                    test_fail_valid;
+  logic [3:0]              test_fail_macro;
+  logic [8:0]              test_fail_address;
+  logic [4:0]              test_fail_bit;
+  logic [31:0]             test_fail_expected;
+  logic [31:0]             test_fail_read;
+
   gibli_axi_regs u_regs (
     .axi_clk           (axi_clk),
     .reset             (axi_reset),
@@ -117,13 +134,92 @@ module gibli_eq
     .core_applied_from (core_applied_from),
     .core_set_taken    (core_set_taken),
     .core_generation   (core_generation),
+    .test_busy          (test_active),
+    .test_done          (test_done),
+    .test_refused       (test_refused),
+    .test_fail_map      (test_fail_map),
+    .test_fail_valid    (test_fail_valid),
+    .test_fail_macro    (test_fail_macro),
+    .test_fail_address  (test_fail_address),
+    .test_fail_bit      (test_fail_bit),
+    .test_fail_expected (test_fail_expected),
+    .test_fail_read     (test_fail_read),
     .enable            (enable),
     .generation        (applied_generation),
     .last_carrier      (applied_last_carrier),
     .last_pass         (applied_last_pass),
     .modulation        (applied_modulation),
-    .coef              (applied_coef)
+    .coef              (applied_coef),
+    .test_start         (test_start),
+    .test_force         (test_force),
+    .test_force_address (test_force_address),
+    .test_force_bit     (test_force_bit),
+    .test_force_macro   (test_force_macro)
   );
+
+  // Memory self-test
+  logic        bank_test_valid;
+  logic        bank_test_write;
+  logic [8:0]  bank_test_address;
+  logic [3:0]  bank_test_code;
+  logic        bank_test_force;
+  logic        prior_test_read;
+  logic        prior_test_write;
+  logic [8:0]  prior_test_address;
+  logic [3:0]  prior_test_code;
+  logic [1:0]  prior_test_half;
+  logic        prior_test_force;
+  logic [3:0]  compare_force_macro;
+  logic [4:0]  compare_force_bit;
+  logic [3:0]  cell_test_fail;
+  logic [3:0]  channel_test_fail;
+  logic [1:0]  prior_test_fail;
+  logic [31:0] prior_test_word;
+  logic        sequencer_enable;
+
+  gibli_mbist u_mbist (
+    .clk                 (clk),
+    .reset               (core_reset),
+    .start_request       (test_start),
+    .sequencer_busy      (core_busy),
+    .enable              (enable),
+    .force_enable        (test_force),
+    .force_address       (test_force_address),
+    .force_bit           (test_force_bit),
+    .force_macro         (test_force_macro),
+    .active              (test_active),
+    .bank_valid          (bank_test_valid),
+    .bank_write          (bank_test_write),
+    .bank_address        (bank_test_address),
+    .bank_code           (bank_test_code),
+    .bank_force          (bank_test_force),
+    .prior_read          (prior_test_read),
+    .prior_write         (prior_test_write),
+    .prior_address       (prior_test_address),
+    .prior_code          (prior_test_code),
+    .prior_half          (prior_test_half),
+    .prior_force         (prior_test_force),
+    .compare_force_macro (compare_force_macro),
+    .compare_force_bit   (compare_force_bit),
+    .cell_fail           (cell_test_fail),
+    .cell_word           (data_cell[31:0]),
+    .channel_fail        (channel_test_fail),
+    .channel_word        (data_cell[63:32]),
+    .prior_fail          (prior_test_fail),
+    .prior_word          (prior_test_word),
+    .done                (test_done),
+    .refused             (test_refused),
+    .fail_map            (test_fail_map),
+    .fail_valid          (test_fail_valid),
+    .fail_macro          (test_fail_macro),
+    .fail_address        (test_fail_address),
+    .fail_bit            (test_fail_bit),
+    .fail_expected       (test_fail_expected),
+    .fail_read           (test_fail_read)
+  );
+
+  // The sequencer sees ENABLE low while the self-test owns the macros
+  assign sequencer_enable = enable && !test_active;
 
   // Sequencer
   logic [CARRIER_BITS-1:0] last_carrier;
@@ -160,7 +256,7 @@ module gibli_eq
   ) u_seq (
     .clk                  (clk),
     .reset                (core_reset),
-    .enable               (enable),
+    .enable               (sequencer_enable),
     .applied_generation   (applied_generation),
     .applied_last_carrier (applied_last_carrier),
     .applied_last_pass    (applied_last_pass),
@@ -257,26 +353,50 @@ module gibli_eq
   assign load_done = write_valid && write_last;
 
   // Cell and channel stores
-  gibli_bank_store u_cell_store (
+  gibli_bank_store #(
+    .MACRO_BASE (0)
+  ) u_cell_store (
     .clk           (clk),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .write_valid   (write_valid),
     .write_carrier (write_carrier),
     .write_data    (write_cell),
     .read_valid    (store_read_valid),
     .read_carrier  (store_read_carrier),
-    .read_data     (data_cell[31:0])
+    .read_data     (data_cell[31:0]),
+    .test_active   (test_active),
+    .test_valid    (bank_test_valid),
+    .test_write    (bank_test_write),
+    .test_address  (bank_test_address),
+    .test_code     (bank_test_code),
+    .test_force    (bank_test_force),
+    .force_macro   (compare_force_macro),
+    .force_bit     (compare_force_bit),
+    .test_fail     (cell_test_fail)
   );
 
-  gibli_bank_store u_chan_store (
+  gibli_bank_store #(
+    .MACRO_BASE (4)
+  ) u_chan_store (
     .clk           (clk),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .write_valid   (write_valid),
     .write_carrier (write_carrier),
     .write_data    (write_channel),
     .read_valid    (store_read_valid),
     .read_carrier  (store_read_carrier),
-    .read_data     (data_cell[63:32])
+    .read_data     (data_cell[63:32]),
+    .test_active   (test_active),
+    .test_valid    (bank_test_valid),
+    .test_write    (bank_test_write),
+    .test_address  (bank_test_address),
+    .test_code     (bank_test_code),
+    .test_force    (bank_test_force),
+    .force_macro   (compare_force_macro),
+    .force_bit     (compare_force_bit),
+    .test_fail     (channel_test_fail)
   );
 
   // Soft mapper and prior store
@@ -295,12 +415,24 @@ module gibli_eq
   gibli_prior_store u_prior_store (
     .clk           (clk),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .write_valid   (mapped_valid),
     .write_carrier (mapped_carrier),
     .write_entry   (mapped_entry),
     .read_valid    (prior_read_valid),
     .read_carrier  (prior_read_carrier),
-    .read_entry    (prior_read_entry)
+    .read_entry    (prior_read_entry),
+    .test_active   (test_active),
+    .test_read     (prior_test_read),
+    .test_write    (prior_test_write),
+    .test_address  (prior_test_address),
+    .test_code     (prior_test_code),
+    .test_half     (prior_test_half),
+    .test_force    (prior_test_force),
+    .force_macro   (compare_force_macro),
+    .force_bit     (compare_force_bit),
+    .test_fail     (prior_test_fail),
+    .test_word     (prior_test_word)
   );
 
   // Canceller and MMSE

@@ -40,4 +40,23 @@ package gibli_pkg;
   localparam int OUT_BITS = 14;
   localparam int OUT_VAR_BITS = 10;
 
+  // memory self-test
+  localparam int MACROS = 10;
+  localparam int MBIST_LATENCY = 7;
+  localparam int PRIOR_TEST_DELAY = 4;
+
+  // Word of a self-test code {invert, background}
+  function automatic logic [31:0] mbist_pattern(input logic [3:0] code);
+    logic [31:0] word;
+    case (code[2:0])
+      3'd0: word = 32'h0000_0000;
+      3'd1: word = 32'hAAAA_AAAA;
+      3'd2: word = 32'hCCCC_CCCC;
+      3'd3: word = 32'hF0F0_F0F0;
+      3'd4: word = 32'hFF00_FF00;
+      default: word = 32'hFFFF_0000;
+    endcase
+    return word ^ {32{code[3]}};
+  endfunction
+
 endpackage

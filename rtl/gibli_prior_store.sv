@@ -5,6 +5,7 @@ module gibli_prior_store
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    test_mode,
 
   // entries from the mapper
   input  logic                    write_valid,
@@ -14,7 +15,20 @@ module gibli_prior_store
   // reads from the sequencer, entry two cycles later
   input  logic                    read_valid,
   input  logic [CARRIER_BITS-1:0] read_carrier,
-  output logic [ENTRY_BITS-1:0]   read_entry
+  output logic [ENTRY_BITS-1:0]   read_entry,
+
+  // self-test operations, on both macros
+  input  logic                    test_active,
+  input  logic                    test_read,
+  input  logic                    test_write,
+  input  logic [8:0]              test_address,
+  input  logic [3:0]              test_code,
+  input  logic [1:0]              test_half,
+  input  logic                    test_force,
+  input  logic [3:0]              force_macro,
+  input  logic [4:0]              force_bit,
+  output logic [1:0]              test_fail,
+  output logic [31:0]             test_word
 );
 
   localparam int BUFFER_DEPTH = 3;
@@ -69,24 +83,102 @@ module gibli_prior_store
     end
   end
 
-  // Macros, bank k[10], word k[9:1], half k[0]
+  // Self-test operation, registered beside the write pins
+  logic       test_read_pin;
+  logic       test_write_pin;
+  logic [8:0] test_address_pin;
+  logic [3:0] test_code_pin;
+  logic [1:0] test_half_pin;
+  logic       test_force_pin;
+  logic [3:0] test_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      test_read_pin <= 1'b0;
+      test_write_pin <= 1'b0;
+    end else begin
+      test_read_pin <= test_read;
+      test_write_pin <= test_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_address_pin <= test_address;
+    test_code_pin <= test_code;
+    test_half_pin <= test_half;
+    test_force_pin <= test_force;
+  end
+
+  // Write the low half, the high half or the whole word
+  always_comb begin
+    case (test_half_pin)
+      2'd1: test_mask = 4'b0011;
+      2'd2: test_mask = 4'b1100;
+      default: test_mask = 4'b1111;
+    endcase
+  end
+
+  // Macros, bank k[10], word k[9:1], half k[0]. The self-test takes both
+  // macros through a multiplexer in front of each pin.
   logic            sram_read;
   logic [31:0]     sram_data [2];
+  logic            check_pending;
+  logic            check_arrived;
+  logic [3:0]      code_pending;
+  logic [3:0]      code_arrived;
+  logic            force_pending;
+  logic            force_arrived;
+  logic [1:0]      mismatch;
 
   assign sram_read = read_valid && !buffer_hit;
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     gibli_sram_dp u_sram (
       .clk           (clk),
-      .write_select  (write_pending && buffer_carrier[0][10] == 1'(b)),
-      .write_address (buffer_carrier[0][9:1]),
-      .write_data    ({buffer_entry[0], buffer_entry[0]}),
-      .write_mask    (buffer_carrier[0][0] ? 4'b1100 : 4'b0011),
-      .read_select   (sram_read && read_carrier[10] == 1'(b)),
-      .read_address  (read_carrier[9:1]),
+      .test_mode     (test_mode),
+      .write_select  (test_active ? test_write_pin : write_pending && buffer_carrier[0][10] == 1'(b)),
+      .write_address (test_active ? test_address_pin : buffer_carrier[0][9:1]),
+      .write_data    (test_active ? mbist_pattern(test_code_pin) : {buffer_entry[0], buffer_entry[0]}),
+      .write_mask    (test_active ? test_mask : buffer_carrier[0][0] ? 4'b1100 : 4'b0011),
+      .read_select   (test_active ? test_read_pin : sram_read && read_carrier[10] == 1'(b)),
+      .read_address  (test_active ? test_address_pin : read_carrier[9:1]),
       .read_data     (sram_data[b])
     );
+
+    // Compare a self-test read beside the macro
+    gibli_mbist_compare #(
+      .MACRO (8 + b)
+    ) u_compare (
+      .check       (check_arrived),
+      .code        (code_arrived),
+      .force_read  (force_arrived),
+      .force_macro (force_macro),
+      .force_bit   (force_bit),
+      .read_data   (sram_data[b]),
+      .mismatch    (mismatch[b])
+    );
   end
+
+  // Follow self-test reads through the macros
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_pending <= 1'b0;
+      check_arrived <= 1'b0;
+    end else begin
+      check_pending <= test_read_pin;
+      check_arrived <= check_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_pending <= test_code_pin;
+    code_arrived <= code_pending;
+    force_pending <= test_force_pin;
+    force_arrived <= force_pending;
+  end
+
+  assign test_fail = mismatch;
+  assign test_word = mismatch[0] ? sram_data[0] : sram_data[1];
 
   // Align buffer hits with macro reads
   logic                  hit_delayed [2];

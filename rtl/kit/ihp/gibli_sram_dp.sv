@@ -2,6 +2,7 @@
 
 module gibli_sram_dp (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        write_select,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -13,6 +14,7 @@ module gibli_sram_dp (
 
   logic [31:0] bit_mask;
   logic [31:0] macro_data;
+  logic [31:0] shadow_data;
   logic        read_pending;
 
   // Widen byte mask to bits
@@ -56,11 +58,15 @@ module gibli_sram_dp (
     .B_BIST_BM   (32'd0)
   );
 
-  // Capture only after a read, as on sky130
+  // Fold the macro inputs into one word for the scan test
+  assign shadow_data = write_data ^ {8'd0, read_select, write_select, write_mask, read_address, write_address};
+
+  // Capture only after a read, as on sky130, or the folded inputs in
+  // every cycle in test mode
   always_ff @(posedge clk) begin
     read_pending <= read_select;
-    if (read_pending) begin
-      read_data <= macro_data;
+    if (read_pending || test_mode) begin
+      read_data <= test_mode ? shadow_data : macro_data;
     end
   end
 

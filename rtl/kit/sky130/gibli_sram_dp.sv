@@ -2,6 +2,7 @@
 
 module gibli_sram_dp (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        write_select,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -12,6 +13,7 @@ module gibli_sram_dp (
 );
 
   logic [31:0] macro_data;
+  logic [31:0] shadow_data;
   logic        read_pending;
 
   // Port 0 writes, port 1 reads
@@ -29,12 +31,16 @@ module gibli_sram_dp (
     .dout1  (macro_data)
   );
 
+  // Fold the macro inputs into one word for the scan test
+  assign shadow_data = write_data ^ {8'd0, read_select, write_select, write_mask, read_address, write_address};
+
   // Capture only after a read. The macro drives dout1 after the falling
-  // edge and leaves it undefined shortly after every rising edge.
+  // edge and leaves it undefined shortly after every rising edge. In test
+  // mode the flip-flops take the folded inputs in every cycle instead.
   always_ff @(posedge clk) begin
     read_pending <= read_select;
-    if (read_pending) begin
-      read_data <= macro_data;
+    if (read_pending || test_mode) begin
+      read_data <= test_mode ? shadow_data : macro_data;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module gibli_sram_sp (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -10,6 +11,7 @@ module gibli_sram_sp (
 );
 
   logic [31:0] macro_data;
+  logic [31:0] shadow_data;
   logic        read_pending;
 
   // Port 0 reads and writes, port 1 is parked
@@ -27,12 +29,16 @@ module gibli_sram_sp (
     .dout1  ()
   );
 
+  // Fold the macro inputs into one word for the scan test
+  assign shadow_data = write_data ^ {21'd0, write, select, address};
+
   // Capture only after a read. The macro drives dout0 after the falling
-  // edge and leaves it undefined shortly after every rising edge.
+  // edge and leaves it undefined shortly after every rising edge. In test
+  // mode the flip-flops take the folded inputs in every cycle instead.
   always_ff @(posedge clk) begin
     read_pending <= select && !write;
-    if (read_pending) begin
-      read_data <= macro_data;
+    if (read_pending || test_mode) begin
+      read_data <= test_mode ? shadow_data : macro_data;
     end
   end
 

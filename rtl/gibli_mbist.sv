@@ -1,0 +1,350 @@
+// Gibli-EQ memory self-test controller
+
+module gibli_mbist
+  import gibli_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // start from the register clock, and what may refuse it
+  input  logic        start_request,
+  input  logic        sequencer_busy,
+  input  logic        enable,
+  input  logic        force_enable,
+  input  logic [8:0]  force_address,
+  input  logic [4:0]  force_bit,
+  input  logic [3:0]  force_macro,
+
+  // ownership of the macros
+  output logic        active,
+
+  // cell and channel store operation
+  output logic        bank_valid,
+  output logic        bank_write,
+  output logic [8:0]  bank_address,
+  output logic [3:0]  bank_code,
+  output logic        bank_force,
+
+  // prior store operation, four cycles later
+  output logic        prior_read,
+  output logic        prior_write,
+  output logic [8:0]  prior_address,
+  output logic [3:0]  prior_code,
+  output logic [1:0]  prior_half,
+  output logic        prior_force,
+
+  // force setting taken at the start
+  output logic [3:0]  compare_force_macro,
+  output logic [4:0]  compare_force_bit,
+
+  // results, seven cycles after the operation
+  input  logic [3:0]  cell_fail,
+  input  logic [31:0] cell_word,
+  input  logic [3:0]  channel_fail,
+  input  logic [31:0] channel_word,
+  input  logic [1:0]  prior_fail,
+  input  logic [31:0] prior_word,
+
+  // status
+  output logic        done,
+  output logic        refused,
+  output logic [MACROS-1:0] fail_map,
+  output logic        fail_valid,
+  output logic [3:0]  fail_macro,
+  output logic [8:0]  fail_address,
+  output logic [4:0]  fail_bit,
+  output logic [31:0] fail_expected,
+  output logic [31:0] fail_read
+);
+
+  // elements of the march
+  localparam logic [2:0] ELEMENT_WRITE = 3'd0;
+  localparam logic [2:0] ELEMENT_UP_TRUE = 3'd1;
+  localparam logic [2:0] ELEMENT_UP_INVERTED = 3'd2;
+  localparam logic [2:0] ELEMENT_DOWN_TRUE = 3'd3;
+  localparam logic [2:0] ELEMENT_DOWN_INVERTED = 3'd4;
+  localparam logic [2:0] ELEMENT_READ = 3'd5;
+  localparam logic [2:0] ELEMENT_MASK = 3'd6;
+  localparam logic [2:0] LAST_BACKGROUND = 3'd5;
+
+  typedef struct packed {
+    logic       valid;
+    logic       prior_read;
+    logic       prior_write;
+  } control_t;
+
+  typedef struct packed {
+    logic [8:0] address;
+    logic [3:0] code;
+    logic [1:0] half;
+    logic       force_read;
+  } operand_t;
+
+  // Take the rising edge of the start pulse
+  logic start_seen;
+  logic start_last;
+  logic start_event;
+  logic accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_seen <= 1'b0;
+      start_last <= 1'b0;
+    end else begin
+      start_seen <= start_request;
+      start_last <= start_seen;
+    end
+  end
+
+  assign start_event = start_seen && !start_last;
+  assign accept = start_event && !active && !sequencer_busy && !enable;
+
+  // Position in the march
+  logic       issuing;
+  logic [2:0] background;
+  logic [2:0] element;
+  logic [8:0] index;
+  logic [1:0] step;
+  logic       force_on;
+  logic [8:0] force_word;
+  logic       last_step;
+  logic       last_index;
+
+  always_comb begin
+    case (element)
+      ELEMENT_WRITE, ELEMENT_READ: last_step = 1'b1;
+      ELEMENT_MASK: last_step = step == 2'd3;
+      default: last_step = step == 2'd1;
+    endcase
+  end
+
+  assign last_index = index == 9'd511;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issuing <= 1'b0;
+      background <= '0;
+      element <= ELEMENT_WRITE;
+      index <= '0;
+      step <= '0;
+    end else if (accept) begin
+      issuing <= 1'b1;
+      background <= '0;
+      element <= ELEMENT_WRITE;
+      index <= '0;
+      step <= '0;
+    end else if (issuing) begin
+      step <= last_step ? 2'd0 : step + 2'd1;
+      if (last_step) begin
+        index <= index + 9'd1;
+      end
+      if (last_step && last_index) begin
+        if (element == ELEMENT_MASK) begin
+          issuing <= 1'b0;
+        end else if (element != ELEMENT_READ) begin
+          element <= element + 3'd1;
+        end else if (background != LAST_BACKGROUND) begin
+          background <= background + 3'd1;
+          element <= ELEMENT_WRITE;
+        end else begin
+          element <= ELEMENT_MASK;
+        end
+      end
+    end
+  end
+
+  // Copy the force setting at the start
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      force_on <= 1'b0;
+      force_word <= '0;
+      compare_force_bit <= '0;
+      compare_force_macro <= '0;
+    end else if (accept) begin
+      force_on <= force_enable;
+      force_word <= force_address;
+      compare_force_bit <= force_bit;
+      compare_force_macro <= force_macro;
+    end
+  end
+
+  // Decode the operation of this cycle
+  control_t control;
+  operand_t operand;
+  logic     operation_write;
+
+  always_comb begin
+    operand = '0;
+    operation_write = 1'b0;
+    operand.address = (element == ELEMENT_DOWN_TRUE || element == ELEMENT_DOWN_INVERTED) ? ~index : index;
+    case (element)
+      ELEMENT_WRITE: begin
+        operation_write = 1'b1;
+        operand.code = {1'b0, background};
+      end
+      ELEMENT_UP_TRUE, ELEMENT_DOWN_TRUE: begin
+        operation_write = step[0];
+        operand.code = {step[0], background};
+      end
+      ELEMENT_UP_INVERTED, ELEMENT_DOWN_INVERTED: begin
+        operation_write = step[0];
+        operand.code = {!step[0], background};
+      end
+      ELEMENT_READ: begin
+        operand.code = {1'b0, background};
+      end
+      default: begin
+        operation_write = !step[0];
+        operand.half = step[1] ? 2'd2 : !step[0] ? 2'd1 : 2'd0;
+        case (step)
+          2'd0: operand.code = {1'b1, LAST_BACKGROUND};
+          2'd1: operand.code = 4'b1000;
+          2'd2: operand.code = 4'b0000;
+          default: operand.code = {1'b1, LAST_BACKGROUND};
+        endcase
+      end
+    endcase
+    operand.force_read = force_on && !operation_write && operand.address == force_word;
+    control.valid = issuing;
+    control.prior_read = issuing && !operation_write;
+    control.prior_write = issuing && operation_write;
+  end
+
+  assign bank_valid = issuing && element != ELEMENT_MASK;
+  assign bank_write = operation_write;
+  assign bank_address = operand.address;
+  assign bank_code = operand.code;
+  assign bank_force = operand.force_read;
+
+  // Follow each operation to its results
+  control_t stage_control [1:MBIST_LATENCY];
+  operand_t stage_operand [1:MBIST_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 1; i <= MBIST_LATENCY; i++) begin
+        stage_control[i] <= '0;
+      end
+    end else begin
+      stage_control[1] <= control;
+      for (int i = 2; i <= MBIST_LATENCY; i++) begin
+        stage_control[i] <= stage_control[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_operand[1] <= operand;
+    for (int i = 2; i <= MBIST_LATENCY; i++) begin
+      stage_operand[i] <= stage_operand[i-1];
+    end
+  end
+
+  assign prior_read = stage_control[PRIOR_TEST_DELAY].prior_read;
+  assign prior_write = stage_control[PRIOR_TEST_DELAY].prior_write;
+  assign prior_address = stage_operand[PRIOR_TEST_DELAY].address;
+  assign prior_code = stage_operand[PRIOR_TEST_DELAY].code;
+  assign prior_half = stage_operand[PRIOR_TEST_DELAY].half;
+  assign prior_force = stage_operand[PRIOR_TEST_DELAY].force_read;
+
+  // Own the macros until the last result is in
+  logic in_flight;
+
+  always_comb begin
+    in_flight = 1'b0;
+    for (int i = 1; i <= MBIST_LATENCY; i++) begin
+      in_flight = in_flight || stage_control[i].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      done <= 1'b0;
+      refused <= 1'b0;
+    end else if (accept) begin
+      active <= 1'b1;
+      done <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      if (start_event) begin
+        refused <= 1'b1;
+      end
+      if (active && !issuing && !in_flight) begin
+        active <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // Collect the failures of one operation
+  logic [MACROS-1:0] failing;
+  logic [3:0]        first_macro;
+  logic [31:0]       first_word;
+  logic [31:0]       first_expected;
+  logic [31:0]       difference;
+  logic [4:0]        first_bit;
+
+  assign failing = {prior_fail, channel_fail, cell_fail};
+
+  always_comb begin
+    first_macro = '0;
+    for (int m = MACROS - 1; m >= 0; m--) begin
+      if (failing[m]) begin
+        first_macro = 4'(m);
+      end
+    end
+  end
+
+  always_comb begin
+    if (first_macro < 4'd4) begin
+      first_word = cell_word;
+    end else if (first_macro < 4'd8) begin
+      first_word = channel_word;
+    end else begin
+      first_word = prior_word;
+    end
+  end
+
+  always_comb begin
+    first_expected = mbist_pattern(stage_operand[MBIST_LATENCY].code);
+    if (stage_operand[MBIST_LATENCY].force_read && compare_force_macro == first_macro) begin
+      first_expected[compare_force_bit] = !first_expected[compare_force_bit];
+    end
+  end
+
+  assign difference = first_word ^ first_expected;
+
+  always_comb begin
+    first_bit = '0;
+    for (int j = 31; j >= 0; j--) begin
+      if (difference[j]) begin
+        first_bit = 5'(j);
+      end
+    end
+  end
+
+  // Keep the map and the first failure
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      fail_map <= '0;
+      fail_valid <= 1'b0;
+      fail_macro <= '0;
+      fail_address <= '0;
+      fail_bit <= '0;
+      fail_expected <= '0;
+      fail_read <= '0;
+    end else begin
+      fail_map <= fail_map | failing;
+      if (!fail_valid && failing != '0) begin
+        fail_valid <= 1'b1;
+        fail_macro <= first_macro;
+        fail_address <= stage_operand[MBIST_LATENCY].address;
+        fail_bit <= first_bit;
+        fail_expected <= first_expected;
+        fail_read <= first_word;
+      end
+    end
+  end
+
+endmodule
