@@ -65,7 +65,7 @@ equiv-final-case: $(LAYOUT_DIR)/eco.odb
 	@echo "the equivalence check found the changed gate, as it must"
 
 # Unit benches of the blocks
-UNIT_SCRIPTS := run_datapath run_regs run_core
+UNIT_SCRIPTS := run_datapath run_regs run_core run_mbist
 
 unit:
 	@failed=0; for script in $(UNIT_SCRIPTS); do \
@@ -75,11 +75,23 @@ unit:
 	echo "unit: $$failed of $(words $(UNIT_SCRIPTS)) scripts failed"; [ $$failed -eq 0 ]
 
 # Flip bit 1 of PARAMS.REVISION in a copy of the register slave
-unit-case:
+unit-case: unit-mbist-case
 	@if bash tests/unit/run_regs.sh --alter tests/cases/regs_revision_bit.sed; then \
 		echo "the register bench passed a changed REVISION"; exit 1; fi
 	@grep -m1 "^FAIL .*read 3c: 0003..../., expected 0001" build/unit/regs_revision_bit/axi_regs.log
 	@echo "the register bench failed on the changed REVISION, as it must"
 
+# Declare a stuck bit on port 1 of cell store bank 2, which the self-test never reads, as a fault it must
+# find. The registers must still agree with the reference, so the claim alone fails.
+MBIST_CASE_LOG := build/unit_mbist/mbist_port1_fault/mbist.log
+
+unit-mbist-case:
+	@if bash tests/unit/run_mbist.sh --cases tests/cases/mbist_port1_fault.txt; then \
+		echo "the self-test bench passed a fault that the test cannot see"; exit 1; fi
+	@grep -m1 "^FAIL port1_stuck1_cell2_w100_b0: the fault on macro 2 went undetected (FAIL_MAP 000, PASS 1)" $(MBIST_CASE_LOG)
+	@if grep "^FAIL .*: MBIST_" $(MBIST_CASE_LOG); then \
+		echo "the self-test bench also disagreed with the reference"; exit 1; fi
+	@echo "the self-test bench failed on the fault that the test cannot see, as it must"
+
 .PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
-	equiv-final-case unit unit-case
+	equiv-final-case unit unit-case unit-mbist-case
