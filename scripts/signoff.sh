@@ -68,6 +68,8 @@ step ihp-bench ihp-bench
 step trace-compare trace-compare
 step trace-compare-case trace-compare-case
 step equiv-final-case equiv-final-case
+step mbist-sequence mbist-sequence
+step mbist-sequence-case mbist-sequence-case
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -95,3 +95,21 @@ unit-mbist-case:
 
 .PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
 	equiv-final-case unit unit-case unit-mbist-case
+
+# Memory self-test sequence of the hand-off, on the routed netlist
+mbist-sequence:
+	@scripts/mbist_sequence.sh
+
+# Expect MBIST_FAIL.VALID = 1 after a good test, which must fail on that line alone
+MBIST_SEQUENCE_CASE := build/verify/mbist_sequence/mbist_expect_fail
+
+mbist-sequence-case:
+	@if scripts/mbist_sequence.sh --alter tests/cases/mbist_expect_fail.sed; then \
+		echo "the self-test sequence passed an altered expected value"; exit 1; fi
+	@line=$$(cat $(MBIST_SEQUENCE_CASE)/altered_lines.txt); \
+	if ! grep "^FAIL line $$line: read 4c: 00000000 under mask ffffffff, expected 80000000$$" \
+		$(MBIST_SEQUENCE_CASE)/sequence.log || [ $$(grep -c '^FAIL' $(MBIST_SEQUENCE_CASE)/sequence.log) -ne 1 ]; then \
+		echo "the self-test sequence did not fail on altered line $$line alone"; exit 1; fi
+	@echo "the self-test sequence failed on the altered line, as it must"
+
+.PHONY: mbist-sequence mbist-sequence-case
