@@ -315,8 +315,17 @@ $(VIEW_SCAN_FILES): $(HANDOFF_DIR)/%: $(ATPG_DIR)/%
 	@echo "views: copying $< to $(HANDOFF_DIR)"
 	@cp $< $@.new && mv $@.new $@
 
+# Write the memory self-test sequence for the tester
+VIEW_MBIST_FILE := $(HANDOFF_DIR)/gibli_eq.mbist
+
+$(VIEW_MBIST_FILE): scripts/mbist_sequence.py
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/SHA256SUMS
+	@echo "views: writing $@ with scripts/mbist_sequence.py"
+	@python3 scripts/mbist_sequence.py -o $@.new && mv $@.new $@
+
 # List the checksums of every view
-$(HANDOFF_DIR)/SHA256SUMS: $(VIEW_SCAN_FILES) $(VIEW_LAYOUT_FILES)
+$(HANDOFF_DIR)/SHA256SUMS: $(VIEW_SCAN_FILES) $(VIEW_MBIST_FILE) $(VIEW_LAYOUT_FILES)
 	@cd $(HANDOFF_DIR) && sha256sum gibli_eq* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "views: written to $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l gibli_eq* | awk '{printf "  %-36s %12d bytes\n", $$9, $$5}'
