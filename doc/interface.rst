@@ -436,22 +436,22 @@ other accesses answer OKAY.
    * - 0x48
      - MBIST_STATUS
      - ro
-     - 0
+     - 0 (core reset)
      - [0] BUSY, [1] DONE, [2] PASS, [3] REFUSED, [25:16] FAIL_MAP
    * - 0x4C
      - MBIST_FAIL
      - ro
-     - 0
+     - 0 (core reset)
      - [8:0] ADDRESS, [13:9] BIT, [17:14] MACRO, [31] VALID
    * - 0x50
      - MBIST_EXPECTED
      - ro
-     - 0
+     - 0 (core reset)
      - [31:0] the expected word of the first failure
    * - 0x54
      - MBIST_READ
      - ro
-     - 0
+     - 0 (core reset)
      - [31:0] the word read at the first failure
 
 ``CONFIG`` and the ``COEF`` registers are shadows: a read returns what was
@@ -479,8 +479,13 @@ start a test. The core takes it only while the sequencer is idle, the core's
 ``MBIST_STATUS.REFUSED`` and changes nothing else. A test that is taken
 clears DONE, PASS, REFUSED, FAIL_MAP and the first failure, sets BUSY, and
 copies ``MBIST_CTRL.FORCE`` and ``MBIST_FORCE`` for its whole run. BUSY is 1
-while the test owns the macros. DONE is set, and BUSY cleared, when the
-result of the last operation is in; PASS is DONE with FAIL_MAP at 0.
+while the test owns the macros, and also in the two ``axi_clk`` cycles
+after a START write, in which ``MBIST_STATUS`` reads BUSY alone until the
+core's answer can be seen. DONE is set, and BUSY cleared, when the result of
+the last operation is in; PASS is DONE with FAIL_MAP at 0. The four
+self-test status registers are cleared by the core reset and an accepted
+START, not by the register reset. A START is also refused while
+``test_mode`` is 1.
 FAIL_MAP bit m is set when macro m fails a read. ``MBIST_FAIL.VALID`` is set
 with the first failure, and ``MBIST_FAIL``, ``MBIST_EXPECTED`` and
 ``MBIST_READ`` then hold it until the next test that is taken. The test takes
@@ -492,7 +497,11 @@ While BUSY is 1, the core sees ``CTRL.ENABLE`` as 0: no load starts and the
 stream ports accept nothing. A test destroys the contents of every store,
 which no later symbol reads (section Resets). The status fields lag the core
 by up to three ``axi_clk`` cycles, as ``STATUS`` does. ``IRQ_STATUS.TESTED``
-is set when DONE rises as seen from the register clock.
+is set four ``axi_clk`` cycles after the end of a test, from a toggle that
+crosses as the symbol's done toggle does. A test that ends while the
+register domain is in reset, or within four ``axi_clk`` cycles before that
+reset takes effect, may not set TESTED. A test that ends just before a core
+reset can set TESTED although the reset clears its result.
 
 ``IRQ_STATUS.DONE`` is set four ``axi_clk`` cycles after a symbol's last
 output beat leaves.

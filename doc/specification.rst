@@ -308,18 +308,24 @@ first write proves that the masked upper bytes keep their value and the
 second that the masked lower bytes keep theirs. Macros 0 to 7 are not
 selected during M6, because their wrappers write whole words.
 
-Every operation takes one cycle and all macros take the same operation in
-the same cycle, so the test has 6 x 10 x 512 + 4 x 512 = 32,768 operations
-and as many cycles. The operations of an address follow each other in
+The controller issues one operation a cycle, so the test has
+6 x 10 x 512 + 4 x 512 = 32,768 operations and as many cycles. Every macro
+takes the operations in the same order, one a cycle: bank b of the cell
+and channel stores b cycles after bank 0, and the prior macros four cycles
+after bank 0. The operations of an address follow each other in
 consecutive cycles, so a read and a write of one word never meet on the two
 ports of a prior macro in one cycle.
 
 March C- detects stuck-at, transition and address decoder faults and the
 inversion, idempotent and state coupling faults between two words. The
 backgrounds make every pair of bits of a word differ in at least one of
-them, so the same faults between two bits of one word are detected too. The
-count in the table below is what the unit bench injects (section Memory
-self-test checks).
+them, so the same faults between two bits of one word are detected too,
+under the usual model for word-oriented memories: a coupling fault inside a
+word acts after the write that triggers it, and so overrides the victim's
+own write in that cycle. Every write of M1 to M4 inverts all 32 bits at
+once, so a fault that the victim's own write would mask is not covered.
+The unit bench of the self-test injects one fault of each class below
+(runs/mbist.rst).
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +339,9 @@ self-test checks).
    * - address decoder
      - an access to address a also reaches address b, or reaches b instead
    * - coupling between words
-     - a rise of a bit in one word inverts, forces or is forced by a bit of
-       another word (inversion, idempotent, state)
+     - a transition of a bit in one word inverts or forces a bit of another
+       word (inversion, idempotent), or a bit's value forces another
+       (state)
    * - coupling within a word
      - the same between two bits of one word
    * - byte mask
@@ -358,7 +365,10 @@ Later failures change only the map.
 
 The diagnostic setting ``MBIST_CTRL.FORCE`` inverts bit ``MBIST_FORCE.BIT`` of
 the expected word at every read of address ``MBIST_FORCE.ADDRESS`` on macro
-``MBIST_FORCE.MACRO``. A fault-free macro then fails at its first read of that
+``MBIST_FORCE.MACRO``. The controller marks each read of that address with
+a force flag, which travels with the request like the code, and the
+compare beside the chosen macro inverts the bit, using the macro number and
+the bit index that the controller copied at the start. A fault-free macro then fails at its first read of that
 address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 << BIT and
 ``MBIST_READ`` = 0. This proves the compare, the map and the report in the
 field, and it is how the testbench sees a failure, since it may not reach
@@ -371,8 +381,10 @@ The self-test controller (``gibli_mbist``) runs on ``clk`` and is reset by
 the core reset. ``MBIST_CTRL.START`` is a one-cycle ``axi_clk`` pulse, so
 the core sees it high for two cycles and takes its rising edge once. In the
 core cycle that sees the rising edge, the start is taken if the sequencer is
-idle (``STATUS.BUSY`` would read 0), the core's copy of ``CTRL.ENABLE`` is 0
-and no test is running. The controller then copies the ``MBIST_FORCE``
+idle (``STATUS.BUSY`` would read 0), the core's copy of ``CTRL.ENABLE`` is 0,
+no test is running and ``test_mode`` is 0. In test mode the read flip-flops
+hold the folded inputs of section SRAM shadow, so a test there would fail
+every macro. The controller then copies the ``MBIST_FORCE``
 setting, clears the result and the map, and owns the macros from the next
 cycle. Otherwise the start is refused: ``MBIST_STATUS.REFUSED`` is set and
 nothing else changes. A start that is taken clears REFUSED.
@@ -381,9 +393,15 @@ While the test runs, the sequencer sees ``CTRL.ENABLE`` as 0. No load
 starts, so ``cell_ready`` and ``prior_ready`` stay low and ``eq_valid``
 has nothing to send. ENABLE written during the test takes effect when the
 test ends. The status words cross to ``axi_clk`` as levels, as the other
-status fields do, and lag the core by up to three ``axi_clk`` cycles.
-``IRQ_STATUS.TESTED`` is set when ``MBIST_STATUS.DONE`` rises as seen from
-the register clock.
+status fields do, and lag the core by up to three ``axi_clk`` cycles. So
+that a poll never reads the previous test's result, ``MBIST_STATUS`` reads
+BUSY alone in the two ``axi_clk`` cycles after the START write, until the
+core's answer can be seen. The core also toggles a flag at the end of each
+test, which crosses as the symbol's done toggle does (section Clocks, resets
+and modes), and ``IRQ_STATUS.TESTED`` is set from it. A test that ends just
+before a core reset may therefore set TESTED although the reset clears its
+result, and a START that the core takes right after a test ends clears the
+result of that test, which still sets TESTED.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +418,12 @@ the register clock.
        failure read 0 after the reset
    * - register reset during a test
      - the test runs on with the setting that it copied; its result stays
-       readable, and TESTED is set only if DONE rises after the reset has
+       readable, and TESTED is set only if the test ends after the reset has
        ended
+   * - START at the ``axi_clk`` edge where a register reset takes effect
+     - the write still counts and the core takes or refuses the START
+   * - START with ``test_mode`` = 1
+     - refused; REFUSED is set
    * - ENABLE set during a test
      - the next load starts in the cycle after the test ends
 
@@ -416,7 +438,9 @@ Wiring and timing
 ~~~~~~~~~~~~~~~~~
 
 The controller sits with the sequencer and the register block and drives
-each store at the same place as the function does:
+each store at the same place as the function does. The stores and the
+controller run on the ungated ``clk``, so no clock gate has to open for a
+test.
 
 * Cell and channel store. A test request enters the request bus at its west
   entry, in the multiplexers that already choose between the loader and the
@@ -426,13 +450,20 @@ each store at the same place as the function does:
   bank b takes it b cycles after bank 0. The macro pins are driven by the
   same request flip-flops as before, so no multiplexer stands between them.
   Each bank regenerates the expected word from a 4-bit code (background and
-  inversion) that travels with the request, and its compare reads the
-  wrapper's read flip-flops. The read bus that joins east carries, during
-  the test, the word of the westmost failing bank, and a 4-bit failure
-  vector joins east beside it, so that both arrive at the east end together
-  with the operation's other results.
+  inversion) and the force flag that travel with the request, and its
+  compare reads the wrapper's read flip-flops. The read bus that joins east
+  carries, during the test, the word of the westmost failing bank, and a
+  4-bit failure vector joins east beside it. The controller's operation
+  reaches column 0's request flip-flops in the cycle that it is issued
+  (cycle t), bank b's macro takes it at the end of cycle t + 1 + b, its read
+  flip-flops at the end of t + 2 + b, and its compare result enters the
+  join at the end of t + 3 + b, so every bank's result leaves column 3 at
+  the end of t + 6 and reaches the controller in cycle t + 7.
 * Prior store. The controller's operation is delayed four cycles and
-  registered in the prior store, beside the macros' write pins. A 2:1
+  registered in the prior store, beside the macros' write pins, at the end
+  of cycle t + 4. The macros take it at the end of t + 5 and the read
+  flip-flops at the end of t + 6, and the compare result reaches the
+  controller in cycle t + 7. A 2:1
   multiplexer selected by a static flag stands in front of each port-0 and
   port-1 input pin. The compare reads the wrappers' read flip-flops.
 
@@ -445,16 +476,22 @@ flip-flops to the read bus stage, which has most of a cycle.
 SRAM shadow
 ~~~~~~~~~~~
 
-With ``test_mode`` = 1 each wrapper's read flip-flops take, in every cycle,
-the macro's input word folded into 32 bits instead of the macro's output:
+With ``test_mode`` = 1 each wrapper's read flip-flops take, in every cycle
+in which they do not take a read, the macro's inputs folded into one word:
 the write data, with the addresses, selects, write enable and mask added
-bitwise (XOR). The macro's inputs are then observed by the scan chains
-through the read flip-flops, and the logic behind them is controlled from
-the flip-flops that drive the macro. The fold is a 2:1 multiplexer on each
-read data bit between the macro output and the read flip-flop, plus an OR
-on the flip-flops' enable. With ``test_mode`` = 0 by case analysis in the
-``func`` mode the function is unchanged; the multiplexer's delay on the
-half-cycle read path is measured in layout 3.0.
+bitwise (XOR). The fold enters through the flip-flops' hold path, so the
+path from the macro output is the same multiplexer as before, and the
+flip-flops' enable stays under scan control. The macro's inputs are then
+observed by the scan chains through the read flip-flops, and a single
+stuck fault on any input changes the folded word.
+
+A prior macro's port-0 pins face east and its read flip-flops stand at
+``dout1`` on the west face, so its port-0 inputs are folded into one byte in
+eight flip-flops beside the write pins, loaded only in test mode, and only
+that byte crosses the macro to the read flip-flops, with the port-1 inputs.
+The taps add one load to each macro input net and no cell in series, and
+with ``test_mode`` = 0 by case analysis in the ``func`` mode the function
+is unchanged.
 
 Clocks, resets and modes
 ------------------------

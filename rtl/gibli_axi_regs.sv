@@ -39,6 +39,7 @@ module gibli_axi_regs
   // self-test status
   input  logic                    test_busy,
   input  logic                    test_done,
+  input  logic                    test_end_toggle,
   input  logic                    test_refused,
   input  logic [MACROS-1:0]       test_fail_map,
   input  logic                    test_fail_valid,
@@ -114,9 +115,12 @@ module gibli_axi_regs
   logic                    irq_enable_tested;
   logic                    test_busy_seen;
   logic                    test_done_seen;
-  logic                    test_done_last;
   logic                    test_refused_seen;
   logic [MACROS-1:0]       test_fail_map_seen;
+  logic                    test_start_last;
+  logic                    test_answer_pending;
+  logic [2:0]              tested_delay;
+  logic                    tested_copy;
   logic                    tested_event;
   logic                    apply_pending;
   logic [CARRIER_BITS-1:0] shadow_last_carrier;
@@ -167,7 +171,13 @@ module gibli_axi_regs
       ADDR_PARAMS: word = PARAMS_WORD;
       ADDR_MBIST_CTRL: word[1] = test_force;
       ADDR_MBIST_FORCE: word[17:0] = {test_force_macro, test_force_bit, test_force_address};
-      ADDR_MBIST_STATUS: word = {6'd0, test_fail_map_seen, 12'd0, test_refused_seen, test_done_seen && test_fail_map_seen == '0, test_done_seen, test_busy_seen};
+      ADDR_MBIST_STATUS: begin
+        if (test_answer_pending) begin
+          word[0] = 1'b1;
+        end else begin
+          word = {6'd0, test_fail_map_seen, 12'd0, test_refused_seen, test_done_seen && test_fail_map_seen == '0, test_done_seen, test_busy_seen};
+        end
+      end
       ADDR_MBIST_FAIL: word = {test_fail_valid, 13'd0, test_fail_macro, test_fail_bit, test_fail_address};
       ADDR_MBIST_EXPECTED: word = test_fail_expected;
       ADDR_MBIST_READ: word = test_fail_read;
@@ -214,13 +224,26 @@ module gibli_axi_regs
     test_fail_map_seen <= test_fail_map;
   end
 
-  // Trail DONE of the self-test by one cycle. This flop has no reset, so
-  // that a test that ends during a register reset sets no TESTED after it.
+  // Report BUSY alone until the core's answer to a START can be seen
   always_ff @(posedge axi_clk) begin
-    test_done_last <= test_done_seen;
+    if (reset) begin
+      test_start_last <= 1'b0;
+    end else begin
+      test_start_last <= test_start;
+    end
   end
 
-  assign tested_event = test_done_seen && !test_done_last && !reset;
+  assign test_answer_pending = test_start || test_start_last;
+
+  // Take the end of a test as the done toggle is taken. The delay and copy
+  // have no reset, so a test that ends during a register reset sets no
+  // TESTED after it.
+  always_ff @(posedge axi_clk) begin
+    tested_delay <= {tested_delay[1:0], test_end_toggle};
+    tested_copy <= tested_delay[2];
+  end
+
+  assign tested_event = tested_delay[2] != tested_copy && !core_reset_trail[1] && !reset;
 
   // Trail LOADING by one cycle. This flop has no reset, so that a load that
   // ends just after a register reset still sets LOADED.

@@ -96,6 +96,7 @@ module gibli_eq
   logic [3:0]              test_force_macro;
   logic                    test_active;
   logic                    test_done;
+  logic                    test_end_toggle;
   logic                    test_refused;
   logic [MACROS-1:0]       test_fail_map;
   logic                    test_fail_valid;
@@ -136,6 +137,7 @@ module gibli_eq
     .core_generation   (core_generation),
     .test_busy          (test_active),
     .test_done          (test_done),
+    .test_end_toggle    (test_end_toggle),
     .test_refused       (test_refused),
     .test_fail_map      (test_fail_map),
     .test_fail_valid    (test_fail_valid),
@@ -180,6 +182,7 @@ module gibli_eq
   gibli_mbist u_mbist (
     .clk                 (clk),
     .reset               (core_reset),
+    .test_mode           (test_mode),
     .start_request       (test_start),
     .sequencer_busy      (core_busy),
     .enable              (enable),
@@ -208,6 +211,7 @@ module gibli_eq
     .prior_fail          (prior_test_fail),
     .prior_word          (prior_test_word),
     .done                (test_done),
+    .end_toggle          (test_end_toggle),
     .refused             (test_refused),
     .fail_map            (test_fail_map),
     .fail_valid          (test_fail_valid),

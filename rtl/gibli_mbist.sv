@@ -5,6 +5,7 @@ module gibli_mbist
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   // start from the register clock, and what may refuse it
   input  logic        start_request,
@@ -47,6 +48,7 @@ module gibli_mbist
 
   // status
   output logic        done,
+  output logic        end_toggle,
   output logic        refused,
   output logic [MACROS-1:0] fail_map,
   output logic        fail_valid,
@@ -97,7 +99,8 @@ module gibli_mbist
   end
 
   assign start_event = start_seen && !start_last;
-  assign accept = start_event && !active && !sequencer_busy && !enable;
+  // The read flip-flops hold the folded inputs in test mode, so refuse
+  assign accept = start_event && !active && !sequencer_busy && !enable && !test_mode;
 
   // Position in the march
   logic       issuing;
@@ -274,6 +277,32 @@ module gibli_mbist
         active <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  // Age the core reset
+  localparam int RESET_AGE_BITS = 8;
+
+  logic [RESET_AGE_BITS-1:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_age <= {reset_age[RESET_AGE_BITS-2:0], 1'b1};
+    end else begin
+      reset_age <= '0;
+    end
+  end
+
+  // Toggle at the end of each test. Clear the toggle only late in a core
+  // reset, so that the register side, which sees the reset four of its
+  // cycles late, never takes the clearing for the end of a test.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (&reset_age) begin
+        end_toggle <= 1'b0;
+      end
+    end else if (active && !issuing && !in_flight) begin
+      end_toggle <= !end_toggle;
     end
   end
 

@@ -14,6 +14,8 @@ module gibli_sram_dp (
 
   logic [31:0] bit_mask;
   logic [31:0] macro_data;
+  logic [31:0] write_fold;
+  logic [7:0]  write_shadow;
   logic [31:0] shadow_data;
   logic        read_pending;
 
@@ -58,15 +60,28 @@ module gibli_sram_dp (
     .B_BIST_BM   (32'd0)
   );
 
-  // Fold the macro inputs into one word for the scan test
-  assign shadow_data = write_data ^ {8'd0, read_select, write_select, write_mask, read_address, write_address};
+  // Fold the port-0 inputs into one byte for the scan test. Port 0 faces
+  // away from the read flip-flops, so only this byte crosses the macro.
+  assign write_fold = write_data ^ {18'd0, write_select, write_mask, write_address};
 
-  // Capture only after a read, as on sky130, or the folded inputs in
-  // every cycle in test mode
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      write_shadow <= write_fold[7:0] ^ write_fold[15:8] ^ write_fold[23:16] ^ write_fold[31:24];
+    end
+  end
+
+  // Fold it with the port-1 inputs
+  assign shadow_data = {14'd0, write_shadow, read_select, read_address};
+
+  // Capture only after a read, as on sky130. In test mode the flip-flops
+  // take the folded inputs through their hold path, which adds nothing to
+  // the path from the macro.
   always_ff @(posedge clk) begin
     read_pending <= read_select;
-    if (read_pending || test_mode) begin
-      read_data <= test_mode ? shadow_data : macro_data;
+    if (read_pending) begin
+      read_data <= macro_data;
+    end else if (test_mode) begin
+      read_data <= shadow_data;
     end
   end
 

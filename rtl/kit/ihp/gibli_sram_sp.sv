@@ -38,12 +38,15 @@ module gibli_sram_sp (
   // Fold the macro inputs into one word for the scan test
   assign shadow_data = write_data ^ {21'd0, write, select, address};
 
-  // Capture only after a read, as on sky130, or the folded inputs in
-  // every cycle in test mode
+  // Capture only after a read, as on sky130. In test mode the flip-flops
+  // take the folded inputs through their hold path, which adds nothing to
+  // the path from the macro.
   always_ff @(posedge clk) begin
     read_pending <= select && !write;
-    if (read_pending || test_mode) begin
-      read_data <= test_mode ? shadow_data : macro_data;
+    if (read_pending) begin
+      read_data <= macro_data;
+    end else if (test_mode) begin
+      read_data <= shadow_data;
     end
   end
 
