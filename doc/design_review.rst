@@ -9,7 +9,9 @@ review of the scan test plan (specification, section Test) added R4-1 to
 R4-8, and a review of the spare cells and the release 1.4 change
 (specification, section Spare cells and metal-only changes) added R5-1 to
 R5-9, and a review of the clock distribution of release 2.0
-(specification, section Clock distribution) added R6-1 to R6-11. Release
+(specification, section Clock distribution) added R6-1 to R6-11, and a
+review of the memory self-test and the SRAM shadow of release 3.0
+(specification, section Memory self-test) added R7-1 to R7-10. Release
 2.0 did not release the own network that R6-1, R6-3, R6-4, R6-7, R6-8 and
 R6-10 are about; their fixes stand in ``flow/clock_tree.tcl`` and were
 measured in layout-21. Each row gives
@@ -465,3 +467,82 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - minor
      - Their arrivals are reported apart and read as estimates.
      - ``make clock-report``
+   * - R7-1
+     - Bit 0 is 0 in every background and every write of M1 to M4 inverts
+       the whole word, so a fault such as "bit 1 rising forces bit 0 to 0"
+       is caught only if it overrides bit 0's own write in that cycle.
+     - moderate
+     - The specification states the usual model for word-oriented memories,
+       that a coupling fault inside a word acts after the write that
+       triggers it, and that a fault masked by the victim's own write is
+       not covered. The unit bench injects faults under that model.
+     - ``make unit`` (self-test bench, bit coupling cases)
+   * - R7-2
+     - With ``test_mode`` = 1 the read flip-flops hold the folded inputs, so
+       a test started there fails every macro (FAIL_MAP 0x3FF).
+     - moderate
+     - START is refused while ``test_mode`` is 1. The integration notes say
+       that the test runs in functional mode.
+     - mutants on the refusal term; integration notes
+   * - R7-3
+     - A status read in the first three ``axi_clk`` cycles after START
+       returns the previous test's DONE and PASS, so a poll exits at once.
+     - moderate
+     - ``MBIST_STATUS`` reads BUSY alone in the two ``axi_clk`` cycles after
+       the START write, after which the core's answer is visible.
+     - ``make unit`` (register bench), ``make mbist-sequence``
+   * - R7-4
+     - DONE crossed as a level that a core reset or a new START can hold high
+       for one core cycle only, so TESTED depended on the clock phase.
+     - moderate
+     - The end of a test crosses as a toggle, cleared late in a core reset
+       and taken with the same hold-off as the symbol's done toggle. The
+       remaining edges are stated in the interface.
+     - ``core_reset`` and ``axi_reset`` runs of the testbench
+   * - R7-5
+     - Folding a prior macro's 47 port-0 inputs into its read flip-flops at
+       ``dout1`` needs about 94 nets of 500 um around the macro, where the
+       north margin already carries 107 nets.
+     - moderate
+     - The port-0 inputs fold into one byte in eight flip-flops beside the
+       write pins, and only that byte crosses to the read flip-flops.
+     - layout 3.0 (``runs/layout-23.rst``), global route overflow
+   * - R7-6
+     - Forcing the read flip-flops' enable high in test mode leaves about
+       640 hold-path faults untestable and puts a multiplexer on the
+       half-cycle read path.
+     - moderate
+     - The fold enters through the hold path (read, else in test mode the
+       fold, else hold), so the path from the macro is unchanged and the
+       enable stays under scan control.
+     - layout 3.0 timing of the read paths, ``make atpg``
+   * - R7-7
+     - The plan did not say how FORCE reaches the compare beside each bank.
+       Applied in the controller, it would leave the bank's compare and the
+       read bus priority unproved.
+     - minor
+     - A force flag travels with each request, and each compare inverts the
+       bit for its own macro number, from the copy taken at the start.
+     - forced cases of the testbench and of the unit bench
+   * - R7-8
+     - The plan said that every macro takes each operation in the same
+       cycle, and gave no stage count for the seven-cycle alignment.
+     - minor
+     - The specification gives the cycle of each stage for both stores and
+       the skew of one cycle a column.
+     - unit bench (operation order on every macro), ``mbist_cycles``
+   * - R7-9
+     - If the store flip-flops were behind the loader or mapper clock gate,
+       a test would stall with those gates closed.
+     - minor
+     - None needed in the RTL: the stores and the controller run on the
+       ungated ``clk``. The specification says so.
+     - the fault-free test of the testbench
+   * - R7-10
+     - The register table gave reset value 0 for the self-test status
+       registers, which the register reset does not clear, and a START at
+       the edge where the register reset takes effect was not settled.
+     - minor
+     - The table marks them as cleared by the core reset, and the START at
+       that edge still counts.
+     - ``axi_reset`` run of the testbench
