@@ -21,13 +21,20 @@ module gibli_axi_regs_tb;
   localparam logic [7:0] COEF_M3 = 8'h30;
   localparam logic [7:0] COEF_P3 = 8'h34;
   localparam logic [7:0] PARAMS = 8'h3C;
+  localparam logic [7:0] MBIST_CTRL = 8'h40;
+  localparam logic [7:0] MBIST_FORCE = 8'h44;
+  localparam logic [7:0] MBIST_STATUS = 8'h48;
+  localparam logic [7:0] MBIST_FAIL = 8'h4C;
+  localparam logic [7:0] MBIST_EXPECTED = 8'h50;
+  localparam logic [7:0] MBIST_READ = 8'h54;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
   localparam logic [31:0] CONFIG_MASK = 32'h0003_37FF;
-  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [31:0] MBIST_FORCE_MASK = 32'h0003_FFFF;
+  localparam logic [7:0] REVISION = 8'd2;
   localparam logic [31:0] PARAMS_VALUE = {8'd0, REVISION, 8'd32, 6'd0, 2'(Q)};
 
   logic                    clk = 1'b0;
@@ -77,6 +84,32 @@ module gibli_axi_regs_tb;
   logic [1:0]              last_pass;
   logic [1:0]              modulation;
   logic [TAPS-1:0][15:0]   coef;
+
+  // self-test stand-in
+  logic                    test_busy = 1'b0;
+  logic                    test_done = 1'b0;
+  logic                    test_end_request = 1'b0;
+  logic                    test_end_toggle;
+  logic                    test_refused = 1'b0;
+  logic [MACROS-1:0]       test_fail_map = '0;
+  logic                    test_fail_valid = 1'b0;
+  logic [3:0]              test_fail_macro = '0;
+  logic [8:0]              test_fail_address = '0;
+  logic [4:0]              test_fail_bit = '0;
+  logic [31:0]             test_fail_expected = '0;
+  logic [31:0]             test_fail_read = '0;
+  logic                    test_start;
+  logic                    test_force;
+  logic [8:0]              test_force_address;
+  logic [4:0]              test_force_bit;
+  logic [3:0]              test_force_macro;
+  int                      start_pulses = 0;
+  int                      start_cycle = -1;
+  int                      start_write_cycle = -1;
+  int                      answer_mode = 0;
+  logic [1:0]              start_seen = '0;
+  realtime                 reset_on_time = 0;
+  realtime                 reset_off_time = 0;
 
   int                      passed = 0;
   int                      failed = 0;
@@ -162,41 +195,88 @@ module gibli_axi_regs_tb;
     end
   end
 
+  // Toggle at the end of a test, and clear the toggle late in a core reset
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      if (&core_reset_age) begin
+        test_end_toggle <= 1'b0;
+      end
+    end else if (test_end_request) begin
+      test_end_toggle <= !test_end_toggle;
+    end
+  end
+
+  // Answer START in the core cycle that sees its rise when asked to: 1
+  // takes the test, 2 refuses it
+  always @(posedge clk) begin
+    start_seen <= {start_seen[0], test_start};
+    if (start_seen == 2'b01 && answer_mode == 1) begin
+      test_busy <= 1'b1;
+      test_done <= 1'b0;
+      test_refused <= 1'b0;
+      test_fail_map <= '0;
+      test_fail_valid <= 1'b0;
+      test_fail_macro <= '0;
+      test_fail_address <= '0;
+      test_fail_bit <= '0;
+      test_fail_expected <= '0;
+      test_fail_read <= '0;
+    end else if (start_seen == 2'b01 && answer_mode == 2) begin
+      test_refused <= 1'b1;
+    end
+  end
+
   gibli_axi_regs dut (
-    .axi_clk           (axi_clk),
-    .reset             (axi_reset),
-    .s_axi_awaddr      (s_axi_awaddr),
-    .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (s_axi_awready),
-    .s_axi_wdata       (s_axi_wdata),
-    .s_axi_wstrb       (s_axi_wstrb),
-    .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (s_axi_wready),
-    .s_axi_bresp       (s_axi_bresp),
-    .s_axi_bvalid      (s_axi_bvalid),
-    .s_axi_bready      (s_axi_bready),
-    .s_axi_araddr      (s_axi_araddr),
-    .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (s_axi_arready),
-    .s_axi_rdata       (s_axi_rdata),
-    .s_axi_rresp       (s_axi_rresp),
-    .s_axi_rvalid      (s_axi_rvalid),
-    .s_axi_rready      (s_axi_rready),
-    .irq               (irq),
-    .core_reset        (core_reset_flag),
-    .core_done_toggle  (core_done_toggle),
-    .core_busy         (core_busy),
-    .core_loading      (core_loading),
-    .core_symbols      (core_symbols),
-    .core_applied_from (core_applied_from),
-    .core_set_taken    (core_set_taken),
-    .core_generation   (core_generation),
-    .enable            (enable),
-    .generation        (generation),
-    .last_carrier      (last_carrier),
-    .last_pass         (last_pass),
-    .modulation        (modulation),
-    .coef              (coef)
+    .axi_clk            (axi_clk),
+    .reset              (axi_reset),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .irq                (irq),
+    .core_reset         (core_reset_flag),
+    .core_done_toggle   (core_done_toggle),
+    .core_busy          (core_busy),
+    .core_loading       (core_loading),
+    .core_symbols       (core_symbols),
+    .core_applied_from  (core_applied_from),
+    .core_set_taken     (core_set_taken),
+    .core_generation    (core_generation),
+    .test_busy          (test_busy),
+    .test_done          (test_done),
+    .test_end_toggle    (test_end_toggle),
+    .test_refused       (test_refused),
+    .test_fail_map      (test_fail_map),
+    .test_fail_valid    (test_fail_valid),
+    .test_fail_macro    (test_fail_macro),
+    .test_fail_address  (test_fail_address),
+    .test_fail_bit      (test_fail_bit),
+    .test_fail_expected (test_fail_expected),
+    .test_fail_read     (test_fail_read),
+    .enable             (enable),
+    .generation         (generation),
+    .last_carrier       (last_carrier),
+    .last_pass          (last_pass),
+    .modulation         (modulation),
+    .coef               (coef),
+    .test_start         (test_start),
+    .test_force         (test_force),
+    .test_force_address (test_force_address),
+    .test_force_bit     (test_force_bit),
+    .test_force_macro   (test_force_macro)
   );
 
   task automatic check(input bit condition, input string what);
@@ -222,6 +302,15 @@ module gibli_axi_regs_tb;
 
   assign expected_hold = core_reset_pipe[1] || core_reset_pipe[2] || core_reset_pipe[3];
 
+  // Note when the register reset takes effect and when it ends
+  always @(posedge axi_reset) begin
+    reset_on_time = $realtime;
+  end
+
+  always @(negedge axi_reset) begin
+    reset_off_time = $realtime;
+  end
+
   // Check the handshakes and the applied set at every edge
   logic                  last_bvalid = 1'b0;
   logic                  last_bready = 1'b0;
@@ -233,6 +322,7 @@ module gibli_axi_regs_tb;
   logic [3:0]            last_generation = '0;
   logic [CARRIER_BITS+3:0] last_config = '0;
   logic [TAPS-1:0][15:0] last_coef = '0;
+  logic                  last_start = 1'b0;
 
   always @(posedge axi_clk) begin
     axi_cycle <= axi_cycle + 1;
@@ -273,6 +363,18 @@ module gibli_axi_regs_tb;
       monitor_fail("generation skipped");
     end
 
+    // Count START pulses and time them from the write that asked for them
+    if (s_axi_awready && s_axi_awaddr == MBIST_CTRL) begin
+      start_write_cycle <= axi_cycle;
+    end
+    if (test_start && !last_start) begin
+      start_pulses++;
+      start_cycle <= axi_cycle;
+    end
+    if (test_start && last_start) begin
+      monitor_fail("START pulse longer than one axi_clk cycle");
+    end
+
     last_bvalid <= s_axi_bvalid;
     last_bready <= s_axi_bready;
     last_bresp <= s_axi_bresp;
@@ -283,6 +385,7 @@ module gibli_axi_regs_tb;
     last_generation <= generation;
     last_config <= {last_carrier, last_pass, modulation};
     last_coef <= coef;
+    last_start <= test_start;
   end
 
   // AXI write, with the response checked one cycle after the handshake
@@ -414,14 +517,21 @@ module gibli_axi_regs_tb;
     read_expect(COEF_M3, 32'h0, OKAY);
     read_expect(COEF_P3, 32'h0, OKAY);
     read_expect(PARAMS, PARAMS_VALUE, OKAY);
+    read_expect(MBIST_CTRL, 32'h0, OKAY);
+    read_expect(MBIST_FORCE, 32'h0, OKAY);
+    read_expect(MBIST_STATUS, 32'h0, OKAY);
+    read_expect(MBIST_FAIL, 32'h0, OKAY);
+    read_expect(MBIST_EXPECTED, 32'h0, OKAY);
+    read_expect(MBIST_READ, 32'h0, OKAY);
     check(!enable && generation == 4'd0 && coef == '0, "applied set not at reset");
+    check(!test_force && {test_force_macro, test_force_bit, test_force_address} == '0, "self-test setting not at reset");
     check({last_carrier, last_pass, modulation} == {CONFIG_RESET[10:0], CONFIG_RESET[13:12], CONFIG_RESET[17:16]},
           "applied configuration not at reset");
     check(!irq, "irq high after reset");
   endtask
 
   task automatic test_registers();
-    logic [7:0] unmapped [9] = '{8'h14, 8'h18, 8'h1C, 8'h38, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h22};
+    logic [7:0] unmapped [9] = '{8'h14, 8'h18, 8'h1C, 8'h38, 8'h58, 8'h80, 8'hFC, 8'h01, 8'h22};
 
     $display("regs bench: reset values");
     check_reset_values();
@@ -430,7 +540,7 @@ module gibli_axi_regs_tb;
     write_expect(CONFIG, 32'hFFFF_FFFF, 4'hF, OKAY);
     read_expect(CONFIG, CONFIG_MASK, OKAY);
     write_expect(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY);
-    read_expect(IRQ_ENABLE, 32'h3, OKAY);
+    read_expect(IRQ_ENABLE, 32'h7, OKAY);
     write_expect(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
     read_expect(IRQ_ENABLE, 32'h0, OKAY);
     write_expect(CTRL, 32'hFFFF_FFFD, 4'hF, OKAY);
@@ -517,7 +627,7 @@ module gibli_axi_regs_tb;
     logic [1:0]  response;
     logic [31:0] data;
     logic [31:0] old_value;
-    logic [7:0]  targets [2] = '{CONFIG, COEF_P2};
+    logic [7:0]  targets [3] = '{CONFIG, COEF_P2, MBIST_FORCE};
 
     $display("regs bench: response back-pressure");
     axi_write(COEF_M2, 32'h0000_0F0F, 4'hF, response, 5);
@@ -563,7 +673,11 @@ module gibli_axi_regs_tb;
       @(negedge axi_clk);
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
-      data = address == CONFIG ? ~old_value & CONFIG_MASK : ~old_value & 32'h0000_FFFF;
+      case (address)
+        CONFIG: data = ~old_value & CONFIG_MASK;
+        MBIST_FORCE: data = ~old_value & MBIST_FORCE_MASK;
+        default: data = ~old_value & 32'h0000_FFFF;
+      endcase
       read_expect(address, data, OKAY);
     end
   endtask
@@ -764,8 +878,8 @@ module gibli_axi_regs_tb;
     read_expect(IRQ_STATUS, 32'h2, OKAY);
     clear_loaded();
 
-    $display("regs bench: irq for each pairing of DONE and LOADED with their enables");
-    for (int pending = 0; pending < 4; pending++) begin
+    $display("regs bench: irq for each pairing of DONE, LOADED and TESTED with their enables");
+    for (int pending = 0; pending < 8; pending++) begin
       write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
       if (pending[0]) begin
         done_pulse(0);
@@ -774,16 +888,21 @@ module gibli_axi_regs_tb;
         start_load();
         end_load(1, 1, 1'b0, data, irq_edge);
       end
+      if (pending[2]) begin
+        end_test(pending % 2);
+      end
       settle();
       read_expect(IRQ_STATUS, 32'(pending), OKAY);
-      for (int enables = 0; enables < 4; enables++) begin
+      for (int enables = 0; enables < 8; enables++) begin
         write_expect(IRQ_ENABLE, 32'(enables), 4'h1, OKAY);
-        check(irq == |(pending[1:0] & enables[1:0]), $sformatf("irq %0d with IRQ_STATUS %0d and IRQ_ENABLE %0d",
+        check(irq == |(pending[2:0] & enables[2:0]), $sformatf("irq %0d with IRQ_STATUS %0d and IRQ_ENABLE %0d",
                                                               irq, pending, enables));
       end
-      write_expect(IRQ_STATUS, 32'h3, 4'h1, OKAY);
+      write_expect(IRQ_STATUS, 32'h7, 4'h1, OKAY);
       read_expect(IRQ_STATUS, 32'h0, OKAY);
     end
+    @(negedge clk);
+    test_done = 1'b0;
     write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
   endtask
 
@@ -1072,6 +1191,712 @@ module gibli_axi_regs_tb;
     write_expect(CTRL, 32'h0, 4'h1, OKAY);
   endtask
 
+  // Start and end a test as the core does
+  task automatic begin_test();
+    @(negedge clk);
+    test_busy = 1'b1;
+    test_done = 1'b0;
+    test_refused = 1'b0;
+    test_fail_map = '0;
+  endtask
+
+  task automatic end_test(input int phase);
+    wait_clk_phase(phase);
+    test_end_request = 1'b1;
+    test_busy = 1'b0;
+    test_done = 1'b1;
+    @(negedge clk);
+    test_end_request = 1'b0;
+  endtask
+
+  task automatic clear_tested();
+    write_expect(IRQ_STATUS, 32'h4, 4'h1, OKAY);
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
+  // Drive the stand-in's self-test result
+  task automatic drive_test_status(input logic busy, input logic done, input logic refused, input logic [MACROS-1:0] map);
+    test_busy = busy;
+    test_done = done;
+    test_refused = refused;
+    test_fail_map = map;
+  endtask
+
+  task automatic drive_test_failure(input logic valid, input logic [3:0] macro, input logic [8:0] address,
+                                    input logic [4:0] bit_index, input logic [31:0] expected, input logic [31:0] read_word);
+    test_fail_valid = valid;
+    test_fail_macro = macro;
+    test_fail_address = address;
+    test_fail_bit = bit_index;
+    test_fail_expected = expected;
+    test_fail_read = read_word;
+  endtask
+
+  function automatic logic [31:0] mbist_status_word(input logic busy, input logic done, input logic refused,
+                                                    input logic [MACROS-1:0] map);
+    logic [31:0] word;
+    word = 32'd0;
+    word[0] = busy;
+    word[1] = done;
+    word[2] = done && map == '0;
+    word[3] = refused;
+    word[16 +: MACROS] = map;
+    return word;
+  endfunction
+
+  function automatic logic [31:0] mbist_fail_word(input logic valid, input logic [3:0] macro, input logic [8:0] address,
+                                                  input logic [4:0] bit_index);
+    return {valid, 13'd0, macro, bit_index, address};
+  endfunction
+
+  // Write MBIST_CTRL and count the START pulses that follow
+  task automatic start_write(input logic [31:0] data, input logic [3:0] strobe, input int pulses);
+    int base;
+    base = start_pulses;
+    write_expect(MBIST_CTRL, data, strobe, OKAY);
+    repeat (3) @(posedge axi_clk);
+    check(start_pulses - base == pulses, $sformatf("MBIST_CTRL write %h under strobe %h gave %0d START pulses, expected %0d",
+                                                   data, strobe, start_pulses - base, pulses));
+    if (pulses > 0) begin
+      check(start_cycle - start_write_cycle inside {[1:2]},
+            $sformatf("START pulse %0d axi_clk cycles after its write", start_cycle - start_write_cycle));
+    end
+  endtask
+
+  task automatic test_mbist_control();
+    logic [31:0] force_value;
+
+    $display("regs bench: MBIST_FORCE and its byte strobes");
+    write_expect(MBIST_FORCE, 32'hFFFF_FFFF, 4'hF, OKAY);
+    read_expect(MBIST_FORCE, MBIST_FORCE_MASK, OKAY);
+    check(test_force_address == 9'h1FF && test_force_bit == 5'h1F && test_force_macro == 4'hF,
+          "MBIST_FORCE outputs after writing ones");
+    write_expect(MBIST_FORCE, 32'h0, 4'hF, OKAY);
+    read_expect(MBIST_FORCE, 32'h0, OKAY);
+    write_expect(MBIST_FORCE, 32'hFFFF_FFFF, 4'h1, OKAY);
+    read_expect(MBIST_FORCE, 32'h0000_00FF, OKAY);
+    write_expect(MBIST_FORCE, 32'hFFFF_FFFF, 4'h4, OKAY);
+    read_expect(MBIST_FORCE, 32'h0003_00FF, OKAY);
+    write_expect(MBIST_FORCE, 32'hFFFF_FFFF, 4'h2, OKAY);
+    read_expect(MBIST_FORCE, 32'h0003_FFFF, OKAY);
+    write_expect(MBIST_FORCE, 32'h0, 4'h8, OKAY);
+    read_expect(MBIST_FORCE, 32'h0003_FFFF, OKAY);
+    write_expect(MBIST_FORCE, 32'h0, 4'h2, OKAY);
+    read_expect(MBIST_FORCE, 32'h0003_00FF, OKAY);
+    for (int macro = 0; macro < 16; macro += 3) begin
+      force_value = {14'h3FFF, 4'(macro), 5'(7 * macro + 1), 9'(37 * macro + 5)};
+      write_expect(MBIST_FORCE, force_value, 4'hF, OKAY);
+      read_expect(MBIST_FORCE, force_value & MBIST_FORCE_MASK, OKAY);
+      check({test_force_macro, test_force_bit, test_force_address} == force_value[17:0],
+            $sformatf("MBIST_FORCE outputs %h, written %h", {test_force_macro, test_force_bit, test_force_address},
+                      force_value[17:0]));
+    end
+    check(start_pulses == 0, "START pulse from an MBIST_FORCE write");
+
+    $display("regs bench: MBIST_CTRL.FORCE and the START pulse");
+    start_write(32'h2, 4'h1, 0);
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    check(test_force, "FORCE output low after writing it");
+    start_write(32'hFFFF_FFFF, 4'hF, 1);
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    start_write(32'h1, 4'h1, 1);
+    read_expect(MBIST_CTRL, 32'h0, OKAY);
+    check(!test_force, "FORCE output high after clearing it");
+    start_write(32'h3, 4'h2, 0);
+    read_expect(MBIST_CTRL, 32'h0, OKAY);
+    start_write(32'h3, 4'h1, 1);
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    start_write(32'h0000_0103, 4'hE, 0);
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    start_write(32'h0, 4'h1, 0);
+    read_expect(MBIST_CTRL, 32'h0, OKAY);
+    start_write(32'h1, 4'h1, 1);
+    start_write(32'h1, 4'h1, 1);
+    check(start_pulses == 5, $sformatf("%0d START pulses, expected 5", start_pulses));
+
+    $display("regs bench: self-test status registers are read-only");
+    write_expect(MBIST_FORCE, 32'h0001_5A5A, 4'hF, OKAY);
+    write_expect(MBIST_CTRL, 32'h2, 4'h1, OKAY);
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b1, 1'b1, 10'h2A5);
+    drive_test_failure(1'b1, 4'd7, 9'h13C, 5'd21, 32'hFFDF_FFFF, 32'hFFFF_FFFF);
+    settle();
+    for (int address = MBIST_STATUS; address <= MBIST_READ; address += 4) begin
+      logic [31:0] value;
+      case (address)
+        MBIST_STATUS: value = mbist_status_word(1'b0, 1'b1, 1'b1, 10'h2A5);
+        MBIST_FAIL: value = mbist_fail_word(1'b1, 4'd7, 9'h13C, 5'd21);
+        MBIST_EXPECTED: value = 32'hFFDF_FFFF;
+        default: value = 32'hFFFF_FFFF;
+      endcase
+      read_expect(8'(address), value, OKAY);
+      write_expect(8'(address), 32'hFFFF_FFFF, 4'hF, OKAY);
+      read_expect(8'(address), value, OKAY);
+      write_expect(8'(address), 32'h0, 4'hF, OKAY);
+      read_expect(8'(address), value, OKAY);
+    end
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    read_expect(MBIST_FORCE, 32'h0001_5A5A, OKAY);
+    check(start_pulses == 5, "START pulse from a write to a status register");
+
+    // Addresses beside the new registers
+    for (int address = MBIST_CTRL + 1; address < 8'h60; address += 4) begin
+      read_expect(8'(address), 32'h0, SLVERR);
+    end
+    read_expect(8'h58, 32'h0, SLVERR);
+    read_expect(8'h5C, 32'h0, SLVERR);
+    write_expect(8'h41, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    write_expect(8'h5C, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    read_expect(MBIST_CTRL, 32'h2, OKAY);
+    check(start_pulses == 5, "START pulse from a write beside MBIST_CTRL");
+
+    // TESTED comes from the end toggle alone, not from DONE
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b0, 1'b0, '0);
+    drive_test_failure(1'b0, '0, '0, '0, '0, '0);
+    write_expect(MBIST_CTRL, 32'h0, 4'h1, OKAY);
+    write_expect(MBIST_FORCE, 32'h0, 4'hF, OKAY);
+    settle();
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
+  // Fields of a self-test register, each of which must read all old or all new
+  function automatic logic [31:0] field_mask(input logic [7:0] address, input int field);
+    case (address)
+      MBIST_STATUS: begin
+        case (field)
+          0: return 32'h0000_0001;
+          1: return 32'h0000_0002;
+          2: return 32'h0000_0008;
+          3: return 32'h03FF_0000;
+          default: return 32'h0;
+        endcase
+      end
+      MBIST_FAIL: begin
+        case (field)
+          0: return 32'h0000_01FF;
+          1: return 32'h0000_3E00;
+          2: return 32'h0003_C000;
+          3: return 32'h8000_0000;
+          default: return 32'h0;
+        endcase
+      end
+      default: return field == 0 ? 32'hFFFF_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  // Change the self-test result before a clk edge of the given phase, and
+  // take a read of one register at the given axi_clk edge after the change
+  task automatic move_and_read(input int phase, input int access_edge, input logic [7:0] address,
+                               input logic [3:0] flags, input logic [MACROS-1:0] map, input logic [3:0] macro,
+                               input logic [8:0] fail_address, input logic [4:0] bit_index, input logic [31:0] expected,
+                               input logic [31:0] read_word, output logic [31:0] data);
+    wait_clk_phase(phase);
+    drive_test_status(flags[0], flags[1], flags[2], map);
+    drive_test_failure(flags[3], macro, fail_address, bit_index, expected, read_word);
+    if (access_edge > 1) begin
+      repeat (access_edge - 1) @(posedge axi_clk);
+      @(negedge axi_clk);
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    @(posedge axi_clk);
+    check(s_axi_arready, $sformatf("read of %h not taken at edge %0d", address, access_edge));
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    @(posedge axi_clk);
+    data = s_axi_rdata;
+    check(s_axi_rvalid && s_axi_rresp == OKAY, $sformatf("read of %h not answered OKAY", address));
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Step the stand-in through the results of a few tests. Every read taken
+  // while a result moves returns each field old or new, with PASS following
+  // the DONE and FAIL_MAP that it returns, and the new result from the
+  // fourth axi_clk edge on.
+  task automatic test_mbist_status();
+    localparam int STEPS = 8;
+    // flags: [0] BUSY, [1] DONE, [2] REFUSED, [3] VALID
+    logic [3:0]        flags [STEPS] = '{4'b0001, 4'b0101, 4'b1101, 4'b1110, 4'b0001, 4'b0010, 4'b0110, 4'b1010};
+    logic [MACROS-1:0] maps [STEPS] = '{10'h000, 10'h000, 10'h200, 10'h201, 10'h000, 10'h000, 10'h000, 10'h3FF};
+    logic [3:0]        macros [STEPS] = '{4'd0, 4'd0, 4'd9, 4'd9, 4'd0, 4'd0, 4'd0, 4'd0};
+    logic [8:0]        addresses [STEPS] = '{9'd0, 9'd0, 9'h1FF, 9'h1FF, 9'd0, 9'd0, 9'd0, 9'h0A3};
+    logic [4:0]        bits [STEPS] = '{5'd0, 5'd0, 5'd31, 5'd31, 5'd0, 5'd0, 5'd0, 5'd6};
+    logic [31:0]       expecteds [STEPS] = '{32'h0, 32'h0, 32'h8000_0000, 32'h8000_0000, 32'h0, 32'h0, 32'h0,
+                                             32'hCCCC_CCCC};
+    logic [31:0]       reads [STEPS] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'hCCCC_CC8C};
+    logic [7:0]        registers [4] = '{MBIST_STATUS, MBIST_FAIL, MBIST_EXPECTED, MBIST_READ};
+    int                early_new = 0;
+    int                early_old = 0;
+
+    $display("regs bench: self-test status fields as the result moves");
+    for (int step = 0; step < STEPS; step++) begin
+      int last;
+      last = step == 0 ? STEPS - 1 : step - 1;
+      foreach (registers[index]) begin
+        logic [7:0]  address;
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        address = registers[index];
+        case (address)
+          MBIST_STATUS: begin
+            old_word = mbist_status_word(flags[last][0], flags[last][1], flags[last][2], maps[last]);
+            new_word = mbist_status_word(flags[step][0], flags[step][1], flags[step][2], maps[step]);
+          end
+          MBIST_FAIL: begin
+            old_word = mbist_fail_word(flags[last][3], macros[last], addresses[last], bits[last]);
+            new_word = mbist_fail_word(flags[step][3], macros[step], addresses[step], bits[step]);
+          end
+          MBIST_EXPECTED: begin
+            old_word = expecteds[last];
+            new_word = expecteds[step];
+          end
+          default: begin
+            old_word = reads[last];
+            new_word = reads[step];
+          end
+        endcase
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int access_edge = 1; access_edge <= 5; access_edge++) begin
+            logic [31:0] data;
+            string       what;
+            @(negedge clk);
+            drive_test_status(flags[last][0], flags[last][1], flags[last][2], maps[last]);
+            drive_test_failure(flags[last][3], macros[last], addresses[last], bits[last], expecteds[last], reads[last]);
+            settle();
+            read_expect(address, old_word, OKAY);
+            move_and_read(phase, access_edge, address, flags[step], maps[step], macros[step], addresses[step],
+                          bits[step], expecteds[step], reads[step], data);
+            what = $sformatf("step %0d, phase %0d, edge %0d", step, phase, access_edge);
+            for (int field = 0; field < 4; field++) begin
+              logic [31:0] mask;
+              mask = field_mask(address, field);
+              check((data & mask) == (old_word & mask) || (data & mask) == (new_word & mask),
+                    $sformatf("%s: read %h gave %h, where field %h is neither %h nor %h", what, address, data, mask,
+                              old_word, new_word));
+            end
+            if (address == MBIST_STATUS) begin
+              check(data[2] == (data[1] && data[25:16] == '0), $sformatf("%s: PASS %0d in MBIST_STATUS %h", what,
+                                                                         data[2], data));
+              check((data & 32'hFC00_FFF0) == 32'h0, $sformatf("%s: MBIST_STATUS %h sets a reserved bit", what, data));
+            end
+            if (address == MBIST_FAIL) begin
+              check((data & 32'h7FFC_0000) == 32'h0, $sformatf("%s: MBIST_FAIL %h sets a reserved bit", what, data));
+            end
+            if (access_edge >= 4) begin
+              check(data == new_word, $sformatf("%s: read %h gave %h, expected %h", what, address, data, new_word));
+            end else if (old_word != new_word) begin
+              early_new += int'(data == new_word);
+              early_old += int'(data == old_word);
+            end
+            settle();
+            read_expect(address, new_word, OKAY);
+          end
+        end
+      end
+    end
+    $display("regs bench: reads in the first three edges of a change: %0d new, %0d old", early_new, early_old);
+    check(early_new > 0 && early_old > 0, "the change sweep missed an outcome");
+
+    // Leave the stand-in idle. No test has ended, so TESTED is still 0.
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b0, 1'b0, '0);
+    drive_test_failure(1'b0, '0, '0, '0, '0, '0);
+    settle();
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
+  // Write START with a read of MBIST_STATUS taken a number of axi_clk edges
+  // after the write's handshake
+  task automatic start_and_read(input logic [31:0] control, input int offset, output logic [31:0] data);
+    fork
+      write_expect(MBIST_CTRL, control, 4'h1, OKAY);
+      begin
+        @(negedge axi_clk);
+        repeat (offset) @(negedge axi_clk);
+        s_axi_araddr = MBIST_STATUS;
+        s_axi_arvalid = 1'b1;
+        @(posedge axi_clk);
+        check(s_axi_arready, $sformatf("MBIST_STATUS read not taken %0d edges after START", offset));
+        @(negedge axi_clk);
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        @(posedge axi_clk);
+        data = s_axi_rdata;
+        @(negedge axi_clk);
+        s_axi_rready = 1'b0;
+      end
+    join
+  endtask
+
+  // Poll MBIST_STATUS around START writes with the stand-in taking the test,
+  // refusing it, or not answering at all
+  task automatic test_start_poll();
+    logic [31:0] before_start;
+    logic [31:0] answer;
+    logic [31:0] data;
+    string       modes [3] = '{"no answer", "taken", "refused"};
+
+    $display("regs bench: MBIST_STATUS reads BUSY alone in the two axi_clk cycles after START");
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int offset = 0; offset <= 5; offset++) begin
+        answer_mode = 0;
+        @(negedge clk);
+        drive_test_status(1'b0, 1'b1, 1'b0, 10'h004);
+        drive_test_failure(1'b1, 4'd2, 9'h0F0, 5'd3, 32'h0000_0008, 32'h0);
+        settle();
+        before_start = mbist_status_word(1'b0, 1'b1, 1'b0, 10'h004);
+        read_expect(MBIST_STATUS, before_start, OKAY);
+        answer_mode = mode;
+        start_and_read(32'h1, offset, data);
+        case (mode)
+          1: answer = mbist_status_word(1'b1, 1'b0, 1'b0, '0);
+          2: answer = mbist_status_word(1'b0, 1'b1, 1'b1, 10'h004);
+          default: answer = before_start;
+        endcase
+        if (offset == 0) begin
+          check(data == before_start, $sformatf("%s: MBIST_STATUS read with the START write gave %h, expected %h",
+                                                modes[mode], data, before_start));
+        end else if (offset <= 2) begin
+          check(data == 32'h1, $sformatf("%s: MBIST_STATUS read %0d edges after START gave %h, expected BUSY alone",
+                                         modes[mode], offset, data));
+        end else begin
+          check(data == answer, $sformatf("%s: MBIST_STATUS read %0d edges after START gave %h, expected %h",
+                                          modes[mode], offset, data, answer));
+        end
+        settle();
+        read_expect(MBIST_STATUS, answer, OKAY);
+      end
+    end
+
+    // A write of FORCE alone is no START
+    answer_mode = 0;
+    for (int offset = 1; offset <= 2; offset++) begin
+      start_and_read(32'h2, offset, data);
+      check(data == mbist_status_word(1'b0, 1'b1, 1'b1, 10'h004),
+            $sformatf("MBIST_STATUS read %0d edges after a FORCE write gave %h", offset, data));
+    end
+    write_expect(MBIST_CTRL, 32'h0, 4'h1, OKAY);
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b0, 1'b0, '0);
+    drive_test_failure(1'b0, '0, '0, '0, '0, '0);
+    settle();
+  endtask
+
+  // Present a START write at each offset from the fall of the register
+  // reset port. One taken at the edge where the reset takes effect still
+  // gives its pulse.
+  task automatic test_start_at_reset();
+    int at_effect = 0;
+
+    $display("regs bench: START writes around the edge where a register reset takes effect");
+    for (int offset = 0; offset < 4; offset++) begin
+      int base;
+      bit taken_at_effect;
+      base = start_pulses;
+      taken_at_effect = 1'b0;
+      fork
+        axi_reset_pulse(8);
+        begin
+          @(negedge axi_clk);
+          repeat (offset) @(negedge axi_clk);
+          s_axi_awaddr = MBIST_CTRL;
+          s_axi_wdata = 32'h1;
+          s_axi_wstrb = 4'h1;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          do @(posedge axi_clk); while (!s_axi_awready);
+          #1ns;
+          taken_at_effect = axi_reset;
+          @(negedge axi_clk);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b1;
+        end
+      join
+      settle();
+      s_axi_bready = 1'b0;
+      at_effect += int'(taken_at_effect);
+      check(start_pulses - base == 1, $sformatf("START write %0d cycles into the reset gave %0d pulses", offset,
+                                                start_pulses - base));
+      check(start_cycle - start_write_cycle inside {[1:2]},
+            $sformatf("START pulse %0d axi_clk cycles after its write, %0d cycles into the reset",
+                      start_cycle - start_write_cycle, offset));
+    end
+    check(at_effect == 1, $sformatf("%0d START writes were taken at the edge where the reset takes effect", at_effect));
+  endtask
+
+  task automatic test_tested();
+    int irq_edge;
+
+    $display("regs bench: TESTED at the end of a test");
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+    write_expect(IRQ_ENABLE, 32'h4, 4'h2, OKAY);
+    read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    write_expect(IRQ_ENABLE, 32'h3, 4'h1, OKAY);
+    for (int phase = 0; phase < 2; phase++) begin
+      begin_test();
+      settle();
+      read_expect(IRQ_STATUS, 32'h0, OKAY);
+      end_test(phase);
+      settle();
+      read_expect(IRQ_STATUS, 32'h4, OKAY);
+      check(!irq, "irq high with IRQ_ENABLE.TESTED at 0");
+      write_expect(IRQ_ENABLE, 32'h4, 4'h1, OKAY);
+      check(irq, "irq low with TESTED and its enable");
+      write_expect(IRQ_STATUS, 32'h4, 4'h2, OKAY);
+      read_expect(IRQ_STATUS, 32'h4, OKAY);
+      write_expect(IRQ_STATUS, 32'hFFFF_FFFB, 4'hF, OKAY);
+      read_expect(IRQ_STATUS, 32'h4, OKAY);
+      check(irq, "irq low after writes that leave TESTED");
+      clear_tested();
+      check(!irq, "irq high after TESTED was cleared");
+
+      // DONE staying high sets nothing more
+      settle();
+      read_expect(IRQ_STATUS, 32'h0, OKAY);
+      write_expect(IRQ_ENABLE, 32'h3, 4'h1, OKAY);
+    end
+
+    $display("regs bench: TESTED from a test whose result a new START cleared at once");
+    begin_test();
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_clk_phase(phase);
+      test_end_request = 1'b1;
+      @(negedge clk);
+      test_end_request = 1'b0;
+      settle();
+      read_expect(IRQ_STATUS, 32'h4, OKAY);
+      read_expect(MBIST_STATUS, mbist_status_word(1'b1, 1'b0, 1'b0, '0), OKAY);
+      clear_tested();
+    end
+
+    $display("regs bench: irq at the fourth axi_clk edge after the end of a test");
+    write_expect(IRQ_ENABLE, 32'h4, 4'h1, OKAY);
+    for (int phase = 0; phase < 2; phase++) begin
+      begin_test();
+      settle();
+      wait_clk_phase(phase);
+      test_end_request = 1'b1;
+      test_busy = 1'b0;
+      test_done = 1'b1;
+      @(posedge clk);
+      #1ns;
+      irq_edge = 0;
+      fork
+        begin
+          @(negedge clk);
+          test_end_request = 1'b0;
+        end
+        for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+          @(posedge axi_clk);
+          #1ns;
+          if (irq && irq_edge == 0) begin
+            irq_edge = edge_index;
+          end
+        end
+      join
+      check(irq_edge == 4, $sformatf("phase %0d: irq rose at axi_clk edge %0d after the end of a test", phase, irq_edge));
+      clear_tested();
+    end
+    write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
+  endtask
+
+  // Clear TESTED at several delays after a test ends, with irq showing the
+  // edge that sets it. When both meet, TESTED stays set.
+  task automatic test_tested_race();
+    int met = 0;
+
+    $display("regs bench: TESTED cleared in the cycle of the set");
+    write_expect(IRQ_ENABLE, 32'h4, 4'h1, OKAY);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        int event_cycle;
+        int clear_cycle;
+        logic [31:0] data;
+        logic [1:0] response;
+        event_cycle = -1;
+        clear_cycle = -1;
+        fork
+          end_test(phase);
+          begin
+            wait_clk_phase(phase);
+            repeat (delay) @(posedge clk);
+            @(negedge axi_clk);
+            s_axi_awaddr = IRQ_STATUS;
+            s_axi_wdata = 32'h4;
+            s_axi_wstrb = 4'h1;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+            @(posedge axi_clk);
+            clear_cycle = axi_cycle;
+            @(negedge axi_clk);
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            s_axi_bready = 1'b1;
+            @(negedge axi_clk);
+            s_axi_bready = 1'b0;
+          end
+          for (int edge_index = 0; edge_index < 16 && event_cycle < 0; edge_index++) begin
+            @(posedge axi_clk);
+            #1ns;
+            if (irq) begin
+              event_cycle = axi_cycle - 1;
+            end
+          end
+        join
+        settle();
+        axi_read(IRQ_STATUS, data, response);
+        check(event_cycle >= 0, $sformatf("clear at cycle %0d: irq never rose", clear_cycle));
+        if (clear_cycle == event_cycle) begin
+          met++;
+        end
+        check(data[2] == (clear_cycle <= event_cycle),
+              $sformatf("clear at cycle %0d, set at %0d, TESTED reads %0d", clear_cycle, event_cycle, data[2]));
+        if (data[2]) begin
+          clear_tested();
+        end
+      end
+    end
+    check(met >= 2, $sformatf("set and clear of TESTED met in %0d cases", met));
+    write_expect(IRQ_ENABLE, 32'h0, 4'h1, OKAY);
+  endtask
+
+  // Move the end of a test across a register reset. TESTED reads 1 after the
+  // reset if the test ended after the reset had ended, and 0 if it ended
+  // before the reset or while it held. A test that ends in the four axi_clk
+  // cycles before either edge of the reset may go either way.
+  task automatic test_tested_reset();
+    realtime axi_period;
+    int      after_reset = 0;
+    int      in_reset = 0;
+    int      before_reset = 0;
+    int      near_edge = 0;
+    real     latest_set = -1.0;
+
+    $display("regs bench: TESTED around a register reset");
+    axi_period = 4 * CLK_HALF;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int shift = 0; shift < 26; shift++) begin
+        realtime     end_time;
+        logic [31:0] data;
+        logic [1:0]  response;
+        fork
+          begin
+            repeat (6) @(posedge axi_clk);
+            axi_reset_pulse(8);
+          end
+          begin
+            repeat (shift) @(posedge axi_clk);
+            wait_clk_phase(phase);
+            test_end_request = 1'b1;
+            @(posedge clk);
+            end_time = $realtime;
+            @(negedge clk);
+            test_end_request = 1'b0;
+          end
+        join
+        settle();
+        axi_read(IRQ_STATUS, data, response);
+        check((data & ~32'h4) == 32'h0, $sformatf("IRQ_STATUS %h after a register reset", data));
+        if (end_time > reset_off_time) begin
+          after_reset++;
+          check(data[2], $sformatf("test ended %0.1f axi_clk cycles after the reset ended, TESTED reads 0",
+                                   (end_time - reset_off_time) / axi_period));
+        end else if (end_time >= reset_on_time && end_time < reset_off_time - 4 * axi_period) begin
+          in_reset++;
+          check(!data[2], $sformatf("test ended %0.1f axi_clk cycles into the reset, TESTED reads 1",
+                                    (end_time - reset_on_time) / axi_period));
+        end else if (end_time < reset_on_time - 4 * axi_period) begin
+          before_reset++;
+          check(!data[2], "TESTED set before the reset survived it");
+        end else begin
+          near_edge++;
+          if (data[2] && (reset_off_time - end_time) / axi_period > latest_set) begin
+            latest_set = (reset_off_time - end_time) / axi_period;
+          end
+        end
+        if (data[2]) begin
+          clear_tested();
+        end
+      end
+    end
+    $display("regs bench: tests ended %0d times after the reset, %0d in it, %0d before it and %0d near its edges",
+             after_reset, in_reset, before_reset, near_edge);
+    if (latest_set >= 0.0) begin
+      $display("regs bench: a test that ended %0.1f axi_clk cycles before the reset ended still set TESTED", latest_set);
+    end
+    check(after_reset > 0 && in_reset > 0 && before_reset > 0, "register reset sweep missed a case");
+  endtask
+
+  // Clear the toggle in core resets after odd and even test counts: only
+  // the ends of tests set TESTED, and one after the reset sets it again
+  task automatic test_tested_core_reset();
+    $display("regs bench: TESTED across core resets");
+    for (int late = 0; late < 4; late++) begin
+      int phase;
+      flag_late = late >= 2;
+      phase = late % 2;
+      for (int count = 1; count <= 2; count++) begin
+        for (int offset = 1; offset < 27; offset += 6) begin
+          for (int index = 0; index < count; index++) begin
+            end_test((phase + index) % 2);
+            repeat (9) @(posedge clk);
+          end
+          settle();
+          read_expect(IRQ_STATUS, 32'h4, OKAY);
+          clear_tested();
+          core_reset_pulse(offset, 20);
+          settle();
+          settle();
+          read_expect(IRQ_STATUS, 32'h0, OKAY);
+          end_test(phase);
+          settle();
+          read_expect(IRQ_STATUS, 32'h4, OKAY);
+          clear_tested();
+        end
+      end
+    end
+    flag_late = 1'b0;
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b0, 1'b0, '0);
+  endtask
+
+  // A register reset keeps the result of the self-test and clears its setting
+  task automatic test_mbist_reset();
+    $display("regs bench: register reset with a self-test result");
+    write_expect(MBIST_FORCE, 32'h0002_7E01, 4'hF, OKAY);
+    write_expect(MBIST_CTRL, 32'h2, 4'h1, OKAY);
+    write_expect(IRQ_ENABLE, 32'h4, 4'h1, OKAY);
+    begin_test();
+    drive_test_status(1'b1, 1'b0, 1'b0, 10'h021);
+    drive_test_failure(1'b1, 4'd5, 9'h0C3, 5'd12, 32'h0000_1000, 32'h0);
+    end_test(0);
+    test_refused = 1'b1;
+    settle();
+    check(irq, "irq low before the register reset");
+    axi_reset_pulse(8);
+    settle();
+    read_expect(MBIST_STATUS, mbist_status_word(1'b0, 1'b1, 1'b1, 10'h021), OKAY);
+    read_expect(MBIST_FAIL, mbist_fail_word(1'b1, 4'd5, 9'h0C3, 5'd12), OKAY);
+    read_expect(MBIST_EXPECTED, 32'h0000_1000, OKAY);
+    read_expect(MBIST_READ, 32'h0, OKAY);
+    read_expect(MBIST_CTRL, 32'h0, OKAY);
+    read_expect(MBIST_FORCE, 32'h0, OKAY);
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+    read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    check(!irq && !test_force && {test_force_macro, test_force_bit, test_force_address} == '0,
+          "self-test setting or irq survived the register reset");
+    @(negedge clk);
+    drive_test_status(1'b0, 1'b0, 1'b0, '0);
+    drive_test_failure(1'b0, '0, '0, '0, '0, '0);
+    settle();
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
   initial begin
     repeat (20) @(posedge clk);
     #1ns;
@@ -1090,6 +1915,15 @@ module gibli_axi_regs_tb;
     test_event_near_reset();
     test_axi_reset();
     test_loaded_reset();
+    test_mbist_control();
+    test_mbist_status();
+    test_start_poll();
+    test_start_at_reset();
+    test_tested();
+    test_tested_race();
+    test_tested_reset();
+    test_tested_core_reset();
+    test_mbist_reset();
 
     check(monitor_errors == 0, $sformatf("protocol monitor found %0d errors", monitor_errors));
     $display("regs bench: %0d axi_clk cycles, %0d done events", axi_cycle, done_events);
