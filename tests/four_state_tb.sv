@@ -15,6 +15,11 @@ module four_state_tb;
   localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [31:0] CTRL_APPLY_ENABLE = 32'h0000_0003;
 
+  // Self-test result and interrupt status, read once after reset
+  localparam int RESULT_READS = 5;
+  localparam logic [7:0] RESULT_ADDRESSES[RESULT_READS] = '{8'h48, 8'h4C, 8'h50, 8'h54, 8'h08};
+  string result_names[RESULT_READS] = '{"MBIST_STATUS", "MBIST_FAIL", "MBIST_EXPECTED", "MBIST_READ", "IRQ_STATUS"};
+
   logic clk = 0;
   logic rst_n = 1;
   logic axi_clk = 0;
@@ -198,6 +203,18 @@ module four_state_tb;
 
   int failures = 0;
 
+  // Hold the design's assertions off until the core reset has acted. Any
+  // start state is legal before that, and a random one can put one word on
+  // both ports of a prior macro through the self-test's operation flops.
+  initial begin
+    $assertoff(0, dut);
+    @(negedge rst_n);
+    repeat (3) @(posedge clk);
+    #(DRIVE_DELAY);
+    $asserton(0, dut);
+    $display("four_state: assertions on at cycle %0d", cycle);
+  end
+
   initial begin
     logic [31:0] status;
     bit ok;
@@ -230,6 +247,21 @@ module four_state_tb;
       failures++;
     end else begin
       $display("four_state: STATUS reads %h at cycle %0d", status, cycle);
+    end
+
+    // Read the self-test result and IRQ_STATUS, whose data must be known
+    for (int index = 0; index < RESULT_READS; index++) begin
+      phase = {"read ", result_names[index]};
+      axi_read(RESULT_ADDRESSES[index], status, ok);
+      if (!ok) begin
+        $display("FAIL read of %s not answered", result_names[index]);
+        failures++;
+      end else if ($isunknown(status)) begin
+        $display("FAIL s_axi_rdata was X or Z in the read of %s: %b", result_names[index], status);
+        failures++;
+      end else begin
+        $display("four_state: %s reads %h at cycle %0d", result_names[index], status, cycle);
+      end
     end
 
     phase = "write CTRL";

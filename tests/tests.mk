@@ -8,9 +8,11 @@ VERIFY_IHP_NETLIST := build/gibli_eq_ihp/synth/gibli_eq.v
 four-state:
 	@scripts/four_state.sh
 
-# Take the reset off the output FIFO's valid flop, so eq_valid must go X
+# Take the reset off the output FIFO's valid flop, so eq_valid must go X, and off the self-test's
+# first expected word, so the read of MBIST_EXPECTED must return X
 four-state-case:
 	@scripts/four_state.sh --patch tests/cases/four_state_unreset.patch --expect-x eq_valid
+	@scripts/four_state.sh --patch tests/cases/four_state_mbist_unreset.patch --expect-x s_axi_rdata
 
 scan-shift:
 	@scripts/scan_shift.sh
