@@ -46,7 +46,9 @@ module gibli_axi_regs
   input  logic [3:0]              test_fail_macro,
   input  logic [8:0]              test_fail_address,
   input  logic [4:0]              test_fail_bit,
-  input  logic [31:0]             test_fail_expected,
+  input  logic [3:0]              test_fail_code,
+  input  logic                    test_fail_flip,
+  input  logic [4:0]              test_fail_flip_bit,
   input  logic [31:0]             test_fail_read,
 
   // control and applied set
@@ -158,6 +160,16 @@ module gibli_axi_regs
     endcase
   endfunction
 
+  // Expected word of the first failure, from its code and forced bit
+  logic [31:0] expected_word;
+
+  always_comb begin
+    expected_word = mbist_pattern(test_fail_code);
+    if (test_fail_flip) begin
+      expected_word[test_fail_flip_bit] = !expected_word[test_fail_flip_bit];
+    end
+  end
+
   // Read-back value of a register
   function automatic logic [31:0] register_word(input logic [7:0] address);
     logic [31:0] word;
@@ -179,7 +191,7 @@ module gibli_axi_regs
         end
       end
       ADDR_MBIST_FAIL: word = {test_fail_valid, 13'd0, test_fail_macro, test_fail_bit, test_fail_address};
-      ADDR_MBIST_EXPECTED: word = test_fail_expected;
+      ADDR_MBIST_EXPECTED: word = expected_word;
       ADDR_MBIST_READ: word = test_fail_read;
       default: word = 32'd0;
     endcase

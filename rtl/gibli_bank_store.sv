@@ -2,9 +2,7 @@
 
 module gibli_bank_store
   import gibli_pkg::*;
-#(
-  parameter int MACRO_BASE = 0
-) (
+(
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
@@ -19,15 +17,12 @@ module gibli_bank_store
   input  logic [CARRIER_BITS-1:0] read_carrier,
   output logic [31:0]             read_data,
 
-  // self-test requests, broadcast to every bank
+  // self-test requests on the read request, broadcast to every bank
   input  logic                    test_active,
-  input  logic                    test_valid,
   input  logic                    test_write,
-  input  logic [8:0]              test_address,
   input  logic [3:0]              test_code,
   input  logic                    test_force,
-  input  logic [3:0]              force_macro,
-  input  logic [4:0]              force_bit,
+  input  logic [1:0]              force_bank,
   output logic [3:0]              test_fail
 );
 
@@ -66,11 +61,11 @@ module gibli_bank_store
   logic [CARRIER_BITS-1:0] entry_carrier;
   logic [31:0]             entry_data;
 
-  // Self-test requests enter here while the test owns the macros, so that
-  // no multiplexer stands in front of the macro pins
-  assign entry_valid = write_valid || read_valid || test_valid;
+  // Self-test requests come as read requests while the test owns the
+  // macros, so that no multiplexer stands in front of the macro pins
+  assign entry_valid = write_valid || read_valid;
   assign entry_write = test_active ? test_write : write_valid;
-  assign entry_carrier = test_active ? {2'b00, test_address} : write_valid ? write_carrier : read_carrier;
+  assign entry_carrier = write_valid ? write_carrier : read_carrier;
   assign entry_data = test_active ? mbist_pattern(test_code) : write_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
@@ -93,7 +88,7 @@ module gibli_bank_store
       assign upstream_address = entry_carrier[8:0];
       assign upstream_data = entry_data;
       assign upstream_joined = '0;
-      assign upstream_test = test_valid;
+      assign upstream_test = test_active;
       assign upstream_code = test_code;
       assign upstream_force = test_force;
       assign upstream_fail = '0;
@@ -169,16 +164,12 @@ module gibli_bank_store
     end
 
     // Compare a self-test read beside the macro
-    gibli_mbist_compare #(
-      .MACRO (MACRO_BASE + b)
-    ) u_compare (
-      .check       (check_arrived[b]),
-      .code        (code_arrived[b]),
-      .force_read  (force_arrived[b]),
-      .force_macro (force_macro),
-      .force_bit   (force_bit),
-      .read_data   (bank_data[b]),
-      .mismatch    (mismatch[b])
+    gibli_mbist_compare u_compare (
+      .check     (check_arrived[b]),
+      .code      (code_arrived[b]),
+      .forced    (force_arrived[b] && force_bank == 2'(b)),
+      .read_data (bank_data[b]),
+      .mismatch  (mismatch[b])
     );
 
     // Join the read bus. During a self-test it carries the word of the

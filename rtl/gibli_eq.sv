@@ -103,7 +103,9 @@ module gibli_eq
   logic [3:0]              test_fail_macro;
   logic [8:0]              test_fail_address;
   logic [4:0]              test_fail_bit;
-  logic [31:0]             test_fail_expected;
+  logic [3:0]              test_fail_code;
+  logic                    test_fail_flip;
+  logic [4:0]              test_fail_flip_bit;
   logic [31:0]             test_fail_read;
 
   gibli_axi_regs u_regs (
@@ -144,7 +146,9 @@ module gibli_eq
     .test_fail_macro    (test_fail_macro),
     .test_fail_address  (test_fail_address),
     .test_fail_bit      (test_fail_bit),
-    .test_fail_expected (test_fail_expected),
+    .test_fail_code     (test_fail_code),
+    .test_fail_flip     (test_fail_flip),
+    .test_fail_flip_bit (test_fail_flip_bit),
     .test_fail_read     (test_fail_read),
     .enable            (enable),
     .generation        (applied_generation),
@@ -164,15 +168,15 @@ module gibli_eq
   logic        bank_test_write;
   logic [8:0]  bank_test_address;
   logic [3:0]  bank_test_code;
-  logic        bank_test_force;
+  logic        cell_test_force;
+  logic        channel_test_force;
+  logic [1:0]  test_force_bank;
   logic        prior_test_read;
   logic        prior_test_write;
   logic [8:0]  prior_test_address;
   logic [3:0]  prior_test_code;
   logic [1:0]  prior_test_half;
   logic        prior_test_force;
-  logic [3:0]  compare_force_macro;
-  logic [4:0]  compare_force_bit;
   logic [3:0]  cell_test_fail;
   logic [3:0]  channel_test_fail;
   logic [1:0]  prior_test_fail;
@@ -195,15 +199,15 @@ module gibli_eq
     .bank_write          (bank_test_write),
     .bank_address        (bank_test_address),
     .bank_code           (bank_test_code),
-    .bank_force          (bank_test_force),
+    .cell_force          (cell_test_force),
+    .channel_force       (channel_test_force),
+    .force_bank          (test_force_bank),
     .prior_read          (prior_test_read),
     .prior_write         (prior_test_write),
     .prior_address       (prior_test_address),
     .prior_code          (prior_test_code),
     .prior_half          (prior_test_half),
     .prior_force         (prior_test_force),
-    .compare_force_macro (compare_force_macro),
-    .compare_force_bit   (compare_force_bit),
     .cell_fail           (cell_test_fail),
     .cell_word           (data_cell[31:0]),
     .channel_fail        (channel_test_fail),
@@ -218,7 +222,9 @@ module gibli_eq
     .fail_macro          (test_fail_macro),
     .fail_address        (test_fail_address),
     .fail_bit            (test_fail_bit),
-    .fail_expected       (test_fail_expected),
+    .fail_code           (test_fail_code),
+    .fail_flip           (test_fail_flip),
+    .fail_flip_bit       (test_fail_flip_bit),
     .fail_read           (test_fail_read)
   );
 
@@ -231,6 +237,8 @@ module gibli_eq
   logic [TAPS-1:0][15:0]   coef;
   logic                    load_start;
   logic                    load_done;
+  logic                    sequencer_read_valid;
+  logic [CARRIER_BITS-1:0] sequencer_read_carrier;
   logic                    store_read_valid;
   logic [CARRIER_BITS-1:0] store_read_carrier;
   logic                    data_valid;
@@ -278,8 +286,8 @@ module gibli_eq
     .coef                 (coef),
     .load_start           (load_start),
     .load_done            (load_done),
-    .store_read_valid     (store_read_valid),
-    .store_read_carrier   (store_read_carrier),
+    .store_read_valid     (sequencer_read_valid),
+    .store_read_carrier   (sequencer_read_carrier),
     .data_valid           (data_valid),
     .data_real            (data_real),
     .data_flags           (data_flags),
@@ -303,6 +311,10 @@ module gibli_eq
     .datapath_active      (datapath_active),
     .mapper_active        (mapper_active)
   );
+
+  // Self-test operations travel on the stores' read requests
+  assign store_read_valid = sequencer_read_valid || bank_test_valid;
+  assign store_read_carrier = test_active ? {2'b00, bank_test_address} : sequencer_read_carrier;
 
   // Clock gates, open during reset
   logic loader_busy;
@@ -357,9 +369,7 @@ module gibli_eq
   assign load_done = write_valid && write_last;
 
   // Cell and channel stores
-  gibli_bank_store #(
-    .MACRO_BASE (0)
-  ) u_cell_store (
+  gibli_bank_store u_cell_store (
     .clk           (clk),
     .reset         (core_reset),
     .test_mode     (test_mode),
@@ -370,19 +380,14 @@ module gibli_eq
     .read_carrier  (store_read_carrier),
     .read_data     (data_cell[31:0]),
     .test_active   (test_active),
-    .test_valid    (bank_test_valid),
     .test_write    (bank_test_write),
-    .test_address  (bank_test_address),
     .test_code     (bank_test_code),
-    .test_force    (bank_test_force),
-    .force_macro   (compare_force_macro),
-    .force_bit     (compare_force_bit),
+    .test_force    (cell_test_force),
+    .force_bank    (test_force_bank),
     .test_fail     (cell_test_fail)
   );
 
-  gibli_bank_store #(
-    .MACRO_BASE (4)
-  ) u_chan_store (
+  gibli_bank_store u_chan_store (
     .clk           (clk),
     .reset         (core_reset),
     .test_mode     (test_mode),
@@ -393,13 +398,10 @@ module gibli_eq
     .read_carrier  (store_read_carrier),
     .read_data     (data_cell[63:32]),
     .test_active   (test_active),
-    .test_valid    (bank_test_valid),
     .test_write    (bank_test_write),
-    .test_address  (bank_test_address),
     .test_code     (bank_test_code),
-    .test_force    (bank_test_force),
-    .force_macro   (compare_force_macro),
-    .force_bit     (compare_force_bit),
+    .test_force    (channel_test_force),
+    .force_bank    (test_force_bank),
     .test_fail     (channel_test_fail)
   );
 
@@ -433,8 +435,7 @@ module gibli_eq
     .test_code     (prior_test_code),
     .test_half     (prior_test_half),
     .test_force    (prior_test_force),
-    .force_macro   (compare_force_macro),
-    .force_bit     (compare_force_bit),
+    .force_bank    (test_force_bank[0]),
     .test_fail     (prior_test_fail),
     .test_word     (prior_test_word)
   );

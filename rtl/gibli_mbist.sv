@@ -24,7 +24,9 @@ module gibli_mbist
   output logic        bank_write,
   output logic [8:0]  bank_address,
   output logic [3:0]  bank_code,
-  output logic        bank_force,
+  output logic        cell_force,
+  output logic        channel_force,
+  output logic [1:0]  force_bank,
 
   // prior store operation, four cycles later
   output logic        prior_read,
@@ -33,10 +35,6 @@ module gibli_mbist
   output logic [3:0]  prior_code,
   output logic [1:0]  prior_half,
   output logic        prior_force,
-
-  // force setting taken at the start
-  output logic [3:0]  compare_force_macro,
-  output logic [4:0]  compare_force_bit,
 
   // results, seven cycles after the operation
   input  logic [3:0]  cell_fail,
@@ -55,7 +53,9 @@ module gibli_mbist
   output logic [3:0]  fail_macro,
   output logic [8:0]  fail_address,
   output logic [4:0]  fail_bit,
-  output logic [31:0] fail_expected,
+  output logic [3:0]  fail_code,
+  output logic        fail_flip,
+  output logic [4:0]  fail_flip_bit,
   output logic [31:0] fail_read
 );
 
@@ -110,6 +110,8 @@ module gibli_mbist
   logic [1:0] step;
   logic       force_on;
   logic [8:0] force_word;
+  logic [4:0] force_index;
+  logic [3:0] force_target;
   logic       last_step;
   logic       last_index;
 
@@ -161,15 +163,17 @@ module gibli_mbist
     if (reset) begin
       force_on <= 1'b0;
       force_word <= '0;
-      compare_force_bit <= '0;
-      compare_force_macro <= '0;
+      force_index <= '0;
+      force_target <= '0;
     end else if (accept) begin
       force_on <= force_enable;
       force_word <= force_address;
-      compare_force_bit <= force_bit;
-      compare_force_macro <= force_macro;
+      force_index <= force_bit;
+      force_target <= force_macro;
     end
   end
+
+  assign force_bank = force_target[1:0];
 
   // Decode the operation of this cycle
   control_t control;
@@ -217,7 +221,8 @@ module gibli_mbist
   assign bank_write = operation_write;
   assign bank_address = operand.address;
   assign bank_code = operand.code;
-  assign bank_force = operand.force_read;
+  assign cell_force = operand.force_read && force_target < 4'd4;
+  assign channel_force = operand.force_read && force_target[3:2] == 2'd1;
 
   // Follow each operation to its results
   control_t stage_control [1:MBIST_LATENCY];
@@ -248,7 +253,7 @@ module gibli_mbist
   assign prior_address = stage_operand[PRIOR_TEST_DELAY].address;
   assign prior_code = stage_operand[PRIOR_TEST_DELAY].code;
   assign prior_half = stage_operand[PRIOR_TEST_DELAY].half;
-  assign prior_force = stage_operand[PRIOR_TEST_DELAY].force_read;
+  assign prior_force = stage_operand[PRIOR_TEST_DELAY].force_read && force_target[3:1] == 3'd4;
 
   // Own the macros until the last result is in
   logic in_flight;
@@ -310,6 +315,7 @@ module gibli_mbist
   logic [MACROS-1:0] failing;
   logic [3:0]        first_macro;
   logic [31:0]       first_word;
+  logic              first_flip;
   logic [31:0]       first_expected;
   logic [31:0]       difference;
   logic [4:0]        first_bit;
@@ -335,10 +341,13 @@ module gibli_mbist
     end
   end
 
+  // Invert the forced bit in the expected word of the forced macro
+  assign first_flip = stage_operand[MBIST_LATENCY].force_read && force_target == first_macro;
+
   always_comb begin
     first_expected = mbist_pattern(stage_operand[MBIST_LATENCY].code);
-    if (stage_operand[MBIST_LATENCY].force_read && compare_force_macro == first_macro) begin
-      first_expected[compare_force_bit] = !first_expected[compare_force_bit];
+    if (first_flip) begin
+      first_expected[force_index] = !first_expected[force_index];
     end
   end
 
@@ -361,7 +370,9 @@ module gibli_mbist
       fail_macro <= '0;
       fail_address <= '0;
       fail_bit <= '0;
-      fail_expected <= '0;
+      fail_code <= '0;
+      fail_flip <= 1'b0;
+      fail_flip_bit <= '0;
       fail_read <= '0;
     end else begin
       fail_map <= fail_map | failing;
@@ -370,7 +381,9 @@ module gibli_mbist
         fail_macro <= first_macro;
         fail_address <= stage_operand[MBIST_LATENCY].address;
         fail_bit <= first_bit;
-        fail_expected <= first_expected;
+        fail_code <= stage_operand[MBIST_LATENCY].code;
+        fail_flip <= first_flip;
+        fail_flip_bit <= force_index;
         fail_read <= first_word;
       end
     end

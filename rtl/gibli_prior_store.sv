@@ -25,8 +25,7 @@ module gibli_prior_store
   input  logic [3:0]              test_code,
   input  logic [1:0]              test_half,
   input  logic                    test_force,
-  input  logic [3:0]              force_macro,
-  input  logic [4:0]              force_bit,
+  input  logic                    force_bank,
   output logic [1:0]              test_fail,
   output logic [31:0]             test_word
 );
@@ -146,16 +145,12 @@ module gibli_prior_store
     );
 
     // Compare a self-test read beside the macro
-    gibli_mbist_compare #(
-      .MACRO (8 + b)
-    ) u_compare (
-      .check       (check_arrived),
-      .code        (code_arrived),
-      .force_read  (force_arrived),
-      .force_macro (force_macro),
-      .force_bit   (force_bit),
-      .read_data   (sram_data[b]),
-      .mismatch    (mismatch[b])
+    gibli_mbist_compare u_compare (
+      .check     (check_arrived),
+      .code      (code_arrived),
+      .forced    (force_arrived && force_bank == 1'(b)),
+      .read_data (sram_data[b]),
+      .mismatch  (mismatch[b])
     );
   end
 

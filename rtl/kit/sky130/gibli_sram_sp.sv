@@ -11,6 +11,8 @@ module gibli_sram_sp (
 );
 
   logic [31:0] macro_data;
+  logic [31:0] input_fold;
+  logic [7:0]  input_shadow;
   logic [31:0] shadow_data;
   logic        read_pending;
 
@@ -29,8 +31,18 @@ module gibli_sram_sp (
     .dout1  ()
   );
 
-  // Fold the macro inputs into one word for the scan test
-  assign shadow_data = write_data ^ {21'd0, write, select, address};
+  // Fold the macro inputs into one byte for the scan test. The byte is
+  // kept beside the input pins, so that only eight wires reach the read
+  // flip-flops.
+  assign input_fold = write_data ^ {21'd0, write, select, address};
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      input_shadow <= input_fold[7:0] ^ input_fold[15:8] ^ input_fold[23:16] ^ input_fold[31:24];
+    end
+  end
+
+  assign shadow_data = {24'd0, input_shadow};
 
   // Capture only after a read. The macro drives dout0 after the falling
   // edge and leaves it undefined shortly after every rising edge. In test
