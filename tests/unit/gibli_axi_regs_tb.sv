@@ -96,7 +96,9 @@ module gibli_axi_regs_tb;
   logic [3:0]              test_fail_macro = '0;
   logic [8:0]              test_fail_address = '0;
   logic [4:0]              test_fail_bit = '0;
-  logic [31:0]             test_fail_expected = '0;
+  logic [3:0]              test_fail_code = '0;
+  logic                    test_fail_flip = 1'b0;
+  logic [4:0]              test_fail_flip_bit = '0;
   logic [31:0]             test_fail_read = '0;
   logic                    test_start;
   logic                    test_force;
@@ -219,7 +221,9 @@ module gibli_axi_regs_tb;
       test_fail_macro <= '0;
       test_fail_address <= '0;
       test_fail_bit <= '0;
-      test_fail_expected <= '0;
+      test_fail_code <= '0;
+      test_fail_flip <= 1'b0;
+      test_fail_flip_bit <= '0;
       test_fail_read <= '0;
     end else if (start_seen == 2'b01 && answer_mode == 2) begin
       test_refused <= 1'b1;
@@ -264,7 +268,9 @@ module gibli_axi_regs_tb;
     .test_fail_macro    (test_fail_macro),
     .test_fail_address  (test_fail_address),
     .test_fail_bit      (test_fail_bit),
-    .test_fail_expected (test_fail_expected),
+    .test_fail_code     (test_fail_code),
+    .test_fail_flip     (test_fail_flip),
+    .test_fail_flip_bit (test_fail_flip_bit),
     .test_fail_read     (test_fail_read),
     .enable             (enable),
     .generation         (generation),
@@ -1228,8 +1234,29 @@ module gibli_axi_regs_tb;
     test_fail_macro = macro;
     test_fail_address = address;
     test_fail_bit = bit_index;
-    test_fail_expected = expected;
+    encode_expected(expected);
     test_fail_read = read_word;
+  endtask
+
+  // The core reports the expected word as a background code and at most one
+  // forced bit, so find the code and the bit that give this word
+  task automatic encode_expected(input logic [31:0] expected);
+    for (int code = 0; code < 16; code++) begin
+      logic [31:0] difference;
+      difference = expected ^ mbist_pattern(4'(code));
+      if (difference == '0 || $onehot(difference)) begin
+        test_fail_code = 4'(code);
+        test_fail_flip = difference != '0;
+        test_fail_flip_bit = '0;
+        for (int j = 0; j < 32; j++) begin
+          if (difference[j]) begin
+            test_fail_flip_bit = 5'(j);
+          end
+        end
+        return;
+      end
+    end
+    $error("regs bench: expected word %h is no background with one forced bit", expected);
   endtask
 
   function automatic logic [31:0] mbist_status_word(input logic busy, input logic done, input logic refused,
