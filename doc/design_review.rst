@@ -504,8 +504,10 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        ``dout1`` needs about 94 nets of 500 um around the macro, where the
        north margin already carries 107 nets.
      - moderate
-     - The port-0 inputs fold into one byte in eight flip-flops beside the
-       write pins, and only that byte crosses to the read flip-flops.
+     - The port-0 inputs of every macro fold into one byte in eight
+       flip-flops beside the input pins, and only that byte reaches the read
+       flip-flops. The first layout, with the single-port macros folded
+       straight into their read flip-flops, added about 100 mm of wire.
      - layout 3.0 (``runs/layout-23.rst``), global route overflow
    * - R7-6
      - Forcing the read flip-flops' enable high in test mode leaves about
@@ -521,8 +523,12 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        Applied in the controller, it would leave the bank's compare and the
        read bus priority unproved.
      - minor
-     - A force flag travels with each request, and each compare inverts the
-       bit for its own macro number, from the copy taken at the start.
+     - A force flag travels with each request to the chosen store, and the
+       compare of the chosen bank reports a mismatch for it, so the failure
+       vector, the read bus priority, the map and the report are proved. The
+       32-bit compare itself is not; the unit bench's injected faults cover
+       it. A flipped bit at every compare cost a 5-bit index sent to all ten,
+       which the first layout could not route.
      - forced cases of the testbench and of the unit bench
    * - R7-8
      - The plan said that every macro takes each operation in the same

@@ -365,10 +365,14 @@ Later failures change only the map.
 
 The diagnostic setting ``MBIST_CTRL.FORCE`` inverts bit ``MBIST_FORCE.BIT`` of
 the expected word at every read of address ``MBIST_FORCE.ADDRESS`` on macro
-``MBIST_FORCE.MACRO``. The controller marks each read of that address with
-a force flag, which travels with the request like the code, and the
-compare beside the chosen macro inverts the bit, using the macro number and
-the bit index that the controller copied at the start. A fault-free macro then fails at its first read of that
+``MBIST_FORCE.MACRO``. The controller marks each read of that address on
+the chosen store with a force flag, which travels with the request like the
+code, and the compare beside the chosen bank reports a mismatch for it.
+The controller then inverts the bit in the expected word that it reports,
+so the lowest differing bit is BIT. FORCE proves the path from each
+compare's output through the failure vector, the read bus priority, the
+map and the report. It does not exercise the 32-bit compare itself, which
+the unit bench's injected faults cover. A fault-free macro then fails at its first read of that
 address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 << BIT and
 ``MBIST_READ`` = 0. This proves the compare, the map and the report in the
 field, and it is how the testbench sees a failure, since it may not reach
@@ -442,10 +446,11 @@ each store at the same place as the function does. The stores and the
 controller run on the ungated ``clk``, so no clock gate has to open for a
 test.
 
-* Cell and channel store. A test request enters the request bus at its west
-  entry, in the multiplexers that already choose between the loader and the
-  sequencer, and travels east through the register stage of each column as
-  a functional request does. A test request carries a broadcast flag, so it
+* Cell and channel store. A test operation is sent as a read request of the
+  sequencer, on the same nets, with its write flag, code and force flag
+  beside it. It enters the request bus at the west entry, where a write
+  takes the pattern of its code as data, and travels east through the
+  register stage of each column as a functional request does. A test request carries a broadcast flag, so it
   selects the bank of every column it passes instead of stopping at one, and
   bank b takes it b cycles after bank 0. The macro pins are driven by the
   same request flip-flops as before, so no multiplexer stands between them.
@@ -470,28 +475,29 @@ test.
 The only test logic on a path into a macro pin is therefore the
 multiplexers of the prior store, whose cost is measured in layout 3.0
 (runs/layout-23.rst). Every other test net ends on a flip-flop, and the
-compares add a 32-bit XOR and OR beside each bank on the path from the read
-flip-flops to the read bus stage, which has most of a cycle.
+compares add a 32-bit compare beside each bank on the path from the read
+flip-flops to the failure vector's stage, which has most of a cycle. The
+status and the first failure reach the register block as levels, the
+expected word as its 4-bit code and forced bit, and the register block
+forms the 32-bit word for ``MBIST_EXPECTED``.
 
 SRAM shadow
 ~~~~~~~~~~~
 
-With ``test_mode`` = 1 each wrapper's read flip-flops take, in every cycle
-in which they do not take a read, the macro's inputs folded into one word:
-the write data, with the addresses, selects, write enable and mask added
-bitwise (XOR). The fold enters through the flip-flops' hold path, so the
-path from the macro output is the same multiplexer as before, and the
-flip-flops' enable stays under scan control. The macro's inputs are then
-observed by the scan chains through the read flip-flops, and a single
-stuck fault on any input changes the folded word.
-
-A prior macro's port-0 pins face east and its read flip-flops stand at
-``dout1`` on the west face, so its port-0 inputs are folded into one byte in
-eight flip-flops beside the write pins, loaded only in test mode, and only
-that byte crosses the macro to the read flip-flops, with the port-1 inputs.
-The taps add one load to each macro input net and no cell in series, and
-with ``test_mode`` = 0 by case analysis in the ``func`` mode the function
-is unchanged.
+With ``test_mode`` = 1 each wrapper folds the macro's port-0 inputs (the
+write data, with the address, select, write enable and mask added bitwise)
+into one byte, in eight flip-flops beside the input pins that load only in
+test mode. In every cycle in which the read flip-flops do not take a read,
+they take that byte, and on a prior macro also the port-1 address and
+select. The fold enters through the read flip-flops' hold path, so the path
+from the macro output is the same multiplexer as before, and their enable
+stays under scan control. A single stuck fault on any macro input changes
+the byte, which the chains observe. Only the byte crosses from the input
+pins to the read flip-flops, which matters on a prior macro, whose port-0
+pins face east and whose read flip-flops stand at ``dout1`` on the west
+face. The taps add one load to each macro input net and no cell in series,
+and with ``test_mode`` = 0 by case analysis in the ``func`` mode the
+function is unchanged.
 
 Clocks, resets and modes
 ------------------------
