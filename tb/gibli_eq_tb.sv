@@ -16,6 +16,12 @@ module gibli_eq_tb;
   localparam logic [7:0] REG_CONFIG = 8'h10;
   localparam logic [7:0] REG_COEF_M1 = 8'h20;
   localparam logic [7:0] REG_PARAMS = 8'h3C;
+  localparam logic [7:0] REG_MBIST_CTRL = 8'h40;
+  localparam logic [7:0] REG_MBIST_FORCE = 8'h44;
+  localparam logic [7:0] REG_MBIST_STATUS = 8'h48;
+  localparam logic [7:0] REG_MBIST_FAIL = 8'h4C;
+  localparam logic [7:0] REG_MBIST_EXPECTED = 8'h50;
+  localparam logic [7:0] REG_MBIST_READ = 8'h54;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -23,7 +29,15 @@ module gibli_eq_tb;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
   localparam logic [31:0] CONFIG_FIELDS = 32'h0003_37FF;
   localparam logic [31:0] PARAMS_VALUE = {16'd0, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
-  localparam logic [31:0] PARAMS_RELEASE = {8'd0, 8'd1, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
+  localparam logic [31:0] PARAMS_RELEASE = {8'd0, 8'd2, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
+  localparam logic [31:0] MBIST_FORCE_FIELDS = 32'h0003_FFFF;
+
+  // memory self-test length and the macro operations of one whole test
+  localparam longint MBIST_CYCLES = 32768;
+  localparam longint MBIST_DONE_LIMIT = 32800;
+  localparam longint MBIST_PORT0_READS = 8 * 6 * 5 * 512;
+  localparam longint MBIST_PORT0_WRITES = 8 * 6 * 5 * 512 + 2 * (6 * 5 * 512 + 2 * 512);
+  localparam longint MBIST_PORT1_READS = 2 * (6 * 5 * 512 + 2 * 512);
 
   // Wait four axi_clk cycles after a core event, because status fields lag by up to three.
   localparam int LAG_CYCLES = 8;
@@ -267,6 +281,20 @@ module gibli_eq_tb;
   longint pass_cycles = 0;
   longint loop_latency = 0;
 
+  // self-test state: the macros may be selected from the START write until DONE is read
+  typedef struct {
+    bit forced;
+    int macro;
+    int bit_number;
+    int address;
+  } self_test_setting_t;
+
+  bit self_test_owns = 0;
+  longint quiet_from = -1;
+  longint quiet_until = -1;
+  longint selects_at_start[3];
+  longint tested_rise_offset = -1;
+
   // failure report
   function automatic void fail(string reason);
     failures++;
@@ -315,6 +343,9 @@ module gibli_eq_tb;
       core_disturbed = !rst_n || core_high_edges <= 2;
       if (core_quiet && (cell_ready || prior_ready || eq_valid))
         fail($sformatf("core port active in reset: cell_ready %0b prior_ready %0b eq_valid %0b",
+                       cell_ready, prior_ready, eq_valid));
+      if (cycle >= quiet_from && cycle <= quiet_until && (cell_ready || prior_ready || eq_valid))
+        fail($sformatf("core port active during the self-test: cell_ready %0b prior_ready %0b eq_valid %0b",
                        cell_ready, prior_ready, eq_valid));
 
       // take cell beats
@@ -457,8 +488,8 @@ module gibli_eq_tb;
       if (axi_edge)
         axi_monitor();
 
-      // Mark the stores idle between symbols and after a core reset
-      stores_idle <= loaded_symbol < 0 || symbols[loaded_symbol].done();
+      // Mark the stores idle between symbols and after a core reset, unless a self-test owns them
+      stores_idle <= !self_test_owns && (loaded_symbol < 0 || symbols[loaded_symbol].done());
     end
   end
 
@@ -1520,10 +1551,10 @@ module gibli_eq_tb;
   endtask
 
   task automatic check_register_defaults(string what);
-    logic [7:0] addresses[10] = '{REG_CTRL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_CONFIG, 8'h20, 8'h24, 8'h28, 8'h2C,
-                                  8'h30, 8'h34};
-    logic [31:0] masks[10] = '{32'h3, 32'h1, 32'h1, CONFIG_FIELDS, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
-                               32'hFFFF};
+    logic [7:0] addresses[12] = '{REG_CTRL, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_CONFIG, 8'h20, 8'h24, 8'h28, 8'h2C,
+                                  8'h30, 8'h34, REG_MBIST_CTRL, REG_MBIST_FORCE};
+    logic [31:0] masks[12] = '{32'h3, 32'h1, 32'h7, CONFIG_FIELDS, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
+                               32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
     foreach (addresses[i])
       check_reg(addresses[i], masks[i], addresses[i] == REG_CONFIG ? CONFIG_RESET : 32'h0, what);
     check_reg(REG_PARAMS, 32'h0000_FF03, PARAMS_VALUE, what);
@@ -1808,7 +1839,7 @@ module gibli_eq_tb;
     logic [31:0] expected;
     logic [1:0] response;
     longint taken;
-    logic [7:0] unmapped[8] = '{8'h14, 8'h18, 8'h1C, 8'h38, 8'h40, 8'h44, 8'h80, 8'hFC};
+    logic [7:0] unmapped[8] = '{8'h14, 8'h18, 8'h1C, 8'h38, 8'h58, 8'h5C, 8'h80, 8'hFC};
     logic [1:0] write_response;
     longint write_taken;
 
@@ -1913,6 +1944,7 @@ module gibli_eq_tb;
     check_same_cycle(coef_address(-1), 32'h0000_C3A5, 32'hFFFF);
     check_same_cycle(REG_IRQ_ENABLE, 32'h1, 32'h1);
     check_same_cycle(REG_IRQ_ENABLE, 32'h0, 32'h1);
+    check_self_test_registers();
   endtask
 
   // Sweep a DONE clear with a read of IRQ_STATUS across the DONE event.
@@ -2272,11 +2304,11 @@ module gibli_eq_tb;
     reg_write(REG_IRQ_ENABLE, 32'h2);
     check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h2, "IRQ_ENABLE with LOADED alone");
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE after a write of ones");
+    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, "IRQ_ENABLE after a write of ones");
     reg_write(REG_IRQ_ENABLE, 32'h0, 4'h0);
-    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE after an empty strobe");
+    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, "IRQ_ENABLE after an empty strobe");
     reg_write(REG_IRQ_ENABLE, 32'h0, 4'hE);
-    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "IRQ_ENABLE after a strobe without byte 0");
+    check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, "IRQ_ENABLE after a strobe without byte 0");
     reg_write(REG_IRQ_ENABLE, 32'h1);
     check_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE with DONE alone");
     check_same_cycle(REG_IRQ_ENABLE, 32'h2, 32'h3);
@@ -2787,6 +2819,666 @@ module gibli_eq_tb;
     test_loaded_resets();
   endtask
 
+  // memory self-test
+  function automatic self_test_setting_t self_test_setting(bit forced, int macro, int bit_number, int address);
+    self_test_setting_t setting;
+    setting.forced = forced;
+    setting.macro = macro;
+    setting.bit_number = bit_number;
+    setting.address = address;
+    return setting;
+  endfunction
+
+  function automatic logic [31:0] force_word(self_test_setting_t setting);
+    return {14'd0, 4'(setting.macro), 5'(setting.bit_number), 9'(setting.address)};
+  endfunction
+
+  // A forced macro above 9 is no macro, so nothing fails.
+  function automatic bit self_test_fails(self_test_setting_t setting);
+    return setting.forced && setting.macro <= 9;
+  endfunction
+
+  function automatic logic [31:0] self_test_status(self_test_setting_t setting, bit busy, bit done, bit refused,
+                                                   bit failed);
+    logic [31:0] status;
+    status = '0;
+    status[0] = busy;
+    status[1] = done;
+    status[2] = done && !self_test_fails(setting);
+    status[3] = refused;
+    if (failed && self_test_fails(setting))
+      status[16 + setting.macro] = 1'b1;
+    return status;
+  endfunction
+
+  function automatic logic [31:0] self_test_report(self_test_setting_t setting);
+    if (!self_test_fails(setting))
+      return 32'h0;
+    return {1'b1, 13'd0, 4'(setting.macro), 5'(setting.bit_number), 9'(setting.address)};
+  endfunction
+
+  function automatic logic [31:0] self_test_expected(self_test_setting_t setting);
+    return self_test_fails(setting) ? 32'h1 << setting.bit_number : 32'h0;
+  endfunction
+
+  task automatic write_force_setting(self_test_setting_t setting);
+    reg_write(REG_MBIST_FORCE, force_word(setting));
+    reg_write(REG_MBIST_CTRL, {30'd0, setting.forced, 1'b0});
+  endtask
+
+  // Start a test that must be taken, and expect the core ports quiet for its length.
+  task automatic start_self_test(self_test_setting_t setting, output longint taken);
+    logic [1:0] response;
+    write_force_setting(setting);
+    selects_at_start = '{port0_reads, port0_writes, port1_reads};
+    self_test_owns = 1;
+    quiet_from = cycle;
+    quiet_until = cycle + 40 + MBIST_CYCLES;
+    axi_write(REG_MBIST_CTRL, {30'd0, setting.forced, 1'b1}, 4'hF, response, taken);
+    if (response !== RESP_OKAY)
+      fail($sformatf("START write answered %0b", response));
+    quiet_until = taken + MBIST_CYCLES;
+    $display("self-test started at cycle %0d: FORCE %0b, macro %0d, bit %0d, address %0d", taken, setting.forced,
+             setting.macro, setting.bit_number, setting.address);
+  endtask
+
+  // Expect everything cleared and BUSY set once a START is taken.
+  task automatic check_test_taken(self_test_setting_t setting, longint taken);
+    step_to(taken + 40);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h1, "MBIST_STATUS after START was taken");
+    check_reg(REG_MBIST_FAIL, 32'hFFFF_FFFF, 32'h0, "MBIST_FAIL after START was taken");
+    check_reg(REG_MBIST_EXPECTED, 32'hFFFF_FFFF, 32'h0, "MBIST_EXPECTED after START was taken");
+    check_reg(REG_MBIST_READ, 32'hFFFF_FFFF, 32'h0, "MBIST_READ after START was taken");
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, {30'd0, setting.forced, 1'b0}, "MBIST_CTRL while a test runs");
+    check_reg(REG_STATUS, 32'h7, 32'h0, "STATUS while a test runs");
+    check_reg(REG_IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS.TESTED while a test runs");
+  endtask
+
+  // The first read of the forced address comes in M1 of background 0, at operation 512 + 2a.
+  task automatic check_failure_in_flight(self_test_setting_t setting, longint taken, bit refused);
+    longint at;
+    at = taken + 512 + 2 * setting.address + 60;
+    if (cycle < at)
+      step_to(at);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, self_test_status(setting, 1, 0, refused, 1),
+              "MBIST_STATUS after the first read of the forced address");
+    check_reg(REG_MBIST_FAIL, 32'hFFFF_FFFF, self_test_report(setting), "MBIST_FAIL while the test runs");
+    check_reg(REG_MBIST_EXPECTED, 32'hFFFF_FFFF, self_test_expected(setting), "MBIST_EXPECTED while the test runs");
+    check_reg(REG_MBIST_READ, 32'hFFFF_FFFF, 32'h0, "MBIST_READ while the test runs");
+  endtask
+
+  // Read MBIST_STATUS now and then while the test runs, then back to back until DONE reads 1.
+  task automatic wait_self_test(self_test_setting_t setting, longint taken, bit refused, output longint done_read);
+    logic [31:0] status;
+    logic [31:0] running;
+    logic [1:0] response;
+    longint read_taken;
+    running = self_test_status(setting, 1, 0, refused, 1);
+    for (longint at = taken + 4096; at < taken + MBIST_CYCLES - 200; at += 4096) begin
+      if (at <= cycle)
+        continue;
+      step_to(at);
+      reg_read(REG_MBIST_STATUS, status);
+      if (status !== running)
+        fail($sformatf("MBIST_STATUS %08h %0d cycles into the test, expected %08h", status, cycle - taken, running));
+    end
+    if (cycle < taken + MBIST_CYCLES - 60)
+      step_to(taken + MBIST_CYCLES - 60);
+    done_read = -1;
+    while (done_read < 0 && cycle < taken + MBIST_DONE_LIMIT + 100) begin
+      axi_read(REG_MBIST_STATUS, status, response, read_taken);
+      if (response !== RESP_OKAY)
+        fail($sformatf("MBIST_STATUS read answered %0b", response));
+      if (status[1] === 1'b1)
+        done_read = read_taken;
+    end
+    if (done_read < 0) begin
+      fail($sformatf("MBIST_STATUS.DONE still 0 %0d cycles after START (MBIST_STATUS %08h)", cycle - taken, status));
+      return;
+    end
+    self_test_owns = 0;
+    if (done_read - taken <= MBIST_CYCLES || done_read - taken > MBIST_DONE_LIMIT)
+      fail($sformatf("MBIST_STATUS.DONE first read 1 %0d cycles after the START write", done_read - taken));
+    $display("self-test DONE first read %0d cycles after the START write", done_read - taken);
+  endtask
+
+  // Count the macro operations of a whole test, with no symbol in flight. The
+  // kit models of other macros count nothing, so their runs skip the count.
+  task automatic check_test_operations();
+    longint counts[3];
+    longint expected[3];
+    if (!selects_counted)
+      return;
+    counts = '{port0_reads - selects_at_start[0], port0_writes - selects_at_start[1],
+               port1_reads - selects_at_start[2]};
+    expected = '{MBIST_PORT0_READS, MBIST_PORT0_WRITES, MBIST_PORT1_READS};
+    if (counts != expected)
+      fail($sformatf("self-test selected port 0 for %0d reads and %0d writes and port 1 for %0d reads, expected %0d, %0d and %0d",
+                     counts[0], counts[1], counts[2], expected[0], expected[1], expected[2]));
+  endtask
+
+  // Check the report of a finished test, and that the four status registers ignore writes.
+  task automatic check_test_result(self_test_setting_t setting, bit refused, string what);
+    logic [7:0] addresses[4] = '{REG_MBIST_STATUS, REG_MBIST_FAIL, REG_MBIST_EXPECTED, REG_MBIST_READ};
+    logic [31:0] values[4];
+    values[0] = self_test_status(setting, 0, 1, refused, 1);
+    values[1] = self_test_report(setting);
+    values[2] = self_test_expected(setting);
+    values[3] = 32'h0;
+    foreach (addresses[i])
+      check_reg(addresses[i], 32'hFFFF_FFFF, values[i], what);
+    foreach (addresses[i]) begin
+      reg_write(addresses[i], 32'hFFFF_FFFF);
+      reg_write(addresses[i], 32'h0);
+    end
+    foreach (addresses[i])
+      check_reg(addresses[i], 32'hFFFF_FFFF, values[i], {what, ", after writes"});
+  endtask
+
+  // Expect every self-test field at 0, as after a core reset.
+  task automatic check_test_cleared(string what);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h0, what);
+    check_reg(REG_MBIST_FAIL, 32'hFFFF_FFFF, 32'h0, what);
+    check_reg(REG_MBIST_EXPECTED, 32'hFFFF_FFFF, 32'h0, what);
+    check_reg(REG_MBIST_READ, 32'hFFFF_FFFF, 32'h0, what);
+  endtask
+
+  // Expect TESTED pending alone, with irq raised by it after the test ended, then clear it.
+  task automatic check_tested(longint taken, longint done_read);
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, "IRQ_STATUS after the self-test");
+    if (irq !== 1'b1)
+      fail("irq low with TESTED pending and enabled");
+    if (irq_rise_cycle <= taken + MBIST_CYCLES || irq_rise_cycle > done_read + 6)
+      fail($sformatf("irq rose %0d cycles after the START write, DONE first read %0d cycles after it",
+                     irq_rise_cycle - taken, done_read - taken));
+    tested_rise_offset = irq_rise_cycle - taken;
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after TESTED was cleared");
+    if (irq !== 1'b0)
+      fail("irq high after TESTED was cleared");
+  endtask
+
+  // Write START where it must be refused, and expect REFUSED alone to change.
+  task automatic refuse_start(logic [31:0] previous, string where, output longint taken);
+    logic [1:0] response;
+    axi_write(REG_MBIST_CTRL, 32'h1, 4'hF, response, taken);
+    if (response !== RESP_OKAY)
+      fail($sformatf("START write answered %0b", response));
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, previous | 32'h8, {"MBIST_STATUS after START ", where});
+  endtask
+
+  // Run one symbol of several banks, which must match the model.
+  task automatic run_symbol_after(string what, int passes_low = 2);
+    symbol_settings_t settings;
+    symbol_record symbol;
+    settings = random_settings(600, 1705, passes_low, 4);
+    write_settings(settings);
+    apply_settings();
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    run_single(symbol);
+    print_symbol(symbol);
+    $display("symbol %0d matched the model %s", symbol.id, what);
+    step(LAG_CYCLES);
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h3, {"IRQ_STATUS after the symbol ", what});
+    reg_write(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  // whole test with one setting, TESTED raising irq, then a symbol
+  task automatic run_self_test_case(self_test_setting_t setting);
+    longint taken;
+    longint done_read;
+    $display("whole self-test, FORCE %0b on macro %0d", setting.forced, setting.macro);
+    watchdog_limit = cycle + 60000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_rise_cycle = -1;
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    check_failure_in_flight(setting, taken, 0);
+    wait_self_test(setting, taken, 0, done_read);
+    check_test_operations();
+    step(LAG_CYCLES);
+    check_test_result(setting, 0, "after the self-test");
+    check_tested(taken, done_read);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    run_symbol_after(self_test_fails(setting) ? "after a failed self-test" : "after a passed self-test");
+  endtask
+
+  // fault-free test, its length, and TESTED against each enable
+  task automatic test_self_test_pass();
+    self_test_setting_t setting;
+    longint taken;
+    longint done_read;
+    $display("whole self-test without FORCE");
+    watchdog_limit = cycle + 60000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+
+    // name a macro in MBIST_FORCE, which FORCE at 0 leaves unused
+    setting = self_test_setting(0, 2, 3, 5);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    irq_rise_cycle = -1;
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    check_failure_in_flight(setting, taken, 0);
+    wait_self_test(setting, taken, 0, done_read);
+    check_test_operations();
+    $display("FIGURE mbist_cycles %0d", done_read - taken);
+    step(LAG_CYCLES);
+    check_test_result(setting, 0, "after the self-test without FORCE");
+    check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, force_word(setting), "MBIST_FORCE after the self-test");
+
+    // check TESTED against each enable and each clear
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, "IRQ_STATUS after the self-test");
+    if (irq_rise_cycle >= 0 || irq !== 1'b0)
+      fail("irq raised by TESTED with only DONE and LOADED enabled");
+    for (int enable = 0; enable < 8; enable++) begin
+      reg_write(REG_IRQ_ENABLE, 32'(enable));
+      if (irq !== enable[2])
+        fail($sformatf("irq is %0b with TESTED pending and IRQ_ENABLE %0d", irq, enable));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_write(REG_IRQ_STATUS, 32'h4, 4'h0);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFB);
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, "IRQ_STATUS after writes that leave TESTED");
+    if (irq !== 1'b1)
+      fail("irq low with TESTED pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after TESTED was cleared");
+    if (irq !== 1'b0)
+      fail("irq high after TESTED was cleared");
+
+    // run a full symbol, which sets DONE and LOADED but not TESTED
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    run_symbol_after("after a passed self-test", 4);
+  endtask
+
+  // core reset in a forced test, with REFUSED set
+  task automatic test_self_test_core_reset();
+    self_test_setting_t setting;
+    longint taken;
+    $display("core reset in the middle of a forced self-test");
+    watchdog_limit = cycle + 80000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+    setting = self_test_setting(1, 6, 16, 448);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_rise_cycle = -1;
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    check_failure_in_flight(setting, taken, 0);
+    reg_write(REG_MBIST_CTRL, 32'h3);
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, self_test_status(setting, 1, 0, 1, 1),
+              "MBIST_STATUS after a second START");
+    step_to(taken + 12000);
+    core_reset();
+    self_test_owns = 0;
+    quiet_until = cycle;
+    step(LAG_CYCLES);
+    check_test_cleared("self-test fields after a core reset in the test");
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h2, "MBIST_CTRL after a core reset");
+    check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, force_word(setting), "MBIST_FORCE after a core reset");
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after a core reset in the test");
+
+    // run a symbol, then look again once the test would have ended
+    run_symbol_after("after a core reset in a self-test");
+    if (cycle < taken + MBIST_DONE_LIMIT + 100)
+      step_to(taken + MBIST_DONE_LIMIT + 100);
+    check_test_cleared("self-test fields after the aborted test's end");
+    check_reg(REG_IRQ_STATUS, 32'h4, 32'h0, "TESTED after the aborted test's end");
+    if (irq_rise_cycle >= 0)
+      fail($sformatf("irq rose at cycle %0d after a core reset in the self-test", irq_rise_cycle));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_MBIST_CTRL, 32'h0);
+  endtask
+
+  // register reset in a forced test, and across the end of a test
+  task automatic test_self_test_axi_reset();
+    self_test_setting_t setting;
+    longint taken;
+    longint done_read;
+    logic [31:0] status;
+    $display("register reset in the middle of a forced self-test");
+    watchdog_limit = cycle + 120000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+    setting = self_test_setting(1, 3, 30, 1);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    check_failure_in_flight(setting, taken, 0);
+    step_to(taken + 10000);
+    axi_reset();
+    enable_bit = 0;
+    step(LAG_CYCLES);
+    check_register_defaults("registers after a register reset in the self-test");
+    check_failure_in_flight(setting, taken, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_rise_cycle = -1;
+    wait_self_test(setting, taken, 0, done_read);
+    check_test_operations();
+    step(LAG_CYCLES);
+    check_test_result(setting, 0, "after a register reset in the self-test");
+    check_tested(taken, done_read);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    run_symbol_after("after a failed self-test that outlived a register reset");
+
+    // DONE rises while the register domain is in reset, so TESTED stays 0
+    $display("register reset across the end of a self-test");
+    setting = self_test_setting(0, 0, 0, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_rise_cycle = -1;
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    step_to(taken + MBIST_CYCLES - 168);
+    axi_rst_n = 0;
+    step_to(taken + MBIST_DONE_LIMIT + 160);
+    axi_rst_n = 1;
+    step(LAG_CYCLES);
+    reg_read(REG_MBIST_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %08h after the register reset that spanned the test's end", status));
+    self_test_owns = 0;
+    check_test_operations();
+    check_test_result(setting, 0, "after a self-test that ended in a register reset");
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after a self-test that ended in a register reset");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    if (irq !== 1'b0 || irq_rise_cycle >= 0)
+      fail("irq raised for a self-test that ended in a register reset");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    run_symbol_after("after a self-test that ended in a register reset");
+  endtask
+
+  // START refused in each state of a symbol, then while a test runs
+  task automatic test_self_test_refusals();
+    symbol_settings_t settings;
+    symbol_record symbol;
+    self_test_setting_t first;
+    self_test_setting_t second;
+    longint taken;
+    longint done_read;
+    watchdog_limit = cycle + 160000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    check_test_cleared("self-test fields before any START");
+
+    // refuse START in a load, with the core's ENABLE back at 0
+    $display("START refused in a load");
+    settings = random_settings(300, 300, 2, 2);
+    write_settings(settings);
+    apply_settings();
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    cell_gap_percent = 50;
+    offer_symbol(symbol);
+    set_enable(1);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    step(LAG_CYCLES);
+    refuse_start(32'h0, "in a load", taken);
+    if (symbol.last_cell_cycle >= 0 && symbol.last_cell_cycle <= taken)
+      fail("load ended before the START write");
+    cell_gap_percent = 0;
+    wait_done(symbol);
+    print_symbol(symbol);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h8, "MBIST_STATUS after the symbol");
+    core_reset();
+    step(LAG_CYCLES);
+    check_test_cleared("self-test fields after a core reset");
+
+    // refuse START in pass 2
+    $display("START refused in a pass");
+    settings = random_settings(200, 200, 3, 3);
+    write_settings(settings);
+    apply_settings();
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    offer_symbol(symbol);
+    set_enable(1);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    wait_beats(symbol, symbol.carriers + 40);
+    refuse_start(32'h0, "in a pass", taken);
+    if (symbol.beats_out >= 2 * symbol.carriers)
+      fail("pass 2 ended before the START write was checked");
+    wait_done(symbol);
+    print_symbol(symbol);
+    core_reset();
+    step(LAG_CYCLES);
+    check_test_cleared("self-test fields after a core reset");
+
+    // refuse START while the final beat is held in the output
+    $display("START refused with the final beat held");
+    settings = random_settings(40, 40, 2, 2);
+    write_settings(settings);
+    apply_settings();
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    symbol.hold_last = 1;
+    offer_symbol(symbol);
+    set_enable(1);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    wait_final_offered(symbol);
+    step(LAG_CYCLES);
+    refuse_start(32'h0, "with the final beat held", taken);
+    if (symbol.done())
+      fail("final beat left before START was checked");
+    symbol.release_cycle = cycle;
+    wait_done(symbol);
+    print_symbol(symbol);
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h8, "MBIST_STATUS after the held symbol");
+    core_reset();
+    step(LAG_CYCLES);
+    check_test_cleared("self-test fields after a core reset");
+
+    // refuse START written just after ENABLE, before any cell is offered
+    $display("START refused after a write of ENABLE");
+    settings = random_settings(64, 64, 2, 3);
+    write_settings(settings);
+    apply_settings();
+    set_enable(1);
+    refuse_start(32'h0, "after ENABLE", taken);
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    symbol.hold_last = 1;
+    offer_symbol(symbol);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    step(LAG_CYCLES);
+    symbol.release_cycle = cycle;
+    wait_done(symbol);
+    print_symbol(symbol);
+
+    // Take a forced test over REFUSED, refuse a second START, change the
+    // setting and write ENABLE while it runs.
+    $display("forced self-test with a second START, a new setting and ENABLE written during it");
+    first = self_test_setting(1, 9, 13, 257);
+    second = self_test_setting(0, 10, 7, 100);
+    settings = random_settings(600, 1705, 3, 4);
+    write_settings(settings);
+    apply_settings();
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    symbol.hold_last = 1;
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_rise_cycle = -1;
+    start_self_test(first, taken);
+    check_test_taken(first, taken);
+    reg_write(REG_MBIST_CTRL, 32'h3);
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, self_test_status(first, 1, 0, 1, 0), "MBIST_STATUS after a second START");
+    write_force_setting(second);
+    check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, force_word(second), "MBIST_FORCE written during a test");
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h0, "MBIST_CTRL written during a test");
+    check_failure_in_flight(first, taken, 1);
+    offer_symbol(symbol);
+    set_enable(1);
+    wait_self_test(first, taken, 1, done_read);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    if (cell_ready_rise_cycle <= taken + MBIST_CYCLES || cell_ready_rise_cycle > taken + MBIST_DONE_LIMIT)
+      fail($sformatf("load opened %0d cycles after the START write, with ENABLE written during the test",
+                     cell_ready_rise_cycle - taken));
+    $display("load opened %0d cycles after the START write", cell_ready_rise_cycle - taken);
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, self_test_status(first, 0, 1, 1, 1),
+              "MBIST_STATUS after the test with a new setting");
+    check_reg(REG_MBIST_FAIL, 32'hFFFF_FFFF, self_test_report(first), "MBIST_FAIL after the test with a new setting");
+    check_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "TESTED after the test with a new setting");
+    if (irq !== 1'b1 || irq_rise_cycle <= taken + MBIST_CYCLES || irq_rise_cycle > done_read + 6)
+      fail($sformatf("irq %0b, rose %0d cycles after the START write", irq, irq_rise_cycle - taken));
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // refuse START in that symbol's load, which keeps the failed result
+    if (symbol.cells_taken < symbol.carriers / 2)
+      refuse_start(self_test_status(first, 0, 1, 1, 1), "in the load after a failed test", taken);
+    else
+      fail("load ended before the START write");
+    check_test_result(first, 1, "after START in the load after a failed test");
+    symbol.release_cycle = cycle;
+    wait_done(symbol);
+    print_symbol(symbol);
+    $display("symbol %0d matched the model after a failed self-test", symbol.id);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // take a test over REFUSED and the failed result, with FORCE cleared
+    $display("self-test after a refused START, with FORCE at 0");
+    start_self_test(second, taken);
+    check_test_taken(second, taken);
+    check_failure_in_flight(second, taken, 0);
+    wait_self_test(second, taken, 0, done_read);
+    check_test_operations();
+    step(LAG_CYCLES);
+    check_test_result(second, 0, "after the test that followed a refused START");
+
+    // refuse START after ENABLE, which keeps DONE and PASS
+    $display("START refused after ENABLE, with a passed result standing");
+    settings = random_settings(600, 1705, 2, 4);
+    write_settings(settings);
+    apply_settings();
+    set_enable(1);
+    refuse_start(self_test_status(second, 0, 1, 0, 1), "after ENABLE with a result standing", taken);
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
+    symbol.hold_last = 1;
+    offer_symbol(symbol);
+    wait_cells(symbol, 1);
+    set_enable(0);
+    step(LAG_CYCLES);
+    symbol.release_cycle = cycle;
+    wait_done(symbol);
+    print_symbol(symbol);
+    step(LAG_CYCLES);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Clear TESTED with a read beside it around the edge that sets it. The
+  // edge lies at or before the irq rise that a first test measured.
+  task automatic test_tested_clear();
+    self_test_setting_t settings[3];
+    bit seen_before[$];
+    bit kept[$];
+    int offsets[3] = '{-2, 0, 2};
+    run_self_test_case(self_test_setting(1, 7, 1, 256));
+    $display("IRQ_STATUS.TESTED clear around its set edge, irq rose %0d cycles after START", tested_rise_offset);
+    settings[0] = self_test_setting(1, 4, 16, 384);
+    settings[1] = self_test_setting(1, 2, 9, 510);
+    settings[2] = self_test_setting(0, 1, 2, 3);
+    foreach (offsets[i]) begin
+      longint taken;
+      longint target;
+      longint write_taken;
+      longint read_taken;
+      logic [31:0] during;
+      logic [31:0] status;
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      watchdog_limit = cycle + 40000;
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      start_self_test(settings[i], taken);
+      check_test_taken(settings[i], taken);
+      target = taken + tested_rise_offset + offsets[i];
+      step_to(target - 2);
+      fork
+        axi_write(REG_IRQ_STATUS, 32'h4, 4'hF, write_response, write_taken);
+        axi_read(REG_IRQ_STATUS, during, read_response, read_taken);
+      join
+      if (write_taken != target || read_taken != target)
+        fail($sformatf("TESTED clear taken at %0d and read at %0d, planned %0d", write_taken, read_taken, target));
+      step(LAG_CYCLES);
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[1] !== 1'b1)
+        fail($sformatf("MBIST_STATUS %08h %0d cycles after START", status, cycle - taken));
+      self_test_owns = 0;
+      check_test_operations();
+      check_test_result(settings[i], 0, "after the self-test with a TESTED clear");
+      reg_read(REG_IRQ_STATUS, status);
+      if (irq !== status[2])
+        fail("irq does not follow TESTED");
+      seen_before.push_back(during[2]);
+      kept.push_back(status[2]);
+      if (during[2] == status[2])
+        fail($sformatf("TESTED clear %0d cycles from the irq rise: read %0b beside it, %0b after it", offsets[i],
+                       during[2], status[2]));
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+    end
+    if (seen_before[0] || !seen_before[2])
+      fail("TESTED clear sweep did not span the set edge");
+    foreach (offsets[i])
+      if (kept[i])
+        $display("TESTED clear %0d cycles from the irq rise left TESTED set", offsets[i]);
+    run_symbol_after("after the TESTED clear sweep");
+  endtask
+
+  // self-test register map
+  task automatic check_self_test_registers();
+    logic [7:0] results[4] = '{REG_MBIST_STATUS, REG_MBIST_FAIL, REG_MBIST_EXPECTED, REG_MBIST_READ};
+    logic [31:0] value;
+    logic [31:0] expected;
+    $display("self-test registers");
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h0, "MBIST_CTRL after reset");
+    check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, 32'h0, "MBIST_FORCE after reset");
+    check_test_cleared("self-test fields after reset");
+
+    // write FORCE and every bit but START
+    reg_write(REG_MBIST_CTRL, 32'hFFFF_FFFE);
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h2, "MBIST_CTRL after a write of ones without START");
+    reg_write(REG_MBIST_CTRL, 32'h0, 4'hE);
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h2, "MBIST_CTRL after a strobe without byte 0");
+    reg_write(REG_MBIST_CTRL, 32'h0);
+    check_reg(REG_MBIST_CTRL, 32'hFFFF_FFFF, 32'h0, "MBIST_CTRL after a write of 0");
+
+    // check MBIST_FORCE fields under each strobe
+    reg_write(REG_MBIST_FORCE, 32'hFFFF_FFFF);
+    check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, MBIST_FORCE_FIELDS, "MBIST_FORCE after a write of ones");
+    expected = MBIST_FORCE_FIELDS;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      value = 32'(rng.next());
+      reg_write(REG_MBIST_FORCE, value, 4'(strobe));
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          expected[8 * b +: 8] = value[8 * b +: 8];
+      expected &= MBIST_FORCE_FIELDS;
+      check_reg(REG_MBIST_FORCE, 32'hFFFF_FFFF, expected, $sformatf("MBIST_FORCE after strobe %0h", strobe));
+    end
+    check_same_cycle(REG_MBIST_FORCE, 32'h0002_A5A5, 32'hFFFF_FFFF);
+    reg_write(REG_MBIST_FORCE, 32'h0);
+
+    // write the read-only results
+    foreach (results[i]) begin
+      reg_write(results[i], 32'hFFFF_FFFF);
+      check_reg(results[i], 32'hFFFF_FFFF, 32'h0, "self-test result after a write of ones");
+    end
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after the self-test register writes");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2815,6 +3507,20 @@ module gibli_eq_tb;
       "back_to_back": test_back_to_back();
       "prior_edges": test_prior_edges();
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // memory self-test cases, spread over the runs
+    case (test_name)
+      "small": test_self_test_pass();
+      "loop": run_self_test_case(self_test_setting(1, 10, 7, 100));
+      "stalls": test_tested_clear();
+      "modulations": run_self_test_case(self_test_setting(1, 8, 22, 300));
+      "core_reset": test_self_test_core_reset();
+      "axi_reset": test_self_test_axi_reset();
+      "pilots": run_self_test_case(self_test_setting(1, 5, 31, 511));
+      "back_to_back": run_self_test_case(self_test_setting(1, 0, 0, 0));
+      "prior_edges": test_self_test_refusals();
+      default: ;
     endcase
     if (loaded_checks)
       test_loaded();

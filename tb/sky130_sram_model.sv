@@ -33,6 +33,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        select1;
   logic [8:0]  address1;
 
+  initial selects_counted = 1'b1;
+
   // Register the inputs
   always @(posedge clk0) begin
     select0 = !csb0;
@@ -41,16 +43,22 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     address0 = addr0;
     data0 = din0;
     dout0 <= #(HOLD_NS) 'x;
+    if (select0 && write0)
+      port0_writes++;
+    else if (select0)
+      port0_reads++;
     if (sram_checks_on && stores_idle && select0)
-      $error("port 0 selected while no symbol is in flight");
+      $error("port 0 selected while no symbol or self-test is in flight");
   end
 
   always @(posedge clk1) begin
     select1 = !csb1;
     address1 = addr1;
     dout1 <= #(HOLD_NS) 'x;
+    if (select1)
+      port1_reads++;
     if (sram_checks_on && stores_idle && select1)
-      $error("port 1 selected while no symbol is in flight");
+      $error("port 1 selected while no symbol or self-test is in flight");
   end
 
   // Write or read port 0
