@@ -82,10 +82,13 @@ module gibli_prior_store
     end
   end
 
-  // Self-test operation, registered beside the write pins
+  // Self-test operation, registered beside the pins of its port. Port 0
+  // faces east and port 1 west, so each keeps its own copy of the address.
   logic       test_read_pin;
   logic       test_write_pin;
-  logic [8:0] test_address_pin;
+  logic [8:0] test_write_address_pin;
+  logic [8:0] test_read_address_pin;
+  logic [3:0] test_write_code_pin;
   logic [3:0] test_code_pin;
   logic [1:0] test_half_pin;
   logic       test_force_pin;
@@ -102,9 +105,18 @@ module gibli_prior_store
   end
 
   always_ff @(posedge clk) begin
-    test_address_pin <= test_address;
+    if (test_write) begin
+      test_write_address_pin <= test_address;
+      test_write_code_pin <= test_code;
+      test_half_pin <= test_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_read) begin
+      test_read_address_pin <= test_address;
+    end
     test_code_pin <= test_code;
-    test_half_pin <= test_half;
     test_force_pin <= test_force;
   end
 
@@ -136,11 +148,11 @@ module gibli_prior_store
       .clk           (clk),
       .test_mode     (test_mode),
       .write_select  (test_active ? test_write_pin : write_pending && buffer_carrier[0][10] == 1'(b)),
-      .write_address (test_active ? test_address_pin : buffer_carrier[0][9:1]),
-      .write_data    (test_active ? mbist_pattern(test_code_pin) : {buffer_entry[0], buffer_entry[0]}),
+      .write_address (test_active ? test_write_address_pin : buffer_carrier[0][9:1]),
+      .write_data    (test_active ? mbist_pattern(test_write_code_pin) : {buffer_entry[0], buffer_entry[0]}),
       .write_mask    (test_active ? test_mask : buffer_carrier[0][0] ? 4'b1100 : 4'b0011),
       .read_select   (test_active ? test_read_pin : sram_read && read_carrier[10] == 1'(b)),
-      .read_address  (test_active ? test_address_pin : read_carrier[9:1]),
+      .read_address  (test_active ? test_read_address_pin : read_carrier[9:1]),
       .read_data     (sram_data[b])
     );
 

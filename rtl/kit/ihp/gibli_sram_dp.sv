@@ -15,7 +15,7 @@ module gibli_sram_dp (
   logic [31:0] bit_mask;
   logic [31:0] macro_data;
   logic [31:0] write_fold;
-  logic [7:0]  write_shadow;
+  (* keep *) logic [7:0] write_shadow;
   logic [31:0] shadow_data;
   logic        read_pending;
 
@@ -61,7 +61,8 @@ module gibli_sram_dp (
   );
 
   // Fold the port-0 inputs into one byte for the scan test. Port 0 faces
-  // away from the read flip-flops, so only this byte crosses the macro.
+  // away from the read flip-flops, so the byte stays beside its pins, where
+  // the chains observe it, and is kept although nothing reads it.
   assign write_fold = write_data ^ {18'd0, write_select, write_mask, write_address};
 
   always_ff @(posedge clk) begin
@@ -70,8 +71,8 @@ module gibli_sram_dp (
     end
   end
 
-  // Fold it with the port-1 inputs
-  assign shadow_data = {14'd0, write_shadow, read_select, read_address};
+  // Fold the port-1 inputs beside the read flip-flops
+  assign shadow_data = {22'd0, read_select, read_address};
 
   // Capture only after a read, as on sky130. In test mode the flip-flops
   // take the folded inputs through their hold path, which adds nothing to
