@@ -57,9 +57,9 @@ module gibli_kit_tb;
   // SRAM shadow and hold checks
   logic        sp_folded = 1'b0;
   logic        dp_folded = 1'b0;
-  logic [63:0] sp_change [43];
+  logic [79:0] sp_change [43];
   bit          sp_change_seen [43];
-  logic [63:0] dp_change [56];
+  logic [79:0] dp_change [56];
   bit          dp_change_seen [56];
   logic        twins_same = 1'b0;
   logic        inputs_same = 1'b0;
@@ -325,13 +325,20 @@ module gibli_kit_tb;
     return $sformatf("write_data[%0d]", index - 24);
   endfunction
 
+  // The dual-port wrapper keeps its port-0 byte beside the write pins, so
+  // the chains observe it there, and its read flip-flops take the port-1
+  // inputs
+  function automatic logic [39:0] dp_observed();
+    return {u_dp.write_shadow ^ u_dp_twin.write_shadow, dp_read_data ^ dp_twin_read_data};
+  endfunction
+
   // Give one input of one wrapper's twin the other value for one cycle in
   // test mode. The change must show in the two captures that follow, and,
   // since the inputs are added bitwise, as the same change in every trial
   // of that input. A select that makes one copy read is only seen to show.
   task automatic flip_trial(input bit dual, input int index, input bit value);
     logic [55:0] base;
-    logic [63:0] change;
+    logic [79:0] change;
     string       name;
     bit          reads;
     @(negedge clk);
@@ -361,14 +368,14 @@ module gibli_kit_tb;
       reads = index == 0 && !sp_write;
     end
     @(negedge clk);
-    change[63:32] = dual ? dp_read_data ^ dp_twin_read_data : sp_read_data ^ sp_twin_read_data;
+    change[79:40] = dual ? dp_observed() : {8'd0, sp_read_data ^ sp_twin_read_data};
     sp_flip = '0;
     dp_flip = '0;
     sp_select = 1'b0;
     dp_write_select = 1'b0;
     dp_read_select = 1'b0;
     @(negedge clk);
-    change[31:0] = dual ? dp_read_data ^ dp_twin_read_data : sp_read_data ^ sp_twin_read_data;
+    change[39:0] = dual ? dp_observed() : {8'd0, sp_read_data ^ sp_twin_read_data};
     check(change != '0, $sformatf("%s at %0d on the twin left the shadow unchanged", name, !value));
     if (!reads) begin
       check(!$isunknown(change), $sformatf("%s at %0d on the twin: shadows differ in %h", name, !value, change));
@@ -508,7 +515,10 @@ module gibli_kit_tb;
     end
 
     // Enter test mode with the port-0 inputs of the twin changed until then.
-    // The dual-port shadow loads only in test mode, so both copies agree.
+    // The dual-port byte loads only in test mode, so both copies agree.
+    check(u_dp.write_shadow === u_dp_twin.write_shadow,
+          $sformatf("dp port-0 byte %h, twin %h after port-0 inputs differed outside test mode",
+                    u_dp.write_shadow, u_dp_twin.write_shadow));
     @(negedge clk);
     test_mode = 1'b1;
     dp_flip = '0;
