@@ -75,3 +75,11 @@ layout-22b,2026-12-26,2e9480a,signoff,0.498,0.000,0.046,,0,514228,87.4,"routed a
 layout-22c,2026-12-26,d19cd46,signoff,0.300,0.000,0.042,,0,506352,87.2,"setup repair on the global routes only on paths under 0.2 ns: 10,300 repair cells, 203 hold buffers, 179 crossing cells; 120.3 mW; clk 4.85 ns, skew 0.452 ns; the ECO's slew repair took setup from 0.428 to 0.300 ns and the repairs had sized the datapath gate back to sdlclkp_1; SIGNOFF PASS gibli_eq, setup under the aim of 0.35 ns"
 layout-22d,2026-12-26,18b5fa5,signoff,0.480,0.000,0.055,,0,507857,87.3,"top gates sized and kept before the tree, ECO setup repair to 0.35 ns: 11,073 repair cells, 287 hold buffers, 190 crossing cells; the builder then made a later tree, clk 6.08 ns at ss, skew 0.459 ns, 13.9 mW in the clock network, 122.1 mW; SIGNOFF PASS gibli_eq"
 layout-22,2026-12-26,86b6b54,signoff,0.501,0.000,0.033,0/5/4,0,501221,87.1,"release 2.1: hold repaired only where it misses before the ECO, ECO hold only under its margin, setup repair on the global routes only on paths under 0.2 ns, ECO setup to 0.35 ns, top gates sdlclkp_4 after the tree; 10,999 repair cells, 179 hold buffers, 177 crossing cells; clk 4.87 ns at ss, skew 0.451 ns, 897 tree cells; 120.4 mW; SIGNOFF PASS gibli_eq, clean run 35 of 35"
+layout-23a,2026-12-26,53f03d7,route,,,,2954/1647/,,,,"release 3.0's first netlist (39,229 cells) in release 2.1's outline and flow: placement global route 52.7% of the tracks and 2,954 over, 1,647 before detailed routing; detailed routing stopped at 7,637 violations, not converging"
+layout-23b,2026-12-26,1a578af,global route,,,,4990/6316/,,,,"trial: single-port inputs folded into a byte beside the pins (40,677 cells); datapath region 67.2%"
+layout-23c,2026-12-26,405af8d,global route,0.092,0.000,,2737/5425/,,,,"trial: operations on the stores' read requests, forced mismatch, expected word as a code (39,007 cells); datapath region 66.4%"
+layout-23,2026-12-26,405af8d,route,0.666,0.000,0.044,2737/4018/,,,,"full flow of 405af8d: setup after the tree +0.666 ns; detailed routing stopped at 3,919 to 4,777 violations, not converging; the MMSE placed in the channel before column 2"
+layout-23d,2026-12-26,405af8d,global route,-0.068,-0.178,,1283/1678/,,,,"trial: MMSE held to the south half of the gap before the prior column (unit region, not reviewed); datapath region 68.1%"
+layout-23e,2026-12-26,405af8d,global route,-3.112,-276.220,,3643/5509/,,,,"trial: MMSE as layout-23d and the self-test controller held to the north half; datapath region 72.2%"
+layout-23f,2026-12-26,7671db4,global route,0.163,0.000,,2385/2634/,,,,"trial: prior store test registers split by port (38,208 cells), release 2.1's flow settings; datapath region 69.8%"
+layout-23g,2026-12-26,7671db4,global route,-0.649,-80.685,,1387/1437/,,,,"trial: layout-23f with the MMSE held as in layout-23d; datapath region 67.2%"

@@ -1,0 +1,124 @@
+Layout 23: the release 3.0 netlist in release 2.1's outline
+=============================================================
+
+Release 3.0 adds the memory self-test and the SRAM shadow (specification,
+section Memory self-test). The layout keeps release 2.1's outline, macros,
+grid, pins, spare cells and flow settings. None of the builds below reached
+a routed layout: the placement's global route overflows in every one, where
+release 2.1 had none, so release 3.0 is not laid out and not signed off.
+Every build ran with THREADS=8 or 6, from the synthesized netlist of the
+commit in the table.
+
+Cause
+-----
+
+Synthesis of commit 405af8d gives 39,007 cells and 3,248,629 um\ :sup:`2`
+with the macros, against release 2.1's 34,069 cells and 3,210,114
+um\ :sup:`2`. The self-test and the shadow are about 4,050 of the 4,938 new
+cells (runs/mbist.rst), and the rest is synthesis choosing other
+structures in the units that did not change (the canceller has 517 more
+cells and 1,432 um\ :sup:`2` more area). The outline, fixed at release
+1.4 for 45% starting utilization, now holds about 10% more standard cell
+area, and the placement's datapath region rises from 59.6% to 66 to 70%.
+
+The overflow moved with each change:
+
+* With the first netlist (commit 53f03d7) the single-port macros folded all
+  their inputs straight into their read flip-flops, 32 wires along each
+  gap, and every compare took the force macro and bit. The placement's
+  global route used 52.7% of the tracks (release 2.1: 42.7%).
+* The controller placed itself between the prior macros, and its
+  operations ran the length of the channel to the west entries of the
+  stores. The prior store's test registers drove both faces of each prior
+  macro, so 20 nets of about 1,100 um went round each one, over the north
+  margin that the AXI nets already fill.
+* With those removed (commit 7671db4), what is left is the channel before
+  the gaps of columns 0 to 2, vertical, where each gap's port-0 wires turn
+  and where the compares and the shadow bytes of the banks now stand.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - commit
+     - change
+     - overflow at placement
+     - before detailed routing
+     - datapath density
+   * - layout-23a
+     - 53f03d7
+     - first self-test netlist, full flow
+     - 2,954
+     - 1,647 (detailed routing stopped at 7,637 violations)
+     - not printed
+   * - layout-23b (trial)
+     - 1a578af with the single-port byte fold
+     - fold into a byte on the single-port macros
+     - 4,990
+     - 6,316
+     - 67.2%
+   * - layout-23c (trial)
+     - 405af8d
+     - operations on the stores' read requests, a forced mismatch instead of
+       a forced bit at every compare, the expected word kept as its code
+     - 2,737
+     - 5,425
+     - 66.4%
+   * - layout-23
+     - 405af8d
+     - the same, full flow
+     - 2,737
+     - 4,018 (detailed routing stopped at 3,919 to 4,777 violations)
+     - 66.4%
+   * - layout-23d (trial)
+     - 405af8d
+     - MMSE held to the south half of the gap before the prior column
+     - 1,283
+     - 1,678
+     - 68.1%
+   * - layout-23e (trial)
+     - 405af8d
+     - the same, and the controller held to the north half
+     - 3,643
+     - 5,509
+     - 72.2%
+   * - layout-23f (trial)
+     - 7671db4
+     - the prior store's test registers split by port
+     - 2,385
+     - 2,634
+     - 69.8%
+   * - layout-23g (trial)
+     - 7671db4
+     - the same, with the MMSE held as in layout-23d
+     - 1,387
+     - 1,437
+     - 67.2%
+
+Setup after the clock tree was +0.44 to +0.67 ns in every trial, so timing
+is not what stops the layout. The detailed routes of layout-23a and
+layout-23 were stopped when the violation count had stopped falling.
+
+In layout-23c the MMSE had moved west into the channel before column 2
+(337 of its cells within 100 um of (870, 660) um), where release 2.1 had it
+at the east end. Holding it there (a unit region, which needs a review of
+the floorplan before it can be kept) halved the overflow, but the channel
+before the gaps of columns 0 to 2 still overflows by about 1,300 tracks.
+
+Not done
+--------
+
+* No routed layout, so no sign-off, scan patterns, hand-off views or
+  figures against release 2.1 (area, power, repair cells, clock, wire
+  length, spare reach) for release 3.0. The cost of the prior macros' test
+  multiplexers on the macro input paths is not measured either.
+* The unit region for the MMSE is not in the flow settings, because its
+  review was not done.
+* The next attempts are a smaller self-test (for example one compare at the
+  east end of each store, with the banks tested in turn, which the
+  75,000-cycle limit allows only with a shorter march on backgrounds 1 to
+  5) or more room in the channel, which changes the outline that release
+  3.0 was to keep.
