@@ -210,6 +210,150 @@ records, Scan test generation, section Release 2.1). The scan test does not cove
 
 Scan overwrites the SRAM contents, so reload them after a test.
 
+Memory self-test
+----------------
+
+From release 3.0 the block tests its ten SRAM macros itself (Gibli-EQ
+specification, section Memory self-test). Production test starts the test
+and reads its result through the chip's own AXI4-Lite path to the block, as
+software reaches the registers. The block runs in functional mode, with
+``test_mode`` and ``scan_en`` at 0, ``clk`` at 75 MHz and ``axi_clk`` at half
+of it from the chip's divider. The test runs at speed on ``clk``, and the
+block adds no port for it, so you need no test access beyond the bus.
+
+Reset both domains together (``rst_n`` and ``axi_rst_n`` low for at least 16
+``clk`` cycles), release them and run the sequence below. ``CTRL.ENABLE``
+must stay 0 and no symbol may be in flight, because the block refuses START
+otherwise and sets ``MBIST_STATUS.REFUSED``. Every response must be OKAY.
+
+.. list-table:: Self-test sequence
+   :header-rows: 1
+
+   * - step
+     - access
+     - register
+     - value, or expected value under mask
+     - purpose
+   * - 1
+     - wait 8 ``axi_clk`` cycles
+     -
+     -
+     - the reset synchronizers release
+   * - 2
+     - read
+     - 0x00 ``CTRL``
+     - 0x0000_0000 under 0x0000_0001
+     - ENABLE = 0
+   * - 3
+     - read
+     - 0x04 ``STATUS``
+     - 0x0000_0000 under 0x0000_0003
+     - BUSY = 0, CORE_RESET = 0
+   * - 4
+     - read
+     - 0x3C ``PARAMS``
+     - at least 0x0002_0000 under 0x00FF_0000
+     - REVISION of 2 or more, so the self-test registers are there
+   * - 5
+     - write
+     - 0x08 ``IRQ_STATUS``
+     - 0x0000_0007
+     - clears every flag
+   * - 6
+     - write
+     - 0x40 ``MBIST_CTRL``
+     - 0x0000_0001
+     - START, with FORCE at 0
+   * - 7
+     - poll
+     - 0x48 ``MBIST_STATUS``
+     - 0x0000_0002 under 0x0000_0002
+     - DONE, due within 32,800 ``clk`` cycles of the edge that takes the
+       START write
+   * - 8
+     - read
+     - 0x48 ``MBIST_STATUS``
+     - 0x0000_0006 under 0x03FF_000F
+     - DONE = 1, PASS = 1, BUSY = 0, REFUSED = 0, FAIL_MAP = 0
+   * - 9
+     - read
+     - 0x4C ``MBIST_FAIL``
+     - 0x0000_0000 under 0xFFFF_FFFF
+     - no failure recorded (VALID = 0)
+   * - 10
+     - read
+     - 0x08 ``IRQ_STATUS``
+     - 0x0000_0004 under 0x0000_0007
+     - TESTED = 1, DONE = 0, LOADED = 0
+
+A device passes when every read matches. On a failing device PASS reads 0,
+bit m of FAIL_MAP is set for each failing macro, and ``MBIST_FAIL``,
+``MBIST_EXPECTED`` and ``MBIST_READ`` hold the first failure: its macro,
+address and lowest differing bit, and the two words. Log those three
+registers with the map. The macro numbers are in the specification's table.
+
+The times below assume that each access takes two ``axi_clk`` cycles at the
+block's port, with ready held high. Add the latency of the chip's bus to
+each access, but not to the DONE bound, which counts from the edge at which
+the block takes the START write.
+
+.. list-table:: Self-test time at 75 MHz
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` cycles
+     - time
+   * - test length
+     - 32,768
+     - 0.437 ms
+   * - DONE after the START write, bound
+     - 32,800
+     - 0.437 ms
+   * - DONE after the START write, RTL in the testbench
+     - 32,782
+     - 0.437 ms
+   * - whole sequence, bound
+     - 32,848
+     - 0.438 ms
+
+``make mbist-sequence`` runs the hand-off sequence on the routed netlist in
+the simulator. Release 3.0 has no routed netlist yet, so that run, and the
+routed figures, are still to come.
+
+The test writes every word of every macro, so it destroys the contents of
+the cell, channel and prior stores. You need not restore them. The next
+symbol's load writes every word that its passes read, so its output is the
+same as after any other symbol, and you can set ``CTRL.ENABLE`` as soon as
+DONE reads 1. While the test runs, ``cell_ready`` and ``prior_ready`` stay
+low, and an ENABLE written during the test takes effect when it ends.
+
+Sequence file
+~~~~~~~~~~~~~
+
+``make views`` writes the sequence of the table into the hand-off as
+``gibli_eq.mbist``, and ``make mbist-sequence`` runs the same file on the
+routed netlist. Lines that begin with ``#`` are comments, and the header
+gives the clocks, the reset and the total time. Every other line holds one
+operation. Addresses and data are hexadecimal without a prefix, and cycle
+counts are decimal ``axi_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - what the tester does
+   * - ``wait CYCLES``
+     - drives no access for CYCLES cycles
+   * - ``write ADDR DATA``
+     - writes DATA to ADDR with all four byte strobes
+   * - ``read ADDR EXPECT MASK``
+     - reads ADDR, and fails unless the data AND MASK equals EXPECT
+   * - ``read_min ADDR MINIMUM MASK``
+     - reads ADDR, and fails unless the data AND MASK is at least MINIMUM
+   * - ``poll ADDR EXPECT MASK CYCLES``
+     - reads ADDR until the data AND MASK equals EXPECT, and fails unless a
+       read taken within CYCLES of the edge that took the last write matches
+
 Outline and pins
 ----------------
 
@@ -480,6 +624,9 @@ layout. The README lists their paths.
      - test mode
    * - stuck-at coverage report
      - no corner
+   * - memory self-test sequence for the tester (``gibli_eq.mbist``, from
+       release 3.0), in the format of section Memory self-test
+     - functional mode, 75 MHz
 
 The Liberty models already carry the constraints' derates, the scaling of
 the typical SRAM view included, so do not derate the block's instance again.
