@@ -12,6 +12,35 @@ The sections were first written for the README and are kept here as they
 stood there. Where one speaks of this README, its Status or its Hand-off
 views, it means the README of that release.
 
+Release 3.0 (not released)
+--------------------------
+
+Release 3.0 adds a memory built-in self-test of all ten SRAMs and makes the
+SRAM shadow testable by scan (Gibli-EQ specification, section Memory
+self-test). It is not released: its netlist does not route in release
+2.1's outline. Release 2.1 stays buildable at commit 86b6b54.
+
+- Plan: the algorithm (March C- over six data backgrounds and a byte-mask
+  element on the prior macros, 32,768 cycles), the registers 0x40 to 0x54
+  and ``IRQ_STATUS.TESTED`` (``PARAMS.REVISION`` 2), the start and reset
+  rules, the wiring and the shadow, reviewed before the RTL (design review,
+  rows R7-1 to R7-10).
+- RTL: the controller ``gibli_mbist``, a compare beside every macro, the
+  operations on the stores' read requests, and a byte of folded macro
+  inputs in every wrapper, about 4,050 cells. No RTL freeze is stated,
+  because the layout needs a smaller self-test.
+- Checks: the twelve testbench runs with the self-test in them
+  (``mbist_cycles`` 32,782 against the limit of 75,000), a unit bench that
+  injects one fault of each claimed class into the macro models, the
+  register, kit and four-state checks, and the tester's sequence with its
+  run on the routed netlist (``make mbist-sequence``), which has no netlist
+  to run on yet.
+- Open: the layout (``place_global_overflow`` in ``signoff/pending``, and
+  runs/layout-23.rst), and with it sign-off, the scan patterns with the
+  shadow, the hand-off views, the IHP trace against a routed netlist and
+  every figure against release 2.1. Coverage is 99.1% of lines and 98.9% of
+  branches, and one mutant of 30 and one of 20 survive (runs/mbist.rst).
+
 Release 2.1
 -----------
 

@@ -473,13 +473,23 @@ test.
   port-1 input pin. The compare reads the wrappers' read flip-flops.
 
 The only test logic on a path into a macro pin is therefore the
-multiplexers of the prior store, whose cost is measured in layout 3.0
-(runs/layout-23.rst). Every other test net ends on a flip-flop, and the
+multiplexers of the prior store, whose cost is to be measured in the
+layout of release 3.0, which does not route yet (runs/layout-23.rst). Every other test net ends on a flip-flop, and the
 compares add a 32-bit compare beside each bank on the path from the read
 flip-flops to the failure vector's stage, which has most of a cycle. The
 status and the first failure reach the register block as levels, the
 expected word as its 4-bit code and forced bit, and the register block
 forms the 32-bit word for ``MBIST_EXPECTED``.
+
+Size
+~~~~
+
+At the first synthesis after the wiring was cut (commit 405af8d) the
+self-test and the shadow take about 4,050 cells of the design's 39,007: the
+controller 1,068, the compares and column flags of the cell and channel
+stores 1,236, the prior store's test registers, multiplexers and compares
+217, the registers 552 and the shadow's folds in the ten wrappers 982
+(runs/mbist.rst).
 
 SRAM shadow
 ~~~~~~~~~~~

@@ -19,13 +19,18 @@ lines from each of its buffers to its loads, and the clock gates as dots.
 
 ## Release
 
-The current release is 2.1, commit 86b6b54. The commits after it change
-only records and documents, and `make signoff` at the head builds it.
-Release 2.1 keeps release 2.0's RTL, ports, registers, pins, outline, macros,
-power grid and spare modules, and changes the timing repairs of the layout.
-Release 2.0 stays buildable at commit e5df14f, and earlier releases at the
-commits that the [Gibli-EQ release notes](doc/release_notes.rst) give
-together with what each release changed.
+The current release is 2.1, commit 86b6b54, and its figures are in the
+table below. Build it at that commit: `make signoff` there rebuilds and
+signs it off. Earlier releases are buildable at the commits that the
+[Gibli-EQ release notes](doc/release_notes.rst) give.
+
+The head holds the work on release 3.0, which adds a memory self-test of
+all ten SRAMs, started and read through the AXI4-Lite registers, and a
+testable SRAM shadow (Gibli-EQ specification, section Memory self-test).
+Its RTL and benches pass, but its netlist does not route in release 2.1's
+outline ([Layout 23](runs/layout-23.rst)), so release 3.0 is not laid out,
+not signed off and not released, and `make signoff` at the head stops at
+the layout.
 
 ## Targets and results
 
@@ -76,7 +81,19 @@ power and IR drop) are estimates.
 | spare cells | about 1% to 2% of the logic | 1,000 cells, all free | layout-22 |
 | IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | 86b6b54 |
 
-## Status
+## Release 3.0 at the head
+
+| target | limit or aim | head | run |
+|---|---|---|---|
+| memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 32,782 cycles | sign-off bench, [Memory self-test](runs/mbist.rst) |
+| testbench, 12 runs, on the RTL | pass | pass | sign-off bench |
+| unit bench of the self-test, injected faults of every claimed class | detected, with the right first failure | 35 of 35 | `make unit` |
+| coverage | 90% of lines and branches; 100% or a reason | 99.1% and 98.9% (open: the BUSY window after START and the wrappers' test-mode paths) | sign-off, commit 405af8d |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off, commit 405af8d |
+| cells at synthesis | about 38,000 (limit 76,000) | 38,208, of them about 4,050 for the self-test and the shadow | synthesis, commit 7671db4 |
+| global route overflow at placement | none | 2,385 tracks (open) | layout-23f |
+
+## Status of release 2.1
 
 The sky130 block of release 2.1 is signed off at 1.553:1 with
 `SIGNOFF PASS gibli_eq: 30 passed`, and `make signoff` passed all 35 of
@@ -143,7 +160,8 @@ needs gcc with OpenMP and the Python packages NumPy and python-sat 1.9.dev27
 | `make views`, `make check-views` | the hand-off views of the signed-off layout, and their check |
 | `make clock-report`, `make register-slack` | the clock trees of the final database at ss, tt and ff on sign-off's parasitics, and the worst register-to-register setup slack at ss |
 | `make repair-account`, `make power-split` | the repair and hold cells of the final database by stage, call, place, setup slack and net, and sign-off's power split by part; `LAYOUT_DIR` and `SIGNOFF_DIR` point them at another build |
-| `make unit` | the unit benches of `tests/unit` |
+| `make unit` | the unit benches of `tests/unit`, the self-test's fault-injection bench among them |
+| `make mbist-sequence` | the tester's memory self-test sequence on the routed netlist, with a `-case` target that must fail |
 | `make equiv-cts` | the netlist after the clock stage against the RTL |
 | `make cts CLOCK_TREE_METHOD=own` | the clock stage with the own network of the specification instead of the tool's builder (not released) |
 | `make spares` | the spare modules, after global placement |
@@ -154,45 +172,10 @@ needs gcc with OpenMP and the Python packages NumPy and python-sat 1.9.dev27
 ## Hand-off views
 
 `make views` writes the views of the signed-off layout into
-`build/gibli_eq/handoff/`. Run it after `make signoff-sky130`, because the
-parasitics are sign-off's own extraction. It stops if sign-off's report names
-another `final.def` than the layout folder holds. Gibli-EQ integration notes,
-section Hand-off files, tells the chip team how to use them.
-
-| file | contents | corner or mode | made by |
-|---|---|---|---|
-| `gibli_eq.gds` | the layout as signed off, cells and SRAMs merged | | `make views` |
-| `gibli_eq.lef` | abstract: signal pins on met2 and met3 at the die edges, `VPWR` and `VGND` as the met5 straps, met1 to met4 blocked over the die | | `make views` |
-| `gibli_eq.v`, `gibli_eq_pg.v` | routed netlist, without and with supply pins | | `make views` |
-| `gibli_eq_ss_100C_1v60.spef` | parasitics of the final layout, maximum RC | ss_100C_1v60 | `make signoff-sky130`, copied by `make views` |
-| `gibli_eq_tt_025C_1v80.spef` | the same, nominal RC | tt_025C_1v80 | `make signoff-sky130`, copied by `make views` |
-| `gibli_eq_ff_n40C_1v95.spef` | the same, minimum RC | ff_n40C_1v95 | `make signoff-sky130`, copied by `make views` |
-| `gibli_eq_func_ss_100C_1v60.lib` | Liberty timing model | func at ss_100C_1v60 | `make views` |
-| `gibli_eq_func_tt_025C_1v80.lib` | Liberty timing model | func at tt_025C_1v80 | `make views` |
-| `gibli_eq_func_ff_n40C_1v95.lib` | Liberty timing model | func at ff_n40C_1v95 | `make views` |
-| `gibli_eq_func.sdc`, `gibli_eq_shift.sdc` | constraints that read without the sign-off helper | func, shift | `make views` |
-| `gibli_eq_ihp.v` | IHP reference netlist | slow_1p08V_125C | `make synth-ihp`, copied by `make views` |
-| `gibli_eq_ihp.sdc` | its constraints, readable alone | func | `make views` |
-| `gibli_eq.patterns` | scan test patterns: protocol, chains, and the load, inputs, expected outputs and unload of every pattern | test mode | `make atpg`, copied by `make views` |
-| `gibli_eq.chains` | scan chain description: each chain's ports, length and clock, and its flip-flops in shift order with their inversion to `scan_out` | test mode | `make atpg`, copied by `make views` |
-| `gibli_eq.coverage` | stuck-at test and fault coverage, in total and by unit | | `make atpg`, copied by `make views` |
-| `SHA256SUMS` | checksums of the files above | | `make views` |
-
-In the two sky130 SDC files each port budget counts from one register whose
-clock arrival lies at the mean of the registers' at every corner, so the
-budgets mean what they meant in sign-off. The header of each file gives that
-register's early and late arrival for every clock and corner. A Liberty
-model's arcs start at the clock pin, so when you time a model instead of the
-netlist, count the budgets from those arrivals, the late one on the setup
-side and the early one on the hold side, as `make check-views` does. The
-models already hold the constraints' derates, the scaling of the typical SRAM
-view included, so you must not derate the block's instance again.
-
-`make check-views` compares the abstract's pins with the routed DEF, times
-the routed netlist with each SDC alone against sign-off's worst setup and hold
-slack, and times each model with the functional budgets against the port
-slacks of that flat run. `make check-views-case` shows it failing on views
-with a pin moved to met4 and AXI budgets that count from the clock pin.
+`build/gibli_eq/handoff/`, after `make signoff-sky130`. Gibli-EQ
+integration notes, section Hand-off files, lists them and tells the chip
+team how to use them, and `make check-views` checks them against the
+routed layout.
 
 ## Documents and records
 
@@ -213,10 +196,11 @@ with a pin moved to met4 and AXI budgets that count from the clock pin.
 The records of the runs that decided something are in `runs/`.
 `runs/runs.csv` is the run table, and `runs/signoff.csv` holds the sign-off
 figures that a later sign-off must reproduce. Each layout run has a record
-of its own (`runs/layout-01.rst` to `runs/layout-22.rst`), and
+of its own (`runs/layout-01.rst` to `runs/layout-23.rst`), and
 [Sign-off from a clean checkout](runs/signoff.rst) gives the clean run of
 every release. [Verification runs](runs/verification.rst),
 [Scan test generation](runs/scan_test.rst),
+[Memory self-test](runs/mbist.rst),
 [First synthesis and the choice of Q](runs/synthesis.rst) and
 [Metal-only change 1](runs/metal-eco-01.rst) record the other steps. Log
 excerpts are kept in `runs/excerpts`, pictures in `runs/pictures` and the
