@@ -1832,6 +1832,53 @@ module gibli_eq_tb;
     check_reg(address, mask, value, "value after a same-cycle write");
   endtask
 
+  // Move the read address while a read response waits with s_axi_rready low.
+  task automatic check_held_read(logic [7:0] address, logic [7:0] moved_first, logic [7:0] moved_second);
+    logic [31:0] expected;
+    logic [1:0] expected_response;
+    logic [31:0] moved_value[2];
+    logic [7:0] moved[2];
+    logic [31:0] data;
+    logic [1:0] response;
+    longint taken;
+    moved = '{moved_first, moved_second};
+    axi_read(address, expected, expected_response, taken);
+    foreach (moved[i]) begin
+      axi_read(moved[i], moved_value[i], response, taken);
+      if (moved_value[i] === expected && response === expected_response)
+        fail($sformatf("held read setup: %02h and %02h answer alike", address, moved[i]));
+    end
+
+    rready_delay = 8;
+    fork
+      axi_read(address, data, response, taken);
+      begin
+        int count;
+        count = reads_taken;
+        while (reads_taken == count)
+          step();
+        step_axi();
+        for (int i = 0; i < 6; i++) begin
+          s_axi_araddr = moved[i % 2];
+          s_axi_arvalid = (i / 2) % 2 == 1;
+          step_axi();
+          if (s_axi_arready)
+            fail($sformatf("read of %02h taken while the read of %02h waits", moved[i % 2], address));
+          if (!s_axi_rvalid || s_axi_rdata !== expected || s_axi_rresp !== expected_response)
+            fail($sformatf("read of %02h waiting with %02h offered (valid %0b): %0b %08h %0b, expected %08h %0b",
+                           address, moved[i % 2], s_axi_arvalid, s_axi_rvalid, s_axi_rdata, s_axi_rresp,
+                           expected, expected_response));
+        end
+        s_axi_arvalid = 0;
+        s_axi_araddr = address;
+      end
+    join
+    rready_delay = 0;
+    if (data !== expected || response !== expected_response)
+      fail($sformatf("held read of %02h returned %08h %0b, expected %08h %0b", address, data, response,
+                     expected, expected_response));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] previous;
@@ -1944,6 +1991,13 @@ module gibli_eq_tb;
     check_same_cycle(coef_address(-1), 32'h0000_C3A5, 32'hFFFF);
     check_same_cycle(REG_IRQ_ENABLE, 32'h1, 32'h1);
     check_same_cycle(REG_IRQ_ENABLE, 32'h0, 32'h1);
+
+    // move the read address under a waiting response
+    $display("read address and valid moved while a read response waits");
+    check_held_read(REG_PARAMS, REG_CONFIG, 8'h58);
+    check_held_read(REG_CONFIG, REG_PARAMS, REG_MBIST_FORCE);
+    check_held_read(8'h14, REG_PARAMS, REG_CONFIG);
+    check_held_read(8'h80, REG_MBIST_FORCE, REG_CONFIG);
     check_self_test_registers();
   endtask
 
