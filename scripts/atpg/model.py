@@ -34,12 +34,13 @@ GROUP_PREFIXES = [
     ("mmse", "u_mmse/"),
     ("out_fifo", "u_out/"),
     ("registers", "u_regs/"),
+    ("self_test", "u_mbist/"),
     ("reset_sync", "u_core_rst/"),
     ("reset_sync", "u_axi_rst/"),
     ("top", "u_gate_"),
 ]
 GROUPS = ["loader", "cell_store", "chan_store", "sequencer", "prior_store", "mapper", "canceller", "mmse",
-          "out_fifo", "registers", "reset_sync", "top", "clock_tree", "hold_buffers", "repair_buffers",
+          "out_fifo", "registers", "self_test", "reset_sync", "top", "clock_tree", "hold_buffers", "repair_buffers",
           "spares"]
 
 
