@@ -98,6 +98,21 @@ Builds
      - 1,437
      - 67.2%
 
+   * - layout-23h (trial)
+     - 7671db4
+     - core derived at 45% from the new netlist (die 2,507.9 x 1,618.4 um,
+       4.06 mm\ :sup:`2`), which release 3.0 was not to change
+     - 2,301
+     - 2,116
+     - 60.8%
+
+The starting utilization in release 2.1's outline is 49.6% (the floorplan
+check), against 45% in the specification. A core derived at 45% stays
+within the die limit of 4.10 mm\ :sup:`2` and brings the datapath region
+back to 60.8%, yet still overflows, now in the gap before the prior column
+next to the prior macros' read flip-flops, so the cells alone do not
+explain the overflow.
+
 Setup after the clock tree was +0.44 to +0.67 ns in every trial, so timing
 is not what stops the layout. The detailed routes of layout-23a and
 layout-23 were stopped when the violation count had stopped falling.

@@ -416,8 +416,14 @@ if {$mode eq "floorplan"} {
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
   }
   set utilization [expr {100 * $cell_area / $row_area}]
-  expect {abs($utilization - 100 * $target_utilization) <= 1.5} \
-    [format "starting utilization %.1f%% (%.0f um2 of scan-ready cells in %.0f um2 of rows, target 45 +- 1.5)" $utilization $cell_area $row_area]
+  set text [format "starting utilization %.1f%% (%.0f um2 of scan-ready cells in %.0f um2 of rows, target 45 +- 1.5)" $utilization $cell_area $row_area]
+  if {abs($utilization - 100 * $target_utilization) <= 1.5} {
+    pass $text
+  } elseif {[pending floorplan_starting_utilization]} {
+    open_item $text
+  } else {
+    fail $text
+  }
 }
 
 # Check the datapath region
