@@ -72,8 +72,11 @@ Mutants that survived
   The unit bench now has a failure first seen in each of backgrounds 1 to 3
   (commit c88a574); the sign-off command does not run the unit bench.
 * The register block's read handshake stuck at 1 in the read response,
-  which reloads the response while it waits. A check of a waiting response
-  is being added to the ``axi_races`` run.
+  which reloads the response code while a response waits. The ``axi_races``
+  run now moves the read address, with ``s_axi_arvalid`` low and high,
+  while a response waits, and fails on a hand-made copy of that mutant
+  with ``read of 3c waiting with 58 offered (valid 0): 1 00022003 10``
+  (commit 740c149). The sign-off mutant run was not repeated after it.
 
 Size
 ----
