@@ -2920,17 +2920,66 @@ module gibli_eq_tb;
     reg_write(REG_MBIST_CTRL, {30'd0, setting.forced, 1'b0});
   endtask
 
+  // Write MBIST_CTRL with three reads of MBIST_STATUS beside it, taken first,
+  // first + 2 and first + 4 axi_clk cycles after the write. Only the read
+  // taken with the write may show the status from before the START, and
+  // the two cycles after it read BUSY alone.
+  task automatic write_start_in_window(logic [31:0] control, int first, logic [31:0] standing, logic [31:0] answer,
+                                       string where, output longint taken);
+    logic [31:0] status[3];
+    logic [1:0] read_response[3];
+    longint read_taken[3];
+    logic [1:0] write_response;
+    logic [31:0] expected;
+    longint offset;
+    step_axi();
+    fork
+      axi_write(REG_MBIST_CTRL, control, 4'hF, write_response, taken);
+      begin
+        repeat (first)
+          step_axi();
+        for (int i = 0; i < 3; i++)
+          axi_read(REG_MBIST_STATUS, status[i], read_response[i], read_taken[i]);
+      end
+    join
+    if (write_response !== RESP_OKAY)
+      fail($sformatf("START write answered %0b", write_response));
+    for (int i = 0; i < 3; i++) begin
+      offset = (read_taken[i] - taken) / 2;
+      if (read_taken[i] - taken != 2 * (first + 2 * i))
+        fail($sformatf("MBIST_STATUS read %0d taken %0d cycles after the START write, planned %0d axi_clk cycles",
+                       i, read_taken[i] - taken, first + 2 * i));
+      if (offset == 0)
+        expected = standing;
+      else if (offset <= 2)
+        expected = 32'h1;
+      else
+        expected = answer;
+      if (read_response[i] !== RESP_OKAY || status[i] !== expected)
+        fail($sformatf("MBIST_STATUS %0d axi_clk cycles after START %s: %08h %0b, expected %08h", offset, where,
+                       status[i], read_response[i], expected));
+    end
+    $display("MBIST_STATUS read %08h, %08h, %08h at %0d, %0d and %0d axi_clk cycles after START %s", status[0],
+             status[1], status[2], first, first + 2, first + 4, where);
+  endtask
+
   // Start a test that must be taken, and expect the core ports quiet for its length.
-  task automatic start_self_test(self_test_setting_t setting, output longint taken);
+  // A window of 0 or more reads MBIST_STATUS beside the START write.
+  task automatic start_self_test(self_test_setting_t setting, output longint taken, input int window = -1,
+                                 input logic [31:0] standing = '0);
     logic [1:0] response;
     write_force_setting(setting);
     selects_at_start = '{port0_reads, port0_writes, port1_reads};
     self_test_owns = 1;
     quiet_from = cycle;
     quiet_until = cycle + 40 + MBIST_CYCLES;
-    axi_write(REG_MBIST_CTRL, {30'd0, setting.forced, 1'b1}, 4'hF, response, taken);
-    if (response !== RESP_OKAY)
-      fail($sformatf("START write answered %0b", response));
+    if (window >= 0) begin
+      write_start_in_window({30'd0, setting.forced, 1'b1}, window, standing, 32'h1, "taken", taken);
+    end else begin
+      axi_write(REG_MBIST_CTRL, {30'd0, setting.forced, 1'b1}, 4'hF, response, taken);
+      if (response !== RESP_OKAY)
+        fail($sformatf("START write answered %0b", response));
+    end
     quiet_until = taken + MBIST_CYCLES;
     $display("self-test started at cycle %0d: FORCE %0b, macro %0d, bit %0d, address %0d", taken, setting.forced,
              setting.macro, setting.bit_number, setting.address);
@@ -3053,11 +3102,15 @@ module gibli_eq_tb;
   endtask
 
   // Write START where it must be refused, and expect REFUSED alone to change.
-  task automatic refuse_start(logic [31:0] previous, string where, output longint taken);
+  task automatic refuse_start(logic [31:0] previous, string where, output longint taken, input int window = -1);
     logic [1:0] response;
-    axi_write(REG_MBIST_CTRL, 32'h1, 4'hF, response, taken);
-    if (response !== RESP_OKAY)
-      fail($sformatf("START write answered %0b", response));
+    if (window >= 0) begin
+      write_start_in_window(32'h1, window, previous, previous | 32'h8, {"refused ", where}, taken);
+    end else begin
+      axi_write(REG_MBIST_CTRL, 32'h1, 4'hF, response, taken);
+      if (response !== RESP_OKAY)
+        fail($sformatf("START write answered %0b", response));
+    end
     step(LAG_CYCLES);
     check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, previous | 32'h8, {"MBIST_STATUS after START ", where});
   endtask
@@ -3101,6 +3154,39 @@ module gibli_eq_tb;
     run_symbol_after(self_test_fails(setting) ? "after a failed self-test" : "after a passed self-test");
   endtask
 
+  // Run the functional clocks with test_mode at 1 and both resets held high.
+  // START must be refused there, and the folded inputs that the read
+  // flip-flops take in test mode must not disturb the next symbol.
+  task automatic test_self_test_mode();
+    longint taken;
+    $display("START with test_mode at 1 on the functional clocks");
+    watchdog_limit = cycle + 40000;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    check_test_cleared("self-test fields before test mode");
+
+    // enter test mode with the resets high
+    test_mode = 1;
+    step(64);
+    check_reg(REG_STATUS, 32'h7, 32'h0, "STATUS in test mode");
+    refuse_start(32'h0, "with test_mode at 1", taken, 1);
+
+    // hold test mode, with no test running
+    step_to(taken + 400);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h8, "MBIST_STATUS in test mode after START");
+    check_reg(REG_MBIST_FAIL, 32'hFFFF_FFFF, 32'h0, "MBIST_FAIL in test mode after START");
+    check_reg(REG_STATUS, 32'h7, 32'h0, "STATUS in test mode after START");
+    check_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS in test mode after START");
+
+    // leave test mode and run a symbol
+    test_mode = 0;
+    step(LAG_CYCLES);
+    check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, 32'h8, "MBIST_STATUS after test mode");
+    run_symbol_after("after functional clocks in test mode");
+  endtask
+
   // fault-free test, its length, and TESTED against each enable
   task automatic test_self_test_pass();
     self_test_setting_t setting;
@@ -3116,7 +3202,9 @@ module gibli_eq_tb;
     reg_write(REG_IRQ_STATUS, 32'h7);
     reg_write(REG_IRQ_ENABLE, 32'h3);
     irq_rise_cycle = -1;
-    start_self_test(setting, taken);
+
+    // read beside START, over the REFUSED left by test mode
+    start_self_test(setting, taken, 0, 32'h8);
     check_test_taken(setting, taken);
     check_failure_in_flight(setting, taken, 0);
     wait_self_test(setting, taken, 0, done_read);
@@ -3276,7 +3364,7 @@ module gibli_eq_tb;
     wait_cells(symbol, 1);
     set_enable(0);
     step(LAG_CYCLES);
-    refuse_start(32'h0, "in a load", taken);
+    refuse_start(32'h0, "in a load", taken, 1);
     if (symbol.last_cell_cycle >= 0 && symbol.last_cell_cycle <= taken)
       fail("load ended before the START write");
     cell_gap_percent = 0;
@@ -3418,7 +3506,7 @@ module gibli_eq_tb;
     write_settings(settings);
     apply_settings();
     set_enable(1);
-    refuse_start(self_test_status(second, 0, 1, 0, 1), "after ENABLE with a result standing", taken);
+    refuse_start(self_test_status(second, 0, 1, 0, 1), "after ENABLE with a result standing", taken, 0);
     symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_MIXED);
     symbol.hold_last = 1;
     offer_symbol(symbol);
@@ -3433,17 +3521,21 @@ module gibli_eq_tb;
   endtask
 
   // Clear TESTED with a read beside it around the edge that sets it. The
-  // edge lies at or before the irq rise that a first test measured.
+  // edge lies at or before the irq rise that a first test measured. Each
+  // START also reads MBIST_STATUS beside it, the last one after a passed test.
   task automatic test_tested_clear();
     self_test_setting_t settings[3];
+    self_test_setting_t previous;
+    int windows[3] = '{1, 0, 1};
     bit seen_before[$];
     bit kept[$];
     int offsets[3] = '{-2, 0, 2};
-    run_self_test_case(self_test_setting(1, 7, 1, 256));
+    previous = self_test_setting(1, 7, 1, 256);
+    run_self_test_case(previous);
     $display("IRQ_STATUS.TESTED clear around its set edge, irq rose %0d cycles after START", tested_rise_offset);
     settings[0] = self_test_setting(1, 4, 16, 384);
-    settings[1] = self_test_setting(1, 2, 9, 510);
-    settings[2] = self_test_setting(0, 1, 2, 3);
+    settings[1] = self_test_setting(0, 1, 2, 3);
+    settings[2] = self_test_setting(1, 2, 9, 510);
     foreach (offsets[i]) begin
       longint taken;
       longint target;
@@ -3455,8 +3547,9 @@ module gibli_eq_tb;
       logic [1:0] read_response;
       watchdog_limit = cycle + 40000;
       reg_write(REG_IRQ_ENABLE, 32'h4);
-      start_self_test(settings[i], taken);
+      start_self_test(settings[i], taken, windows[i], self_test_status(previous, 0, 1, 0, 1));
       check_test_taken(settings[i], taken);
+      previous = settings[i];
       target = taken + tested_rise_offset + offsets[i];
       step_to(target - 2);
       fork
@@ -3565,7 +3658,10 @@ module gibli_eq_tb;
 
     // memory self-test cases, spread over the runs
     case (test_name)
-      "small": test_self_test_pass();
+      "small": begin
+        test_self_test_mode();
+        test_self_test_pass();
+      end
       "loop": run_self_test_case(self_test_setting(1, 10, 7, 100));
       "stalls": test_tested_clear();
       "modulations": run_self_test_case(self_test_setting(1, 8, 22, 300));
