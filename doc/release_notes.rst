@@ -38,8 +38,9 @@ self-test). It is not released: its netlist does not route in release
 - Open: the layout (``place_global_overflow`` in ``signoff/pending``, and
   runs/layout-23.rst), and with it sign-off, the scan patterns with the
   shadow, the hand-off views, the IHP trace against a routed netlist and
-  every figure against release 2.1. Coverage is 99.1% of lines and 98.9% of
-  branches, and one mutant of 30 and one of 20 survive (runs/mbist.rst).
+  every figure against release 2.1. Coverage is 100% of lines and
+  branches; of the two mutants that survived at commit 405af8d, one is now
+  caught and one is reached only by the unit bench (runs/mbist.rst).
 
 Release 2.1
 -----------

@@ -55,10 +55,11 @@ Checks
    * - four-state simulation (``make four-state``)
      - the self-test status and ``IRQ_STATUS`` known after reset
      - pass, and its case with an unreset expected-word flip-flop fails
-   * - coverage (sign-off, commit 405af8d)
+   * - coverage (sign-off, commit 8e0bfbc)
      - lines and branches of all runs
-     - 99.1% of lines and 98.9% of branches; not reached are the BUSY window
-       after START and the test-mode paths of the wrappers
+     - 100% of 1,115 lines and 473 branches; at commit 405af8d 99.1% and
+       98.9%, before the runs read ``MBIST_STATUS`` in the BUSY window after
+       START and ran a while in test mode with a refused START
    * - mutants (sign-off, commit 405af8d)
      - 30 drawn and 20 in control logic
      - 29 of 30 and 19 of 20

@@ -88,7 +88,7 @@ power and IR drop) are estimates.
 | memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 32,782 cycles | sign-off bench, [Memory self-test](runs/mbist.rst) |
 | testbench, 12 runs, on the RTL | pass | pass | sign-off bench |
 | unit bench of the self-test, injected faults of every claimed class | detected, with the right first failure | 35 of 35 | `make unit` |
-| coverage | 90% of lines and branches; 100% or a reason | 99.1% and 98.9% (open: the BUSY window after START and the wrappers' test-mode paths) | sign-off, commit 405af8d |
+| coverage | 90% of lines and branches; 100% or a reason | 100% and 100% | sign-off, commit 8e0bfbc |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off, commit 405af8d |
 | cells at synthesis | about 38,000 (limit 76,000) | 38,208, of them about 4,050 for the self-test and the shadow | synthesis, commit 7671db4 |
 | global route overflow at placement | none | 2,385 tracks (open) | layout-23f |
