@@ -113,6 +113,53 @@ back to 60.8%, yet still overflows, now in the gap before the prior column
 next to the prior macros' read flip-flops, so the cells alone do not
 explain the overflow.
 
+Parts of the self-test taken out
+--------------------------------
+
+To find which part of the self-test costs the tracks, five copies of the
+RTL of commit 7671db4, each with one part disabled by a one-line edit that
+was not committed, were synthesized and placed with release 2.1's flow
+settings (THREADS=4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part taken out
+     - cells
+     - tracks used at placement
+     - overflow at placement
+   * - none (layout-23f)
+     - 38,208
+     - not kept
+     - 2,385
+   * - the SRAM shadow (wrappers' folds)
+     - 38,766
+     - 49.7%
+     - 2,392
+   * - the compares (so also the buses of read words into the controller
+       from the cell and channel stores)
+     - 37,042
+     - 46.7%
+     - 973
+   * - the prior store's multiplexers in front of the pins
+     - 38,838
+     - 46.4%
+     - 1,131
+   * - the read words of the first failure
+     - 37,905
+     - 49.2%
+     - 2,486
+   * - the read words and the prior multiplexers
+     - 39,072
+     - 53.9%
+     - 5,991
+
+The placements of these netlists differ widely: taking out two parts gave
+five times the overflow of taking out one of them. One build of each does
+not rank the causes, but the compares with their result buses and the
+prior store's pin multiplexers each took about 1,300 tracks off in theirs,
+and the shadow none.
+
 Setup after the clock tree was +0.44 to +0.67 ns in every trial, so timing
 is not what stops the layout. The detailed routes of layout-23a and
 layout-23 were stopped when the violation count had stopped falling.
