@@ -171,11 +171,13 @@ module gibli_eq
   logic        cell_test_force;
   logic        channel_test_force;
   logic [1:0]  test_force_bank;
-  logic        prior_test_read;
   logic        prior_test_write;
-  logic [8:0]  prior_test_address;
-  logic [3:0]  prior_test_code;
+  logic [8:0]  prior_test_write_address;
+  logic [3:0]  prior_test_write_code;
   logic [1:0]  prior_test_half;
+  logic        prior_test_read;
+  logic [8:0]  prior_test_read_address;
+  logic [3:0]  prior_test_read_code;
   logic        prior_test_force;
   logic [3:0]  cell_test_fail;
   logic [3:0]  channel_test_fail;
@@ -202,11 +204,13 @@ module gibli_eq
     .cell_force          (cell_test_force),
     .channel_force       (channel_test_force),
     .force_bank          (test_force_bank),
-    .prior_read          (prior_test_read),
     .prior_write         (prior_test_write),
-    .prior_address       (prior_test_address),
-    .prior_code          (prior_test_code),
+    .prior_write_address (prior_test_write_address),
+    .prior_write_code    (prior_test_write_code),
     .prior_half          (prior_test_half),
+    .prior_read          (prior_test_read),
+    .prior_read_address  (prior_test_read_address),
+    .prior_read_code     (prior_test_read_code),
     .prior_force         (prior_test_force),
     .cell_fail           (cell_test_fail),
     .cell_word           (data_cell[31:0]),
@@ -254,6 +258,8 @@ module gibli_eq
   logic                    mapped_valid;
   logic [ENTRY_BITS-1:0]   mapped_entry;
   logic [CARRIER_BITS-1:0] mapped_carrier;
+  logic                    sequencer_prior_valid;
+  logic [CARRIER_BITS-1:0] sequencer_prior_carrier;
   logic                    prior_read_valid;
   logic [CARRIER_BITS-1:0] prior_read_carrier;
   logic [ENTRY_BITS-1:0]   prior_read_entry;
@@ -303,8 +309,8 @@ module gibli_eq
     .mapped_valid         (mapped_valid),
     .mapped_entry         (mapped_entry),
     .mapped_carrier       (mapped_carrier),
-    .prior_read_valid     (prior_read_valid),
-    .prior_read_carrier   (prior_read_carrier),
+    .prior_read_valid     (sequencer_prior_valid),
+    .prior_read_carrier   (sequencer_prior_carrier),
     .prior_read_entry     (prior_read_entry),
     .credit_return        (credit_return),
     .last_beat_left       (last_beat_left),
@@ -315,6 +321,9 @@ module gibli_eq
   // Self-test operations travel on the stores' read requests
   assign store_read_valid = sequencer_read_valid || bank_test_valid;
   assign store_read_carrier = test_active ? {2'b00, bank_test_address} : sequencer_read_carrier;
+
+  assign prior_read_valid = sequencer_prior_valid || prior_test_read;
+  assign prior_read_carrier = test_active ? {1'b0, prior_test_read_address, 1'b0} : sequencer_prior_carrier;
 
   // Clock gates, open during reset
   logic loader_busy;
@@ -428,12 +437,12 @@ module gibli_eq
     .read_valid    (prior_read_valid),
     .read_carrier  (prior_read_carrier),
     .read_entry    (prior_read_entry),
-    .test_active   (test_active),
-    .test_read     (prior_test_read),
-    .test_write    (prior_test_write),
-    .test_address  (prior_test_address),
-    .test_code     (prior_test_code),
-    .test_half     (prior_test_half),
+    .test_active        (test_active),
+    .test_write         (prior_test_write),
+    .test_write_address (prior_test_write_address),
+    .test_write_code    (prior_test_write_code),
+    .test_half          (prior_test_half),
+    .test_read_code     (prior_test_read_code),
     .test_force    (prior_test_force),
     .force_bank    (test_force_bank[0]),
     .test_fail     (prior_test_fail),

@@ -28,12 +28,14 @@ module gibli_mbist
   output logic        channel_force,
   output logic [1:0]  force_bank,
 
-  // prior store operation, four cycles later
-  output logic        prior_read,
+  // prior store write four cycles later, and read five cycles later
   output logic        prior_write,
-  output logic [8:0]  prior_address,
-  output logic [3:0]  prior_code,
+  output logic [8:0]  prior_write_address,
+  output logic [3:0]  prior_write_code,
   output logic [1:0]  prior_half,
+  output logic        prior_read,
+  output logic [8:0]  prior_read_address,
+  output logic [3:0]  prior_read_code,
   output logic        prior_force,
 
   // results, seven cycles after the operation
@@ -248,12 +250,16 @@ module gibli_mbist
     end
   end
 
-  assign prior_read = stage_control[PRIOR_TEST_DELAY].prior_read;
+  // A write passes through the prior store's write register, and a read
+  // goes straight to the read pins, so reads leave one stage later
   assign prior_write = stage_control[PRIOR_TEST_DELAY].prior_write;
-  assign prior_address = stage_operand[PRIOR_TEST_DELAY].address;
-  assign prior_code = stage_operand[PRIOR_TEST_DELAY].code;
+  assign prior_write_address = stage_operand[PRIOR_TEST_DELAY].address;
+  assign prior_write_code = stage_operand[PRIOR_TEST_DELAY].code;
   assign prior_half = stage_operand[PRIOR_TEST_DELAY].half;
-  assign prior_force = stage_operand[PRIOR_TEST_DELAY].force_read && force_target[3:1] == 3'd4;
+  assign prior_read = stage_control[PRIOR_TEST_DELAY + 1].prior_read;
+  assign prior_read_address = stage_operand[PRIOR_TEST_DELAY + 1].address;
+  assign prior_read_code = stage_operand[PRIOR_TEST_DELAY + 1].code;
+  assign prior_force = stage_operand[PRIOR_TEST_DELAY + 1].force_read && force_target[3:1] == 3'd4;
 
   // Own the macros until the last result is in
   logic in_flight;

@@ -17,13 +17,14 @@ module gibli_prior_store
   input  logic [CARRIER_BITS-1:0] read_carrier,
   output logic [ENTRY_BITS-1:0]   read_entry,
 
-  // self-test operations, on both macros
+  // self-test writes to both macros, and the code of the self-test read
+  // that comes on the read request
   input  logic                    test_active,
-  input  logic                    test_read,
   input  logic                    test_write,
-  input  logic [8:0]              test_address,
-  input  logic [3:0]              test_code,
+  input  logic [8:0]              test_write_address,
+  input  logic [3:0]              test_write_code,
   input  logic [1:0]              test_half,
+  input  logic [3:0]              test_read_code,
   input  logic                    test_force,
   input  logic                    force_bank,
   output logic [1:0]              test_fail,
@@ -33,21 +34,35 @@ module gibli_prior_store
   localparam int BUFFER_DEPTH = 3;
 
   // Forward buffer, newest at 0. Slot 0 is also the write register of the
-  // macros, so the newest entry reaches them one cycle after the mapper.
+  // macros, so the newest entry reaches them one cycle after the mapper. A
+  // self-test write passes through slot 0 too, and leaves the buffer empty,
+  // so that no test word is ever served as a prior.
   logic                    buffer_valid [BUFFER_DEPTH];
   logic [CARRIER_BITS-1:0] buffer_carrier [BUFFER_DEPTH];
   logic [ENTRY_BITS-1:0]   buffer_entry [BUFFER_DEPTH];
   logic                    write_pending;
+  logic                    write_both;
+  logic [ENTRY_BITS-1:0]   write_high;
+  logic [3:0]              write_mask;
+  logic [31:0]             test_pattern;
+
+  assign test_pattern = mbist_pattern(test_write_code);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pending <= 1'b0;
+      write_both <= 1'b0;
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
         buffer_valid[i] <= 1'b0;
       end
     end else begin
-      write_pending <= write_valid;
-      if (write_valid) begin
+      write_pending <= write_valid || test_write;
+      write_both <= test_write;
+      if (test_active) begin
+        for (int i = 0; i < BUFFER_DEPTH; i++) begin
+          buffer_valid[i] <= 1'b0;
+        end
+      end else if (write_valid) begin
         buffer_valid[0] <= 1'b1;
         for (int i = 1; i < BUFFER_DEPTH; i++) begin
           buffer_valid[i] <= buffer_valid[i-1];
@@ -57,13 +72,28 @@ module gibli_prior_store
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      buffer_carrier[0] <= write_carrier;
-      buffer_entry[0] <= write_entry;
+    if (write_valid || test_write) begin
+      buffer_carrier[0] <= test_write ? {1'b0, test_write_address, 1'b0} : write_carrier;
+      buffer_entry[0] <= test_write ? test_pattern[15:0] : write_entry;
       for (int i = 1; i < BUFFER_DEPTH; i++) begin
         buffer_carrier[i] <= buffer_carrier[i-1];
         buffer_entry[i] <= buffer_entry[i-1];
       end
+    end
+  end
+
+  // Upper half and byte mask of the macro write, beside slot 0
+  always_ff @(posedge clk) begin
+    if (test_write) begin
+      write_high <= test_pattern[31:16];
+      case (test_half)
+        2'd1: write_mask <= 4'b0011;
+        2'd2: write_mask <= 4'b1100;
+        default: write_mask <= 4'b1111;
+      endcase
+    end else if (write_valid) begin
+      write_high <= write_entry;
+      write_mask <= write_carrier[0] ? 4'b1100 : 4'b0011;
     end
   end
 
@@ -82,55 +112,8 @@ module gibli_prior_store
     end
   end
 
-  // Self-test operation, registered beside the pins of its port. Port 0
-  // faces east and port 1 west, so each keeps its own copy of the address.
-  logic       test_read_pin;
-  logic       test_write_pin;
-  logic [8:0] test_write_address_pin;
-  logic [8:0] test_read_address_pin;
-  logic [3:0] test_write_code_pin;
-  logic [3:0] test_code_pin;
-  logic [1:0] test_half_pin;
-  logic       test_force_pin;
-  logic [3:0] test_mask;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      test_read_pin <= 1'b0;
-      test_write_pin <= 1'b0;
-    end else begin
-      test_read_pin <= test_read;
-      test_write_pin <= test_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (test_write) begin
-      test_write_address_pin <= test_address;
-      test_write_code_pin <= test_code;
-      test_half_pin <= test_half;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (test_read) begin
-      test_read_address_pin <= test_address;
-    end
-    test_code_pin <= test_code;
-    test_force_pin <= test_force;
-  end
-
-  // Write the low half, the high half or the whole word
-  always_comb begin
-    case (test_half_pin)
-      2'd1: test_mask = 4'b0011;
-      2'd2: test_mask = 4'b1100;
-      default: test_mask = 4'b1111;
-    endcase
-  end
-
-  // Macros, bank k[10], word k[9:1], half k[0]. The self-test takes both
-  // macros through a multiplexer in front of each pin.
+  // Macros, bank k[10], word k[9:1], half k[0]. The self-test selects both
+  // macros, and its reads come on the read request.
   logic            sram_read;
   logic [31:0]     sram_data [2];
   logic            check_pending;
@@ -147,12 +130,12 @@ module gibli_prior_store
     gibli_sram_dp u_sram (
       .clk           (clk),
       .test_mode     (test_mode),
-      .write_select  (test_active ? test_write_pin : write_pending && buffer_carrier[0][10] == 1'(b)),
-      .write_address (test_active ? test_write_address_pin : buffer_carrier[0][9:1]),
-      .write_data    (test_active ? mbist_pattern(test_write_code_pin) : {buffer_entry[0], buffer_entry[0]}),
-      .write_mask    (test_active ? test_mask : buffer_carrier[0][0] ? 4'b1100 : 4'b0011),
-      .read_select   (test_active ? test_read_pin : sram_read && read_carrier[10] == 1'(b)),
-      .read_address  (test_active ? test_read_address_pin : read_carrier[9:1]),
+      .write_select  (write_pending && (write_both || buffer_carrier[0][10] == 1'(b))),
+      .write_address (buffer_carrier[0][9:1]),
+      .write_data    ({write_high, buffer_entry[0]}),
+      .write_mask    (write_mask),
+      .read_select   (sram_read && (test_active || read_carrier[10] == 1'(b))),
+      .read_address  (read_carrier[9:1]),
       .read_data     (sram_data[b])
     );
 
@@ -172,15 +155,15 @@ module gibli_prior_store
       check_pending <= 1'b0;
       check_arrived <= 1'b0;
     end else begin
-      check_pending <= test_read_pin;
+      check_pending <= read_valid && test_active;
       check_arrived <= check_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    code_pending <= test_code_pin;
+    code_pending <= test_read_code;
     code_arrived <= code_pending;
-    force_pending <= test_force_pin;
+    force_pending <= test_force;
     force_arrived <= force_pending;
   end
 
