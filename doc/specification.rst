@@ -464,18 +464,24 @@ test.
   flip-flops at the end of t + 2 + b, and its compare result enters the
   join at the end of t + 3 + b, so every bank's result leaves column 3 at
   the end of t + 6 and reaches the controller in cycle t + 7.
-* Prior store. The controller's operation is delayed four cycles and
-  registered in the prior store, beside the macros' write pins, at the end
-  of cycle t + 4. The macros take it at the end of t + 5 and the read
-  flip-flops at the end of t + 6, and the compare result reaches the
-  controller in cycle t + 7. A 2:1
-  multiplexer selected by a static flag stands in front of each port-0 and
-  port-1 input pin. The compare reads the wrappers' read flip-flops.
+* Prior store. A write, delayed four cycles, enters the prior store's
+  write register (slot 0 of its forward buffer, with the upper half and the
+  byte mask of the macro write beside it) at the end of cycle t + 4, as a
+  write of the mapper does, and selects both macros. A read, delayed five
+  cycles, comes as a read request of the sequencer, on the same nets, and
+  selects both macros in cycle t + 5. The macros take either at the end of
+  t + 5, the read flip-flops at the end of t + 6, and the compare result
+  reaches the controller in cycle t + 7. The test clears the forward
+  buffer, so that no test word is served as a prior afterwards. The
+  compare reads the wrappers' read flip-flops.
 
-The only test logic on a path into a macro pin is therefore the
-multiplexers of the prior store, whose cost is to be measured in the
-layout of release 3.0, which does not route yet (runs/layout-23.rst). Every other test net ends on a flip-flop, and the
-compares add a 32-bit compare beside each bank on the path from the read
+The only test multiplexer on a path into a macro pin is therefore the one
+that chooses the prior macros' read address between the sequencer's request
+and the test's, with an OR term in the select of each prior macro's ports.
+Its cost is to be measured in the layout of release 3.0, which does not
+route yet (runs/layout-23.rst). The other test multiplexers stand in front
+of flip-flops (the stores' west entries, the prior store's write register),
+every other test net ends on a flip-flop, and the compares add a 32-bit compare beside each bank on the path from the read
 flip-flops to the failure vector's stage, which has most of a cycle. The
 status and the first failure reach the register block as levels, the
 expected word as its 4-bit code and forced bit, and the register block
@@ -489,7 +495,9 @@ self-test and the shadow take about 4,050 cells of the design's 39,007: the
 controller 1,068, the compares and column flags of the cell and channel
 stores 1,236, the prior store's test registers, multiplexers and compares
 217, the registers 552 and the shadow's folds in the ten wrappers 982
-(runs/mbist.rst).
+(runs/mbist.rst). From commit 8e7c330 the prior store's test uses its write
+register and the read requests instead of multiplexers at the pins, and
+the design has 37,970 cells.
 
 SRAM shadow
 ~~~~~~~~~~~

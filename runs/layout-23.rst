@@ -98,6 +98,13 @@ Builds
      - 1,437
      - 67.2%
 
+   * - layout-23j (trial)
+     - 8e7c330
+     - the prior macros tested through their write register and read
+       requests, with no multiplexer at their pins (37,970 cells)
+     - 2,022
+     - 1,969
+     - 65.7%
    * - layout-23h (trial)
      - 7671db4
      - core derived at 45% from the new netlist (die 2,507.9 x 1,618.4 um,
@@ -159,6 +166,13 @@ five times the overflow of taking out one of them. One build of each does
 not rank the causes, but the compares with their result buses and the
 prior store's pin multiplexers each took about 1,300 tracks off in theirs,
 and the shadow none.
+
+In layout-23j the controller's cells stand on both sides of the prior
+column (their centroid falls inside the north prior macro), so its nets
+cross the north die margin, where the AXI nets already run, and the channel
+between the prior macros. The overflow left is there, at the mouths of the
+gaps of columns 0 to 2 (the compares), and in the gap before the prior
+column.
 
 Setup after the clock tree was +0.44 to +0.67 ns in every trial, so timing
 is not what stops the layout. The detailed routes of layout-23a and
