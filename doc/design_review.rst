@@ -507,7 +507,10 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - The port-0 inputs of every macro fold into one byte in eight
        flip-flops beside the input pins, and only that byte reaches the read
        flip-flops. The first layout, with the single-port macros folded
-       straight into their read flip-flops, added about 100 mm of wire.
+       straight into their read flip-flops, added about 100 mm of wire. The
+       prior macros' test no longer has registers or multiplexers at their
+       pins at all: it writes through the prior store's write register and
+       reads on the read requests (runs/layout-23.rst, layout-23j).
      - layout 3.0 (``runs/layout-23.rst``), global route overflow
    * - R7-6
      - Forcing the read flip-flops' enable high in test mode leaves about

@@ -105,6 +105,12 @@ Builds
      - 2,022
      - 1,969
      - 65.7%
+   * - layout-23i (trial)
+     - 7671db4
+     - core derived at 45% and the MMSE held as in layout-23d
+     - 1,865
+     - 1,833
+     - 62.3%
    * - layout-23h (trial)
      - 7671db4
      - core derived at 45% from the new netlist (die 2,507.9 x 1,618.4 um,

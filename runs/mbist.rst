@@ -104,6 +104,7 @@ Cells at synthesis, by module, against release 2.1 (34,069 cells):
      - 220
      - 437
      - test registers and the multiplexers in front of the pins, two compares
+       (commit 8e7c330 takes the registers and multiplexers out again)
    * - register block
      - 996
      - 1,548
