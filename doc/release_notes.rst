@@ -39,8 +39,9 @@ self-test). It is not released: its netlist does not route in release
   runs/layout-23.rst), and with it sign-off, the scan patterns with the
   shadow, the hand-off views, the IHP trace against a routed netlist and
   every figure against release 2.1. Coverage is 100% of lines and
-  branches; of the two mutants that survived at commit 405af8d, one is now
-  caught and one is reached only by the unit bench (runs/mbist.rst).
+  branches, and 29 of 30 and 20 of 20 mutants are caught; the survivor is
+  reached only by a real memory fault, which the unit bench injects
+  (runs/mbist.rst).
 
 Release 2.1
 -----------

@@ -4,8 +4,8 @@ Memory self-test of release 3.0
 The memory self-test and the SRAM shadow (specification, section Memory
 self-test) were written after the plan's review (design review, rows R7-1
 to R7-10) and changed twice when the first layouts showed their wiring
-(runs/layout-23.rst). This record gives the figures of the RTL at commit
-7671db4, whose logic the benches below were run on.
+(runs/layout-23.rst). This record gives the figures of the RTL at commits 405af8d to f0b94ad,
+as each line says.
 
 Length
 ------
@@ -55,14 +55,14 @@ Checks
    * - four-state simulation (``make four-state``)
      - the self-test status and ``IRQ_STATUS`` known after reset
      - pass, and its case with an unreset expected-word flip-flop fails
-   * - coverage (sign-off, commit 8e0bfbc)
+   * - coverage (sign-off in CI, commit f0b94ad)
      - lines and branches of all runs
-     - 100% of 1,115 lines and 473 branches; at commit 405af8d 99.1% and
+     - 100% of 1,109 lines and 479 branches; at commit 405af8d 99.1% and
        98.9%, before the runs read ``MBIST_STATUS`` in the BUSY window after
        START and ran a while in test mode with a refused START
-   * - mutants (sign-off, commit 405af8d)
+   * - mutants (sign-off in CI, commit f0b94ad)
      - 30 drawn and 20 in control logic
-     - 29 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20 (29 of 30 and 19 of 20 at commit 405af8d)
 
 Mutants that survived
 ~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ Mutants that survived
   run now moves the read address, with ``s_axi_arvalid`` low and high,
   while a response waits, and fails on a hand-made copy of that mutant
   with ``read of 3c waiting with 58 offered (valid 0): 1 00022003 10``
-  (commit 740c149). The sign-off mutant run was not repeated after it.
+  (commit 740c149), and the control draw of commit f0b94ad catches all 20.
 
 Size
 ----

@@ -88,10 +88,11 @@ power and IR drop) are estimates.
 | memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 32,782 cycles | sign-off bench, [Memory self-test](runs/mbist.rst) |
 | testbench, 12 runs, on the RTL | pass | pass | sign-off bench |
 | unit bench of the self-test, injected faults of every claimed class | detected, with the right first failure | 35 of 35 | `make unit` |
-| coverage | 90% of lines and branches; 100% or a reason | 100% and 100% | sign-off, commit 8e0bfbc |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off, commit 405af8d |
-| cells at synthesis | about 38,000 (limit 76,000) | 38,208, of them about 4,050 for the self-test and the shadow | synthesis, commit 7671db4 |
-| global route overflow at placement | none | 2,385 tracks (open) | layout-23f |
+| coverage | 90% of lines and branches; 100% or a reason | 100% of 1,109 lines and 479 branches | CI of commit f0b94ad |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor is reached only by a real memory fault, which the unit bench injects | CI of commit f0b94ad |
+| cells at synthesis | about 38,000 (limit 76,000) | 37,970, of them about 4,000 for the self-test and the shadow | synthesis, commit 8e7c330 |
+| starting utilization in release 2.1's outline | 45% | 49.6% (open) | CI of commit 26a5526 |
+| global route overflow at placement | none | 2,022 tracks (open) | layout-23j |
 
 ## Status of release 2.1
 
