@@ -98,15 +98,17 @@ unit-mbist-case:
 .PHONY: four-state four-state-case scan-shift scan-shift-case trace-compare trace-compare-case ihp-bench \
 	equiv-final-case unit unit-case unit-mbist-case
 
-# Memory self-test sequence of the hand-off, on the routed netlist
+# Memory self-test sequence of the hand-off, on the routed netlist or on MBIST_NETLIST
+MBIST_SEQUENCE_ARGS = $(if $(MBIST_NETLIST),--netlist $(MBIST_NETLIST))
+
 mbist-sequence:
-	@scripts/mbist_sequence.sh
+	@scripts/mbist_sequence.sh $(MBIST_SEQUENCE_ARGS)
 
 # Expect MBIST_FAIL.VALID = 1 after a good test, which must fail on that line alone
 MBIST_SEQUENCE_CASE := build/verify/mbist_sequence/mbist_expect_fail
 
 mbist-sequence-case:
-	@if scripts/mbist_sequence.sh --alter tests/cases/mbist_expect_fail.sed; then \
+	@if scripts/mbist_sequence.sh $(MBIST_SEQUENCE_ARGS) --alter tests/cases/mbist_expect_fail.sed; then \
 		echo "the self-test sequence passed an altered expected value"; exit 1; fi
 	@line=$$(cat $(MBIST_SEQUENCE_CASE)/altered_lines.txt); \
 	if ! grep "^FAIL line $$line: read 4c: 00000000 under mask ffffffff, expected 80000000$$" \
