@@ -201,9 +201,10 @@ file format in full.
 The figures come from the routed netlist of release 2.1 (Gibli-EQ run
 records, Scan test generation, section Release 2.1). The scan test does not cover:
 
-* the SRAM arrays, since the block has no memory BIST, and the logic whose
-  faults show only through the data that the macros return or only at their
-  inputs (5,386 faults);
+* the SRAM arrays, which from release 3.0 the memory self-test covers
+  (section Memory self-test), and in release 2.1 the logic whose faults
+  show only through the data that the macros return or only at their
+  inputs (5,386 faults), which release 3.0's SRAM shadow makes observable;
 * delay faults, since no transition patterns are generated;
 * the functional side of the reset synchronizers, which ``test_mode`` holds
   off.
