@@ -111,6 +111,18 @@ Builds
      - 1,865
      - 1,833
      - 62.3%
+   * - layout-23k (trial)
+     - 8e7c330
+     - layout-23j's netlist with a core derived at 45%
+     - 4,027
+     - 2,765
+     - 61.6%
+   * - layout-23l (trial)
+     - 8e7c330
+     - layout-23j's netlist with the MMSE held as in layout-23d
+     - 1,038
+     - 1,746
+     - 67.2%
    * - layout-23h (trial)
      - 7671db4
      - core derived at 45% from the new netlist (die 2,507.9 x 1,618.4 um,

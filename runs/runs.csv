@@ -86,3 +86,5 @@ layout-23g,2026-12-26,7671db4,global route,-0.649,-80.685,,1387/1437/,,,,"trial:
 layout-23h,2026-12-26,7671db4,global route,0.267,0.000,,2301/2116/,,,,"trial: core derived at 45% from the new netlist (die 2,507.9 x 1,618.4 um, 4.06 mm2, channel 219.6 um); datapath region 60.8%; the overflow moves to the gap before the prior column, around the north prior macro's read flip-flops"
 layout-23j,2026-12-26,8e7c330,global route,0.069,0.000,,2022/1969/,,,,"trial: prior macros tested through their write register and the read requests, no multiplexer at their pins (37,970 cells), release 2.1's flow settings; datapath region 65.7%; the controller split across the prior column"
 layout-23i,2026-12-26,7671db4,global route,0.293,0.000,,1865/1833/,,,,"trial: core derived at 45% (die 2,507.9 x 1,618.4 um) and the MMSE held to the south half of the gap before the prior column; datapath region 62.3%; overflow left at the gap mouths and in the north die margin"
+layout-23k,2026-12-26,8e7c330,global route,-1.823,-105.991,,4027/2765/,,,,"trial: layout-23j's netlist with a core derived at 45% (die 2,507.9 x 1,618.4 um); datapath region 61.6%"
+layout-23l,2026-12-26,8e7c330,global route,0.157,0.000,,1038/1746/,,,,"trial: layout-23j's netlist with the MMSE held to the south half of the gap before the prior column (unit region, not reviewed); datapath region 67.2%"
