@@ -122,6 +122,44 @@ The self-test and the shadow take about 4,050 cells. Commit 7671db4 gives
 38,208 cells in all, the difference again mostly in the units that did not
 change.
 
+Scan test with the shadow
+-------------------------
+
+The test generator was run in full (seed 1, 8 threads, 1,231 s) on the
+placed netlist of commit f0b94ad, with its chains, since no routed netlist
+exists. The figures are an estimate for release 3.0; release 2.1's are
+those of its routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, routed
+     - commit f0b94ad, placed
+   * - stuck-at test coverage, full list
+     - 98.09%
+     - 98.23%
+   * - patterns, tester time at 20 MHz
+     - 2,230, 104.4 ms
+     - 3,022, 153.1 ms
+   * - ND-sram, observed only at SRAM inputs
+     - 3,304
+     - 420
+   * - ND-sram, needs SRAM read data
+     - 2,060
+     - 3,162
+   * - ND-test-mode
+     - 40
+     - 1,888
+
+The shadow's bytes make nearly all the macro inputs observable. The faults
+that need read data grew, because the compares beside the macros and the
+join of their results read the macros' data too. The test-mode class grew
+by the read flip-flops' hold paths, which hold only with ``test_mode`` at 0
+now that the fold enters there, and by the self-test's refusal in test
+mode; review row R7-6 expected the hold paths to stay testable, which this
+run does not bear out. The self-test's own logic is at 98.52%.
+
 Not run
 -------
 

@@ -93,6 +93,7 @@ power and IR drop) are estimates.
 | cells at synthesis | about 38,000 (limit 76,000) | 37,970, of them about 4,000 for the self-test and the shadow | synthesis, commit 8e7c330 |
 | starting utilization in release 2.1's outline | 45% | 49.6% (open) | CI of commit 26a5526 |
 | global route overflow at placement | none | 2,022 tracks (open) | layout-23j |
+| stuck-at test coverage with the shadow, placed netlist (estimate) | at least 98%, aim above 99% | 98.23%; ND-sram 420 observed only at SRAM inputs (2.1: 3,304) and 3,162 needing read data (2.1: 2,060) | test generator on the placed netlist of f0b94ad |
 
 ## Status of release 2.1
 
