@@ -519,7 +519,10 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - moderate
      - The fold enters through the hold path (read, else in test mode the
        fold, else hold), so the path from the macro is unchanged and the
-       enable stays under scan control.
+       enable stays under scan control. The scan test of the placed netlist
+       shows the hold path itself now untestable in test mode (ND-test-mode
+       1,888 against 40 in release 2.1, runs/mbist.rst), so the finding's
+       count stands and is open.
      - layout 3.0 timing of the read paths, ``make atpg``
    * - R7-7
      - The plan did not say how FORCE reaches the compare beside each bank.
