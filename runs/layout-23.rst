@@ -179,6 +179,11 @@ settings (THREADS=4):
      - 53.9%
      - 5,991
 
+With the RTL of commit 8e7c330 (the prior store's test without pin
+multiplexers) and the compares disabled, the placement overflowed by 2,524
+tracks with release 2.1's flow settings and by 251 with the MMSE held as in
+layout-23d.
+
 The placements of these netlists differ widely: taking out two parts gave
 five times the overflow of taking out one of them. One build of each does
 not rank the causes, but the compares with their result buses and the
@@ -211,8 +216,15 @@ Not done
   multiplexers on the macro input paths is not measured either.
 * The unit region for the MMSE is not in the flow settings, because its
   review was not done.
-* The next attempts are a smaller self-test (for example one compare at the
-  east end of each store, with the banks tested in turn, which the
-  75,000-cycle limit allows only with a shorter march on backgrounds 1 to
-  5) or more room in the channel, which changes the outline that release
-  3.0 was to keep.
+* The next attempt follows from two more copies of commit 8e7c330's RTL
+  with the compares beside the banks disabled: 2,524 tracks over with
+  release 2.1's flow settings, and 251 with the MMSE held to the south half
+  of the gap before the prior column (44.98% of the tracks used, against
+  42.7% in release 2.1). A self-test that compares at the east end of each
+  store, with the writes broadcast to the four banks and the reads of the
+  banks taken in turn on the read bus, needs no logic beside the banks. It
+  takes 25 cycles an address for March C- instead of 10, so within the
+  75,000-cycle limit it can run March C- on background 0 only and a shorter
+  march (write, read and invert, read) on backgrounds 1 to 5, about 40,500
+  cycles in all. Both that change and the MMSE's unit region need a review
+  before they are built.
