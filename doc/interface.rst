@@ -489,8 +489,8 @@ START, not by the register reset. A START is also refused while
 FAIL_MAP bit m is set when macro m fails a read. ``MBIST_FAIL.VALID`` is set
 with the first failure, and ``MBIST_FAIL``, ``MBIST_EXPECTED`` and
 ``MBIST_READ`` then hold it until the next test that is taken. The test takes
-32,768 ``clk`` cycles from the one after the core takes START, and
-``MBIST_STATUS.DONE`` reads 1 within 32,800 ``clk`` cycles of the ``axi_clk``
+53,248 ``clk`` cycles from the one after the core takes START, and
+``MBIST_STATUS.DONE`` reads 1 within 53,280 ``clk`` cycles of the ``axi_clk``
 edge that takes the START write.
 
 While BUSY is 1, the core sees ``CTRL.ENABLE`` as 0: no load starts and the

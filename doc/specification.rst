@@ -223,7 +223,7 @@ Memory self-test
 From release 3.0 the block tests its ten macros itself. Software, or the
 tester through the AXI4-Lite port, writes ``MBIST_CTRL.START`` while no
 symbol is in flight. The test runs at speed on ``clk``, takes all ten
-macros together for 32,768 cycles (0.44 ms at 75 MHz) and reports pass or
+macros together for 53,248 cycles (0.71 ms at 75 MHz) and reports pass or
 fail, a map of the failing macros and the first failure. The registers are
 in Gibli-EQ interface, section Registers.
 
@@ -251,9 +251,10 @@ Port 1 of the store macros is not used by the function and is not tested.
 Algorithm
 ~~~~~~~~~
 
-The test is March C- run once for each of six data backgrounds, followed by
-one element that tests the byte mask of the prior macros. Background g sets
-bit j of the word D\ :sub:`g` to bit g-1 of j, and D\ :sub:`0` is zero:
+The test is March C- on a zero background, a shorter march on five more
+data backgrounds, and one element that tests the byte mask of the prior
+macros. Background g sets bit j of the word D\ :sub:`g` to bit g-1 of j,
+and D\ :sub:`0` is zero:
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +275,8 @@ bit j of the word D\ :sub:`g` to bit g-1 of j, and D\ :sub:`0` is zero:
      - 0xFFFF_0000
 
 For each g from 0 to 5 the elements run in this order, with ~D the inverted
-word, over the 512 addresses upward (a = 0 to 511) or downward:
+word, over the 512 addresses upward (a = 0 to 511) or downward. Background 0
+runs all six elements (March C-); backgrounds 1 to 5 leave out M3 and M4:
 
 .. list-table::
    :header-rows: 1
@@ -282,24 +284,31 @@ word, over the 512 addresses upward (a = 0 to 511) or downward:
    * - element
      - order
      - operations on each address
+     - backgrounds
    * - M0
      - up
      - write D
+     - all
    * - M1
      - up
      - read D, write ~D
+     - all
    * - M2
      - up
      - read ~D, write D
+     - all
    * - M3
      - down
      - read D, write ~D
+     - 0
    * - M4
      - down
      - read ~D, write D
+     - 0
    * - M5
      - up
      - read D
+     - all
 
 The mask element M6 then runs upward on macros 8 and 9 only, starting from
 D\ :sub:`5` in every word: write 0x0000_FFFF under byte mask 0011, read
@@ -308,22 +317,37 @@ first write proves that the masked upper bytes keep their value and the
 second that the masked lower bytes keep theirs. Macros 0 to 7 are not
 selected during M6, because their wrappers write whole words.
 
-The controller issues one operation a cycle, so the test has
-6 x 10 x 512 + 4 x 512 = 32,768 operations and as many cycles. Every macro
-takes the operations in the same order, one a cycle: bank b of the cell
-and channel stores b cycles after bank 0, and the prior macros four cycles
-after bank 0. The operations of an address follow each other in
-consecutive cycles, so a read and a write of one word never meet on the two
-ports of a prior macro in one cycle.
+The controller issues one step a cycle. A write is one step, and the cell
+and channel stores take it in all four banks. A read is four steps, one for
+each bank in turn, banks 0 to 3, because the read words of a store leave on
+its one read bus (section Compare and result); the prior macros read in
+the first of the four. An address therefore takes 1 step in M0, 5 in M1 to
+M4 and 4 in M5, and 4 in M6, and the test has
 
-March C- detects stuck-at, transition and address decoder faults and the
-inversion, idempotent and state coupling faults between two words. The
-backgrounds make every pair of bits of a word differ in at least one of
-them, so the same faults between two bits of one word are detected too,
+  512 x (1 + 4 x 5 + 4) + 5 x 512 x (1 + 2 x 5 + 4) + 4 x 512
+  = 12,800 + 38,400 + 2,048 = 53,248
+
+steps and as many cycles, 0.71 ms at 75 MHz. Each macro takes its
+operations in the order of the table, one at a time: bank b of the cell and
+channel stores takes a write b cycles after bank 0 and its own reads in
+their steps, and the prior macros take their operations four cycles
+(writes) and five cycles (reads) after they are issued. The operations of
+an address follow each other within a few cycles, and a read and a write of
+one word never meet on the two ports of a prior macro in one cycle.
+
+March C- on background 0 detects stuck-at, transition and address decoder
+faults and the inversion, idempotent and state coupling faults between two
+words. The other backgrounds add the faults between two bits of one word,
 under the usual model for word-oriented memories: a coupling fault inside a
 word acts after the write that triggers it, and so overrides the victim's
-own write in that cycle. Every write of M1 to M4 inverts all 32 bits at
-once, so a fault that the victim's own write would mask is not covered.
+own write in that cycle. For bits i and j, background 0 holds them equal,
+and the background of the lowest address bit in which i and j differ holds
+them opposite. In each, M1 makes every bit rise and M2 makes it fall while
+the other bit is written, and the next element reads the word before it
+is written again, so every transition of either bit is met with the other
+written to 0 and to 1, and the reads see all four pairs of values. Every
+write of M1 to M4 inverts all 32 bits at once, so a fault that the victim's
+own write would mask is not covered.
 The unit bench of the self-test injects one fault of each class below
 (runs/mbist.rst).
 
@@ -350,29 +374,36 @@ The unit bench of the self-test injects one fault of each class below
 Compare and result
 ~~~~~~~~~~~~~~~~~~
 
-Each read is compared with the word that it must return, beside its macro,
-from the read flip-flops that the wrapper already has, so that no new path
-starts at a macro output. The results of the operation issued in cycle t
-reach the controller in cycle t + 7 from all ten macros together. A macro fails when any of its
-reads differs in any bit. ``MBIST_STATUS.FAIL_MAP`` keeps a bit for each
-macro that failed.
+Each read is compared with the word that it must return, from flip-flops
+that the function already has, so that no new path starts at a macro
+output. A read of the cell or channel store returns on the store's read
+bus, like a read of the sequencer, and the controller compares the word as
+it leaves the bus at the east end of the store, in cycle t + 7 for the step
+issued in cycle t. The prior store compares each macro's word beside the
+macro, from the wrapper's read flip-flops, and its result also reaches the
+controller in cycle t + 7. The controller registers the results, and the
+first failure is taken from that register in cycle t + 8. A macro fails
+when any of its reads differs in any bit. ``MBIST_STATUS.FAIL_MAP`` keeps a
+bit for each macro that failed.
 
 The first failure is the failing read that comes first in the order of the
-operations, and among macros that fail on the same operation the one with the
-lowest number. ``MBIST_FAIL`` holds its macro, its address and the lowest bit
-that differs, and ``MBIST_EXPECTED`` and ``MBIST_READ`` hold the two words.
-Later failures change only the map.
+steps, and among macros that fail in the same step the one with the lowest
+number. In one step the cell and channel stores read the same bank, and in
+the first step of a read the prior macros read as well. ``MBIST_FAIL``
+holds its macro, its address and the lowest bit that differs, and
+``MBIST_EXPECTED`` and ``MBIST_READ`` hold the two words. Later failures
+change only the map.
 
 The diagnostic setting ``MBIST_CTRL.FORCE`` inverts bit ``MBIST_FORCE.BIT`` of
 the expected word at every read of address ``MBIST_FORCE.ADDRESS`` on macro
-``MBIST_FORCE.MACRO``. The controller marks each read of that address on
-the chosen store with a force flag, which travels with the request like the
-code, and the compare beside the chosen bank reports a mismatch for it.
-The controller then inverts the bit in the expected word that it reports,
-so the lowest differing bit is BIT. FORCE proves the path from each
-compare's output through the failure vector, the read bus priority, the
-map and the report. It does not exercise the 32-bit compare itself, which
-the unit bench's injected faults cover. A fault-free macro then fails at its first read of that
+``MBIST_FORCE.MACRO``. The compare of the chosen macro (the store's
+compare at its east end in the step that reads the chosen bank, or the
+prior macro's compare) reports a mismatch at each read of that address, and
+the controller inverts the bit in the expected word that it reports, so the
+lowest differing bit is BIT. FORCE proves the path from each compare's
+output through the result register, the priority, the map and the report.
+It does not exercise the 32-bit compare itself, which the unit bench's
+injected faults cover. A fault-free macro then fails at its first read of that
 address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 << BIT and
 ``MBIST_READ`` = 0. This proves the compare, the map and the report in the
 field, and it is how the testbench sees a failure, since it may not reach
@@ -446,24 +477,23 @@ each store at the same place as the function does. The stores and the
 controller run on the ungated ``clk``, so no clock gate has to open for a
 test.
 
-* Cell and channel store. A test operation is sent as a read request of the
-  sequencer, on the same nets, with its write flag, code and force flag
-  beside it. It enters the request bus at the west entry, where a write
-  takes the pattern of its code as data, and travels east through the
-  register stage of each column as a functional request does. A test request carries a broadcast flag, so it
-  selects the bank of every column it passes instead of stopping at one, and
-  bank b takes it b cycles after bank 0. The macro pins are driven by the
-  same request flip-flops as before, so no multiplexer stands between them.
-  Each bank regenerates the expected word from a 4-bit code (background and
-  inversion) and the force flag that travel with the request, and its
-  compare reads the wrapper's read flip-flops. The read bus that joins east
-  carries, during the test, the word of the westmost failing bank, and a
-  4-bit failure vector joins east beside it. The controller's operation
-  reaches column 0's request flip-flops in the cycle that it is issued
-  (cycle t), bank b's macro takes it at the end of cycle t + 1 + b, its read
-  flip-flops at the end of t + 2 + b, and its compare result enters the
-  join at the end of t + 3 + b, so every bank's result leaves column 3 at
-  the end of t + 6 and reaches the controller in cycle t + 7.
+* Cell and channel store. A test step is sent as a read request of the
+  sequencer, on the same nets, with its write flag and the 4-bit code of
+  its word (background and inversion) beside them. It enters the request
+  bus at the west entry, where a write takes the pattern of its code as
+  data, and travels east through the register stage of each column as a
+  functional request does. A write carries a broadcast flag, so it selects
+  the bank of every column that it passes instead of stopping at one, and
+  bank b takes it b cycles after bank 0. A read names its bank like a read
+  of the sequencer and stops there. The macro pins are driven by the same
+  request flip-flops as before, so no multiplexer stands between them, and
+  nothing of the test stands beside the banks except the broadcast flag of
+  each column's request stage. The read word returns on the read bus as a
+  functional read does: the step issued in cycle t reaches column 0's
+  request flip-flops at the end of cycle t, bank b's macro takes it at the
+  end of t + 1 + b, and the word leaves column 3 at the end of t + 6 for
+  any b, where the canceller takes it too. The controller compares the two
+  stores' words in cycle t + 7.
 * Prior store. A write, delayed four cycles, enters the prior store's
   write register (slot 0 of its forward buffer, with the upper half and the
   byte mask of the macro write beside it) at the end of cycle t + 4, as a
@@ -478,14 +508,17 @@ test.
 The only test multiplexer on a path into a macro pin is therefore the one
 that chooses the prior macros' read address between the sequencer's request
 and the test's, with an OR term in the select of each prior macro's ports.
-Its cost is to be measured in the layout of release 3.0, which does not
-route yet (runs/layout-23.rst). The other test multiplexers stand in front
-of flip-flops (the stores' west entries, the prior store's write register),
-every other test net ends on a flip-flop, and the compares add a 32-bit compare beside each bank on the path from the read
-flip-flops to the failure vector's stage, which has most of a cycle. The
-status and the first failure reach the register block as levels, the
-expected word as its 4-bit code and forced bit, and the register block
-forms the 32-bit word for ``MBIST_EXPECTED``.
+Its cost is to be measured in the layout of release 3.0
+(runs/layout-24.rst). The other test multiplexers stand in front of
+flip-flops (the stores' west entries, the prior store's write register),
+and every other test net ends on a flip-flop. The stores' compares load the
+read buses at their east ends, where the canceller's registers already
+load them, and the path from the read bus's last stage through a 32-bit
+compare to the result register has a whole cycle; the prior macros'
+compares stand on the path from their read flip-flops to the prior store's
+result stage. The status and the first failure reach the register block as
+levels, the expected word as its 4-bit code and forced bit, and the
+register block forms the 32-bit word for ``MBIST_EXPECTED``.
 
 Size
 ~~~~
