@@ -956,6 +956,19 @@ script prints the derivation, which at Q = 3 gives:
    * - east strip
      - 120 um
 
+Release 3.0 derives its outline again by the same rule, from the
+synthesis of its own RTL freeze, since the self-test and the SRAM shadow
+bring the starting utilization in release 2.1's core to 49.6%. The rule
+gives a core of 2,489.5 x 1,585.8 um and a die of 2,509.8 x 1,618.4 um
+(4.06 mm\ :sup:`2`, within the limit of 4.10 mm\ :sup:`2`). The macros,
+their arrangement and orientations, the gaps, margins, pin order and sides,
+the grid's pitches and the spare cells stay as in release 2.1, and every
+pin and macro moves with the outline. With the flow's settings, the
+placement's global route of the 3.0 netlist overflowed by 1,023 and 1,102
+tracks in release 2.1's core (two placement seeds), and by 8, 26 and 395 in
+the derived core (three seeds), where release 2.1's netlist in its own core
+gave 0, 86 and 0 (runs/layout-24.rst).
+
 The aspect ratio of the die is 1.553:1, at the foot of the band of 1.55:1
 to 1.65:1, rather than 1.6:1. The two macro rows are 1,366 um tall, so at
 45% starting utilization the channel is 214 um at 1.53:1, 200.5 um at
