@@ -11,7 +11,9 @@ R4-8, and a review of the spare cells and the release 1.4 change
 R5-9, and a review of the clock distribution of release 2.0
 (specification, section Clock distribution) added R6-1 to R6-11, and a
 review of the memory self-test and the SRAM shadow of release 3.0
-(specification, section Memory self-test) added R7-1 to R7-10. Release
+(specification, section Memory self-test) added R7-1 to R7-10, and a
+review of its change to compares at the stores' east ends and of release
+3.0's outline added R8-1 to R8-7. Release
 2.0 did not release the own network that R6-1, R6-3, R6-4, R6-7, R6-8 and
 R6-10 are about; their fixes stand in ``flow/clock_tree.tcl`` and were
 measured in layout-21. Each row gives
@@ -558,3 +560,77 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - The table marks them as cleared by the core reset, and the START at
        that edge still counts.
      - ``axi_reset`` run of the testbench
+   * - R8-1
+     - Release 3.0's job keeps release 2.1's outline, and the changed plan
+       derives it again at 45% starting utilization, with a channel and
+       strip of other widths that no table gives. The derived core also
+       overflowed at placement in all three seeds (8, 26 and 395 tracks).
+     - serious
+     - The requirements' 45% starting utilization, and the locked die-area
+       goal's outline fixed at RTL freeze, take precedence over the job's
+       wording, so the outline is derived at release 3.0's RTL freeze; the
+       departure is recorded as open. The Floorplan section gets release
+       3.0's derivation and sizes from the floorplan script.
+     - layout-24 (the placement's and every global route's overflow),
+       ``make check-floorplan``
+   * - R8-2
+     - A test read of a prior macro that hits the forward buffer would be
+       served from the buffer, so a fault could escape (M4 and M5 of
+       background 0 near words 0 and 511, and every M6 read).
+     - serious
+     - None needed in the RTL: the test clears the buffer's valid flags in
+       every cycle and a test write sets none, so no test read hits it. The
+       specification now says so, and that an M6 read reaches the macro
+       one cycle after its write.
+     - unit bench (faults on macros 8 and 9 at words 0, 256 and 511, and
+       the operations seen by each macro)
+   * - R8-3
+     - The Algorithm section gave the prior macros four cycles for writes
+       and five for reads, against the end of t + 5 for both in Wiring and
+       timing, which would put an M6 read and write of one word in the
+       same cycle.
+     - moderate
+     - One statement: every step reaches the prior macros at the end of
+       cycle t + 5.
+     - unit bench (operation order), the SRAM model's same-word check in
+       the testbench
+   * - R8-4
+     - The BUSY window after START is two ``axi_clk`` cycles, and status
+       fields lag the core by up to three.
+     - moderate
+     - None needed: ``axi_clk`` is ``clk`` divided by two, so the answer's
+       lag is exactly two ``axi_clk`` cycles, which the window covers. The
+       specification gives the edges.
+     - the START windows of the testbench's self-test runs, which read
+       ``MBIST_STATUS`` with the START write and two and four
+       ``axi_clk`` cycles after it
+   * - R8-5
+     - The core cycle of DONE, the steps of M6 and the operations per word
+       were not given, and the test multiplexer's cost was left to the
+       layout.
+     - moderate
+     - DONE at the end of the ninth cycle after the last step, one step for
+       each M6 operation, 40 operations a word for macros 0 to 7 and 44 for
+       8 and 9, and a multiplexer's delay at the slow corner, measured in
+       the layout.
+     - ``mbist_cycles``, unit bench (DONE cycle), layout-24
+   * - R8-6
+     - FORCE was said both to prove and not to exercise the compare, the
+       prior read was said to use the sequencer's nets and a multiplexer,
+       the failing word of macros 8 and 9 was not defined, and the
+       intra-word caveat read against its model.
+     - minor
+     - Reworded: FORCE proves the path from each compare's output; the
+       top level's multiplexer puts the test read on the prior store's
+       request nets; the lower failing prior macro's word is reported; the
+       other model is named as not covered.
+     - forced failures on macros 8 and 9 in the testbench
+   * - R8-7
+     - The job asks for the compare from the read registers beside the
+       macros; the plan compares at the east end of each store's read bus.
+     - minor
+     - Kept: the read bus's last stage is a register that the function
+       already has, so no new path starts at a macro output, and the
+       compares beside the banks cost about 1,300 tracks at the gaps'
+       mouths (layout-23). The Size section gives release 3.0's figures.
+     - layout-24, the size table of the self-test record

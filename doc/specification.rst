@@ -321,19 +321,23 @@ The controller issues one step a cycle. A write is one step, and the cell
 and channel stores take it in all four banks. A read is four steps, one for
 each bank in turn, banks 0 to 3, because the read words of a store leave on
 its one read bus (section Compare and result); the prior macros read in
-the first of the four. An address therefore takes 1 step in M0, 5 in M1 to
+the first of the four. In M6 only the prior macros run, and each of its
+operations is one step. An address therefore takes 1 step in M0, 5 in M1 to
 M4 and 4 in M5, and 4 in M6, and the test has
 
   512 x (1 + 4 x 5 + 4) + 5 x 512 x (1 + 2 x 5 + 4) + 4 x 512
   = 12,800 + 38,400 + 2,048 = 53,248
 
-steps and as many cycles, 0.71 ms at 75 MHz. Each macro takes its
-operations in the order of the table, one at a time: bank b of the cell and
-channel stores takes a write b cycles after bank 0 and its own reads in
-their steps, and the prior macros take their operations four cycles
-(writes) and five cycles (reads) after they are issued. The operations of
-an address follow each other within a few cycles, and a read and a write of
-one word never meet on the two ports of a prior macro in one cycle.
+steps and as many cycles, 0.71 ms at 75 MHz. A word of macros 0 to 7
+takes 40 operations (10 on background 0 and 6 on each other), and a word
+of macros 8 and 9 takes 44. The step issued in cycle t reaches bank b of
+the cell and channel stores at the end of cycle t + 1 + b, so each bank
+takes its writes and its own reads in the order of the steps, one at a
+time, and it reaches the prior macros at the end of cycle t + 5 (section
+Wiring and timing). A read and a write of one word therefore never meet on
+the two ports of a prior macro in one cycle, and an M6 read reaches the
+macro one cycle after the write before it, when port 1 returns the new
+word on both kits.
 
 March C- on background 0 detects stuck-at, transition and address decoder
 faults and the inversion, idempotent and state coupling faults between two
@@ -346,8 +350,9 @@ them opposite. In each, M1 makes every bit rise and M2 makes it fall while
 the other bit is written, and the next element reads the word before it
 is written again, so every transition of either bit is met with the other
 written to 0 and to 1, and the reads see all four pairs of values. Every
-write of M1 to M4 inverts all 32 bits at once, so a fault that the victim's
-own write would mask is not covered.
+write of M1 to M4 inverts all 32 bits at once, so under the other model,
+in which the victim's own write in the same cycle wins, these faults
+between two bits of one word are not covered.
 The unit bench of the self-test injects one fault of each class below
 (runs/mbist.rst).
 
@@ -400,14 +405,17 @@ the expected word at every read of address ``MBIST_FORCE.ADDRESS`` on macro
 compare at its east end in the step that reads the chosen bank, or the
 prior macro's compare) reports a mismatch at each read of that address, and
 the controller inverts the bit in the expected word that it reports, so the
-lowest differing bit is BIT. FORCE proves the path from each compare's
-output through the result register, the priority, the map and the report.
-It does not exercise the 32-bit compare itself, which the unit bench's
-injected faults cover. A fault-free macro then fails at its first read of that
-address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 << BIT and
-``MBIST_READ`` = 0. This proves the compare, the map and the report in the
-field, and it is how the testbench sees a failure, since it may not reach
-inside the design. A macro number above 9 forces nothing.
+lowest differing bit is BIT. A fault-free macro then fails at its first
+read of that address, in M1 of background 0, with ``MBIST_EXPECTED`` = 1 <<
+BIT and ``MBIST_READ`` = 0. FORCE proves, in the field, the path from each
+compare's output through the result register, the priority, the map and
+the report, and it is how the testbench sees a failure, since it may not
+reach inside the design. It does not exercise the 32-bit compare itself,
+which the unit bench's injected faults cover. A macro number above 9 forces
+nothing. For macros 8 and 9 the prior store passes the controller the word
+of macro 8 when macro 8 fails and that of macro 9 otherwise, so
+``MBIST_READ`` and the lowest differing bit are those of the lower failing
+macro, as for the stores.
 
 Control and crossing
 ~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +439,14 @@ test ends. The status words cross to ``axi_clk`` as levels, as the other
 status fields do, and lag the core by up to three ``axi_clk`` cycles. So
 that a poll never reads the previous test's result, ``MBIST_STATUS`` reads
 BUSY alone in the two ``axi_clk`` cycles after the START write, until the
-core's answer can be seen. The core also toggles a flag at the end of each
+core's answer can be seen. Since ``axi_clk`` is ``clk`` divided by two, the
+answer's lag is fixed: the core takes or refuses the START at the second
+``clk`` edge after the write's ``axi_clk`` edge, and the register block
+samples BUSY, DONE and REFUSED at the second ``axi_clk`` edge after it,
+where the window ends. The first step is issued in the cycle after the core
+takes START, the last one 53,247 cycles later, and BUSY falls and DONE
+rises at the end of the ninth cycle after the last step, when its result
+is in. The core also toggles a flag at the end of each
 test, which crosses as the symbol's done toggle does (section Clocks, resets
 and modes), and ``IRQ_STATUS.TESTED`` is set from it. A test that ends just
 before a core reset may therefore set TESTED although the reset clears its
@@ -498,18 +513,21 @@ test.
   write register (slot 0 of its forward buffer, with the upper half and the
   byte mask of the macro write beside it) at the end of cycle t + 4, as a
   write of the mapper does, and selects both macros. A read, delayed five
-  cycles, comes as a read request of the sequencer, on the same nets, and
-  selects both macros in cycle t + 5. The macros take either at the end of
-  t + 5, the read flip-flops at the end of t + 6, and the compare result
-  reaches the controller in cycle t + 7. The test clears the forward
-  buffer, so that no test word is served as a prior afterwards. The
-  compare reads the wrappers' read flip-flops.
+  cycles, is put on the prior store's read request nets by the top level's
+  multiplexer below, in place of the sequencer's request, and selects both
+  macros in cycle t + 5. The macros take either at the end of t + 5, the
+  read flip-flops at the end of t + 6, and the compare result reaches the
+  controller in cycle t + 7. The forward buffer stays empty for the whole
+  test, because the test clears its valid flags in every cycle and a test
+  write passes slot 0 without setting one, so a test read never hits the
+  buffer and always reads both macros, and no test word is served as a
+  prior afterwards. The compare reads the wrappers' read flip-flops.
 
 The only test multiplexer on a path into a macro pin is therefore the one
 that chooses the prior macros' read address between the sequencer's request
 and the test's, with an OR term in the select of each prior macro's ports.
-Its cost is to be measured in the layout of release 3.0
-(runs/layout-24.rst). The other test multiplexers stand in front of
+A two-input multiplexer takes about 0.3 to 0.4 ns at the slow corner, and
+the layout of release 3.0 measures the path (runs/layout-24.rst). The other test multiplexers stand in front of
 flip-flops (the stores' west entries, the prior store's write register),
 and every other test net ends on a flip-flop. The stores' compares load the
 read buses at their east ends, where the canceller's registers already
