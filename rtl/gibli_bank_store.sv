@@ -17,13 +17,11 @@ module gibli_bank_store
   input  logic [CARRIER_BITS-1:0] read_carrier,
   output logic [31:0]             read_data,
 
-  // self-test requests on the read request, broadcast to every bank
+  // self-test requests on the read request: a write goes to every bank,
+  // a read to the bank that it names, and the read data leaves on read_data
   input  logic                    test_active,
   input  logic                    test_write,
-  input  logic [3:0]              test_code,
-  input  logic                    test_force,
-  input  logic [1:0]              force_bank,
-  output logic [3:0]              test_fail
+  input  logic [3:0]              test_code
 );
 
   localparam int BANKS = 4;
@@ -35,25 +33,13 @@ module gibli_bank_store
   logic [8:0]  request_address [BANKS];
   logic [31:0] request_data [BANKS];
   logic        bank_select [BANKS];
-  logic        request_test [BANKS];
-  logic [3:0]  request_code [BANKS];
-  logic        request_force [BANKS];
+  logic        request_broadcast [BANKS];
 
   // Read bus, joined eastward
   logic        read_pending [BANKS];
   logic        read_arrived [BANKS];
   logic [31:0] bank_data [BANKS];
   logic [31:0] joined_data [BANKS];
-  logic [3:0]  joined_fail [BANKS];
-
-  // Self-test reads on their way through each macro
-  logic        check_pending [BANKS];
-  logic        check_arrived [BANKS];
-  logic [3:0]  code_pending [BANKS];
-  logic [3:0]  code_arrived [BANKS];
-  logic        force_pending [BANKS];
-  logic        force_arrived [BANKS];
-  logic        mismatch [BANKS];
 
   // Request at the west entry
   logic                    entry_valid;
@@ -76,10 +62,7 @@ module gibli_bank_store
     logic [8:0]              upstream_address;
     logic [31:0]             upstream_data;
     logic [31:0]             upstream_joined;
-    logic                    upstream_test;
-    logic [3:0]              upstream_code;
-    logic                    upstream_force;
-    logic [3:0]              upstream_fail;
+    logic                    upstream_broadcast;
 
     if (b == 0) begin : gen_west
       assign upstream_valid = entry_valid;
@@ -88,33 +71,27 @@ module gibli_bank_store
       assign upstream_address = entry_carrier[8:0];
       assign upstream_data = entry_data;
       assign upstream_joined = '0;
-      assign upstream_test = test_active;
-      assign upstream_code = test_code;
-      assign upstream_force = test_force;
-      assign upstream_fail = '0;
+      assign upstream_broadcast = test_active && test_write;
     end else begin : gen_inner
-      assign upstream_valid = request_valid[b-1] && (request_test[b-1] || request_bank[b-1] != 2'(b - 1));
+      assign upstream_valid = request_valid[b-1] && (request_broadcast[b-1] || request_bank[b-1] != 2'(b - 1));
       assign upstream_write = request_write[b-1];
       assign upstream_bank = request_bank[b-1];
       assign upstream_address = request_address[b-1];
       assign upstream_data = request_data[b-1];
       assign upstream_joined = joined_data[b-1];
-      assign upstream_test = request_test[b-1];
-      assign upstream_code = request_code[b-1];
-      assign upstream_force = request_force[b-1];
-      assign upstream_fail = joined_fail[b-1];
+      assign upstream_broadcast = request_broadcast[b-1];
     end
 
     // Pass the request east until it reaches its bank
     always_ff @(posedge clk) begin
       if (reset) begin
         request_valid[b] <= 1'b0;
-        request_test[b] <= 1'b0;
+        request_broadcast[b] <= 1'b0;
         bank_select[b] <= 1'b0;
       end else begin
         request_valid[b] <= upstream_valid;
-        request_test[b] <= upstream_valid && upstream_test;
-        bank_select[b] <= upstream_valid && (upstream_test || upstream_bank == 2'(b));
+        request_broadcast[b] <= upstream_valid && upstream_broadcast;
+        bank_select[b] <= upstream_valid && (upstream_broadcast || upstream_bank == 2'(b));
       end
     end
 
@@ -123,8 +100,6 @@ module gibli_bank_store
         request_write[b] <= upstream_write;
         request_bank[b] <= upstream_bank;
         request_address[b] <= upstream_address;
-        request_code[b] <= upstream_code;
-        request_force[b] <= upstream_force;
       end
       if (upstream_valid && upstream_write) begin
         request_data[b] <= upstream_data;
@@ -146,50 +121,20 @@ module gibli_bank_store
       if (reset) begin
         read_pending[b] <= 1'b0;
         read_arrived[b] <= 1'b0;
-        check_pending[b] <= 1'b0;
-        check_arrived[b] <= 1'b0;
       end else begin
         read_pending[b] <= bank_select[b] && !request_write[b];
         read_arrived[b] <= read_pending[b];
-        check_pending[b] <= bank_select[b] && !request_write[b] && request_test[b];
-        check_arrived[b] <= check_pending[b];
       end
     end
 
+    // Join the read bus
     always_ff @(posedge clk) begin
-      code_pending[b] <= request_code[b];
-      code_arrived[b] <= code_pending[b];
-      force_pending[b] <= request_force[b];
-      force_arrived[b] <= force_pending[b];
-    end
-
-    // Compare a self-test read beside the macro
-    gibli_mbist_compare u_compare (
-      .check     (check_arrived[b]),
-      .code      (code_arrived[b]),
-      .forced    (force_arrived[b] && force_bank == 2'(b)),
-      .read_data (bank_data[b]),
-      .mismatch  (mismatch[b])
-    );
-
-    // Join the read bus. During a self-test it carries the word of the
-    // westmost failing bank, with the failing banks beside it.
-    always_ff @(posedge clk) begin
-      joined_data[b] <= read_arrived[b] && upstream_fail == 4'd0 ? bank_data[b] : upstream_joined;
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        joined_fail[b] <= '0;
-      end else begin
-        joined_fail[b] <= upstream_fail | (4'(mismatch[b]) << b);
-      end
+      joined_data[b] <= read_arrived[b] ? bank_data[b] : upstream_joined;
     end
 
   end
 
   assign read_data = joined_data[BANKS-1];
-  assign test_fail = joined_fail[BANKS-1];
 
 `ifndef SYNTHESIS
   // Arm the checks once reset has acted, since any start state is legal before

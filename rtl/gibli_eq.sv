@@ -167,10 +167,8 @@ module gibli_eq
   logic        bank_test_valid;
   logic        bank_test_write;
   logic [8:0]  bank_test_address;
+  logic [1:0]  bank_test_number;
   logic [3:0]  bank_test_code;
-  logic        cell_test_force;
-  logic        channel_test_force;
-  logic [1:0]  test_force_bank;
   logic        prior_test_write;
   logic [8:0]  prior_test_write_address;
   logic [3:0]  prior_test_write_code;
@@ -179,8 +177,7 @@ module gibli_eq
   logic [8:0]  prior_test_read_address;
   logic [3:0]  prior_test_read_code;
   logic        prior_test_force;
-  logic [3:0]  cell_test_fail;
-  logic [3:0]  channel_test_fail;
+  logic        prior_test_force_bank;
   logic [1:0]  prior_test_fail;
   logic [31:0] prior_test_word;
   logic        sequencer_enable;
@@ -199,11 +196,9 @@ module gibli_eq
     .active              (test_active),
     .bank_valid          (bank_test_valid),
     .bank_write          (bank_test_write),
+    .bank_number         (bank_test_number),
     .bank_address        (bank_test_address),
     .bank_code           (bank_test_code),
-    .cell_force          (cell_test_force),
-    .channel_force       (channel_test_force),
-    .force_bank          (test_force_bank),
     .prior_write         (prior_test_write),
     .prior_write_address (prior_test_write_address),
     .prior_write_code    (prior_test_write_code),
@@ -212,9 +207,8 @@ module gibli_eq
     .prior_read_address  (prior_test_read_address),
     .prior_read_code     (prior_test_read_code),
     .prior_force         (prior_test_force),
-    .cell_fail           (cell_test_fail),
+    .prior_force_bank    (prior_test_force_bank),
     .cell_word           (data_cell[31:0]),
-    .channel_fail        (channel_test_fail),
     .channel_word        (data_cell[63:32]),
     .prior_fail          (prior_test_fail),
     .prior_word          (prior_test_word),
@@ -320,7 +314,7 @@ module gibli_eq
 
   // Self-test operations travel on the stores' read requests
   assign store_read_valid = sequencer_read_valid || bank_test_valid;
-  assign store_read_carrier = test_active ? {2'b00, bank_test_address} : sequencer_read_carrier;
+  assign store_read_carrier = test_active ? {bank_test_number, bank_test_address} : sequencer_read_carrier;
 
   assign prior_read_valid = sequencer_prior_valid || prior_test_read;
   assign prior_read_carrier = test_active ? {1'b0, prior_test_read_address, 1'b0} : sequencer_prior_carrier;
@@ -390,10 +384,7 @@ module gibli_eq
     .read_data     (data_cell[31:0]),
     .test_active   (test_active),
     .test_write    (bank_test_write),
-    .test_code     (bank_test_code),
-    .test_force    (cell_test_force),
-    .force_bank    (test_force_bank),
-    .test_fail     (cell_test_fail)
+    .test_code     (bank_test_code)
   );
 
   gibli_bank_store u_chan_store (
@@ -408,10 +399,7 @@ module gibli_eq
     .read_data     (data_cell[63:32]),
     .test_active   (test_active),
     .test_write    (bank_test_write),
-    .test_code     (bank_test_code),
-    .test_force    (channel_test_force),
-    .force_bank    (test_force_bank),
-    .test_fail     (channel_test_fail)
+    .test_code     (bank_test_code)
   );
 
   // Soft mapper and prior store
@@ -444,7 +432,7 @@ module gibli_eq
     .test_half          (prior_test_half),
     .test_read_code     (prior_test_read_code),
     .test_force    (prior_test_force),
-    .force_bank    (test_force_bank[0]),
+    .force_bank    (prior_test_force_bank),
     .test_fail     (prior_test_fail),
     .test_word     (prior_test_word)
   );

@@ -19,14 +19,13 @@ module gibli_mbist
   // ownership of the macros
   output logic        active,
 
-  // cell and channel store operation
+  // cell and channel store operation: a write goes to every bank, a read
+  // to one bank
   output logic        bank_valid,
   output logic        bank_write,
+  output logic [1:0]  bank_number,
   output logic [8:0]  bank_address,
   output logic [3:0]  bank_code,
-  output logic        cell_force,
-  output logic        channel_force,
-  output logic [1:0]  force_bank,
 
   // prior store write four cycles later, and read five cycles later
   output logic        prior_write,
@@ -37,11 +36,11 @@ module gibli_mbist
   output logic [8:0]  prior_read_address,
   output logic [3:0]  prior_read_code,
   output logic        prior_force,
+  output logic        prior_force_bank,
 
+  // read words of the cell and channel stores, and the prior store's
   // results, seven cycles after the operation
-  input  logic [3:0]  cell_fail,
   input  logic [31:0] cell_word,
-  input  logic [3:0]  channel_fail,
   input  logic [31:0] channel_word,
   input  logic [1:0]  prior_fail,
   input  logic [31:0] prior_word,
@@ -73,11 +72,13 @@ module gibli_mbist
 
   typedef struct packed {
     logic       valid;
+    logic       bank_read;
     logic       prior_read;
     logic       prior_write;
   } control_t;
 
   typedef struct packed {
+    logic [1:0] bank;
     logic [8:0] address;
     logic [3:0] code;
     logic [1:0] half;
@@ -104,12 +105,14 @@ module gibli_mbist
   // The read flip-flops hold the folded inputs in test mode, so refuse
   assign accept = start_event && !active && !sequencer_busy && !enable && !test_mode;
 
-  // Position in the march
+  // Position in the march. A read of the cell and channel stores takes
+  // one step for each bank, banks 0 to 3 in turn, and a write one step for
+  // all four.
   logic       issuing;
   logic [2:0] background;
   logic [2:0] element;
   logic [8:0] index;
-  logic [1:0] step;
+  logic [2:0] step;
   logic       force_on;
   logic [8:0] force_word;
   logic [4:0] force_index;
@@ -117,13 +120,18 @@ module gibli_mbist
   logic       last_step;
   logic       last_index;
 
+  logic       next_down;
+
   always_comb begin
     case (element)
-      ELEMENT_WRITE, ELEMENT_READ: last_step = 1'b1;
-      ELEMENT_MASK: last_step = step == 2'd3;
-      default: last_step = step == 2'd1;
+      ELEMENT_WRITE: last_step = 1'b1;
+      ELEMENT_READ, ELEMENT_MASK: last_step = step == 3'd3;
+      default: last_step = step == 3'd4;
     endcase
   end
+
+  // Backgrounds after the first skip the two downward elements
+  assign next_down = element == ELEMENT_UP_INVERTED && background != 3'd0;
 
   assign last_index = index == 9'd511;
 
@@ -141,13 +149,15 @@ module gibli_mbist
       index <= '0;
       step <= '0;
     end else if (issuing) begin
-      step <= last_step ? 2'd0 : step + 2'd1;
+      step <= last_step ? 3'd0 : step + 3'd1;
       if (last_step) begin
         index <= index + 9'd1;
       end
       if (last_step && last_index) begin
         if (element == ELEMENT_MASK) begin
           issuing <= 1'b0;
+        end else if (next_down) begin
+          element <= ELEMENT_READ;
         end else if (element != ELEMENT_READ) begin
           element <= element + 3'd1;
         end else if (background != LAST_BACKGROUND) begin
@@ -175,16 +185,20 @@ module gibli_mbist
     end
   end
 
-  assign force_bank = force_target[1:0];
-
   // Decode the operation of this cycle
   control_t control;
   operand_t operand;
   logic     operation_write;
 
+  logic     write_step;
+
+  // The last step of a read-and-write element writes
+  assign write_step = step == 3'd4;
+
   always_comb begin
     operand = '0;
     operation_write = 1'b0;
+    operand.bank = step[1:0];
     operand.address = (element == ELEMENT_DOWN_TRUE || element == ELEMENT_DOWN_INVERTED) ? ~index : index;
     case (element)
       ELEMENT_WRITE: begin
@@ -192,12 +206,12 @@ module gibli_mbist
         operand.code = {1'b0, background};
       end
       ELEMENT_UP_TRUE, ELEMENT_DOWN_TRUE: begin
-        operation_write = step[0];
-        operand.code = {step[0], background};
+        operation_write = write_step;
+        operand.code = {write_step, background};
       end
       ELEMENT_UP_INVERTED, ELEMENT_DOWN_INVERTED: begin
-        operation_write = step[0];
-        operand.code = {!step[0], background};
+        operation_write = write_step;
+        operand.code = {!write_step, background};
       end
       ELEMENT_READ: begin
         operand.code = {1'b0, background};
@@ -205,7 +219,7 @@ module gibli_mbist
       default: begin
         operation_write = !step[0];
         operand.half = step[1] ? 2'd2 : !step[0] ? 2'd1 : 2'd0;
-        case (step)
+        case (step[1:0])
           2'd0: operand.code = {1'b1, LAST_BACKGROUND};
           2'd1: operand.code = 4'b1000;
           2'd2: operand.code = 4'b0000;
@@ -215,29 +229,33 @@ module gibli_mbist
     endcase
     operand.force_read = force_on && !operation_write && operand.address == force_word;
     control.valid = issuing;
-    control.prior_read = issuing && !operation_write;
+    control.bank_read = issuing && element != ELEMENT_MASK && !operation_write;
+    // The prior macros read once an address, with bank 0
+    control.prior_read = issuing && !operation_write && (element == ELEMENT_MASK || step == 3'd0);
     control.prior_write = issuing && operation_write;
   end
 
   assign bank_valid = issuing && element != ELEMENT_MASK;
   assign bank_write = operation_write;
+  assign bank_number = operand.bank;
   assign bank_address = operand.address;
   assign bank_code = operand.code;
-  assign cell_force = operand.force_read && force_target < 4'd4;
-  assign channel_force = operand.force_read && force_target[3:2] == 2'd1;
 
-  // Follow each operation to its results
-  control_t stage_control [1:MBIST_LATENCY];
-  operand_t stage_operand [1:MBIST_LATENCY];
+  // Follow each operation to its results, which the compare registers one
+  // stage after they arrive
+  localparam int RESULT_STAGE = MBIST_LATENCY + 1;
+
+  control_t stage_control [1:RESULT_STAGE];
+  operand_t stage_operand [1:RESULT_STAGE];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 1; i <= MBIST_LATENCY; i++) begin
+      for (int i = 1; i <= RESULT_STAGE; i++) begin
         stage_control[i] <= '0;
       end
     end else begin
       stage_control[1] <= control;
-      for (int i = 2; i <= MBIST_LATENCY; i++) begin
+      for (int i = 2; i <= RESULT_STAGE; i++) begin
         stage_control[i] <= stage_control[i-1];
       end
     end
@@ -245,7 +263,7 @@ module gibli_mbist
 
   always_ff @(posedge clk) begin
     stage_operand[1] <= operand;
-    for (int i = 2; i <= MBIST_LATENCY; i++) begin
+    for (int i = 2; i <= RESULT_STAGE; i++) begin
       stage_operand[i] <= stage_operand[i-1];
     end
   end
@@ -260,13 +278,14 @@ module gibli_mbist
   assign prior_read_address = stage_operand[PRIOR_TEST_DELAY + 1].address;
   assign prior_read_code = stage_operand[PRIOR_TEST_DELAY + 1].code;
   assign prior_force = stage_operand[PRIOR_TEST_DELAY + 1].force_read && force_target[3:1] == 3'd4;
+  assign prior_force_bank = force_target[0];
 
   // Own the macros until the last result is in
   logic in_flight;
 
   always_comb begin
     in_flight = 1'b0;
-    for (int i = 1; i <= MBIST_LATENCY; i++) begin
+    for (int i = 1; i <= RESULT_STAGE; i++) begin
       in_flight = in_flight || stage_control[i].valid;
     end
   end
@@ -317,16 +336,64 @@ module gibli_mbist
     end
   end
 
-  // Collect the failures of one operation
+  // Compare the read words of the cell and channel stores at their east
+  // ends. A forced read of the chosen bank mismatches.
+  operand_t          arrived;
+  logic [31:0]       arrived_expected;
+  logic              cell_mismatch;
+  logic              channel_mismatch;
+  logic [3:0]        cell_fail;
+  logic [3:0]        channel_fail;
+
+  assign arrived = stage_operand[MBIST_LATENCY];
+  assign arrived_expected = mbist_pattern(arrived.code);
+
+  gibli_mbist_compare u_cell_compare (
+    .check     (stage_control[MBIST_LATENCY].bank_read),
+    .expected  (arrived_expected),
+    .forced    (arrived.force_read && force_target == {2'b00, arrived.bank}),
+    .read_data (cell_word),
+    .mismatch  (cell_mismatch)
+  );
+
+  gibli_mbist_compare u_channel_compare (
+    .check     (stage_control[MBIST_LATENCY].bank_read),
+    .expected  (arrived_expected),
+    .forced    (arrived.force_read && force_target == {2'b01, arrived.bank}),
+    .read_data (channel_word),
+    .mismatch  (channel_mismatch)
+  );
+
+  assign cell_fail = 4'(cell_mismatch) << arrived.bank;
+  assign channel_fail = 4'(channel_mismatch) << arrived.bank;
+
+  // Register the results of one operation
   logic [MACROS-1:0] failing;
+  logic [31:0]       result_cell_word;
+  logic [31:0]       result_channel_word;
+  logic [31:0]       result_prior_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      failing <= '0;
+    end else begin
+      failing <= {prior_fail, channel_fail, cell_fail};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_cell_word <= cell_word;
+    result_channel_word <= channel_word;
+    result_prior_word <= prior_word;
+  end
+
+  // Collect the failures of one operation
   logic [3:0]        first_macro;
   logic [31:0]       first_word;
   logic              first_flip;
   logic [31:0]       first_expected;
   logic [31:0]       difference;
   logic [4:0]        first_bit;
-
-  assign failing = {prior_fail, channel_fail, cell_fail};
 
   always_comb begin
     first_macro = '0;
@@ -339,19 +406,19 @@ module gibli_mbist
 
   always_comb begin
     if (first_macro < 4'd4) begin
-      first_word = cell_word;
+      first_word = result_cell_word;
     end else if (first_macro < 4'd8) begin
-      first_word = channel_word;
+      first_word = result_channel_word;
     end else begin
-      first_word = prior_word;
+      first_word = result_prior_word;
     end
   end
 
   // Invert the forced bit in the expected word of the forced macro
-  assign first_flip = stage_operand[MBIST_LATENCY].force_read && force_target == first_macro;
+  assign first_flip = stage_operand[RESULT_STAGE].force_read && force_target == first_macro;
 
   always_comb begin
-    first_expected = mbist_pattern(stage_operand[MBIST_LATENCY].code);
+    first_expected = mbist_pattern(stage_operand[RESULT_STAGE].code);
     if (first_flip) begin
       first_expected[force_index] = !first_expected[force_index];
     end
@@ -385,9 +452,9 @@ module gibli_mbist
       if (!fail_valid && failing != '0) begin
         fail_valid <= 1'b1;
         fail_macro <= first_macro;
-        fail_address <= stage_operand[MBIST_LATENCY].address;
+        fail_address <= stage_operand[RESULT_STAGE].address;
         fail_bit <= first_bit;
-        fail_code <= stage_operand[MBIST_LATENCY].code;
+        fail_code <= stage_operand[RESULT_STAGE].code;
         fail_flip <= first_flip;
         fail_flip_bit <= force_index;
         fail_read <= first_word;

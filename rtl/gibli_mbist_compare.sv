@@ -1,15 +1,13 @@
-// Self-test compare beside one macro
+// Self-test compare of one read word
 
-module gibli_mbist_compare
-  import gibli_pkg::*;
-(
+module gibli_mbist_compare (
   input  logic        check,
-  input  logic [3:0]  code,
+  input  logic [31:0] expected,
   input  logic        forced,
   input  logic [31:0] read_data,
   output logic        mismatch
 );
 
-  assign mismatch = check && (read_data != mbist_pattern(code) || forced);
+  assign mismatch = check && (read_data != expected || forced);
 
 endmodule

@@ -142,7 +142,7 @@ module gibli_prior_store
     // Compare a self-test read beside the macro
     gibli_mbist_compare u_compare (
       .check     (check_arrived),
-      .code      (code_arrived),
+      .expected  (mbist_pattern(code_arrived)),
       .forced    (force_arrived && force_bank == 1'(b)),
       .read_data (sram_data[b]),
       .mismatch  (mismatch[b])
