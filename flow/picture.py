@@ -16,6 +16,7 @@ units = [
     ("u_mmse", "MMSE", "#ff7f0e"),
     ("u_out", "output FIFO", "#e377c2"),
     ("u_regs", "registers", "#393b79"),
+    ("u_mbist", "self-test", "#00c000"),
 ]
 
 # Cells outside the units, by the step that added them
