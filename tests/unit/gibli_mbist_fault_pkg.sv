@@ -4,8 +4,13 @@ package gibli_mbist_fault_pkg;
 
   localparam int WORDS = 512;
   localparam int MACROS = 10;
-  localparam int STORE_OPS = 30720;
-  localparam int PRIOR_OPS = 32768;
+  localparam int BACKGROUNDS = 6;
+  localparam int TEST_STEPS = 53248;
+  localparam int STORE_OPS = 20480;
+  localparam int PRIOR_OPS = 22528;
+
+  // clk cycle count that the bench keeps, for the step of each macro access
+  int clock_cycle = 0;
 
   typedef enum int {
     FAULT_NONE,
@@ -46,6 +51,7 @@ package gibli_mbist_fault_pkg;
     logic [3:0]  mask;
     int          background;
     int          element;
+    int          step;
   } march_op_t;
 
   // Background g: bit j is bit g-1 of j
@@ -60,23 +66,53 @@ package gibli_mbist_fault_pkg;
     return word;
   endfunction
 
-  // Operation number index of the whole test, as every macro sees it
-  function automatic march_op_t march_op(input int index);
+  // Backgrounds after the first leave out the two downward elements
+  function automatic bit element_runs(input int background, input int element);
+    return background == 0 || (element != 3 && element != 4);
+  endfunction
+
+  // Operations of one macro on one address
+  function automatic int element_ops(input int element);
+    case (element)
+      0, 5: return 1;
+      6: return 4;
+      default: return 2;
+    endcase
+  endfunction
+
+  // Steps on one address: a write is one step for every macro, and a read
+  // one step for each store bank
+  function automatic int element_steps(input int element);
+    case (element)
+      0: return 1;
+      5, 6: return 4;
+      default: return 5;
+    endcase
+  endfunction
+
+  // Step of a read in its group of four, where the prior macros read with bank 0
+  function automatic int read_bank(input int macro);
+    return (macro < 8) ? macro % 4 : 0;
+  endfunction
+
+  // Operation offset of one element on one macro, the element starting at step first_step
+  function automatic march_op_t element_op(input int macro, input int background, input int element,
+                                           input int offset, input int first_step);
     march_op_t   op;
-    logic [31:0] background;
-    int          step;
+    logic [31:0] word;
     int          position;
     bit          second;
 
+    op.background = background;
+    op.element = element;
     op.mask = 4'b1111;
+    position = offset / element_ops(element);
+    op.address = (element == 3 || element == 4) ? WORDS - 1 - position : position;
 
-    // Byte mask element on the prior macros
-    if (index >= STORE_OPS) begin
-      step = index - STORE_OPS;
-      op.background = 5;
-      op.element = 6;
-      op.address = step / 4;
-      case (step % 4)
+    // Byte mask element on the prior macros, one step an operation
+    if (element == 6) begin
+      op.step = first_step + offset;
+      case (offset % 4)
         0: begin op.write = 1'b1; op.data = 32'h0000_ffff; op.mask = 4'b0011; end
         1: begin op.write = 1'b0; op.data = 32'hffff_ffff; end
         2: begin op.write = 1'b1; op.data = 32'h0000_0000; op.mask = 4'b1100; end
@@ -85,29 +121,50 @@ package gibli_mbist_fault_pkg;
       return op;
     end
 
-    // March C- under one background
-    op.background = index / 5120;
-    step = index % 5120;
-    background = background_word(op.background);
-    if (step < WORDS) begin
-      op.element = 0;
-      op.address = step;
-      op.write = 1'b1;
-      op.data = background;
-    end else if (step < 9 * WORDS) begin
-      op.element = 1 + (step - WORDS) / (2 * WORDS);
-      position = ((step - WORDS) % (2 * WORDS)) / 2;
-      second = (step - WORDS) % 2;
-      op.address = (op.element >= 3) ? WORDS - 1 - position : position;
-      op.write = second;
-      op.data = (op.element % 2 == second) ? ~background : background;
-    end else begin
-      op.element = 5;
-      op.address = step - 9 * WORDS;
-      op.write = 1'b0;
-      op.data = background;
-    end
+    word = background_word(background);
+    case (element)
+      0: begin
+        op.write = 1'b1;
+        op.data = word;
+        op.step = first_step + position;
+      end
+      5: begin
+        op.write = 1'b0;
+        op.data = word;
+        op.step = first_step + 4 * position + read_bank(macro);
+      end
+      default: begin
+        second = offset % 2;
+        op.write = second;
+        op.data = (element % 2 == second) ? ~word : word;
+        op.step = first_step + 5 * position + (second ? 4 : read_bank(macro));
+      end
+    endcase
     return op;
+  endfunction
+
+  // Operation number index of one macro, with the step that issues it
+  function automatic march_op_t march_op(input int macro, input int index);
+    int first_op;
+    int first_step;
+    int span;
+
+    first_op = 0;
+    first_step = 0;
+    for (int g = 0; g < BACKGROUNDS; g++) begin
+      for (int e = 0; e <= 5; e++) begin
+        if (!element_runs(g, e)) begin
+          continue;
+        end
+        span = WORDS * element_ops(e);
+        if (index < first_op + span) begin
+          return element_op(macro, g, e, index - first_op, first_step);
+        end
+        first_op += span;
+        first_step += WORDS * element_steps(e);
+      end
+    end
+    return element_op(macro, BACKGROUNDS - 1, 6, index - first_op, first_step);
   endfunction
 
   function automatic int macro_ops(input int macro);
@@ -148,6 +205,10 @@ package gibli_mbist_fault_pkg;
     int          accesses;
     int          deviations;
     string       first_deviation;
+    bit          timed;
+    int          lag;
+    int          late;
+    string       first_late;
 
     function new(input int number);
       macro = number;
@@ -159,6 +220,10 @@ package gibli_mbist_fault_pkg;
       accesses = 0;
       deviations = 0;
       first_deviation = "";
+      timed = 1'b0;
+      lag = 0;
+      late = 0;
+      first_late = "";
     endfunction
 
     function void fill(input logic [31:0] value);
@@ -258,7 +323,9 @@ package gibli_mbist_fault_pkg;
       end
     endfunction
 
-    // Compare one access of the macro with the operation that the test owes it
+    // Compare one access of the macro with the operation that the test owes
+    // it. The lag from the step's number to the access must stay the same
+    // over the whole test, so that every access comes in its own step.
     function void note(input bit write, input int port, input logic [8:0] address, input logic [31:0] data,
                        input logic [3:0] mask);
       march_op_t op;
@@ -271,7 +338,7 @@ package gibli_mbist_fault_pkg;
         op.data = 'x;
         op.mask = 'x;
       end else begin
-        op = march_op(accesses);
+        op = march_op(macro, accesses);
         wrong = write !== op.write || address !== 9'(op.address) || port != (write ? 0 : read_port(macro));
         if (write) begin
           wrong |= mask !== op.mask;
@@ -293,6 +360,18 @@ package gibli_mbist_fault_pkg;
                                     accesses, seen, op.write ? "write" : "read", op.address,
                                     op.write ? $sformatf(" of %h mask %b", op.data, op.mask) : "",
                                     op.background, op.element);
+      end
+
+      // Time the access against its step
+      if (!wrong && !timed) begin
+        timed = 1'b1;
+        lag = clock_cycle - op.step;
+      end else if (!wrong && clock_cycle - op.step != lag) begin
+        late++;
+        if (late == 1) begin
+          first_late = $sformatf("access %0d (step %0d, background %0d M%0d) came %0d cycles after its step, the first access %0d",
+                                 accesses, op.step, op.background, op.element, clock_cycle - op.step, lag);
+        end
       end
       accesses++;
     endfunction

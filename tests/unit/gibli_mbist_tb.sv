@@ -6,8 +6,8 @@ module gibli_mbist_tb;
   import gibli_bench_pkg::*;
   import gibli_mbist_fault_pkg::*;
 
-  localparam int TEST_CYCLES = 32768;
-  localparam int DONE_CYCLES = 32800;
+  localparam int TEST_CYCLES = TEST_STEPS;
+  localparam int DONE_CYCLES = 53280;
   localparam logic [31:0] PRESET = 32'h0000_0000;
 
   localparam logic [7:0] IRQ_STATUS = 8'h08;
@@ -73,6 +73,7 @@ module gibli_mbist_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clock_cycle <= clock_cycle + 1;
   end
 
   // Book the errors of the case in progress
@@ -258,10 +259,14 @@ module gibli_mbist_tb;
     end
   endtask
 
-  // Reference: the March run on a copy of each faulty or forced macro
+  // Reference: the March run on a copy of each faulty or forced macro. The
+  // first failure is the failing read of the lowest step, and of the lowest
+  // macro within that step.
   typedef struct {
     bit          fails;
-    int          op;
+    int          step;
+    int          background;
+    int          element;
     int          macro;
     int          address;
     int          bit_index;
@@ -298,7 +303,7 @@ module gibli_mbist_tb;
       end
       copy.fill(PRESET);
       for (int n = 0; n < macro_ops(m); n++) begin
-        op = march_op(n);
+        op = march_op(m, n);
         if (op.write) begin
           copy.write(op.address, op.data, op.mask);
           continue;
@@ -310,9 +315,11 @@ module gibli_mbist_tb;
         word = copy.read(read_port(m), op.address);
         if (word !== expected) begin
           map[m] = 1'b1;
-          if (!first.fails || n < first.op) begin
+          if (!first.fails || op.step < first.step) begin
             first.fails = 1'b1;
-            first.op = n;
+            first.step = op.step;
+            first.background = op.background;
+            first.element = op.element;
             first.macro = m;
             first.address = op.address;
             first.bit_index = lowest_bit(word ^ expected);
@@ -324,6 +331,10 @@ module gibli_mbist_tb;
       end
     end
   endtask
+
+  function automatic int macro_lag(input int macro);
+    return (macro < 8) ? macro % 4 : 4;
+  endfunction
 
   // Reset the core alone
   task automatic core_reset();
@@ -346,7 +357,6 @@ module gibli_mbist_tb;
     logic [9:0]  map;
     logic [31:0] status;
     logic [31:0] fail_word;
-    march_op_t   op;
     string       outcome;
 
     case_name = entry.name;
@@ -442,12 +452,31 @@ module gibli_mbist_tb;
       end else if (memories[m].accesses != macro_ops(m)) begin
         report($sformatf("macro %0d saw %0d accesses, expected %0d", m, memories[m].accesses, macro_ops(m)));
       end
+      if (memories[m].late > 0) begin
+        report($sformatf("macro %0d, %0d accesses out of step, first at %s", m, memories[m].late,
+                         memories[m].first_late));
+      end
+    end
+
+    // Expect bank 0 to take step 0 at the fourth clk edge after the START write: the core takes START
+    // at the second, issues the step in the next cycle, and column 0 registers it a cycle later
+    if (memories[0].timed && memories[0].lag - start != 4) begin
+      report($sformatf("macro 0 takes step 0 %0d clk edges after the START write, expected 4",
+                       memories[0].lag - start));
+    end
+
+    // Expect bank b to take each step b cycles after bank 0, and the prior macros 4 cycles after
+    for (int m = 1; m < MACROS; m++) begin
+      if (memories[m].timed && memories[0].timed && memories[m].lag - memories[0].lag != macro_lag(m)) begin
+        report($sformatf("macro %0d takes its steps %0d cycles after macro 0, expected %0d", m,
+                         memories[m].lag - memories[0].lag, macro_lag(m)));
+      end
     end
 
     if (first.fails) begin
-      op = march_op(first.op);
-      outcome = $sformatf("first failure macro %0d address %0d bit %0d in background %0d M%0d, map %h",
-                          first.macro, first.address, first.bit_index, op.background, op.element, map);
+      outcome = $sformatf("first failure macro %0d address %0d bit %0d in step %0d, background %0d M%0d, map %h",
+                          first.macro, first.address, first.bit_index, first.step, first.background,
+                          first.element, map);
     end else begin
       outcome = "pass";
     end
@@ -462,6 +491,8 @@ module gibli_mbist_tb;
 
   initial begin
     string path;
+    int    last_prior;
+    int    last_store;
 
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -487,6 +518,15 @@ module gibli_mbist_tb;
       $finish;
     end
     read_cases(path);
+
+    // Hold the reference to the test's length
+    last_prior = march_op(9, PRIOR_OPS - 1).step;
+    last_store = march_op(3, STORE_OPS - 1).step;
+    if (last_prior != TEST_STEPS - 1 || last_store != TEST_STEPS - 2049) begin
+      $error("the reference March ends in step %0d on the prior macros and %0d on bank 3, expected %0d and %0d",
+             last_prior, last_store, TEST_STEPS - 1, TEST_STEPS - 2049);
+      $finish;
+    end
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
