@@ -33,11 +33,14 @@ module gibli_eq_tb;
   localparam logic [31:0] MBIST_FORCE_FIELDS = 32'h0003_FFFF;
 
   // memory self-test length and the macro operations of one whole test
-  localparam longint MBIST_CYCLES = 32768;
-  localparam longint MBIST_DONE_LIMIT = 32800;
-  localparam longint MBIST_PORT0_READS = 8 * 6 * 5 * 512;
-  localparam longint MBIST_PORT0_WRITES = 8 * 6 * 5 * 512 + 2 * (6 * 5 * 512 + 2 * 512);
-  localparam longint MBIST_PORT1_READS = 2 * (6 * 5 * 512 + 2 * 512);
+  // Every macro takes 5 reads and 5 writes an address on background 0 and 3
+  // of each on backgrounds 1 to 5, and the prior macros 2 of each in M6.
+  localparam longint MBIST_CYCLES = 53248;
+  localparam longint MBIST_DONE_LIMIT = 53280;
+  localparam longint MBIST_MARCH_OPS = (5 + 5 * 3) * 512;
+  localparam longint MBIST_PORT0_READS = 8 * MBIST_MARCH_OPS;
+  localparam longint MBIST_PORT0_WRITES = 8 * MBIST_MARCH_OPS + 2 * (MBIST_MARCH_OPS + 2 * 512);
+  localparam longint MBIST_PORT1_READS = 2 * (MBIST_MARCH_OPS + 2 * 512);
 
   // Wait four axi_clk cycles after a core event, because status fields lag by up to three.
   localparam int LAG_CYCLES = 8;
@@ -2997,10 +3000,11 @@ module gibli_eq_tb;
     check_reg(REG_IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS.TESTED while a test runs");
   endtask
 
-  // The first read of the forced address comes in M1 of background 0, at operation 512 + 2a.
+  // The first read of the forced address comes in M1 of background 0, at
+  // step 512 + 5a + b for bank b of a store and 512 + 5a for a prior macro.
   task automatic check_failure_in_flight(self_test_setting_t setting, longint taken, bit refused);
     longint at;
-    at = taken + 512 + 2 * setting.address + 60;
+    at = taken + 512 + 5 * setting.address + (setting.macro < 8 ? setting.macro % 4 : 0) + 60;
     if (cycle < at)
       step_to(at);
     check_reg(REG_MBIST_STATUS, 32'hFFFF_FFFF, self_test_status(setting, 1, 0, refused, 1),
@@ -3136,7 +3140,7 @@ module gibli_eq_tb;
     longint taken;
     longint done_read;
     $display("whole self-test, FORCE %0b on macro %0d", setting.forced, setting.macro);
-    watchdog_limit = cycle + 60000;
+    watchdog_limit = cycle + MBIST_DONE_LIMIT + 27200;
     reset_pacing();
     step(2 * LAG_CYCLES);
     reg_write(REG_IRQ_STATUS, 32'h7);
@@ -3193,7 +3197,7 @@ module gibli_eq_tb;
     longint taken;
     longint done_read;
     $display("whole self-test without FORCE");
-    watchdog_limit = cycle + 60000;
+    watchdog_limit = cycle + MBIST_DONE_LIMIT + 27200;
     reset_pacing();
     step(2 * LAG_CYCLES);
 
@@ -3244,7 +3248,7 @@ module gibli_eq_tb;
     self_test_setting_t setting;
     longint taken;
     $display("core reset in the middle of a forced self-test");
-    watchdog_limit = cycle + 80000;
+    watchdog_limit = cycle + MBIST_DONE_LIMIT + 47200;
     reset_pacing();
     step(2 * LAG_CYCLES);
     setting = self_test_setting(1, 6, 16, 448);
@@ -3287,7 +3291,7 @@ module gibli_eq_tb;
     longint done_read;
     logic [31:0] status;
     $display("register reset in the middle of a forced self-test");
-    watchdog_limit = cycle + 120000;
+    watchdog_limit = cycle + 2 * MBIST_DONE_LIMIT + 54400;
     reset_pacing();
     step(2 * LAG_CYCLES);
     setting = self_test_setting(1, 3, 30, 1);
@@ -3318,6 +3322,9 @@ module gibli_eq_tb;
     irq_rise_cycle = -1;
     start_self_test(setting, taken);
     check_test_taken(setting, taken);
+
+    // Hold the register reset from before the earliest end of the test
+    // until after the latest DONE has crossed
     step_to(taken + MBIST_CYCLES - 168);
     axi_rst_n = 0;
     step_to(taken + MBIST_DONE_LIMIT + 160);
@@ -3345,7 +3352,7 @@ module gibli_eq_tb;
     self_test_setting_t second;
     longint taken;
     longint done_read;
-    watchdog_limit = cycle + 160000;
+    watchdog_limit = cycle + 2 * MBIST_DONE_LIMIT + 94400;
     reset_pacing();
     step(2 * LAG_CYCLES);
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -3545,7 +3552,7 @@ module gibli_eq_tb;
       logic [31:0] status;
       logic [1:0] write_response;
       logic [1:0] read_response;
-      watchdog_limit = cycle + 40000;
+      watchdog_limit = cycle + MBIST_DONE_LIMIT + 7200;
       reg_write(REG_IRQ_ENABLE, 32'h4);
       start_self_test(settings[i], taken, windows[i], self_test_status(previous, 0, 1, 0, 1));
       check_test_taken(settings[i], taken);
