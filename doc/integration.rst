@@ -269,7 +269,7 @@ otherwise and sets ``MBIST_STATUS.REFUSED``. Every response must be OKAY.
      - poll
      - 0x48 ``MBIST_STATUS``
      - 0x0000_0002 under 0x0000_0002
-     - DONE, due within 32,800 ``clk`` cycles of the edge that takes the
+     - DONE, due within 53,280 ``clk`` cycles of the edge that takes the
        START write
    * - 8
      - read
@@ -305,17 +305,17 @@ the block takes the START write.
      - ``clk`` cycles
      - time
    * - test length
-     - 32,768
-     - 0.437 ms
+     - 53,248
+     - 0.710 ms
    * - DONE after the START write, bound
-     - 32,800
-     - 0.437 ms
+     - 53,280
+     - 0.710 ms
    * - DONE after the START write, RTL in the testbench
-     - 32,782
-     - 0.437 ms
+     - 53,262
+     - 0.710 ms
    * - whole sequence, bound
-     - 32,848
-     - 0.438 ms
+     - 53,328
+     - 0.711 ms
 
 ``make mbist-sequence`` runs the hand-off sequence on the routed netlist in
 the simulator. Release 3.0 has no routed netlist yet, so that run, and the

@@ -17,7 +17,7 @@ MBIST_STATUS = 0x48
 MBIST_FAIL = 0x4C
 
 # Bound on DONE from the axi_clk edge that takes the START write, in clk cycles
-DONE_CLK_CYCLES = 32_800
+DONE_CLK_CYCLES = 53_280
 
 # Cycles of one read or write with ready held high: taken at the first edge, answered at the next
 ACCESS_CYCLES = 2
