@@ -53,10 +53,10 @@ set ground_net VGND
 set target_utilization 0.45
 set aspect_ratio 1.552
 
-# The core of release 1.4, which release 2.0 keeps with its pins, macros and
-# power grid. Derived from release 2.0's netlist, whose cells take a little
-# less area, the core would be two sites narrower. Empty derives it.
-set core_size {2463.30 1566.72}
+# Derive the core from the netlist. Release 3.0's self-test and SRAM shadow
+# would start release 2.1's core (2463.30 x 1566.72) at 49.6%, and its
+# placements overflowed there by 1,023 and 1,102 tracks.
+set core_size ""
 set core_margin_x [expr {22 * $site_width}]
 set core_margin_y [expr {6 * $row_height}]
 set write_corridor 0.0
