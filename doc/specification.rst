@@ -541,14 +541,14 @@ register block forms the 32-bit word for ``MBIST_EXPECTED``.
 Size
 ~~~~
 
-At the first synthesis after the wiring was cut (commit 405af8d) the
-self-test and the shadow take about 4,050 cells of the design's 39,007: the
-controller 1,068, the compares and column flags of the cell and channel
-stores 1,236, the prior store's test registers, multiplexers and compares
-217, the registers 552 and the shadow's folds in the ten wrappers 982
-(runs/mbist.rst). From commit 8e7c330 the prior store's test uses its write
-register and the read requests instead of multiplexers at the pins, and
-the design has 37,970 cells.
+At the synthesis of commit c2f5977 the design has 38,710 cells, against
+release 2.1's 34,069. The self-test and the shadow take about 3,510 of the
+4,641 new cells: the controller with its two compares and result register
+1,461, the stores' broadcast flags and west-entry multiplexers 113, the
+prior store's test registers and compares 236, the registers 523, the top
+level's test multiplexers 223, and the shadow's folds in the ten wrappers
+956 (runs/mbist.rst). The other 1,130 come from synthesis choosing other
+structures in units that did not change, 995 of them in the canceller.
 
 SRAM shadow
 ~~~~~~~~~~~
@@ -976,16 +976,42 @@ script prints the derivation, which at Q = 3 gives:
 
 Release 3.0 derives its outline again by the same rule, from the
 synthesis of its own RTL freeze, since the self-test and the SRAM shadow
-bring the starting utilization in release 2.1's core to 49.6%. The rule
-gives a core of 2,489.5 x 1,585.8 um and a die of 2,509.8 x 1,618.4 um
-(4.06 mm\ :sup:`2`, within the limit of 4.10 mm\ :sup:`2`). The macros,
-their arrangement and orientations, the gaps, margins, pin order and sides,
-the grid's pitches and the spare cells stay as in release 2.1, and every
-pin and macro moves with the outline. With the flow's settings, the
-placement's global route of the 3.0 netlist overflowed by 1,023 and 1,102
-tracks in release 2.1's core (two placement seeds), and by 8, 26 and 395 in
-the derived core (three seeds), where release 2.1's netlist in its own core
-gave 0, 86 and 0 (runs/layout-24.rst).
+bring the starting utilization in release 2.1's core to 49.6%. The
+floorplan script gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+   * - synthesized cells (38,710)
+     - 401,600 um\ :sup:`2`
+   * - scan flop growth (7,300 flip-flops)
+     - 45,669 um\ :sup:`2`
+   * - free core at 45%
+     - 993,931 um\ :sup:`2`
+   * - core
+     - 3,947,614 um\ :sup:`2`, 2,489.5 x 1,585.8 um
+   * - die
+     - 2,509.8 x 1,618.4 um (4.06 mm\ :sup:`2`, within the limit of 4.10
+       mm\ :sup:`2`), 1.551:1
+   * - channel between the rows
+     - 219.6 um
+   * - column gaps
+     - 60.0 um, 40.2 um, 40.2 um, and 120.3 um before the prior column
+   * - east strip
+     - 146.0 um
+
+The 26 um of extra width goes to the east strip, and the 19 um of extra
+height to the channel. The macros, their arrangement and orientations, the
+margins, pin order and sides, the grid's pitches and the spare cells stay
+as in release 2.1, and every pin and macro moves with the outline. With
+the flow's settings, the placement's global route of the 3.0 netlist
+overflowed by 1,023 and 1,102 tracks in release 2.1's core (two placement
+seeds), and by 8, 26 and 395 in the derived core (three seeds), where
+release 2.1's netlist in its own core gave 0, 86 and 0 (runs/layout-24.rst).
+The rest of this section gives release 2.1's sizes, which release 3.0
+keeps except as above.
 
 The aspect ratio of the die is 1.553:1, at the foot of the band of 1.55:1
 to 1.65:1, rather than 1.6:1. The two macro rows are 1,366 um tall, so at
