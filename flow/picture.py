@@ -396,7 +396,7 @@ for edge, found in edge_pins.items():
 
 # Legend beside the die
 swatch = px(13)
-row = px(20)
+row = px(18)
 x = die.right + px(margin_east)
 y = die.top
 write(labels, "gibli_eq", x, y, size_px=16)
