@@ -442,7 +442,8 @@ module gibli_eq_tb;
         fail("bench dropped cell_valid");
       cell_held = cell_valid && !cell_ready;
 
-      if (core_high_edges > 2 && scan_out !== 8'd0)
+      // The chains' ends pass scan_out only in test mode
+      if (core_high_edges > 2 && test_mode === 1'b0 && scan_out !== 8'd0)
         fail($sformatf("scan_out is %02h in functional mode", scan_out));
 
       if (cycle > watchdog_limit)
