@@ -72,5 +72,5 @@ reason = "the widest register field ends at bit 17 (CONFIG.MODULATION), so the t
 # the chip feeds the grid at both ends of each met5 strap, on the west and east edges;
 # the layout's finish stage writes this list to build/gibli_eq/power_sources.toml
 [power]
-sources.VPWR = [["met5", 2482.74, 1577.41], ["met5", 0.80, 1577.41], ["met5", 2482.74, 1565.41], ["met5", 0.80, 1565.41], ["met5", 2482.74, 693.79], ["met5", 0.80, 693.79], ["met5", 2482.74, 905.57], ["met5", 0.80, 905.57], ["met5", 2482.74, 893.57], ["met5", 0.80, 893.57], ["met5", 2482.74, 21.95], ["met5", 0.80, 21.95], ["met5", 2482.74, 1558.92], ["met5", 0.80, 1558.92], ["met5", 2482.74, 1500.12], ["met5", 0.80, 1500.12], ["met5", 2482.74, 1441.32], ["met5", 0.80, 1441.32], ["met5", 2482.74, 1382.52], ["met5", 0.80, 1382.52], ["met5", 2482.74, 1323.72], ["met5", 0.80, 1323.72], ["met5", 2482.74, 1264.92], ["met5", 0.80, 1264.92], ["met5", 2482.74, 1206.12], ["met5", 0.80, 1206.12], ["met5", 2482.74, 1147.32], ["met5", 0.80, 1147.32], ["met5", 2482.74, 1088.52], ["met5", 0.80, 1088.52], ["met5", 2482.74, 1029.72], ["met5", 0.80, 1029.72], ["met5", 2482.74, 970.92], ["met5", 0.80, 970.92], ["met5", 2482.74, 912.12], ["met5", 0.80, 912.12], ["met5", 2482.74, 853.32], ["met5", 0.80, 853.32], ["met5", 2482.74, 794.52], ["met5", 0.80, 794.52], ["met5", 2482.74, 735.72], ["met5", 0.80, 735.72], ["met5", 2482.74, 676.92], ["met5", 0.80, 676.92], ["met5", 2482.74, 618.12], ["met5", 0.80, 618.12], ["met5", 2482.74, 559.32], ["met5", 0.80, 559.32], ["met5", 2482.74, 500.52], ["met5", 0.80, 500.52], ["met5", 2482.74, 441.72], ["met5", 0.80, 441.72], ["met5", 2482.74, 382.92], ["met5", 0.80, 382.92], ["met5", 2482.74, 324.12], ["met5", 0.80, 324.12], ["met5", 2482.74, 265.32], ["met5", 0.80, 265.32], ["met5", 2482.74, 206.52], ["met5", 0.80, 206.52], ["met5", 2482.74, 147.72], ["met5", 0.80, 147.72], ["met5", 2482.74, 88.92], ["met5", 0.80, 88.92], ["met5", 2482.74, 30.12], ["met5", 0.80, 30.12]]
-sources.VGND = [["met5", 2482.74, 1580.81], ["met5", 0.80, 1580.81], ["met5", 2482.74, 1568.81], ["met5", 0.80, 1568.81], ["met5", 2482.74, 697.19], ["met5", 0.80, 697.19], ["met5", 2482.74, 902.17], ["met5", 0.80, 902.17], ["met5", 2482.74, 890.17], ["met5", 0.80, 890.17], ["met5", 2482.74, 18.55], ["met5", 0.80, 18.55], ["met5", 2482.74, 1529.52], ["met5", 0.80, 1529.52], ["met5", 2482.74, 1470.72], ["met5", 0.80, 1470.72], ["met5", 2482.74, 1411.92], ["met5", 0.80, 1411.92], ["met5", 2482.74, 1353.12], ["met5", 0.80, 1353.12], ["met5", 2482.74, 1294.32], ["met5", 0.80, 1294.32], ["met5", 2482.74, 1235.52], ["met5", 0.80, 1235.52], ["met5", 2482.74, 1176.72], ["met5", 0.80, 1176.72], ["met5", 2482.74, 1117.92], ["met5", 0.80, 1117.92], ["met5", 2482.74, 1059.12], ["met5", 0.80, 1059.12], ["met5", 2482.74, 1000.32], ["met5", 0.80, 1000.32], ["met5", 2482.74, 941.52], ["met5", 0.80, 941.52], ["met5", 2482.74, 882.72], ["met5", 0.80, 882.72], ["met5", 2482.74, 823.92], ["met5", 0.80, 823.92], ["met5", 2482.74, 765.12], ["met5", 0.80, 765.12], ["met5", 2482.74, 706.32], ["met5", 0.80, 706.32], ["met5", 2482.74, 647.52], ["met5", 0.80, 647.52], ["met5", 2482.74, 588.72], ["met5", 0.80, 588.72], ["met5", 2482.74, 529.92], ["met5", 0.80, 529.92], ["met5", 2482.74, 471.12], ["met5", 0.80, 471.12], ["met5", 2482.74, 412.32], ["met5", 0.80, 412.32], ["met5", 2482.74, 353.52], ["met5", 0.80, 353.52], ["met5", 2482.74, 294.72], ["met5", 0.80, 294.72], ["met5", 2482.74, 235.92], ["met5", 0.80, 235.92], ["met5", 2482.74, 177.12], ["met5", 0.80, 177.12], ["met5", 2482.74, 118.32], ["met5", 0.80, 118.32], ["met5", 2482.74, 59.52], ["met5", 0.80, 59.52]]
+sources.VPWR = [["met5", 2508.96, 1596.45], ["met5", 0.80, 1596.45], ["met5", 2508.96, 1584.45], ["met5", 0.80, 1584.45], ["met5", 2508.96, 693.79], ["met5", 0.80, 693.79], ["met5", 2508.96, 924.61], ["met5", 0.80, 924.61], ["met5", 2508.96, 912.61], ["met5", 0.80, 912.61], ["met5", 2508.96, 21.95], ["met5", 0.80, 21.95], ["met5", 2508.96, 1551.52], ["met5", 0.80, 1551.52], ["met5", 2508.96, 1497.52], ["met5", 0.80, 1497.52], ["met5", 2508.96, 1443.52], ["met5", 0.80, 1443.52], ["met5", 2508.96, 1389.52], ["met5", 0.80, 1389.52], ["met5", 2508.96, 1335.52], ["met5", 0.80, 1335.52], ["met5", 2508.96, 1281.52], ["met5", 0.80, 1281.52], ["met5", 2508.96, 1227.52], ["met5", 0.80, 1227.52], ["met5", 2508.96, 1173.52], ["met5", 0.80, 1173.52], ["met5", 2508.96, 1119.52], ["met5", 0.80, 1119.52], ["met5", 2508.96, 1065.52], ["met5", 0.80, 1065.52], ["met5", 2508.96, 1011.52], ["met5", 0.80, 1011.52], ["met5", 2508.96, 957.52], ["met5", 0.80, 957.52], ["met5", 2508.96, 903.52], ["met5", 0.80, 903.52], ["met5", 2508.96, 849.52], ["met5", 0.80, 849.52], ["met5", 2508.96, 795.52], ["met5", 0.80, 795.52], ["met5", 2508.96, 741.52], ["met5", 0.80, 741.52], ["met5", 2508.96, 687.52], ["met5", 0.80, 687.52], ["met5", 2508.96, 633.52], ["met5", 0.80, 633.52], ["met5", 2508.96, 579.52], ["met5", 0.80, 579.52], ["met5", 2508.96, 525.52], ["met5", 0.80, 525.52], ["met5", 2508.96, 471.52], ["met5", 0.80, 471.52], ["met5", 2508.96, 417.52], ["met5", 0.80, 417.52], ["met5", 2508.96, 363.52], ["met5", 0.80, 363.52], ["met5", 2508.96, 309.52], ["met5", 0.80, 309.52], ["met5", 2508.96, 255.52], ["met5", 0.80, 255.52], ["met5", 2508.96, 201.52], ["met5", 0.80, 201.52], ["met5", 2508.96, 147.52], ["met5", 0.80, 147.52], ["met5", 2508.96, 93.52], ["met5", 0.80, 93.52], ["met5", 2508.96, 39.52], ["met5", 0.80, 39.52]]
+sources.VGND = [["met5", 2508.96, 1599.85], ["met5", 0.80, 1599.85], ["met5", 2508.96, 1587.85], ["met5", 0.80, 1587.85], ["met5", 2508.96, 697.19], ["met5", 0.80, 697.19], ["met5", 2508.96, 921.21], ["met5", 0.80, 921.21], ["met5", 2508.96, 909.21], ["met5", 0.80, 909.21], ["met5", 2508.96, 18.55], ["met5", 0.80, 18.55], ["met5", 2508.96, 1578.52], ["met5", 0.80, 1578.52], ["met5", 2508.96, 1524.52], ["met5", 0.80, 1524.52], ["met5", 2508.96, 1470.52], ["met5", 0.80, 1470.52], ["met5", 2508.96, 1416.52], ["met5", 0.80, 1416.52], ["met5", 2508.96, 1362.52], ["met5", 0.80, 1362.52], ["met5", 2508.96, 1308.52], ["met5", 0.80, 1308.52], ["met5", 2508.96, 1254.52], ["met5", 0.80, 1254.52], ["met5", 2508.96, 1200.52], ["met5", 0.80, 1200.52], ["met5", 2508.96, 1146.52], ["met5", 0.80, 1146.52], ["met5", 2508.96, 1092.52], ["met5", 0.80, 1092.52], ["met5", 2508.96, 1038.52], ["met5", 0.80, 1038.52], ["met5", 2508.96, 984.52], ["met5", 0.80, 984.52], ["met5", 2508.96, 930.52], ["met5", 0.80, 930.52], ["met5", 2508.96, 876.52], ["met5", 0.80, 876.52], ["met5", 2508.96, 822.52], ["met5", 0.80, 822.52], ["met5", 2508.96, 768.52], ["met5", 0.80, 768.52], ["met5", 2508.96, 714.52], ["met5", 0.80, 714.52], ["met5", 2508.96, 660.52], ["met5", 0.80, 660.52], ["met5", 2508.96, 606.52], ["met5", 0.80, 606.52], ["met5", 2508.96, 552.52], ["met5", 0.80, 552.52], ["met5", 2508.96, 498.52], ["met5", 0.80, 498.52], ["met5", 2508.96, 444.52], ["met5", 0.80, 444.52], ["met5", 2508.96, 390.52], ["met5", 0.80, 390.52], ["met5", 2508.96, 336.52], ["met5", 0.80, 336.52], ["met5", 2508.96, 282.52], ["met5", 0.80, 282.52], ["met5", 2508.96, 228.52], ["met5", 0.80, 228.52], ["met5", 2508.96, 174.52], ["met5", 0.80, 174.52], ["met5", 2508.96, 120.52], ["met5", 0.80, 120.52], ["met5", 2508.96, 66.52], ["met5", 0.80, 66.52]]
