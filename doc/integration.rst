@@ -372,7 +372,7 @@ regenerate them from the project root:
 
 .. begin generated pin table
 
-.. list-table:: Outline (layout-18, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Outline (layout-24, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - area
@@ -380,15 +380,15 @@ regenerate them from the project root:
      - y (um)
      - size (um)
    * - die
-     - 0.00 to 2,483.54
-     - 0.00 to 1,599.36
-     - 2,483.54 x 1,599.36
+     - 0.00 to 2,509.76
+     - 0.00 to 1,618.40
+     - 2,509.76 x 1,618.40
    * - core (rows)
-     - 10.12 to 2,473.42
-     - 16.32 to 1,583.04
-     - 2,463.30 x 1,566.72
+     - 10.12 to 2,499.64
+     - 16.32 to 1,602.08
+     - 2,489.52 x 1,585.76
 
-.. list-table:: Pins (layout-18, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Pins (layout-24, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - interface
@@ -418,70 +418,70 @@ regenerate them from the project root:
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,419.83
+     - x = 2,382.57
    * - register reset
      - ``axi_rst_n``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,421.67
+     - x = 2,358.65
    * - cell stream
      - ``cell_*``
      - 66
      - west
      - met3
      - 0.800 x 0.300
-     - y = 715.70 to 873.46
+     - y = 829.94 to 891.14
    * - prior stream
      - ``prior_*``
      - 50
      - east
      - met3
      - 0.800 x 0.300
-     - y = 704.82 to 872.78
+     - y = 865.30 to 913.58
    * - equalized stream
      - ``eq_*``
      - 42
      - east
      - met3
      - 0.800 x 0.300
-     - y = 859.18 to 894.54
+     - y = 704.82 to 835.38
    * - AXI4-Lite slave
      - ``s_axi_*``
      - 98
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,359.11 to 2,473.19
+     - x = 2,359.57 to 2,499.41
    * - interrupt
      - ``irq``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,358.65
+     - x = 2,359.11
    * - scan
      - ``scan_*``, ``test_mode``
      - 18
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,382.57 to 2,466.29
+     - x = 2,393.15 to 2,485.61
    * - power
      - ``VPWR``
-     - 33 straps
+     - 35 straps
      - west and east
      - met5
      - 1.600 wide
-     - y = 21.95 to 1,577.41
+     - y = 21.95 to 1,596.45
    * - ground
      - ``VGND``
-     - 32 straps
+     - 35 straps
      - west and east
      - met5
      - 1.600 wide
-     - y = 18.55 to 1,580.81
+     - y = 18.55 to 1,599.85
 
 .. end generated pin table
 

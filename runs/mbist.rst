@@ -3,19 +3,24 @@ Memory self-test of release 3.0
 
 The memory self-test and the SRAM shadow (specification, section Memory
 self-test) were written after the plan's review (design review, rows R7-1
-to R7-10) and changed twice when the first layouts showed their wiring
-(runs/layout-23.rst). This record gives the figures of the RTL at commits 405af8d to f0b94ad,
-as each line says.
+to R7-10) and changed three times when the layouts showed their wiring
+(runs/layout-23.rst, runs/layout-24.rst). The last change, reviewed in rows
+R8-1 to R8-7, moved the compares of the cell and channel stores to the east
+ends of their read buses (commit c2f5977). This record gives the figures of
+that RTL unless a line names another commit.
 
 Length
 ------
 
-The sign-off bench's ``small`` run prints ``FIGURE mbist_cycles 32782``:
+The sign-off bench's ``small`` run prints ``FIGURE mbist_cycles 53262``:
 ``clk`` cycles from the ``axi_clk`` edge that takes the START write to the
 first read of ``MBIST_STATUS`` that returns DONE. The specification's limit
-is 75,000 (1 ms at 75 MHz). The test itself is 32,768 operations, one a
-cycle (0.437 ms), and the rest is the crossing of START, the seven cycles to
-the last result and the status crossing back.
+is 75,000 (1 ms at 75 MHz). The test itself is 53,248 steps, one a cycle
+(0.710 ms), and the rest is the crossing of START, the nine cycles to the
+last result and the status crossing back. Before the compares moved (commit
+8e7c330) the test ran March C- on all six backgrounds in 32,768 cycles;
+reading the four banks of a store in turn on its one read bus costs the
+downward elements of backgrounds 1 to 5.
 
 Checks
 ------
@@ -34,16 +39,18 @@ Checks
        test, a core reset and a register reset in a test, a register reset
        across DONE, TESTED and ``irq``, the new registers, and a symbol after
        every test, against the model; the SRAM model counts every port
-       select of a whole test (122,880 port-0 reads, 155,648 port-0 writes,
-       32,768 port-1 reads)
-     - pass, 7.7 s of simulation for all runs
+       select of a whole test (81,920 port-0 reads, 104,448 port-0 writes,
+       22,528 port-1 reads)
+     - pass (16 of 16 items, all 12 runs)
    * - unit bench of the self-test (``make unit``)
      - one injected fault of each class of the specification, at words 0,
        256 and 511 and bits 0 and 31, on cell, channel and prior macros,
        with the first failure predicted by a reference March; first
-       failures in every background; two macros failing on one operation;
-       the operations seen by every macro, in order
-     - 35 of 35 cases, about 5 s
+       failures in every background; two macros failing in one step, of a
+       store and a prior macro, of two stores and of both prior macros;
+       the operations seen by every macro, in order, and the cycle of each
+       against its step
+     - 38 of 38 cases, about 5 s
    * - ``make unit-case``
      - a fault on port 1 of a cell macro, which the test does not use,
        declared as one it must find
@@ -55,23 +62,38 @@ Checks
    * - four-state simulation (``make four-state``)
      - the self-test status and ``IRQ_STATUS`` known after reset
      - pass, and its case with an unreset expected-word flip-flop fails
-   * - coverage (sign-off in CI, commit f0b94ad)
+   * - coverage (sign-off of layout-24)
      - lines and branches of all runs
-     - 100% of 1,109 lines and 479 branches; at commit 405af8d 99.1% and
-       98.9%, before the runs read ``MBIST_STATUS`` in the BUSY window after
-       START and ran a while in test mode with a refused START
-   * - mutants (sign-off in CI, commit f0b94ad)
+     - 100% of 1,106 lines and 480 branches
+   * - mutants (sign-off of layout-24)
      - 30 drawn and 20 in control logic
-     - 29 of 30 and 20 of 20 (29 of 30 and 19 of 20 at commit 405af8d)
+     - 30 of 30 and 19 of 20 (29 of 30 and 20 of 20 at commit f0b94ad)
+   * - gate-level runs of the routed netlist (sign-off of layout-24)
+     - the twelve runs on the final netlist
+     - pass after the testbench's ``scan_out`` check was held to functional
+       mode; its first run failed in the test-mode run, where the chains'
+       ends reach ``scan_out`` (commit 6745906)
+   * - tester's sequence (``make mbist-sequence``, routed netlist of
+       layout-24)
+     - the hand-off sequence in the simulator
+     - pass, DONE read 53,264 ``clk`` cycles after the START write, the
+       whole sequence 53,312 (710.8 us); its case fails as it must
 
 Mutants that survived
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The background 3 word in the controller's expected word, which only gives
-  the failing bit of a failure in background 3. The sign-off bench sees
-  failures only through FORCE, which always fails first in background 0.
-  The unit bench now has a failure first seen in each of backgrounds 1 to 3
-  (commit c88a574); the sign-off command does not run the unit bench.
+* Commit c2f5977: the broadcast flag of column 1 stuck at 0 where column 2
+  takes a request. A write of the self-test always carries bank 0, so a
+  broadcast write passes column 1 on its bank number alone, and only
+  column 0's flag decides. The mutant cannot change any output of the
+  design, so no test can catch it, but the sign-off command did not prove
+  it equivalent and counts it as a survivor.
+* Commit f0b94ad: the background 3 word in the controller's expected
+  word, which only gives the failing bit of a failure in background 3. The
+  sign-off bench sees failures only through FORCE, which always fails first
+  in background 0. The unit bench has a failure first seen in each of
+  backgrounds 1 to 3 (commit c88a574); the sign-off command does not run
+  the unit bench. The draw of commit c2f5977 did not pick that mutant.
 * The register block's read handshake stuck at 1 in the read response,
   which reloads the response code while a response waits. The ``axi_races``
   run now moves the read address, with ``s_axi_arvalid`` low and high,
@@ -90,37 +112,49 @@ Cells at synthesis, by module, against release 2.1 (34,069 cells):
    * - module
      - release 2.1
      - commit 405af8d
-     - what is new
+     - commit c2f5977
+     - what is new at c2f5977
    * - self-test controller
      - 0
      - 1,068
-     - march, delay line of seven stages, result and first failure
+     - 1,461
+     - march, delay line of eight stages, the stores' two compares, the
+       result register and the first failure
    * - cell and channel stores
      - 999
      - 2,235
-     - the broadcast flag, code and force flag of each column, a compare
-       beside each bank, the failure vector
+     - 1,112
+     - the broadcast flag of each column, the west entry's pattern
+       multiplexer
    * - prior store
      - 220
      - 437
-     - test registers and the multiplexers in front of the pins, two compares
-       (commit 8e7c330 takes the registers and multiplexers out again)
+     - 456
+     - the write register's test inputs, two compares
    * - register block
      - 996
      - 1,548
+     - 1,519
      - six registers, TESTED, the expected word from its code
    * - SRAM wrappers (10)
-     - 370
+     - 374
      - 1,352
+     - 1,330
      - the shadow's folds and bytes
+   * - top level
+     - 153
+     - with the other units
+     - 376
+     - the read request multiplexers
    * - other units
-     - 31,484
+     - 31,327
      - 32,367
+     - 32,456
      - no change in the RTL
 
-The self-test and the shadow take about 4,050 cells. Commit 7671db4 gives
-38,208 cells in all, the difference again mostly in the units that did not
-change.
+At commit c2f5977 the self-test and the shadow take about 3,510 cells of
+the 4,641 new ones, and synthesis gives the canceller 995 more cells than in
+release 2.1 although its RTL did not change.
 
 Scan test with the shadow
 -------------------------

@@ -88,3 +88,17 @@ layout-23j,2026-12-26,8e7c330,global route,0.069,0.000,,2022/1969/,,,,"trial: pr
 layout-23i,2026-12-26,7671db4,global route,0.293,0.000,,1865/1833/,,,,"trial: core derived at 45% (die 2,507.9 x 1,618.4 um) and the MMSE held to the south half of the gap before the prior column; datapath region 62.3%; overflow left at the gap mouths and in the north die margin"
 layout-23k,2026-12-26,8e7c330,global route,-1.823,-105.991,,4027/2765/,,,,"trial: layout-23j's netlist with a core derived at 45% (die 2,507.9 x 1,618.4 um); datapath region 61.6%"
 layout-23l,2026-12-26,8e7c330,global route,0.157,0.000,,1038/1746/,,,,"trial: layout-23j's netlist with the MMSE held to the south half of the gap before the prior column (unit region, not reviewed); datapath region 67.2%"
+layout-24a,2026-12-26,c2f5977,global route,,,,1023//,,,,"trial: release 3.0 netlist (38,710 cells) in release 2.1's core with its flow settings, placement seed 1; 49.86% of the tracks used"
+layout-24b,2026-12-26,c2f5977,global route,,,,1102//,,,,trial: layout-24a with placement seed 2; 49.53% of the tracks used
+layout-24c,2026-12-26,c2f5977,global route,,,,424//,,,,"trial: layout-24a with the MMSE held to the south half of the gap before the prior column (unit region), seed 1"
+layout-24d,2026-12-26,c2f5977,global route,,,,58//,,,,trial: layout-24c with placement seed 2
+layout-24e,2026-12-26,c2f5977,global route,,,,812//,,,,trial: layout-24c and the self-test controller held to the north half of the gap
+layout-24f,2026-12-26,c2f5977,global route,,,,5566//,,,,trial: layout-24c and the self-test controller held to the south half of the gap
+layout-24g,2026-12-26,c2f5977,global route,,,,1010//,,,,trial: the self-test controller alone held to the north half of the gap
+layout-24h,2026-12-26,c2f5977,global route,,,,2130//,,,,"ablation: the shadow's folds taken out (37,826 cells), release 2.1's core"
+layout-24i,2026-12-26,c2f5977,global route,,,,353//,,,,"ablation: the self-test never started, its registers kept by synthesis (38,312 cells), release 2.1's core"
+layout-24j,2026-12-26,c2f5977,global route,,,,45//,,,,"ablation: both (36,217 cells), release 2.1's core"
+layout-24k,2026-12-26,86b6b54,global route,,,,0//,,,,"control: release 2.1's netlist with the flow of the head, seeds 1, 2 and 3 gave 0, 86 and 0; 42.74% of the tracks used at seed 1"
+layout-24l,2026-12-26,c2f5977,global route,,,,8//,,,,"trial: core derived at 45% (die 2,509.8 x 1,618.4 um), seeds 1, 2 and 3 gave 8, 26 and 395; 43.22% of the tracks used at seed 1"
+layout-24m,2026-12-26,c2f5977,global route,,,,367//,,,,trial: layout-24l with the MMSE held to the south half of the gap before the prior column
+layout-24,2026-12-26,33bb37b,signoff,0.351,0.000,0.020,8/24/15,0,551202,45.3,"release 3.0 netlist of c2f5977 in the outline derived at 45% (die 2,509.8 x 1,618.4 um); SIGNOFF PASS 29 passed; 8 tracks over in the ECO's global route; scan test 97.74%, under 98%"
