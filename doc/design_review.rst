@@ -521,11 +521,12 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - moderate
      - The fold enters through the hold path (read, else in test mode the
        fold, else hold), so the path from the macro is unchanged and the
-       enable stays under scan control. The scan test of the placed netlist
-       shows the hold path itself now untestable in test mode (ND-test-mode
-       1,888 against 40 in release 2.1, runs/mbist.rst), so the finding's
-       count stands and is open.
-     - layout 3.0 timing of the read paths, ``make atpg``
+       enable stays under scan control. The scan test of layout-24 still
+       found the hold path untestable in test mode (ND-test-mode 1,986
+       against 40 in release 2.1, 1,750 of them in the wrappers), so a
+       selected macro's read flip-flops now hold in test mode, which the
+       patterns reach through the select.
+     - ``make atpg`` (layout-25), the kit bench's hold checks in test mode
    * - R7-7
      - The plan did not say how FORCE reaches the compare beside each bank.
        Applied in the controller, it would leave the bank's compare and the

@@ -556,9 +556,11 @@ SRAM shadow
 With ``test_mode`` = 1 each wrapper folds the macro's port-0 inputs (the
 write data, with the address, select, write enable and mask added bitwise)
 into one byte, in eight flip-flops beside the input pins that load only in
-test mode. In every cycle in which the read flip-flops do not take a read,
-they take that byte, and on a prior macro also the port-1 address and
-select. The fold enters through the read flip-flops' hold path, so the path
+test mode. In every cycle in which the read flip-flops take no read and
+the macro is not selected (on a prior macro, its port 1), they take that
+byte, and on a prior macro also the port-1 address and select; while the
+macro is selected they hold, so that the scan test reaches their hold path
+too. The fold enters through the read flip-flops' hold path, so the path
 from the macro output is the same multiplexer as before, and their enable
 stays under scan control. A single stuck fault on any macro input changes
 the byte, which the chains observe. Only the byte crosses from the input
