@@ -174,16 +174,15 @@ module gibli_kit_tb;
       dp_memory[dp_write_address] <= apply_mask(dp_memory[dp_write_address], dp_write_data, dp_write_mask);
     end
 
-    // Note when the read flip-flops take the folded inputs instead. A
-    // selected macro's flip-flops hold in test mode.
+    // Note when the read flip-flops take the folded inputs instead
     if (sp_read_stage) begin
       sp_folded <= 1'b0;
-    end else if (test_mode && !sp_select) begin
+    end else if (test_mode) begin
       sp_folded <= 1'b1;
     end
     if (dp_read_stage) begin
       dp_folded <= 1'b0;
-    end else if (test_mode && !dp_read_select) begin
+    end else if (test_mode) begin
       dp_folded <= 1'b1;
     end
   end
@@ -205,16 +204,15 @@ module gibli_kit_tb;
     inputs_same <= sp_flip == '0 && dp_flip == '0;
     test_mode_last <= test_mode;
     twins_same <= test_mode && test_mode_last && sp_flip == '0 && dp_flip == '0 && inputs_same
-                  && !sp_read_stage && !dp_read_stage && !sp_select && !dp_read_select;
-    sp_hold_check <= (!test_mode || sp_select) && !sp_read_stage;
+                  && !sp_read_stage && !dp_read_stage;
+    sp_hold_check <= !test_mode && !sp_read_stage;
     sp_held <= sp_read_data;
-    dp_hold_check <= (!test_mode || dp_read_select) && !dp_read_stage;
+    dp_hold_check <= !test_mode && !dp_read_stage;
     dp_held <= dp_read_data;
   end
 
   // Expect one folded word from both copies of a wrapper in test mode,
   // whatever their macros hold, and no change without a read outside it
-  // or while the macro is selected in it
   always @(negedge clk) begin
     if (twins_same) begin
       twin_checks++;
@@ -337,8 +335,7 @@ module gibli_kit_tb;
   // Give one input of one wrapper's twin the other value for one cycle in
   // test mode. The change must show in the two captures that follow, and,
   // since the inputs are added bitwise, as the same change in every trial
-  // of that input. A select, which makes one copy read or hold, is only
-  // seen to show.
+  // of that input. A select that makes one copy read is only seen to show.
   task automatic flip_trial(input bit dual, input int index, input bit value);
     logic [55:0] base;
     logic [79:0] change;
@@ -368,7 +365,7 @@ module gibli_kit_tb;
         {sp_write_data, sp_address, sp_write, sp_select} & ~(43'd1 << index) | 43'(value) << index;
       sp_flip = 43'd1 << index;
       name = $sformatf("sp %s", sp_input_name(index));
-      reads = index == 0;
+      reads = index == 0 && !sp_write;
     end
     @(negedge clk);
     change[79:40] = dual ? dp_observed() : {8'd0, sp_read_data ^ sp_twin_read_data};

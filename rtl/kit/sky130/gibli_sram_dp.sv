@@ -50,13 +50,12 @@ module gibli_sram_dp (
   // Capture only after a read. The macro drives dout1 after the falling
   // edge and leaves it undefined shortly after every rising edge. In test
   // mode the flip-flops take the folded inputs through their hold path,
-  // which adds nothing to the path from the macro, and hold while the
-  // macro is selected, so that the scan test reaches the hold path too.
+  // which adds nothing to the path from the macro.
   always_ff @(posedge clk) begin
     read_pending <= read_select;
     if (read_pending) begin
       read_data <= macro_data;
-    end else if (test_mode && !read_select) begin
+    end else if (test_mode) begin
       read_data <= shadow_data;
     end
   end
