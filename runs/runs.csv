@@ -101,4 +101,7 @@ layout-24j,2026-12-26,c2f5977,global route,,,,45//,,,,"ablation: both (36,217 ce
 layout-24k,2026-12-26,86b6b54,global route,,,,0//,,,,"control: release 2.1's netlist with the flow of the head, seeds 1, 2 and 3 gave 0, 86 and 0; 42.74% of the tracks used at seed 1"
 layout-24l,2026-12-26,c2f5977,global route,,,,8//,,,,"trial: core derived at 45% (die 2,509.8 x 1,618.4 um), seeds 1, 2 and 3 gave 8, 26 and 395; 43.22% of the tracks used at seed 1"
 layout-24m,2026-12-26,c2f5977,global route,,,,367//,,,,trial: layout-24l with the MMSE held to the south half of the gap before the prior column
-layout-24,2026-12-26,33bb37b,signoff,0.351,0.000,0.020,8/24/15,0,551202,45.3,"release 3.0 netlist of c2f5977 in the outline derived at 45% (die 2,509.8 x 1,618.4 um); SIGNOFF PASS 29 passed; 8 tracks over in the ECO's global route; scan test 97.74%, under 98%"
+layout-24,2026-12-26,33bb37b,signoff,0.351,0.000,0.020,8/24/15,0,551202,86,"release 3.0 netlist of c2f5977 in the outline derived at 45% (die 2,509.8 x 1,618.4 um); SIGNOFF PASS 29 passed; 8 tracks over in the ECO's global route; scan test 97.74%, under 98%"
+layout-25,2026-12-26,4d98957,eco,0.520,0.000,0.029,481/200/5,,,86,"wrappers hold a selected macro's read flip-flops in test mode (38,413 cells), outline derived at 45% (2,510.2 x 1,615.7 um); register block in the gap before the prior column; 131 slew pins over before the ECO; ECO detailed route stopped at 5 to 16 violations after 120 starts; seeds 2 and 3 gave 253 and 2,039 at placement"
+layout-26,2026-12-26,4d98957,eco,0.054,0.000,0.022,2/51/52,,,86,"layout-25 with the register block held to the north half of the east strip (unit region, reviewed R9-1 to R9-7); 53 slew pins over before the ECO; ECO detailed route stopped at 18 to 29 violations after 79 starts; seeds 2 and 3 gave 284 and 9 at placement; region not kept"
+layout-26b,2026-12-26,4d98957,global route,,,,3155//,,,,"trial: register block held to the channel between the prior macros, seed 1 (seed 2: 1,837)"
