@@ -13,7 +13,9 @@ R5-9, and a review of the clock distribution of release 2.0
 review of the memory self-test and the SRAM shadow of release 3.0
 (specification, section Memory self-test) added R7-1 to R7-10, and a
 review of its change to compares at the stores' east ends and of release
-3.0's outline added R8-1 to R8-7. Release
+3.0's outline added R8-1 to R8-7, and a review of holding release 3.0's
+register block in the east strip added R9-1 to R9-7; the region was tried
+and not kept. Release
 2.0 did not release the own network that R6-1, R6-3, R6-4, R6-7, R6-8 and
 R6-10 are about; their fixes stand in ``flow/clock_tree.tcl`` and were
 measured in layout-21. Each row gives
@@ -523,10 +525,13 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        fold, else hold), so the path from the macro is unchanged and the
        enable stays under scan control. The scan test of layout-24 still
        found the hold path untestable in test mode (ND-test-mode 1,986
-       against 40 in release 2.1, 1,750 of them in the wrappers), so a
-       selected macro's read flip-flops now hold in test mode, which the
-       patterns reach through the select.
-     - ``make atpg`` (layout-25), the kit bench's hold checks in test mode
+       against 40 in release 2.1, 1,750 of them in the wrappers), and
+       test coverage 97.74%. Commit 4d98957 made a selected macro's read
+       flip-flops hold in test mode, with a kit bench check, but its
+       netlist laid out in neither layout-25 nor layout-26 (their ECO
+       routes did not converge), so release 3.0 takes it back and the
+       finding stays open (``atpg_test_coverage``).
+     - ``make atpg`` (layout-24), runs/layout-25.rst
    * - R7-7
      - The plan did not say how FORCE reaches the compare beside each bank.
        Applied in the controller, it would leave the bank's compare and the
@@ -635,3 +640,59 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        compares beside the banks cost about 1,300 tracks at the gaps'
        mouths (layout-23). The Size section gives release 3.0's figures.
      - layout-24, the size table of the self-test record
+   * - R9-1
+     - The region's gain rests on one placement with and one without it.
+     - moderate
+     - Three seeds each on the netlist of commit 4d98957: 2, 284 and 9
+       tracks over at placement with the register block held, 481, 253 and
+       2,039 without. The full flow then decided against the region
+       (R9-5).
+     - layout-25 and layout-26 (runs/layout-25.rst)
+   * - R9-2
+     - A region that matches no cell would leave the placement free without
+       a word.
+     - moderate
+     - The global placement prints the cells that it holds (1,574 of the
+       register block), and the record gives the count. The block's six
+       spare modules are named apart and placed by clustering its cells
+       after the placement, so they follow it.
+     - none: the region is not kept (R9-5)
+   * - R9-3
+     - The register block's south end meets the strip beside the ``prior_``
+       and ``eq_`` pins at channel height, where the prior input has 4.2 ns.
+     - moderate
+     - None in the plan: the port budgets and the strip band's density are
+       checked by sign-off and the floorplan check.
+     - none: the region is not kept (R9-5)
+   * - R9-4
+     - The ``axi_clk`` pin stays over the gap between columns 2 and 3, about
+       1,000 um west of the block, so the trunk and the crossing registers
+       may move against ``clk``.
+     - moderate
+     - None in the plan: the tree builder balances ``axi_clk`` to ``clk``
+       at the crossing registers, and sign-off times hold at ff in both
+       modes.
+     - none: the region is not kept (R9-5)
+   * - R9-5
+     - The coefficient nets from the register block to the canceller in
+       the channel grow longer.
+     - moderate
+     - Found in layout-26: 53 pins over the slew limit on the register
+       block's nets before the ECO, whose 150 buffers left a route that did
+       not converge at the north prior macro's west corner. The region is
+       not kept, and the register block stays free.
+     - layout-26 (runs/layout-25.rst)
+   * - R9-6
+     - No room check for the register block and the mapper in the strip;
+       the mapper's half is not a setting.
+     - minor
+     - The mapper stays free. The placement held 1,574 register block
+       cells in the north half, and the strip band's density is checked.
+     - none: the region is not kept (R9-5)
+   * - R9-7
+     - The text placed the controller with the register block and kept
+       release 2.1's reason for the lowered north prior macro.
+     - minor
+     - The Wiring and timing and Floorplan text now say where the controller
+       is placed and that the lowered macro is kept without that reason.
+     - none needed

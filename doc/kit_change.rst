@@ -391,7 +391,27 @@ netlist, and compares the two output traces line by line. Its failing case,
      - 7fcb300
      - ``final.v`` of layout-18, rebuilt from the clean checkout
      - all 20,460 lines agree, and the altered trace fails
+   * - Layout 24 (release 3.0 work)
+     - 33bb37b
+     - ``final.v`` of layout-24
+     - all 20,460 lines agree
 
 The comparison shows that the two netlists give the same output trace on
 this workload, cycle for cycle. It says nothing about IHP timing beyond what
 synthesis estimated.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the memory self-test and the SRAM shadow (Gibli-EQ
+specification, section Memory self-test) on both kits with the same logic.
+The controller, the compares and the registers stand outside the wrappers,
+and each kit's wrappers fold their port-0 inputs into a byte in the same
+way. The IHP
+macros' own BIST ports stay parked as before: the self-test reaches every
+macro through its functional port, so that both kits run the same test and
+return the same result, and the IHP wrappers keep ``A_DLY`` and ``B_DLY``
+at 1. The IHP build therefore differs from release 2.1's only by the RTL
+that both kits share, and its workload trace is compared with the routed
+sky130 netlist as before (table above).
+

@@ -487,10 +487,11 @@ symbol's output is therefore the same as after any other symbol.
 Wiring and timing
 ~~~~~~~~~~~~~~~~~
 
-The controller sits with the sequencer and the register block and drives
-each store at the same place as the function does. The stores and the
-controller run on the ungated ``clk``, so no clock gate has to open for a
-test.
+The controller is placed freely. It drives each store at the same place as
+the function does, and the placer puts it in the channel between the prior
+macros, next to the prior store and the east end of the read buses, with
+about 100 nets to the register block (section Floorplan). The stores and the controller run on the ungated ``clk``, so no
+clock gate has to open for a test.
 
 * Cell and channel store. A test step is sent as a read request of the
   sequencer, on the same nets, with its write flag and the 4-bit code of
@@ -556,11 +557,9 @@ SRAM shadow
 With ``test_mode`` = 1 each wrapper folds the macro's port-0 inputs (the
 write data, with the address, select, write enable and mask added bitwise)
 into one byte, in eight flip-flops beside the input pins that load only in
-test mode. In every cycle in which the read flip-flops take no read and
-the macro is not selected (on a prior macro, its port 1), they take that
-byte, and on a prior macro also the port-1 address and select; while the
-macro is selected they hold, so that the scan test reaches their hold path
-too. The fold enters through the read flip-flops' hold path, so the path
+test mode. In every cycle in which the read flip-flops do not take a read,
+they take that byte, and on a prior macro also the port-1 address and
+select. The fold enters through the read flip-flops' hold path, so the path
 from the macro output is the same multiplexer as before, and their enable
 stays under scan control. A single stuck fault on any macro input changes
 the byte, which the chains observe. Only the byte crosses from the input
@@ -986,7 +985,7 @@ floorplan script gives:
 
    * - item
      - release 3.0
-   * - synthesized cells (38,710)
+   * - synthesized cells (38,700)
      - 401,600 um\ :sup:`2`
    * - scan flop growth (7,300 flip-flops)
      - 45,669 um\ :sup:`2`
@@ -998,7 +997,7 @@ floorplan script gives:
      - 2,509.8 x 1,618.4 um (4.06 mm\ :sup:`2`, within the limit of 4.10
        mm\ :sup:`2`), 1.551:1
    * - channel between the rows
-     - 219.6 um
+     - 219.6 um, and 207.6 um between the prior macros
    * - column gaps
      - 60.0 um, 40.2 um, 40.2 um, and 120.3 um before the prior column
    * - east strip
@@ -1006,14 +1005,27 @@ floorplan script gives:
 
 The 26 um of extra width goes to the east strip, and the 19 um of extra
 height to the channel. The macros, their arrangement and orientations, the
-margins, pin order and sides, the grid's pitches and the spare cells stay
-as in release 2.1, and every pin and macro moves with the outline. With
+margins, pin order and sides, the grid's rules and the spare cells stay
+as in release 2.1, and every pin, macro and strap moves with the outline
+(the met5 straps' regular pitch, chosen to clear the macros' rings, is now
+54.0 um against 58.8 um). With
 the flow's settings, the placement's global route of the 3.0 netlist
 overflowed by 1,023 and 1,102 tracks in release 2.1's core (two placement
 seeds), and by 8, 26 and 395 in the derived core (three seeds), where
 release 2.1's netlist in its own core gave 0, 86 and 0 (runs/layout-24.rst).
-The rest of this section gives release 2.1's sizes, which release 3.0
-keeps except as above.
+The register block stays free in release 3.0, as in release 2.1, and the
+placer puts it in the channel between the prior macros beside the self-test
+controller, with which it shares about 100 nets (layout-24). A netlist with
+a change to the wrappers (commit 4d98957, taken back) placed it at the
+north end of the gap before the prior column instead, as in release 2.1,
+where its nets to the AXI pins and to the controller overflowed the north
+die margin by 481 tracks at placement. Held to the north half of the east
+strip, beside its pins, it overflowed by only 2 tracks, but its long nets
+to the core then broke the slew limit at 53 pins before the ECO, whose
+150 buffers made a route that did not converge, so the region is not kept
+(runs/layout-25.rst, design review rows R9-1 to R9-7). The rest
+of this section gives release 2.1's sizes, which release 3.0 keeps except
+as above.
 
 The aspect ratio of the die is 1.553:1, at the foot of the band of 1.55:1
 to 1.65:1, rather than 1.6:1. The two macro rows are 1,366 um tall, so at
