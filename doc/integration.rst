@@ -5,13 +5,14 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-22 (Gibli-EQ run records, Layout 22), the
-layout of release 2.1, which a clean checkout rebuilds (Sign-off from a
-clean checkout). Release 2.1 keeps the ports, registers, outline, pins,
-macros and power grid of release 2.0, which keeps those of release 1.4 and
-so of layout-18, so the outline and pin
-tables still name that run. Each figure of the layout names its run and is
-given only once, so a new layout changes only the tables that carry it.
+The figures come from layout-24 (Gibli-EQ run records, Layout 24), the
+layout of release 3.0, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Release 3.0 keeps the ports, the macro arrangement, the
+pin order and sides and the power grid's rules of release 2.1, and adds
+the self-test's registers. Its outline is derived again at 45% starting
+utilization, so every pin has moved (section Outline and pins). Each figure
+of the layout names its run and is given only once, so a new layout
+changes only the tables that carry it.
 
 Clocks
 ------
@@ -41,7 +42,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-22, sign-off)
+.. list-table:: Clock latency (layout-24, sign-off parasitics)
    :header-rows: 1
 
    * - clock
@@ -49,28 +50,28 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.87
+     - 4.89
    * - ``clk``
      - tt_025C_1v80
-     - 2.71
+     - 2.72
    * - ``clk``
      - ff_n40C_1v95
-     - 1.78
+     - 1.79
    * - ``axi_clk``
      - ss_100C_1v60
-     - 4.79
+     - 4.74
    * - ``axi_clk``
      - tt_025C_1v80
-     - 2.63
+     - 2.60
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 1.73
+     - 1.71
 
-The mean arrival is sign-off's, on the routed layout with extracted
-parasitics at each corner. Release 2.1's trees are release 2.0's, with
-the three top clock gates one size larger, and ``clk`` arrives 0.04 ns
-later at ss (4.83 ns in release 2.0, 5.63 ns in release 1.4), so
-rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
+The mean arrival is ``make clock-report``'s, on the routed layout with
+sign-off's extracted parasitics at each corner. Release 3.0's trees are
+built as release 2.1's, in the larger outline and with 546 more
+flip-flops, and ``clk`` arrives 0.02 ns later at ss than in release 2.1
+(4.87 ns), so rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
 registers within 300 um and a looser slew aim on their inner nets (Gibli-EQ
 specification, section Clock distribution). The project's clock report
 (``make clock-report``) gives the spread of the arrivals at each corner.
@@ -177,7 +178,7 @@ be bypassed in test mode, and they drive ``rst_n`` and ``axi_rst_n`` as data
 in the capture cycles. Apply them in order, starting with pattern 0, the
 chain test.
 
-Each pattern loads the chains in 934 cycles of 50 ns with ``scan_en`` = 1
+Each pattern loads the chains in 1,007 cycles of 50 ns with ``scan_en`` = 1
 and both clocks pulsed, spends two cycles in capture with ``scan_en`` = 0,
 and is unloaded while the next one loads. The capture pulse is on ``clk`` or
 on ``axi_clk``, never on both. The file's header gives the strobe and pulse
@@ -190,21 +191,26 @@ file format in full.
    * - figure
      - value
    * - patterns
-     - 2,230, pattern 0 being the chain test
+     - 2,625, pattern 0 being the chain test
    * - tester time at 20 MHz
-     - 2,088,214 cycles, 104.4 ms
+     - 2,649,632 cycles, 132.5 ms
    * - stuck-at test coverage
-     - 98.09% of 339,224 faults (98.69% of 226,511 after collapsing)
+     - 97.74% of 380,050 faults (97.96% of 250,952 after collapsing)
    * - stuck-at fault coverage
-     - 96.36% (the spare cells' faults count as untestable)
+     - 95.83% (the spare cells' faults count as untestable)
 
-The figures come from the routed netlist of release 2.1 (Gibli-EQ run
-records, Scan test generation, section Release 2.1). The scan test does not cover:
+The figures come from the routed netlist of layout-24, with four threads
+(Gibli-EQ run records, Layout 24). The test coverage is under the 98% that
+the release aims at, which ``signoff/pending`` lists. The scan test does
+not cover:
 
-* the SRAM arrays, which from release 3.0 the memory self-test covers
-  (section Memory self-test), and in release 2.1 the logic whose faults
-  show only through the data that the macros return or only at their
-  inputs (5,386 faults), which release 3.0's SRAM shadow makes observable;
+* the SRAM arrays, which the memory self-test covers (section Memory
+  self-test), the logic whose faults show only through the data that the
+  macros return (3,190 faults), and the buffers between the SRAM shadow's
+  taps and the macro pins (2,176 faults), whose faults show only at the
+  macro inputs;
+* the read flip-flops' hold path, which test mode never uses, since the
+  shadow enters there (about 1,750 faults);
 * delay faults, since no transition patterns are generated;
 * the functional side of the reset synchronizers, which ``test_mode`` holds
   off.
@@ -318,8 +324,9 @@ the block takes the START write.
      - 0.711 ms
 
 ``make mbist-sequence`` runs the hand-off sequence on the routed netlist in
-the simulator. Release 3.0 has no routed netlist yet, so that run, and the
-routed figures, are still to come.
+the simulator. On the routed netlist of layout-24 it read DONE 53,264
+``clk`` cycles after the START write, and the whole sequence took 53,312
+``clk`` cycles (710.8 us).
 
 The test writes every word of every macro, so it destroys the contents of
 the cell, channel and prior stores. You need not restore them. The next
@@ -501,7 +508,7 @@ strap at one end only, or leaves a strap open, is not covered by it.
 
 The straps stand in pairs at a regular pitch, with further pairs over the
 north and south ends of the macros, where the macros' rings lie. The
-regular pitch is 58.8 um (power grid stage of layout-18). Signals use met1 to
+regular pitch is 54.0 um (power grid stage of layout-24). Signals use met1 to
 met4 and have no wire on met5, so the rest of met5 over the block is free
 for the chip's east-west wires.
 
@@ -512,7 +519,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-22 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-24 sign-off)
    :header-rows: 1
 
    * - figure
@@ -524,17 +531,29 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 120.4 mW, of which 65.1 mW in the SRAMs
+     - 126.6 mW, of which 65.1 mW in the SRAMs, with the self-test idle
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.85% (15.4 mV)
+     - 0.85% (15.2 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 
 The block's Liberty views rest on the same typical SRAM view. Sign-off's
 DRC and LVS treat the SRAM as a black box, so your chip checks are the first
 to look inside it.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new set of all masks on a new RTL base. It adds the memory
+self-test and its registers 0x40 to 0x54, ``IRQ_STATUS.TESTED`` and
+``IRQ_ENABLE.TESTED``, and ``PARAMS.REVISION`` reads 2 (Gibli-EQ
+interface). The ports, the pin order and sides and the macro arrangement
+are release 2.1's. The outline grew to 2,509.8 x 1,618.4 um, so every pin,
+strap end and macro moved with it: take the new pin table, timing views,
+netlist, SPEF, patterns, chain description and clock latencies, and add the
+memory self-test to your production test (section Memory self-test).
 
 Release 2.1
 -----------

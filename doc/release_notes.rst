@@ -12,36 +12,54 @@ The sections were first written for the README and are kept here as they
 stood there. Where one speaks of this README, its Status or its Hand-off
 views, it means the README of that release.
 
-Release 3.0 (not released)
---------------------------
+Release 3.0
+-----------
 
-Release 3.0 adds a memory built-in self-test of all ten SRAMs and makes the
-SRAM shadow testable by scan (Gibli-EQ specification, section Memory
-self-test). It is not released: its netlist does not route in release
-2.1's outline. Release 2.1 stays buildable at commit 86b6b54.
+Release 3.0 of Gibli-EQ is the commit whose clean run runs/signoff.rst
+records (section Release 3.0); the commits after it change only records
+and documents. It adds a memory built-in self-test of all ten
+SRAMs and makes the SRAM shadow testable by scan (Gibli-EQ specification,
+section Memory self-test), on a new RTL base (freeze c2f5977). Release 2.1
+stays buildable at commit 86b6b54.
 
-- Plan: the algorithm (March C- over six data backgrounds and a byte-mask
-  element on the prior macros, 32,768 cycles), the registers 0x40 to 0x54
-  and ``IRQ_STATUS.TESTED`` (``PARAMS.REVISION`` 2), the start and reset
-  rules, the wiring and the shadow, reviewed before the RTL (design review,
-  rows R7-1 to R7-10).
-- RTL: the controller ``gibli_mbist``, a compare beside every macro, the
-  operations on the stores' read requests, and a byte of folded macro
-  inputs in every wrapper, about 4,050 cells. No RTL freeze is stated,
-  because the layout needs a smaller self-test.
-- Checks: the twelve testbench runs with the self-test in them
-  (``mbist_cycles`` 32,782 against the limit of 75,000), a unit bench that
-  injects one fault of each claimed class into the macro models, the
-  register, kit and four-state checks, and the tester's sequence with its
-  run on the routed netlist (``make mbist-sequence``), which has no netlist
-  to run on yet.
-- Open: the layout (``place_global_overflow`` in ``signoff/pending``, and
-  runs/layout-23.rst), and with it sign-off, the scan patterns with the
-  shadow, the hand-off views, the IHP trace against a routed netlist and
-  every figure against release 2.1. Coverage is 100% of lines and
-  branches, and 29 of 30 and 20 of 20 mutants are caught; the survivor is
-  reached only by a real memory fault, which the unit bench injects
-  (runs/mbist.rst).
+- Signed off: ``SIGNOFF PASS gibli_eq: 29 passed`` on layout-24, and the
+  clean run of the release commit (runs/signoff.rst, section Release 3.0).
+- Self-test: March C- on background 0 and a shorter march (M0, M1, M2, M5)
+  on five more data backgrounds, plus a byte-mask element on the prior
+  macros, all ten macros together in 53,248 ``clk`` cycles (0.710 ms at
+  75 MHz; ``mbist_cycles`` 53,262 against the limit of 75,000). Writes go
+  to the four banks of a store at once, and reads take the banks in turn
+  on the store's read bus, whose east end the controller compares, so no
+  logic of the test stands beside the banks. Registers 0x40 to 0x54,
+  ``IRQ_STATUS.TESTED`` and ``PARAMS.REVISION`` 2 (Gibli-EQ interface).
+  The plan was reviewed twice before its RTL (design review, rows R7-1 to
+  R7-10 and R8-1 to R8-7).
+- SRAM shadow: each wrapper folds its macro's inputs into a byte that the
+  chains observe through the read flip-flops' hold path.
+- Outline: derived again at 45% starting utilization from release 3.0's
+  netlist, 2,509.8 x 1,618.4 um (4.06 mm2), because release 2.1's outline
+  would start at 49.6% and its placements overflowed by over 1,000 tracks
+  (runs/layout-24.rst). The release job asked to keep release 2.1's
+  outline; the requirements' 45% and the locked die-area goal, fixed at
+  RTL freeze, were kept instead (design review row R8-1). Macros,
+  arrangement, orientations, pin order and sides, the grid's rules, spare
+  modules and the flow's other settings are release 2.1's, and every pin
+  moves with the outline (Gibli-EQ integration notes, section Outline and
+  pins).
+- Layout: layout-24. Setup +0.351 ns and hold +0.020 ns at sign-off, 551,202 um2 of cells, 126.6 mW on the workload with the self-test idle, 0.85% of drop; 12,307 repair cells, 288 hold buffers and 184 crossing cells; global routes 8, 24 and 15 tracks over; the worst path through the self-test's multiplexer into a macro pin has +2.557 ns (runs/layout-24.rst).
+- Scan test: 97.74% stuck-at test coverage of 380,050 faults with 2,625 patterns, 132.5 ms at 20 MHz (layout-24), under the 98% that release 3.0 aimed at: the shadow's fold leaves the read flip-flops' hold path untested in test mode (design review row R7-6), and the wrapper change that tests it (commit 4d98957) gave a netlist whose layouts did not finish their ECO route, so it was taken back (runs/layout-25.rst). ND-sram: 2,176 faults observed only at SRAM inputs (release 2.1: 3,304) and 3,190 needing read data (2,060).
+- Tester's sequence: ``make views`` writes ``gibli_eq.mbist``, and ``make
+  mbist-sequence`` runs it on the routed netlist: DONE read 53,264 ``clk`` cycles after the START write, the whole sequence 710.8 us.
+- IHP reference: the same self-test and shadow logic on both kits, the IHP
+  macros' BIST ports parked; its workload trace equals the routed sky130
+  netlist's on all 20,460 lines.
+- Metal-only method: ``eco/base.sha256`` holds release 3.0's base; the
+  spare modules are release 2.1's in count and mix.
+- Checks: coverage 100% of 1,106 lines and 480 branches; mutants 30 of 30 and 19 of 20 in control logic, the control survivor
+  being the broadcast flag of column 1, which no test can reach because a
+  self-test write always carries bank 0 (runs/mbist.rst); the unit bench
+  of the self-test injects one fault of each claimed class (38 cases).
+- Open (``signoff/pending``): the test coverage (97.74% against 98%), repair cells (12,307 against 5,000), cell area (551,202 um2 against 470,000), power (126.6 mW against 116), the clock's mean arrival, skew and tree cells (4.887 ns, 0.540 ns and 1,106 against 4.0, 0.30 and 900), the wire length (3.321 m against 3.080), the global routes (8, 24 and 15 tracks against 0, 12 and 12), the datapath density (58.5% against 55%) and the ``axi_clk`` spare reach (462 um against 199).
 
 Release 2.1
 -----------
