@@ -159,10 +159,10 @@ release 2.1 although its RTL did not change.
 Scan test with the shadow
 -------------------------
 
-The test generator was run in full (seed 1, 8 threads, 1,231 s) on the
-placed netlist of commit f0b94ad, with its chains, since no routed netlist
-exists. The figures are an estimate for release 3.0; release 2.1's are
-those of its routed netlist.
+The test generator ran in full (seed 1, four threads, 2,055 s) on the
+routed netlist of layout-24. An earlier run on the placed netlist of
+commit f0b94ad (eight threads, 1,231 s), before the compares moved, is an
+estimate that the routed netlist did not bear out.
 
 .. list-table::
    :header-rows: 1
@@ -170,34 +170,47 @@ those of its routed netlist.
    * - figure
      - release 2.1, routed
      - commit f0b94ad, placed
+     - layout-24, routed
    * - stuck-at test coverage, full list
      - 98.09%
      - 98.23%
+     - 97.74%
    * - patterns, tester time at 20 MHz
      - 2,230, 104.4 ms
      - 3,022, 153.1 ms
+     - 2,625, 132.5 ms
    * - ND-sram, observed only at SRAM inputs
      - 3,304
      - 420
+     - 2,176
    * - ND-sram, needs SRAM read data
      - 2,060
      - 3,162
+     - 3,190
    * - ND-test-mode
      - 40
      - 1,888
+     - 1,986
+   * - ND-shift
+     - not split out
+     - not split out
+     - 1,006
 
-The shadow's bytes make nearly all the macro inputs observable. The faults
-that need read data grew, because the compares beside the macros and the
-join of their results read the macros' data too. The test-mode class grew
-by the read flip-flops' hold paths, which hold only with ``test_mode`` at 0
-now that the fold enters there, and by the self-test's refusal in test
-mode; review row R7-6 expected the hold paths to stay testable, which this
-run does not bear out. The self-test's own logic is at 98.52%.
+The shadow's bytes make the macro inputs observable where the fold taps
+them, but the route stage puts macro feed buffers between those taps and
+the macro pins, and the buffers' faults show only at the pins: 2,176 in
+the routed netlist against 420 placed. The test-mode class grew by the
+read flip-flops' hold paths, which hold only with ``test_mode`` at 0 now
+that the fold enters there (1,750 faults in the wrappers), and by the
+self-test's refusal in test mode (188 in the controller); review row R7-6
+expected the hold paths to stay testable, which the run does not bear
+out. The self-test's own logic is at 98.64%. The change that tests the
+hold path (commit 4d98957, taken back) is in runs/layout-25.rst, and the
+miss is ``atpg_test_coverage`` in ``signoff/pending``.
 
-Not run
--------
+Run on the routed netlist
+-------------------------
 
-The routed netlist does not exist (runs/layout-23.rst), so the gate-level
-runs, the IHP trace comparison against the routed sky130 netlist, the scan
-patterns with the shadow and the tester's sequence on the routed netlist
-were not run for release 3.0.
+On layout-24's routed netlist the twelve gate-level runs pass in sign-off,
+the IHP netlist's workload trace agrees on all 20,460 lines, and the
+tester's sequence reads DONE 53,264 ``clk`` cycles after the START write.
