@@ -1,3 +1,3 @@
-# SHA-256 of the release 2.1 base, written by make eco-base-sums
-b1dc5fb952131d7610f2bde4415dda5c4545e9594c17e456ba09ce6359b69adb  final.def
-29d58684d5df363b898c4f7d59f5b6b1e63e3f0048ef8d533ef2b1390e2a8e9b  final.gds
+# SHA-256 of the release 3.0 base, written by make eco-base-sums
+34cfe4d86013ff194c610929cafc0bdd0e1a71d6be5358658e311da4e6798a10  final.def
+a1771f67b3b0f9ae5d6d3bf55b4c33c5d0786c0e78a768520c7a76580e3b846c  final.gds
