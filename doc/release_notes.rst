@@ -15,15 +15,19 @@ views, it means the README of that release.
 Release 3.0
 -----------
 
-Release 3.0 of Gibli-EQ is the commit whose clean run runs/signoff.rst
-records (section Release 3.0); the commits after it change only records
-and documents. It adds a memory built-in self-test of all ten
+Release 3.0 of Gibli-EQ is commit 5751d02; the commits after it change
+only records and documents. It adds a memory built-in self-test of all ten
 SRAMs and makes the SRAM shadow testable by scan (Gibli-EQ specification,
 section Memory self-test), on a new RTL base (freeze c2f5977). Release 2.1
 stays buildable at commit 86b6b54.
 
-- Signed off: ``SIGNOFF PASS gibli_eq: 29 passed`` on layout-24, and the
-  clean run of the release commit (runs/signoff.rst, section Release 3.0).
+- Signed off: ``SIGNOFF PASS gibli_eq: 30 passed`` in the clean run of
+  commit 5751d02, which rebuilt layout-24 byte for byte and passed
+  36 of its 37 steps (``runs/signoff.rst``, section Release 3.0).
+  The one that failed is ``check-views``: at ff the hand-off SDC's worst
+  setup slack is 6.4 ps under sign-off's, against its tolerance of 5 ps,
+  since the SDC takes its port budgets from one reference register for
+  all three corners.
 - Self-test: March C- on background 0 and a shorter march (M0, M1, M2, M5)
   on five more data backgrounds, plus a byte-mask element on the prior
   macros, all ten macros together in 53,248 ``clk`` cycles (0.710 ms at

@@ -1,6 +1,66 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 3.0 (layout-24)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit 5751d02 with
+``THREADS=8``, beside the locked limits and with an empty ``HOME``, in
+72 minutes. Release 3.0 has 37 steps: release 2.1's 35, and the
+tester's self-test sequence with its failing case. 36 passed and one
+failed.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    SIGNOFF PASS gibli_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 4 passed
+
+    36 passed, 1 failed
+
+It reproduced the build of layout-24:
+
+* The layout was rebuilt byte for byte: ``final.def`` and ``final.gds``
+  have the SHA-256 that ``eco/base.sha256`` now records (``34cfe4d8…`` and
+  ``a1771f67…``), the same ``final.def`` as the build signed off at commit
+  33bb37b, and the layout picture equals the committed one. Every sign-off figure equals the build's (``record``): setup
+  +0.351 ns, hold +0.020 ns, 551,202 um2 of cells, 126.57 mW, 3.321 m of
+  wire, ``mbist_cycles`` 53,262.
+* ``make atpg`` wrote 2,625 patterns at 97.74% test coverage (SHA-256
+  ``6fe9e8df…``, the same with eight threads as with four).
+  ``check-patterns`` matched them bit for bit, its 100 sampled detected
+  faults all mismatch and its 8 sampled untestable faults none, and
+  ``prove-untestable`` proved 100 of 100 sampled untestable faults.
+* ``check-views`` passed 15 of 16 and failed one: at ff_n40C_1v95 the
+  hand-off SDC's worst setup slack, on the path from ``prior_valid``,
+  is 6.4 ps under sign-off's, against its tolerance of 5 ps. The hand-off
+  SDC takes the port budgets from one reference register for all three
+  corners, the one that the sign-off helper finds nearest the mean arrival
+  at every corner, and its arrival at ff is 6.5 ps off the ff mean, which
+  sign-off measures one corner at a time. The step stays failed, and the
+  tolerance is not changed.
+* ``equiv-final`` proved 684 of 684 compare points. ``equiv-final-case``
+  changed ``_1522_`` from ``nor2_1`` into ``nand2_1`` in front of
+  ``s_axi_arready``, and the checker found the difference in 39 s of its
+  300 s.
+* The IHP bench passed 12 of 12 and its trace agrees on all 20,460 lines;
+  ``make mbist-sequence`` read DONE 53,264 ``clk`` cycles after the START
+  write; the clock report passed at ss, tt and ff with the clock aims open;
+  the register-to-register slack is +0.349 ns; the power split adds up to
+  126.574 mW.
+
+A first clean run of commit 3fa16f8 passed 34 of its 37 steps. Besides
+``check-views``, two failing cases did not fit release 3.0's build: the
+four-state case's patch named a register that the controller no longer has,
+and the late-leaf case delayed the tree's first ``clkbuf_leaf`` buffer,
+which in this tree drives further buffers, so the skew did not move.
+Commit 5751d02 brings both cases to the build and changes nothing else.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of 3fa16f8 in
+19.5 minutes.
+
 Release 2.1 (layout-22)
 -----------------------
 

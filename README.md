@@ -20,8 +20,9 @@ lines from each of its buffers to its loads, and the clock gates as dots.
 
 ## Release
 
-The current release is 3.0, and its figures are in the table below.
-`make signoff` rebuilds and signs it off. Release 3.0 adds a memory self-test of all ten SRAMs, started
+The current release is 3.0, commit 5751d02, and its figures are in the
+table below. Build it at that commit: `make signoff` there rebuilds and
+signs it off. Release 3.0 adds a memory self-test of all ten SRAMs, started
 and read through the AXI4-Lite registers, and a testable SRAM shadow
 (Gibli-EQ specification, section Memory self-test), in an outline derived
 again at 45% starting utilization. Release 2.1 stays buildable at commit
@@ -32,7 +33,9 @@ earlier release.
 
 The figures are release 3.0's. The run layout-24 is the build of
 [Layout 24](runs/layout-24.rst) and its sign-off (commit 33bb37b), which
-the release's RTL and flow rebuild. The cell counts, the
+`make signoff` on a clean checkout of commit 5751d02 rebuilt byte for byte
+with the same sign-off figures ([Sign-off from a clean
+checkout](runs/signoff.rst), section Release 3.0). The cell counts, the
 power split, the clock report, the spare reach, the density and the global
 route overflow are those of layout-24 ([Layout 24](runs/layout-24.rst)),
 taken from its final database and sign-off, the cell counts with
@@ -81,8 +84,12 @@ through the constraints' derates, power and IR drop) are estimates.
 
 ## Status of release 3.0
 
-The sky130 block of release 3.0 is signed off with `SIGNOFF PASS gibli_eq: 29 passed`
-(layout-24, commit 33bb37b). The IHP
+The sky130 block of release 3.0 is signed off with `SIGNOFF PASS gibli_eq:
+30 passed` in the clean run of commit 5751d02, which passed 36 of
+its 37 steps. The one that failed is `check-views`: at ff the hand-off
+SDC's worst setup slack is 6.4 ps under sign-off's, against its tolerance
+of 5 ps, because the SDC takes its port budgets from one reference register
+for all three corners, 6.5 ps off the ff mean arrival. The IHP
 reference netlist passes the twelve testbench runs, and its output trace
 on the sustained workload matches the routed sky130 netlist's line for
 line. The IHP configuration is run by the sign-off command with `--only
