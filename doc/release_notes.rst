@@ -27,7 +27,8 @@ stays buildable at commit 86b6b54.
   The one that failed is ``check-views``: at ff the hand-off SDC's worst
   setup slack is 6.4 ps under sign-off's, against its tolerance of 5 ps,
   since the SDC takes its port budgets from one reference register for
-  all three corners.
+  all three corners. Until it passes, the release is not fully signed off
+  by the project's rule that every step pass.
 - Self-test: March C- on background 0 and a shorter march (M0, M1, M2, M5)
   on five more data backgrounds, plus a byte-mask element on the prior
   macros, all ten macros together in 53,248 ``clk`` cycles (0.710 ms at

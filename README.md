@@ -84,12 +84,14 @@ through the constraints' derates, power and IR drop) are estimates.
 
 ## Status of release 3.0
 
-The sky130 block of release 3.0 is signed off with `SIGNOFF PASS gibli_eq:
-30 passed` in the clean run of commit 5751d02, which passed 36 of
-its 37 steps. The one that failed is `check-views`: at ff the hand-off
-SDC's worst setup slack is 6.4 ps under sign-off's, against its tolerance
-of 5 ps, because the SDC takes its port budgets from one reference register
-for all three corners, 6.5 ps off the ff mean arrival. The IHP
+The sign-off command passes the sky130 block of release 3.0 with
+`SIGNOFF PASS gibli_eq: 30 passed` in the clean run of commit 5751d02,
+which passed 36 of its 37 steps. The one that failed is the project's own
+`check-views`: at ff the hand-off SDC's worst setup slack is 6.4 ps under
+sign-off's, against its tolerance of 5 ps, because the SDC takes its port
+budgets from one reference register for all three corners, 6.5 ps off the
+ff mean arrival. Until that check passes too, release 3.0 is not fully
+signed off by the project's rule that every step pass. The IHP
 reference netlist passes the twelve testbench runs, and its output trace
 on the sustained workload matches the routed sky130 netlist's line for
 line. The IHP configuration is run by the sign-off command with `--only
