@@ -58,8 +58,8 @@ and the late-leaf case delayed the tree's first ``clkbuf_leaf`` buffer,
 which in this tree drives further buffers, so the skew did not move.
 Commit 5751d02 brings both cases to the build and changes nothing else.
 
-CI (``.ci/run``) passed 16 of 16 steps on a clean clone of 3fa16f8 in
-19.5 minutes.
+CI (``.ci/run``) passed 16 of 16 steps on clean clones of 3fa16f8 in
+19.5 minutes and of 5b4715b, after the records, in 18.8 minutes.
 
 Release 2.1 (layout-22)
 -----------------------
