@@ -131,10 +131,10 @@ module gibli_soft_mapper
     logic signed [10:0] gain2_s2;
     logic signed [18:0] moment2_s2;
 
-    assign gain3 = 9'sd128 - 9'(soft4_s1);
+    assign gain3 = 9'sd128 + 9'(soft4_s1);
     assign product3 = soft3_s1 * gain3;
     assign level3 = 10'((product3 + 16'sd32) >>> 6);
-    assign moment3 = 18'sd20480 - 18'(soft4_s1 * 18'sd256);
+    assign moment3 = 18'sd20480 + 18'(soft4_s1 * 18'sd256);
 
     always_ff @(posedge clk) begin
       soft1_s2 <= soft1_s1;
@@ -149,12 +149,12 @@ module gibli_soft_mapper
           moment2_s2 <= 19'sd4096;
         end
         MOD_QAM64: begin
-          gain2_s2 <= 11'sd128 - 11'(soft3_s1);
-          moment2_s2 <= 19'sd20480 - 19'(soft3_s1 * 19'sd256);
+          gain2_s2 <= 11'sd128 + 11'(soft3_s1);
+          moment2_s2 <= 19'sd20480 + 19'(soft3_s1 * 19'sd256);
         end
         default: begin
-          gain2_s2 <= 11'sd256 - level3;
-          moment2_s2 <= 19'sd65536 - 19'(level3 * 19'sd512) + moment3;
+          gain2_s2 <= 11'sd256 + level3;
+          moment2_s2 <= 19'sd65536 + 19'(level3 * 19'sd512) + moment3;
         end
       endcase
     end
@@ -173,7 +173,7 @@ module gibli_soft_mapper
 
     always_ff @(posedge clk) begin
       soft1_s3 <= soft1_s2;
-      gain1_s3 <= 12'($signed({1'b0, outer_gain, 6'd0}) - 13'(level2));
+      gain1_s3 <= 12'($signed({1'b0, outer_gain, 6'd0}) + 13'(level2));
       level2_s3 <= level2;
       moment2_s3 <= moment2_s2;
     end
@@ -187,7 +187,7 @@ module gibli_soft_mapper
 
     always_ff @(posedge clk) begin
       mean_s4[axis] <= 11'((product1 + 19'sd32) >>> 6);
-      moment_s4[axis] <= 21'($signed({1'b0, outer_moment}) - level2_moment + 22'(moment2_s3));
+      moment_s4[axis] <= 21'($signed({1'b0, outer_moment}) + level2_moment + 22'(moment2_s3));
     end
 
     // Stage 5: form the variance and the scaled mean
