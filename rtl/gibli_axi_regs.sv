@@ -33,7 +33,7 @@ module gibli_axi_regs
   input  logic                    core_loading,
   input  logic [7:0]              core_symbols,
   input  logic [7:0]              core_applied_from,
-  input  logic                    core_set_taken,
+  input  logic                    core_take_toggle,
   input  logic [3:0]              core_generation,
 
   // self-test status
@@ -54,6 +54,7 @@ module gibli_axi_regs
   // control and applied set
   output logic                    enable,
   output logic [3:0]              generation,
+  output logic                    set_fresh,
   output logic [CARRIER_BITS-1:0] last_carrier,
   output logic [1:0]              last_pass,
   output logic [1:0]              modulation,
@@ -89,7 +90,7 @@ module gibli_axi_regs
 
   // fixed values
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
-  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [7:0] REVISION = 8'd3;
   localparam logic [31:0] PARAMS_WORD = {8'd0, REVISION, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
 
   logic                    core_reset_seen;
@@ -102,7 +103,9 @@ module gibli_axi_regs
   logic                    load_event;
   logic [7:0]              symbols_seen;
   logic [7:0]              applied_from_seen;
-  logic                    set_taken_seen;
+  logic                    take_seen;
+  logic                    take_copy;
+  logic                    take_event;
   logic [3:0]              generation_seen;
 
   logic [2:0]              done_delay;
@@ -224,9 +227,18 @@ module gibli_axi_regs
     loading_seen <= core_loading;
     symbols_seen <= core_symbols;
     applied_from_seen <= core_applied_from;
-    set_taken_seen <= core_set_taken;
+    take_seen <= core_take_toggle;
     generation_seen <= core_generation;
   end
+
+  // Take each load start once. The core flips its toggle as it copies the
+  // applied set and clears it late in its own reset, so the change that the
+  // clearing makes arrives while writes are held off and is dropped.
+  always_ff @(posedge axi_clk) begin
+    take_copy <= take_seen;
+  end
+
+  assign take_event = take_seen != take_copy && !write_hold && !reset;
 
   // Capture self-test status
   always_ff @(posedge axi_clk) begin
@@ -247,12 +259,15 @@ module gibli_axi_regs
 
   assign test_answer_pending = test_start || test_start_last;
 
-  // Take the end of a test as the done toggle is taken. The delay and copy
-  // have no reset, so a test that ends during a register reset sets no
-  // TESTED after it.
+  // Take the end of a test as the done toggle is taken
   always_ff @(posedge axi_clk) begin
-    tested_delay <= {tested_delay[1:0], test_end_toggle};
-    tested_copy <= tested_delay[2];
+    if (reset) begin
+      tested_delay <= {3{test_end_toggle}};
+      tested_copy <= test_end_toggle;
+    end else begin
+      tested_delay <= {tested_delay[1:0], test_end_toggle};
+      tested_copy <= tested_delay[2];
+    end
   end
 
   assign tested_event = tested_delay[2] != tested_copy && !core_reset_trail[1] && !reset;
@@ -269,11 +284,16 @@ module gibli_axi_regs
   // reset flag four flops late. A symbol that ends at the edge where the core
   // reset takes effect is then still counted, and the toggle that the core
   // clears eight cycles into its reset arrives only while events are held off.
-  // The delay and copy have no reset, so the copy still matches the toggle
-  // after a register reset.
+  // A register reset loads the delay and copy with the toggle, so a symbol
+  // that ends before the edge at which the reset ends sets no DONE after it.
   always_ff @(posedge axi_clk) begin
-    done_delay <= {done_delay[1:0], core_done_toggle};
-    done_copy <= done_delay[2];
+    if (reset) begin
+      done_delay <= {3{core_done_toggle}};
+      done_copy <= core_done_toggle;
+    end else begin
+      done_delay <= {done_delay[1:0], core_done_toggle};
+      done_copy <= done_delay[2];
+    end
   end
 
   assign done_event = done_delay[2] != done_copy && !core_reset_trail[1] && !reset;
@@ -426,13 +446,19 @@ module gibli_axi_regs
   end
 
   // Track the set until a load start takes it
+  // The generation tells a load start that took the set from before an APPLY
+  // in flight, which leaves the newer set pending. The set after a register
+  // reset is new to the core as well.
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       apply_pending <= 1'b0;
+      set_fresh <= 1'b1;
     end else if (apply) begin
       apply_pending <= 1'b1;
-    end else if (set_taken_seen && generation_seen == generation) begin
+      set_fresh <= 1'b1;
+    end else if (take_event && generation_seen == generation) begin
       apply_pending <= 1'b0;
+      set_fresh <= 1'b0;
     end
   end
 

@@ -78,11 +78,12 @@ module gibli_eq
   logic                    core_loading;
   logic [7:0]              core_symbols;
   logic [7:0]              core_applied_from;
-  logic                    core_set_taken;
+  logic                    core_take_toggle;
   logic [3:0]              core_generation;
   logic                    core_done_toggle;
   logic                    enable;
   logic [3:0]              applied_generation;
+  logic                    applied_fresh;
   logic [CARRIER_BITS-1:0] applied_last_carrier;
   logic [1:0]              applied_last_pass;
   logic [1:0]              applied_modulation;
@@ -135,7 +136,7 @@ module gibli_eq
     .core_loading      (core_loading),
     .core_symbols      (core_symbols),
     .core_applied_from (core_applied_from),
-    .core_set_taken    (core_set_taken),
+    .core_take_toggle  (core_take_toggle),
     .core_generation   (core_generation),
     .test_busy          (test_active),
     .test_done          (test_done),
@@ -152,6 +153,7 @@ module gibli_eq
     .test_fail_read     (test_fail_read),
     .enable            (enable),
     .generation        (applied_generation),
+    .set_fresh         (applied_fresh),
     .last_carrier      (applied_last_carrier),
     .last_pass         (applied_last_pass),
     .modulation        (applied_modulation),
@@ -270,6 +272,7 @@ module gibli_eq
     .reset                (core_reset),
     .enable               (sequencer_enable),
     .applied_generation   (applied_generation),
+    .applied_fresh        (applied_fresh),
     .applied_last_carrier (applied_last_carrier),
     .applied_last_pass    (applied_last_pass),
     .applied_modulation   (applied_modulation),
@@ -278,7 +281,7 @@ module gibli_eq
     .loading              (core_loading),
     .symbols              (core_symbols),
     .applied_from         (core_applied_from),
-    .set_taken            (core_set_taken),
+    .take_toggle          (core_take_toggle),
     .generation_taken     (core_generation),
     .done_toggle          (core_done_toggle),
     .last_carrier         (last_carrier),

@@ -12,6 +12,7 @@ module gibli_sequencer
   // control and applied set from the registers
   input  logic                    enable,
   input  logic [3:0]              applied_generation,
+  input  logic                    applied_fresh,
   input  logic [CARRIER_BITS-1:0] applied_last_carrier,
   input  logic [1:0]              applied_last_pass,
   input  logic [1:0]              applied_modulation,
@@ -22,7 +23,7 @@ module gibli_sequencer
   output logic                    loading,
   output logic [7:0]              symbols,
   output logic [7:0]              applied_from,
-  output logic                    set_taken,
+  output logic                    take_toggle,
   output logic [3:0]              generation_taken,
   output logic                    done_toggle,
 
@@ -119,7 +120,6 @@ module gibli_sequencer
       symbols <= '0;
       load_count <= '0;
       applied_from <= '0;
-      set_taken <= 1'b0;
       generation_taken <= '0;
     end else begin
       load_start <= 1'b0;
@@ -131,10 +131,9 @@ module gibli_sequencer
             loading <= 1'b1;
             load_start <= 1'b1;
             load_count <= load_count + 1'b1;
-            if (!set_taken || applied_generation != generation_taken) begin
+            if (applied_fresh) begin
               applied_from <= load_count;
             end
-            set_taken <= 1'b1;
             generation_taken <= applied_generation;
           end
         end
@@ -179,6 +178,18 @@ module gibli_sequencer
       end
     end else if (phase == PHASE_DRAIN && last_beat_left) begin
       done_toggle <= !done_toggle;
+    end
+  end
+
+  // Flip the take toggle at each load start, and clear it late in a core
+  // reset as the done toggle is cleared
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (&reset_age) begin
+        take_toggle <= 1'b0;
+      end
+    end else if (phase == PHASE_IDLE && enable) begin
+      take_toggle <= !take_toggle;
     end
   end
 
