@@ -247,10 +247,12 @@ clock-report-case: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/eco.odb
 	@grep -q 'FAIL  clk has .* ns of skew over its registers' $(CLOCK_LATE_LOG)
 	@echo "layout: the clock report failed as it must"
 
-# See the check fail on a floorplan whose south row is turned MXR90
+# See the check fail on a floorplan whose south row is turned MXR90, and on
+# chains that end on the reset synchronizers' first stages
 LAYOUT_CASE_DIR := build/layout/south_mxr90
+CHAIN_CASE_DIR := build/layout/chain_end_reset_sync
 
-check-floorplan-case: $(LAYOUT_DIR)/synth/gibli_eq.v $(SRAM_LIB)
+check-floorplan-case: $(LAYOUT_DIR)/synth/gibli_eq.v $(SRAM_LIB) $(LAYOUT_DIR)/place.def
 	@mkdir -p $(LAYOUT_CASE_DIR)
 	@echo "layout: floorplan with tests/cases/south_mxr90.tcl, log in $(LAYOUT_CASE_DIR)/floorplan.log"
 	@BUILD_DIR=$(LAYOUT_CASE_DIR) SETTINGS_OVERRIDE=tests/cases/south_mxr90.tcl \
@@ -260,6 +262,17 @@ check-floorplan-case: $(LAYOUT_DIR)/synth/gibli_eq.v $(SRAM_LIB)
 		> $(LAYOUT_CASE_DIR)/check.log 2>&1; then echo "the check passed a south row turned MXR90"; exit 1; fi
 	@grep 'FAIL' $(LAYOUT_CASE_DIR)/check.log
 	@grep -q 'turned MXR90' $(LAYOUT_CASE_DIR)/check.log && grep -q 'clk0 not on the channel face' $(LAYOUT_CASE_DIR)/check.log
+	@echo "layout: the check failed as it must"
+	@mkdir -p $(CHAIN_CASE_DIR)
+	@echo "layout: placement altered by tests/cases/chain_end_reset_sync.tcl, log in $(CHAIN_CASE_DIR)/case.log"
+	@CASE_DEF=$(CHAIN_CASE_DIR)/place.def $(PNR) tests/cases/chain_end_reset_sync.tcl > $(CHAIN_CASE_DIR)/case.log 2>&1 \
+		|| (tail -30 $(CHAIN_CASE_DIR)/case.log; exit 1)
+	@echo "layout: the check must fail on it"
+	@if CHECK_MODE=placed CHECK_DEF=$(CHAIN_CASE_DIR)/place.def $(PNR) scripts/check_floorplan.tcl \
+		> $(CHAIN_CASE_DIR)/check.log 2>&1; then echo "the check passed chains that end on the reset synchronizers"; exit 1; fi
+	@grep 'FAIL' $(CHAIN_CASE_DIR)/check.log
+	@grep -q 'chain 0: .*the chain ends on the synchronizer stage u_core_rst.sampled' $(CHAIN_CASE_DIR)/check.log
+	@grep -q 'chain 7: .*the chain ends on the synchronizer stage u_axi_rst.sampled' $(CHAIN_CASE_DIR)/check.log
 	@echo "layout: the check failed as it must"
 
 # Hand-off views of the signed-off layout

@@ -274,7 +274,7 @@ set spare_rows 3
 # Scan
 set scan_chains_clk 7
 set scan_balance 0.05
-set sync_first_stage_patterns {u_core_rst?request* u_axi_rst?request* *?first_stage*}
+set sync_first_stage_patterns {u_core_rst?sampled* u_axi_rst?sampled* *?first_stage*}
 
 # Name the scan twin of a flop
 proc scan_master_name {name} {
