@@ -185,6 +185,9 @@ and sets ``CTRL.APPLY``, then sets ``CTRL.ENABLE``. A symbol starts when
 ``ENABLE`` is 1 and the previous symbol's last output beat has left the
 block (or no symbol has run since the core reset). At that load start the
 core copies the applied set and keeps it for the whole symbol.
+``cell_ready`` rises at the second ``clk`` edge after the later of two
+edges: the one that takes the ENABLE write, and the one at which the
+previous symbol's last beat leaves.
 
 Load. The block then accepts exactly N beats on the cell stream, carrier 0
 first. ``cell_ready`` is low outside a load.
@@ -206,10 +209,12 @@ output is unchanged.
 Output. ``eq_data`` is held while ``eq_valid`` is high and ``eq_ready`` is
 low. A low ``eq_ready`` never changes the output values, only their timing.
 
-Throughput. With ``eq_ready`` high and priors offered whenever
-``prior_ready`` is high, a pass takes N + Q cycles and the passes follow
-each other with no gap, so four passes at N = 1,705 end within 7,000 cycles
-of the last cell beat.
+Throughput. With ``eq_ready`` high, priors offered whenever
+``prior_ready`` is high and N + Q of 8 or more, a pass takes N + Q cycles
+and the passes follow each other with no gap, so four passes at N = 1,705
+end within 7,000 cycles of the last cell beat. A smaller symbol can wait
+between passes, because a prior of the next pass is taken only once the
+store word that it replaces has been read.
 
 Loop latency. When priors come late, carrier k leaves at most 20 cycles after
 the prior of carrier k+Q (or of the last carrier, near the end of a pass) is
@@ -264,15 +269,15 @@ The soft bit of an LLR L is t = T(L), with T(-L) = -T(L), T(-32) = -63 and
 Each axis has m bits: 1 for QPSK, 2 for 16-QAM, 3 for 64-QAM, 4 for 256-QAM.
 The I axis takes the label bits 0, 2, 4, 6 and the Q axis the bits 1, 3, 5, 7,
 in that order, as t\ :sub:`1` to t\ :sub:`m`. The level of an axis is
-s\ :sub:`1` (2\ :sup:`m-1` - s\ :sub:`2` (2\ :sup:`m-2` - ... )) with
+s\ :sub:`1` (2\ :sup:`m-1` + s\ :sub:`2` (2\ :sup:`m-2` + ... )) with
 s\ :sub:`i` = 1 - 2b\ :sub:`i`, the Gray mapping of DVB-T2 without rotation.
 For each axis:
 
 - G\ :sub:`m` = 64 and S\ :sub:`m` = 4096.
 - For i from m-1 down to 1:
   P\ :sub:`i+1` = rs(t\ :sub:`i+1` G\ :sub:`i+1`, 6),
-  G\ :sub:`i` = 64 x 2\ :sup:`m-i` - P\ :sub:`i+1`,
-  S\ :sub:`i` = 4096 x 4\ :sup:`m-i` - 128 x 2\ :sup:`m-i` x P\ :sub:`i+1` + S\ :sub:`i+1`.
+  G\ :sub:`i` = 64 x 2\ :sup:`m-i` + P\ :sub:`i+1`,
+  S\ :sub:`i` = 4096 x 4\ :sup:`m-i` + 128 x 2\ :sup:`m-i` x P\ :sub:`i+1` + S\ :sub:`i+1`.
 - The mean level is M = rs(t\ :sub:`1` G\ :sub:`1`, 6), and the variance is
   V = max(0, S\ :sub:`1` - M\ :sup:`2`).
 
@@ -466,7 +471,7 @@ core.
 has left. ``LOADING`` is 1 during the load. ``SYMBOLS`` counts the symbols
 completed since the core reset, modulo 256. Symbols are numbered from 0 in
 the order of their load starts after a core reset; ``APPLIED_FROM`` is the
-number of the first symbol that took the newest applied set, and
+number of the first symbol that took the set of the latest load start, and
 ``APPLY_PENDING`` is 1 from an APPLY until a load start takes that set.
 ``CORE_RESET`` is 1 while the core is in reset as seen from the register
 clock. These fields lag the core by up to three ``axi_clk`` cycles.
@@ -497,14 +502,15 @@ While BUSY is 1, the core sees ``CTRL.ENABLE`` as 0: no load starts and the
 stream ports accept nothing. A test destroys the contents of every store,
 which no later symbol reads (section Resets). The status fields lag the core
 by up to three ``axi_clk`` cycles, as ``STATUS`` does. ``IRQ_STATUS.TESTED``
-is set four ``axi_clk`` cycles after the end of a test, from a toggle that
-crosses as the symbol's done toggle does. A test that ends while the
-register domain is in reset, or within four ``axi_clk`` cycles before that
-reset takes effect, may not set TESTED. A test that ends just before a core
-reset can set TESTED although the reset clears its result.
+is set at the fourth ``axi_clk`` edge after the ``clk`` edge at which a test
+ends (eight ``clk`` cycles after it when that edge is an ``axi_clk`` edge,
+seven when it is not), from a toggle that crosses as the symbol's done
+toggle does. A test that ends just before a core reset can set TESTED
+although the reset clears its result.
 
-``IRQ_STATUS.DONE`` is set four ``axi_clk`` cycles after a symbol's last
-output beat leaves.
+``IRQ_STATUS.DONE`` is set at the fourth ``axi_clk`` edge after the ``clk``
+edge at which a symbol's last output beat leaves (eight ``clk`` cycles after
+it when that edge is an ``axi_clk`` edge, seven when it is not).
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are
 both 1.
 
@@ -532,7 +538,9 @@ the timing or the test logic keeps it. It reads 0 in releases 1.0 to 1.3,
 whose register maps are the same, and 1 in releases 1.4 and 2.0, which have
 the map of release 2.1: release 1.4 added LOADED by a metal-only change and
 release 2.0 carries the same change in its RTL. It reads 2 from release 3.0,
-which adds the self-test registers 0x40 to 0x54 and ``IRQ_STATUS.TESTED``.
+which adds the self-test registers 0x40 to 0x54 and ``IRQ_STATUS.TESTED``,
+and 3 from release 3.1, whose ``APPLY_PENDING``, ``APPLIED_FROM``, DONE and
+TESTED behave as this page gives them.
 Software that needs LOADED checks for a REVISION of 1 or more, and software
 that runs the self-test for 2 or more.
 
@@ -573,6 +581,11 @@ Where accesses meet
        start takes the new one
    * - two APPLY writes between load starts
      - the later set is taken whole
+   * - ENABLE and APPLY set in one write
+     - the load start takes the new set
+   * - ENABLE written at the edge where a register reset takes effect
+     - the write counts: one symbol starts with the set applied before the
+       reset, and no further load starts
    * - ENABLE or APPLY written while the core is in reset
      - the write waits (ready low) until the core is out of reset
    * - ENABLE cleared during a symbol
@@ -626,7 +639,8 @@ first cycle after the port rises is therefore not taken.
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - load and pass state, pipelines, prior store state, the output FIFO,
-       the symbol counters, and ``CTRL.ENABLE``
+       the symbol counters (``SYMBOLS`` and ``APPLIED_FROM``), and
+       ``CTRL.ENABLE``
      - the other registers; store contents become invalid
    * - ``axi_rst_n`` alone
      - 8 ``axi_clk`` cycles
@@ -641,14 +655,13 @@ first cycle after the port rises is therefore not taken.
      - everything
      -
 
-A symbol whose last beat leaves while the register domain is in reset, or
-within four ``axi_clk`` cycles before that reset takes effect, may not set
-DONE.
+A register reset clears DONE and TESTED, and a symbol whose last beat
+leaves, or a self-test that ends, before the edge at which that reset ends
+sets neither.
 
 A core reset during a self-test ends the test, and every ``MBIST_STATUS``,
 ``MBIST_FAIL``, ``MBIST_EXPECTED`` and ``MBIST_READ`` field reads 0 after
-it. A self-test that ends while the register domain is in reset does not
-set TESTED. After any core reset, or any self-test, the stores hold no data
+it. After any core reset, or any self-test, the stores hold no data
 that the next symbol reads: its load writes every cell and channel word
 that its passes read, pass 1 takes zero priors, and each later pass reads
 only priors of the same symbol.

@@ -156,7 +156,7 @@ Throughput. A pass takes N + Q slots, so four passes at N = 1,705 and Q = 2
 take 6,828 slots. With about 20 cycles of pipeline after the last slot, the
 symbol's last beat leaves about 6,850 cycles after its last cell beat,
 against the limit of 6,999. The priors of pass p+1 are taken while pass p
-runs, so no pass waits when the decoder keeps up.
+runs, so with N + Q of 8 or more no pass waits when the decoder keeps up.
 
 FIFO depth. The round trip from an issue to the credit that the leaving beat
 returns is about 12 cycles (canceller 2, MMSE 7, FIFO write and read 2, credit
@@ -468,8 +468,8 @@ result of that test, which still sets TESTED.
        failure read 0 after the reset
    * - register reset during a test
      - the test runs on with the setting that it copied; its result stays
-       readable, and TESTED is set only if the test ends after the reset has
-       ended
+       readable, and a test that ends before the edge at which the reset
+       ends does not set TESTED
    * - START at the ``axi_clk`` edge where a register reset takes effect
      - the write still counts and the core takes or refuses the START
    * - START with ``test_mode`` = 1
@@ -586,8 +586,20 @@ beat leaves, and clears it only eight cycles into a core reset. The register
 side delays the toggle by three flip-flops and holds events off while the
 core's reset flag, taken through its synchronizer and two more flip-flops,
 is set. A symbol that ends at the edge where the core reset takes effect is
-therefore still reported, and the clearing of the toggle never is. The
-register side also realigns its copy during its own reset.
+therefore still reported, and the clearing of the toggle never is. During
+its own reset the register side loads the delay and its copy with the
+toggle, so a symbol that ends before the edge at which that reset ends is
+not reported.
+
+The applied set crosses as levels, which the core copies at a load start.
+With it goes a fresh flag, which an APPLY or a register reset sets. The core moves ``APPLIED_FROM`` only at a load start
+that sees the flag, and flips a second toggle at every load start, with the
+4-bit generation of the set that it took beside it. The register side takes
+that toggle in one flip-flop and clears ``APPLY_PENDING`` and the flag when
+the generation is still the newest, so a load start that took the set from
+before an APPLY in flight leaves the newer set pending. The flag is cleared
+within four ``clk`` cycles of the load start, and a symbol lasts longer than
+its pipeline of about 20 cycles, so the next load start never sees it stale.
 
 Each reset port is synchronized on both edges by two flip-flops of its own
 clock (``gibli_reset_sync``), and every flip-flop of the domain is reset
