@@ -73,8 +73,8 @@ package gibli_model_pkg;
     s = 4096;
     for (int i = bits - 1; i >= 1; i--) begin
       product = rs(t[i + 1] * g, 6);
-      g = 64 * (longint'(1) <<< (bits - i)) - product;
-      s = 4096 * (longint'(1) <<< (2 * (bits - i))) - 128 * (longint'(1) <<< (bits - i)) * product + s;
+      g = 64 * (longint'(1) <<< (bits - i)) + product;
+      s = 4096 * (longint'(1) <<< (2 * (bits - i))) + 128 * (longint'(1) <<< (bits - i)) * product + s;
     end
     mean = rs(t[1] * g, 6);
     variance = max_of(0, s - mean * mean);
