@@ -99,8 +99,8 @@ module gibli_soft_mapper_tb;
       moment = 4096;
       for (int i = m - 1; i >= 1; i--) begin
         product = round_shift(soft_value[i + 1] * gain, 6);
-        gain = 64 * (longint'(1) << (m - i)) - product;
-        moment = 4096 * (longint'(1) << (2 * (m - i))) - 128 * (longint'(1) << (m - i)) * product + moment;
+        gain = 64 * (longint'(1) << (m - i)) + product;
+        moment = 4096 * (longint'(1) << (2 * (m - i))) + 128 * (longint'(1) << (m - i)) * product + moment;
       end
       mean[axis] = round_shift(soft_value[1] * gain, 6);
       variance[axis] = moment - mean[axis] * mean[axis];
@@ -121,6 +121,67 @@ module gibli_soft_mapper_tb;
       code_value = 15;
     end
     return {4'(code_value), means[1], means[0]};
+  endfunction
+
+  // Count one check and report it
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", what);
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endfunction
+
+  // Name a modulation by its code
+  function automatic string modulation_name(int code);
+    string names [4] = '{"QPSK", "16-QAM", "64-QAM", "256-QAM"};
+    return names[code];
+  endfunction
+
+  // Levels of one axis by label {b1 .. bm}, from the DVB-T2 constellations (EN 302 755, 6.2)
+  function automatic int gray_level(int m, int label);
+    int qpsk [2] = '{1, -1};
+    int qam16 [4] = '{3, 1, -3, -1};
+    int qam64 [8] = '{7, 5, 1, 3, -7, -5, -1, -3};
+    int qam256 [16] = '{15, 13, 9, 11, 1, 3, 7, 5, -15, -13, -9, -11, -1, -3, -7, -5};
+    case (m)
+      1: return qpsk[label];
+      2: return qam16[label];
+      3: return qam64[label];
+      default: return qam256[label];
+    endcase
+  endfunction
+
+  // Spell a label in bits, b1 first
+  function automatic string label_text(int m, int label);
+    string text = "";
+    for (int i = m - 1; i >= 0; i--) begin
+      text = {text, ((label >> i) & 1) ? "1" : "0"};
+    end
+    return text;
+  endfunction
+
+  // Decode a mean to the nearest level of an axis, or to 0 on a tie
+  // A level l reads as a mean of l x K / 64, so 64 x mean is compared with K x l in integers.
+  function automatic int nearest_level(int m, int scale, int mean);
+    int best;
+    int best_distance;
+    best = 0;
+    best_distance = -1;
+    for (int level = 1 - (1 << m); level < (1 << m); level += 2) begin
+      int distance;
+      distance = 64 * mean - scale * level;
+      distance = (distance < 0) ? -distance : distance;
+      if (best_distance < 0 || distance < best_distance) begin
+        best = level;
+        best_distance = distance;
+      end else if (distance == best_distance) begin
+        best = 0;
+      end
+    end
+    return best;
   endfunction
 
   // Pick an LLR that reaches the table ends and saturation now and then
@@ -157,6 +218,142 @@ module gibli_soft_mapper_tb;
     @(negedge clk);
     in_valid = 1'b0;
     repeat (MAPPER_LATENCY + 2) @(negedge clk);
+  endtask
+
+  // Send one beat alone and return its entry
+  task automatic map_beat(logic [1:0] code, logic [47:0] llr, output logic [ENTRY_BITS-1:0] entry);
+    @(negedge clk);
+    modulation = code;
+    in_valid = 1'b1;
+    in_llr = llr;
+    @(negedge clk);
+    in_valid = 1'b0;
+    for (int wait_cycle = 0; wait_cycle < 2 * MAPPER_LATENCY && !out_valid; wait_cycle++) begin
+      @(negedge clk);
+    end
+    entry = out_entry;
+  endtask
+
+  // Check the table and scale of each modulation
+  // The mean scale K must be 1024 / sqrt(E), rounded, where E is the mean energy of a symbol in
+  // squared levels, so that a level l gives a mean of 16 l / sqrt(E).
+  task automatic check_tables();
+    int scales [4] = '{724, 324, 158, 79};
+    for (int code = 0; code < 4; code++) begin
+      int m;
+      int size;
+      int energy;
+      real ideal;
+      bit ok;
+      bit [15:0] seen;
+      m = code + 1;
+      size = 1 << m;
+      energy = 2 * ((1 << (2 * m)) - 1) / 3;
+      ideal = 1024.0 / $sqrt(real'(energy));
+      ok = (scales[code] == int'(ideal));
+      seen = '0;
+      for (int label = 0; label < size; label++) begin
+        int level;
+        level = gray_level(m, label);
+        ok &= (level % 2 != 0) && (level > -size) && (level < size) && !seen[(level + size - 1) / 2];
+        ok &= ((level < 0) == (label >= size / 2));
+        seen[(level + size - 1) / 2] = 1'b1;
+        for (int other = 0; other < size; other++) begin
+          if (gray_level(m, other) == level + 2) begin
+            ok &= ($countones(label ^ other) == 1);
+          end
+        end
+      end
+      check(ok, $sformatf("%s table: Gray, sign in b1, K %0d for E %0d (1024 / sqrt(E) = %.2f)",
+                          modulation_name(code), scales[code], energy, ideal));
+    end
+  endtask
+
+  // Check the exact means of known points
+  task automatic check_points();
+    int strong_means [4] = '{11, 15, 17, 18};
+    logic [47:0] llr;
+    logic [ENTRY_BITS-1:0] entry;
+    for (int code = 0; code < 4; code++) begin
+      map_beat(2'(code), {8{6'h1f}}, entry);
+      check($signed(entry[5:0]) == strong_means[code] && $signed(entry[11:6]) == strong_means[code],
+            $sformatf("%s, every LLR at +31: mI %0d, mQ %0d, expected %0d", modulation_name(code),
+                      $signed(entry[5:0]), $signed(entry[11:6]), strong_means[code]));
+    end
+    llr = {8{6'h1f}};
+    llr[12 +: 6] = 6'h20;
+    llr[18 +: 6] = 6'h20;
+    map_beat(MOD_QAM16, llr, entry);
+    check($signed(entry[5:0]) == 5 && $signed(entry[11:6]) == 5,
+          $sformatf("16-QAM, bits 2 and 3 at -32 (+1+1j): mI %0d, mQ %0d, expected 5",
+                    $signed(entry[5:0]), $signed(entry[11:6])));
+  endtask
+
+  // Decode every label of both axes to its nearest level
+  // Each beat drives hard LLRs (+31 for 0, -32 for 1) on the I and Q labels together, and
+  // leaves the bits above m at zero.
+  task automatic check_constellation();
+    int scales [4] = '{724, 324, 158, 79};
+    string axis_names [2] = '{"I", "Q"};
+    logic [47:0] llr;
+    logic [ENTRY_BITS-1:0] entry;
+    for (int code = 0; code < 4; code++) begin
+      int m;
+      int size;
+      int means [2][16];
+      int wrong [2][16];
+      m = code + 1;
+      size = 1 << m;
+      $display("%s: every label of both axes", modulation_name(code));
+      for (int label = 0; label < size; label++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          wrong[axis][label] = 0;
+        end
+      end
+
+      for (int label_i = 0; label_i < size; label_i++) begin
+        for (int label_q = 0; label_q < size; label_q++) begin
+          int labels [2];
+          labels = '{label_i, label_q};
+          llr = '0;
+          for (int i = 1; i <= m; i++) begin
+            for (int axis = 0; axis < 2; axis++) begin
+              llr[6 * (2 * (i - 1) + axis) +: 6] = ((labels[axis] >> (m - i)) & 1) ? 6'h20 : 6'h1f;
+            end
+          end
+          map_beat(2'(code), llr, entry);
+          for (int axis = 0; axis < 2; axis++) begin
+            int mean;
+            mean = (axis == 0) ? int'($signed(entry[5:0])) : int'($signed(entry[11:6]));
+            if (nearest_level(m, scales[code], mean) != gray_level(m, labels[axis])) begin
+              wrong[axis][labels[axis]]++;
+              means[axis][labels[axis]] = mean;
+            end else if (wrong[axis][labels[axis]] == 0) begin
+              means[axis][labels[axis]] = mean;
+            end
+          end
+        end
+      end
+
+      for (int axis = 0; axis < 2; axis++) begin
+        string text;
+        int wrong_labels;
+        text = "";
+        wrong_labels = 0;
+        for (int label = 0; label < size; label++) begin
+          text = {text, $sformatf(" %0d", means[axis][label])};
+          if (wrong[axis][label] != 0) begin
+            wrong_labels++;
+            $display("  %s label %s: m%s %0d decodes to level %0d, expected %0d", axis_names[axis],
+                     label_text(m, label), axis_names[axis], means[axis][label],
+                     nearest_level(m, scales[code], means[axis][label]), gray_level(m, label));
+          end
+        end
+        check(wrong_labels == 0, $sformatf("%s %s axis: %0d of %0d labels off their level, m%s by label%s",
+                                           modulation_name(code), axis_names[axis], wrong_labels, size,
+                                           axis_names[axis], text));
+      end
+    end
   endtask
 
   // Record each beat as it enters and check the output every cycle
@@ -209,6 +406,10 @@ module gibli_soft_mapper_tb;
         $display("model gives %h for a zero beat", model_entry('0, 2'(code)));
       end
     end
+
+    check_tables();
+    check_points();
+    check_constellation();
 
     for (int code = 0; code < 4; code++) begin
       $display("modulation %0d: random LLRs, back to back", code);
