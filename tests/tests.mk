@@ -80,7 +80,7 @@ unit:
 unit-case: unit-mbist-case
 	@if bash tests/unit/run_regs.sh --alter tests/cases/regs_revision_bit.sed; then \
 		echo "the register bench passed a changed REVISION"; exit 1; fi
-	@grep -m1 "^FAIL .*read 3c: 0000..../., expected 0002" build/unit/regs_revision_bit/axi_regs.log
+	@grep -m1 "^FAIL .*read 3c: 0001..../., expected 0003" build/unit/regs_revision_bit/axi_regs.log
 	@echo "the register bench failed on the changed REVISION, as it must"
 
 # Declare a stuck bit on port 1 of cell store bank 2, which the self-test never reads, as a fault it must

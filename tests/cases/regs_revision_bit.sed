@@ -1,2 +1,2 @@
-# Read PARAMS.REVISION as 0, not 2
-s/localparam logic \[7:0\] REVISION = 8'd2;/localparam logic [7:0] REVISION = 8'd0;/
+# Read PARAMS.REVISION as 1, not 3
+s/localparam logic \[7:0\] REVISION = 8'd3;/localparam logic [7:0] REVISION = 8'd1;/

@@ -34,7 +34,7 @@ module gibli_axi_regs_tb;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
   localparam logic [31:0] CONFIG_MASK = 32'h0003_37FF;
   localparam logic [31:0] MBIST_FORCE_MASK = 32'h0003_FFFF;
-  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [7:0] REVISION = 8'd3;
   localparam logic [31:0] PARAMS_VALUE = {8'd0, REVISION, 8'd32, 6'd0, 2'(Q)};
 
   logic                    clk = 1'b0;
@@ -71,7 +71,7 @@ module gibli_axi_regs_tb;
   logic                    load_request = 1'b0;
   logic                    core_done_toggle;
   logic [7:0]              core_reset_age;
-  logic                    core_set_taken;
+  logic                    core_take_toggle;
   logic [3:0]              core_generation;
   logic                    core_busy = 1'b0;
   logic                    core_loading = 1'b0;
@@ -80,6 +80,7 @@ module gibli_axi_regs_tb;
 
   logic                    enable;
   logic [3:0]              generation;
+  logic                    set_fresh;
   logic [CARRIER_BITS-1:0] last_carrier;
   logic [1:0]              last_pass;
   logic [1:0]              modulation;
@@ -117,6 +118,7 @@ module gibli_axi_regs_tb;
   int                      failed = 0;
   int                      axi_cycle = 0;
   int                      done_events = 0;
+  int                      take_events = 0;
   int                      monitor_errors = 0;
   int                      last_reset_cycle = 0;
   logic [4:0]              core_reset_pipe = '0;
@@ -178,21 +180,39 @@ module gibli_axi_regs_tb;
     core_reset_age <= core_reset ? {core_reset_age[6:0], 1'b1} : 8'd0;
   end
 
-  // Toggle on done, clear it late in a core reset, take the applied set on load start
+  // Toggle on done and on load start, and clear both toggles late in a core
+  // reset. A load start takes the generation of the applied set.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       if (&core_reset_age) begin
         core_done_toggle <= 1'b0;
+        core_take_toggle <= 1'b0;
       end
-      core_set_taken <= 1'b0;
       core_generation <= 4'd0;
     end else begin
       if (done_request) begin
         core_done_toggle <= !core_done_toggle;
       end
       if (load_request) begin
-        core_set_taken <= 1'b1;
+        core_take_toggle <= !core_take_toggle;
         core_generation <= generation;
+      end
+    end
+  end
+
+  // Number the load starts and keep APPLIED_FROM as the sequencer does, from
+  // the fresh flag that each load start sees
+  int                      core_loads = 0;
+  int                      fresh_from = 0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      core_loads <= 0;
+      fresh_from <= 0;
+    end else if (load_request) begin
+      core_loads <= core_loads + 1;
+      if (set_fresh) begin
+        fresh_from <= core_loads;
       end
     end
   end
@@ -257,7 +277,7 @@ module gibli_axi_regs_tb;
     .core_loading       (core_loading),
     .core_symbols       (core_symbols),
     .core_applied_from  (core_applied_from),
-    .core_set_taken     (core_set_taken),
+    .core_take_toggle   (core_take_toggle),
     .core_generation    (core_generation),
     .test_busy          (test_busy),
     .test_done          (test_done),
@@ -274,6 +294,7 @@ module gibli_axi_regs_tb;
     .test_fail_read     (test_fail_read),
     .enable             (enable),
     .generation         (generation),
+    .set_fresh          (set_fresh),
     .last_carrier       (last_carrier),
     .last_pass          (last_pass),
     .modulation         (modulation),
@@ -337,6 +358,12 @@ module gibli_axi_regs_tb;
     end
     if (dut.done_event) begin
       done_events++;
+    end
+    if (dut.take_event) begin
+      take_events++;
+    end
+    if (!axi_reset && dut.apply_pending && !set_fresh) begin
+      monitor_fail("APPLY_PENDING without the fresh flag");
     end
 
     if (axi_reset && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid || irq)) begin
@@ -1197,6 +1224,148 @@ module gibli_axi_regs_tb;
     write_expect(CTRL, 32'h0, 4'h1, OKAY);
   endtask
 
+  // Sixteen APPLY writes between two load starts bring the 4-bit generation
+  // back to the one that the core took last. Each must leave the set pending
+  // and fresh, and the next load start must take it.
+  task automatic test_apply_wrap();
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          takes;
+
+    $display("regs bench: sixteen APPLY writes between load starts");
+    write_expect(CTRL, 32'h2, 4'h1, OKAY);
+    load_start(0);
+    settle();
+    read_expect(STATUS, 32'h0, OKAY);
+    check(!set_fresh && fresh_from == core_loads - 1, "load start did not take the applied set");
+
+    for (int count = 1; count <= 16; count++) begin
+      write_expect(CONFIG, 32'h0001_1000 | 32'(count), 4'hF, OKAY);
+      write_expect(CTRL, 32'h2, 4'h1, OKAY);
+      settle();
+      axi_read(STATUS, status, response);
+      check(status == 32'h8 && set_fresh,
+            $sformatf("STATUS %h and fresh flag %0d after APPLY %0d of 16", status, set_fresh, count));
+    end
+    check(generation == core_generation, "sixteen APPLY writes did not come back to the core's generation");
+
+    takes = take_events;
+    load_start(1);
+    settle();
+    check(take_events - takes == 1, $sformatf("one load start gave %0d take events", take_events - takes));
+    read_expect(STATUS, 32'h0, OKAY);
+    check(!set_fresh && fresh_from == core_loads - 1,
+          $sformatf("load start %0d after sixteen APPLY writes left APPLIED_FROM at %0d", core_loads - 1, fresh_from));
+    check(last_carrier == 11'h010 && last_pass == 2'd1 && modulation == 2'd1, "sixteenth set not applied");
+  endtask
+
+  // A register reset starts the generation again from 0 while the core keeps
+  // the one that it took last, so one of the next sixteen APPLY writes meets
+  // it. Every one must stay pending until a load start takes it.
+  task automatic test_apply_after_reset();
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          takes;
+
+    $display("regs bench: APPLY writes after a register reset");
+    for (int sets = 1; sets <= 3; sets++) begin
+      axi_reset_pulse(8);
+      for (int count = 0; count < sets; count++) begin
+        write_expect(CTRL, 32'h2, 4'h1, OKAY);
+      end
+      load_start(sets % 2);
+      settle();
+      read_expect(STATUS, 32'h0, OKAY);
+      check(core_generation == 4'(sets), $sformatf("core took generation %0d, expected %0d", core_generation, sets));
+
+      takes = take_events;
+      axi_reset_pulse(8);
+      settle();
+      read_expect(STATUS, 32'h0, OKAY);
+      check(set_fresh && generation == 4'd0, "register reset left the reset set stale");
+      for (int count = 1; count <= 16; count++) begin
+        write_expect(CTRL, 32'h2, 4'h1, OKAY);
+        repeat (6) @(posedge axi_clk);
+        axi_read(STATUS, status, response);
+        check(status == 32'h8 && set_fresh,
+              $sformatf("STATUS %h and fresh flag %0d after APPLY %0d of a register reset, with the core at generation %0d",
+                        status, set_fresh, count, core_generation));
+      end
+      check(take_events == takes, "take event with no load start");
+      load_start(0);
+      settle();
+      read_expect(STATUS, 32'h0, OKAY);
+      check(!set_fresh && fresh_from == core_loads - 1,
+            $sformatf("load start %0d after a register reset left APPLIED_FROM at %0d", core_loads - 1, fresh_from));
+    end
+
+    // load start of the reset set, with no APPLY
+    axi_reset_pulse(8);
+    settle();
+    check(set_fresh, "fresh flag low after a register reset");
+    load_start(1);
+    settle();
+    check(!set_fresh && fresh_from == core_loads - 1, "load start of the reset set did not move APPLIED_FROM");
+    read_expect(STATUS, 32'h0, OKAY);
+
+    // load start inside a register reset, whose toggle change the copy follows
+    takes = take_events;
+    fork
+      axi_reset_pulse(8);
+      begin
+        repeat (4) @(posedge axi_clk);
+        load_start(0);
+      end
+    join
+    settle();
+    check(take_events == takes, "load start inside a register reset gave a take event");
+    check(set_fresh, "load start inside a register reset cleared the fresh flag");
+    load_start(1);
+    settle();
+    check(take_events - takes == 1 && !set_fresh, "load start after a register reset not taken once");
+    read_expect(STATUS, 32'h0, OKAY);
+  endtask
+
+  // The core clears its take toggle late in its reset, while writes are held
+  // off, so the clearing takes no set and an APPLY before the reset stays
+  // pending with the toggle high or low
+  task automatic test_take_core_reset();
+    int takes;
+    int toggle_high = 0;
+    int resets = 0;
+
+    $display("regs bench: take toggle across core resets");
+    for (int late = 0; late < 2; late++) begin
+      flag_late = late == 1;
+      for (int loads = 1; loads <= 2; loads++) begin
+        for (int offset = 1; offset < 27; offset += 8) begin
+          write_expect(CTRL, 32'h2, 4'h1, OKAY);
+          for (int index = 0; index < loads; index++) begin
+            load_start(index % 2);
+          end
+          settle();
+          read_expect(STATUS, 32'h0, OKAY);
+          write_expect(CTRL, 32'h2, 4'h1, OKAY);
+          toggle_high += int'(core_take_toggle);
+          resets++;
+          takes = take_events;
+          core_reset_pulse(offset, 20);
+          settle();
+          settle();
+          check(take_events == takes, $sformatf("core reset at offset %0d gave %0d take events", offset, take_events - takes));
+          read_expect(STATUS, 32'h8, OKAY);
+          check(set_fresh && !core_take_toggle, "fresh flag or take toggle wrong after a core reset");
+          load_start(offset % 2);
+          settle();
+          check(take_events - takes == 1 && !set_fresh && fresh_from == 0, "first load start after a core reset not taken once as a fresh set");
+          read_expect(STATUS, 32'h0, OKAY);
+        end
+      end
+    end
+    flag_late = 1'b0;
+    check(toggle_high > 0 && toggle_high < resets, "take toggle levels at reset not both covered");
+  endtask
+
   // Start and end a test as the core does
   task automatic begin_test();
     @(negedge clk);
@@ -1859,6 +2028,70 @@ module gibli_axi_regs_tb;
     check(after_reset > 0 && in_reset > 0 && before_reset > 0, "register reset sweep missed a case");
   endtask
 
+  // Flip the done or the test-end toggle at clk edges around the end of a
+  // register reset whose port rises after clk edge 16 and which ends at edge
+  // 20. Only a flip at or after edge 20 sets its flag, and it does so at the
+  // fourth axi_clk edge after the flip.
+  task automatic test_flags_at_reset_end();
+    $display("regs bench: DONE and TESTED around the edge at which a register reset ends");
+    for (int tested = 0; tested < 2; tested++) begin
+      for (int shift = -8; shift <= 2; shift++) begin
+        int          flip_edge;
+        int          set_edge;
+        int          expected_edge;
+        int          end_edge;
+        logic [31:0] data;
+        logic [1:0]  response;
+        flip_edge = 20 + shift;
+        expected_edge = shift < 0 ? 0 : flip_edge + (flip_edge % 2 == 0 ? 2 : 1) + 6;
+        set_edge = 0;
+        end_edge = 0;
+        @(posedge axi_clk);
+        #1ns;
+        fork
+          begin
+            axi_rst_n = 1'b0;
+            repeat (16) @(posedge clk);
+            #1ns;
+            axi_rst_n = 1'b1;
+          end
+          begin
+            repeat (flip_edge - 1) @(posedge clk);
+            @(negedge clk);
+            done_request = tested == 0;
+            test_end_request = tested == 1;
+            @(negedge clk);
+            done_request = 1'b0;
+            test_end_request = 1'b0;
+          end
+          for (int edge_index = 1; edge_index <= 36; edge_index++) begin
+            @(posedge clk);
+            #1ns;
+            if (end_edge == 0 && edge_index > 4 && !axi_reset) begin
+              end_edge = edge_index;
+            end
+            if (set_edge == 0 && (tested == 1 ? dut.irq_tested : dut.irq_done)) begin
+              set_edge = edge_index;
+            end
+          end
+        join
+        check(end_edge == 20, $sformatf("register reset ended at clk edge %0d, planned 20", end_edge));
+        check(set_edge == expected_edge,
+              $sformatf("%s toggle flipped at clk edge %0d, %0d from the reset's end: flag set at edge %0d, expected %0d",
+                        tested == 1 ? "test-end" : "done", flip_edge, shift, set_edge, expected_edge));
+        settle();
+        axi_read(IRQ_STATUS, data, response);
+        check(data == (shift < 0 ? 32'h0 : tested == 1 ? 32'h4 : 32'h1),
+              $sformatf("IRQ_STATUS %h after a %s toggle flip %0d clk edges from the reset's end", data,
+                        tested == 1 ? "test-end" : "done", shift));
+        if (data != 32'h0) begin
+          write_expect(IRQ_STATUS, 32'h7, 4'h1, OKAY);
+        end
+      end
+    end
+    read_expect(IRQ_STATUS, 32'h0, OKAY);
+  endtask
+
   // Clear the toggle in core resets after odd and even test counts: only
   // the ends of tests set TESTED, and one after the reset sets it again
   task automatic test_tested_core_reset();
@@ -1938,6 +2171,9 @@ module gibli_axi_regs_tb;
     test_loaded();
     test_set_clear_race();
     test_write_hold();
+    test_apply_wrap();
+    test_apply_after_reset();
+    test_take_core_reset();
     test_core_reset_sweep();
     test_event_near_reset();
     test_axi_reset();
@@ -1949,6 +2185,7 @@ module gibli_axi_regs_tb;
     test_tested();
     test_tested_race();
     test_tested_reset();
+    test_flags_at_reset_end();
     test_tested_core_reset();
     test_mbist_reset();
 
