@@ -29,7 +29,7 @@ module gibli_eq_tb;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_36A8;
   localparam logic [31:0] CONFIG_FIELDS = 32'h0003_37FF;
   localparam logic [31:0] PARAMS_VALUE = {16'd0, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
-  localparam logic [31:0] PARAMS_RELEASE = {8'd0, 8'd2, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
+  localparam logic [31:0] PARAMS_RELEASE = {8'd0, 8'd3, 8'(FIFO_DEPTH), 6'd0, 2'(Q)};
   localparam logic [31:0] MBIST_FORCE_FIELDS = 32'h0003_FFFF;
 
   // memory self-test length and the macro operations of one whole test
@@ -37,6 +37,8 @@ module gibli_eq_tb;
   // of each on backgrounds 1 to 5, and the prior macros 2 of each in M6.
   localparam longint MBIST_CYCLES = 53248;
   localparam longint MBIST_DONE_LIMIT = 53280;
+  // clk edge at which a test ends, counted from the axi_clk edge that takes START
+  localparam longint MBIST_END = 53259;
   localparam longint MBIST_MARCH_OPS = (5 + 5 * 3) * 512;
   localparam longint MBIST_PORT0_READS = 8 * MBIST_MARCH_OPS;
   localparam longint MBIST_PORT0_WRITES = 8 * MBIST_MARCH_OPS + 2 * (MBIST_MARCH_OPS + 2 * 512);
@@ -1644,6 +1646,71 @@ module gibli_eq_tb;
     end
   endtask
 
+  // Move the last beat of a symbol across the end of a register reset. A beat
+  // that leaves before the edge at which the reset ends must leave DONE at 0,
+  // and one that leaves at that edge or later must set DONE at the fourth
+  // axi_clk edge after it.
+  task automatic test_done_at_axi_reset_end();
+    symbol_settings_t settings;
+    symbol_record symbol;
+    logic [31:0] data;
+    int shifts[7] = '{-7, -6, -2, -1, 0, 1, 2};
+    $display("register reset around the last beat of a symbol");
+    reset_pacing();
+    settings = random_settings(40, 60, 1, 1);
+    foreach (shifts[i]) begin
+      longint fall_at;
+      longint rise_at;
+      longint reset_end;
+      longint end_at;
+      longint set_at;
+      watchdog_limit = cycle + 6000;
+      write_settings(settings);
+      apply_settings();
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+      symbol.hold_last = 1;
+      offer_symbol(symbol);
+      set_enable(1);
+      wait_cells(symbol, 1);
+      set_enable(0);
+      wait_final_offered(symbol);
+
+      // plan the reset on axi_clk edges and the last beat from the reset's end
+      fall_at = cycle + 8;
+      if (!is_axi_cycle(fall_at))
+        fall_at++;
+      rise_at = fall_at + 16;
+      reset_end = rise_at + 4;
+      end_at = reset_end + shifts[i];
+      set_at = end_at + (is_axi_cycle(end_at) ? 2 : 1) + 6;
+      symbol.release_cycle = end_at;
+      irq_rise_cycle = -1;
+      step_to(fall_at);
+      axi_rst_n = 0;
+      step_to(rise_at);
+      axi_rst_n = 1;
+      enable_bit = 0;
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      wait_done(symbol);
+      step_to(reset_end + 40);
+      reg_read(REG_IRQ_STATUS, data);
+      if (symbol.done_cycle != end_at)
+        fail($sformatf("last beat left at %0d, planned %0d", symbol.done_cycle, end_at));
+      if (reset_end != axi_release_cycle + 2)
+        fail($sformatf("register reset ended at %0d, planned %0d", axi_release_cycle + 2, reset_end));
+      if (shifts[i] < 0 && (data[0] !== 1'b0 || irq_rise_cycle >= 0))
+        fail($sformatf("DONE %0b for a symbol whose last beat left %0d clk edges before the register reset ended",
+                       data[0], -shifts[i]));
+      if (shifts[i] >= 0 && (data[0] !== 1'b1 || irq_rise_cycle != set_at))
+        fail($sformatf("DONE %0b and irq rise at %0d for a symbol whose last beat left %0d clk edges after the register reset ended, expected 1 and %0d",
+                       data[0], irq_rise_cycle, shifts[i], set_at));
+      $display("last beat %0d clk edges from the register reset's end: DONE %0b", shifts[i], data[0]);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+    end
+  endtask
+
   // each reset at every offset around a DONE event and a load start
   longint load_delay = 0;
   int cases_run = 0;
@@ -2237,6 +2304,116 @@ module gibli_eq_tb;
     test_done_clear(random_settings(3, 3, 1, 1));
     step(LAG_CYCLES);
     check_reg(REG_STATUS, 32'h0000_FF0F, {16'd0, 8'(done_since_reset), 8'd0}, "STATUS at the end");
+  endtask
+
+  // Run a symbol with no APPLY before it, which must leave APPLIED_FROM and APPLY_PENDING as they are.
+  task automatic run_without_apply(symbol_settings_t settings, int applied_from, string what);
+    symbol_record symbol;
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+    run_single(symbol);
+    print_symbol(symbol);
+    step(LAG_CYCLES);
+    check_reg(REG_STATUS, 32'h00FF_FF0F, {8'd0, 8'(applied_from), 8'(done_since_reset), 8'h00}, what);
+  endtask
+
+  // Sixteen APPLY writes between two load starts bring the 4-bit generation
+  // back to the one that the core took last. Each must leave APPLY_PENDING
+  // set, and the next load start must take the last set.
+  task automatic test_apply_sixteen();
+    symbol_settings_t settings;
+    symbol_settings_t fresh;
+    symbol_record first;
+    symbol_record symbol;
+    logic [31:0] status;
+    $display("sixteen APPLY writes between load starts");
+    watchdog_limit = cycle + 40000;
+    reset_pacing();
+    core_reset();
+    enable_bit = 0;
+    settings = random_settings(40, 60, 1, 2);
+    write_settings(settings);
+    apply_settings();
+    first = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+    run_single(first);
+    print_symbol(first);
+    step(LAG_CYCLES);
+    check_reg(REG_STATUS, 32'h00FF_FF0F, {8'd0, 8'(first.number), 8'(done_since_reset), 8'h00},
+              "STATUS after the first symbol took its set");
+
+    // change CONFIG before each APPLY
+    for (int count = 1; count <= 16; count++) begin
+      fresh = random_settings(40, 60, 1, 2);
+      settings.last_carrier = fresh.last_carrier;
+      settings.last_pass = fresh.last_pass;
+      settings.modulation = fresh.modulation;
+      reg_write(REG_CONFIG, {14'd0, settings.modulation, 2'd0, settings.last_pass, 1'b0, settings.last_carrier});
+      apply_settings();
+      step(LAG_CYCLES);
+      read_status(status);
+      if ((status & 32'h00FF_FF0F) !== {8'd0, 8'(first.number), 8'(done_since_reset), 8'h08})
+        fail($sformatf("STATUS %08h after APPLY %0d of 16 between load starts, expected APPLY_PENDING at 1", status,
+                       count));
+    end
+
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+    run_single(symbol);
+    print_symbol(symbol);
+    step(LAG_CYCLES);
+    check_reg(REG_STATUS, 32'h00FF_FF0F, {8'd0, 8'(symbol.number), 8'(done_since_reset), 8'h00},
+              "STATUS after the load start that took the sixteenth set");
+    run_without_apply(settings, symbol.number, "STATUS after a load start with no APPLY");
+    $display("symbol %0d took the set of the sixteenth APPLY", symbol.number);
+  endtask
+
+  // APPLY after a register reset, with the core at one taken set. The reset
+  // starts the generation again from 0, so the first APPLY after it has the
+  // generation that the core took last.
+  task automatic test_apply_after_axi_reset();
+    symbol_settings_t settings;
+    symbol_record first;
+    symbol_record symbol;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [1:0] response;
+    longint write_taken;
+    longint read_taken;
+    $display("APPLY after a register reset");
+    watchdog_limit = cycle + 40000;
+    reset_pacing();
+    both_reset();
+    enable_bit = 0;
+    settings = random_settings(40, 60, 1, 2);
+    write_settings(settings);
+    apply_settings();
+    first = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+    run_single(first);
+    print_symbol(first);
+    step(LAG_CYCLES);
+
+    // reset the registers with the block idle, then apply a new set
+    axi_reset();
+    settings = random_settings(40, 60, 1, 2);
+    write_settings(settings);
+    axi_write(REG_CTRL, 32'h2, 4'hF, response, write_taken);
+    if (response !== RESP_OKAY)
+      fail($sformatf("APPLY write answered %0b", response));
+    step_to(write_taken + 10);
+    axi_read(REG_STATUS, status, response, read_taken);
+    if (read_taken != write_taken + 12)
+      fail($sformatf("STATUS read taken at %0d, planned %0d", read_taken, write_taken + 12));
+    expected = {8'd0, 8'(first.number), 8'(done_since_reset), 8'h08};
+    if (status !== expected)
+      fail($sformatf("STATUS %08h six axi_clk cycles after the first APPLY that followed a register reset, expected %08h",
+                     status, expected));
+
+    symbol = make_symbol(settings, CELLS_TYPICAL, PRIORS_RANDOM);
+    run_single(symbol);
+    print_symbol(symbol);
+    step(LAG_CYCLES);
+    check_reg(REG_STATUS, 32'h00FF_FF0F, {8'd0, 8'(symbol.number), 8'(done_since_reset), 8'h00},
+              "STATUS after the load start that took the set applied after the register reset");
+    run_without_apply(settings, symbol.number, "STATUS after a load start with no APPLY after the register reset");
+    $display("symbol %0d took the set applied after the register reset", symbol.number);
   endtask
 
   // scattered pilots carry zero priors
@@ -3345,6 +3522,59 @@ module gibli_eq_tb;
     run_symbol_after("after a self-test that ended in a register reset");
   endtask
 
+  // Self-test that ends three clk edges before a register reset ends. The
+  // reset clears TESTED, and that end must not set it again.
+  task automatic test_tested_at_axi_reset_end();
+    self_test_setting_t setting;
+    longint taken;
+    longint end_at;
+    longint fall_at;
+    longint rise_at;
+    longint reset_end;
+    logic [31:0] data;
+    $display("register reset that ends three clk edges after the end of a self-test");
+    watchdog_limit = cycle + MBIST_DONE_LIMIT + 27200;
+    reset_pacing();
+    step(2 * LAG_CYCLES);
+
+    // Plan the test's end from its START write, after checking the plan against the run's last test
+    if (tested_rise_offset >= 0 && tested_rise_offset != MBIST_END + 7)
+      fail($sformatf("irq rose %0d cycles after START, where a test that ends %0d cycles after it raises irq %0d after it",
+                     tested_rise_offset, MBIST_END, MBIST_END + 7));
+    setting = self_test_setting(0, 6, 12, 200);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    start_self_test(setting, taken);
+    check_test_taken(setting, taken);
+    end_at = taken + MBIST_END;
+    reset_end = end_at + 3;
+    rise_at = reset_end - 4;
+    fall_at = rise_at - 16;
+    if (!is_axi_cycle(fall_at))
+      fail($sformatf("schedule: register reset planned at cycle %0d, between axi_clk edges", fall_at));
+    step_to(fall_at);
+    axi_rst_n = 0;
+    step_to(rise_at);
+    axi_rst_n = 1;
+    enable_bit = 0;
+    irq_rise_cycle = -1;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    step_to(reset_end + 40);
+    if (reset_end != axi_release_cycle + 2)
+      fail($sformatf("register reset ended at %0d, planned %0d", axi_release_cycle + 2, reset_end));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[2] !== 1'b0 || irq_rise_cycle >= 0)
+      fail($sformatf("TESTED %0b for a self-test that ended 3 clk edges before the register reset ended", data[2]));
+    $display("self-test ended at cycle %0d, register reset ended at %0d: TESTED %0b", end_at, reset_end, data[2]);
+    reg_read(REG_MBIST_STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %08h after the self-test's end", data));
+    self_test_owns = 0;
+    check_test_operations();
+    check_test_result(setting, 0, "after a self-test that ended late in a register reset");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    run_symbol_after("after a self-test that ended late in a register reset");
+  endtask
+
   // START refused in each state of a symbol, then while a test runs
   task automatic test_self_test_refusals();
     symbol_settings_t settings;
@@ -3655,9 +3885,16 @@ module gibli_eq_tb;
       "modulations": test_modulations();
       "small": test_small();
       "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
+      "axi_reset": begin
+        test_axi_reset();
+        test_apply_after_axi_reset();
+        test_done_at_axi_reset_end();
+      end
       "reset_offsets": test_reset_offsets();
-      "axi_races": test_axi_races();
+      "axi_races": begin
+        test_axi_races();
+        test_apply_sixteen();
+      end
       "pilots": test_pilots();
       "back_to_back": test_back_to_back();
       "prior_edges": test_prior_edges();
@@ -3674,7 +3911,10 @@ module gibli_eq_tb;
       "stalls": test_tested_clear();
       "modulations": run_self_test_case(self_test_setting(1, 8, 22, 300));
       "core_reset": test_self_test_core_reset();
-      "axi_reset": test_self_test_axi_reset();
+      "axi_reset": begin
+        test_self_test_axi_reset();
+        test_tested_at_axi_reset_end();
+      end
       "pilots": run_self_test_case(self_test_setting(1, 5, 31, 511));
       "back_to_back": run_self_test_case(self_test_setting(1, 0, 0, 0));
       "prior_edges": test_self_test_refusals();
