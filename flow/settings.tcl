@@ -53,10 +53,9 @@ set ground_net VGND
 set target_utilization 0.45
 set aspect_ratio 1.552
 
-# Derive the core from the netlist. Release 3.0's self-test and SRAM shadow
-# would start release 2.1's core (2463.30 x 1566.72) at 49.6%, and its
-# placements overflowed there by 1,023 and 1,102 tracks.
-set core_size ""
+# Keep release 3.0's core, derived at 45% from its netlist, so that the
+# outline and pins stay as integrated. The derivation is still printed.
+set core_size {2489.52 1585.76}
 set core_margin_x [expr {22 * $site_width}]
 set core_margin_y [expr {6 * $row_height}]
 set write_corridor 0.0
