@@ -172,11 +172,12 @@ set strip_band_reach 50.0
 # a list of unit and part. Without it the placer chooses, and the mapper
 # and the output FIFO swap ends of the strip between placement seeds. Held
 # where the released placement has them, the units had too little room and
-# the routes overflowed by 262 to 391 tracks (layout-19). Holding release
-# 3.0's register block beside its AXI pins took the placement's overflow
-# from 481 to 2 tracks, but its long nets to the core then needed 150 ECO
-# buffers whose routes did not converge (layout-26), so it stays free.
-set unit_regions ""
+# the routes overflowed by 262 to 391 tracks (layout-19). The register block
+# is held to the north half of the strip, beside its AXI pins. Left free,
+# it went to the north end of the gap before the prior column, and its
+# nets to the channel crowded the channel's mouth at the prior macros,
+# where the detailed route did not close (layout-27).
+set unit_regions {u_regs strip_north}
 
 # A band of the channel before each gap's mouth can be held to a density
 # (global_place.tcl). At 40% it took the overflow at the global route
