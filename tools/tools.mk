@@ -154,5 +154,10 @@ export CTS_ARGS = -max_skew 0.3 -max_sink_slew 0.2 -apply_ndr none
 export ROUTE_SETUP_ARGS = -few_cells -setup_margin 0.2
 export ECO_HOLD_ARGS = -hold_missed_only
 
+# In the ECO, setup repair only sizes cells: a buffering step that it tried
+# and took back still left 1,084 nets without their detailed wires, and
+# their incremental routes did not close at the north prior macro's corner
+export ECO_SETUP_ARGS = -sequence size
+
 # Timer settings for the hand-off models, sourced by flow/views.tcl
 export VIEW_TIMER_HOOK = tools/timing_model.tcl
