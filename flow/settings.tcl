@@ -315,9 +315,11 @@ set routed_repair_reroute [setting ROUTED_REPAIR_REROUTE full]
 # (ROUTE_SETUP_ARGS, tools/). Sizing every cell together there took release
 # 2.1's placement to 513,900 um2 of cells at 0.29 ns of slack, and the
 # failing paths alone, with 0.2 ns in hand, to 506,000 um2 at 0.32 ns
-# (layout-22).
+# (layout-22). In the ECO it only sizes cells (ECO_SETUP_ARGS, tools/),
+# so that the routed nets keep their wires (layout-27).
 set optimization_config {}
-set setup_repair_options [dict create place {} cts {} route [setting ROUTE_SETUP_ARGS ""] eco {-skip_pin_swap}]
+set setup_repair_options [dict create place {} cts {} route [setting ROUTE_SETUP_ARGS ""] \
+  eco [concat -skip_pin_swap [setting ECO_SETUP_ARGS ""]]]
 set place_design_repair_options {}
 set power_recovery {}
 # Stages that take back repair cells on paths with more setup slack than
