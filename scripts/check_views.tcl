@@ -12,10 +12,11 @@ file mkdir $check_dir
 # Tolerances (ns)
 # The flat run reads the netlist, parasitics and timer that sign-off reads. It
 # departs from sign-off only where the hand-off SDC's reference register, one
-# for all corners, stands in for the register that sign-off picked at each
-# corner alone. The models interpolate their tables between the writer's slew
-# points and see each pin's wire as a lumped load, which moves ports driven
-# with slow edges by a few tens of picoseconds.
+# for all corners, stands in for the register that sign-off picks at each
+# corner alone. That departure is measured at each corner and allowed on top
+# of the tolerance. The models interpolate their tables between the writer's
+# slew points and see each pin's wire as a lumped load, which moves ports
+# driven with slow edges by a few tens of picoseconds.
 set flat_tolerance 0.005
 set model_tolerance 0.050
 
@@ -76,6 +77,15 @@ proc sdc_references {path} {
   return $found
 }
 
+# Give the early and late rising arrival of a clock at a pin
+proc clock_arrival {clock pin} {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at $pin: $text"
+  }
+  list $early $late
+}
+
 # Give each port's worst setup and hold slack, or open where no path is timed
 proc port_slacks {} {
   set found {}
@@ -92,13 +102,20 @@ proc port_slacks {} {
   return $found
 }
 
-# Give the worst slack and its endpoint on one side
+# Give the worst slack, its endpoint and its two clocks on one side
 proc worst_path {side} {
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} {
     error "no $side path"
   }
-  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+  set clocks {}
+  foreach property {startpoint_clock endpoint_clock} {
+    set clock [get_property $path $property]
+    if {$clock ne "" && $clock ne "NULL"} {
+      lappend clocks [get_name $clock]
+    }
+  }
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]] $clocks
 }
 
 # Read sign-off's worst path of one report
@@ -239,6 +256,7 @@ switch $step {
     package require json
     set figures [dict get [json::json2dict [join [read_lines $signoff_dir/report.json] \n]] figures]
     set results [open $check_dir/flat_${mode}_$corner.txt w]
+    set compared {}
     foreach {side kind} {max setup min hold} {
       set figure ${kind}_slack_${mode}_${corner}_ns
       if {![dict exists $figures $figure]} {
@@ -246,16 +264,9 @@ switch $step {
       }
       set signed [dict get $figures $figure]
       lassign [report_worst $signoff_dir/timing/$mode/$corner/$kind.rpt] report_slack report_end
-      lassign [worst_path $side] slack endpoint
+      lassign [worst_path $side] slack endpoint clocks
       puts $results "worst $side $slack $endpoint"
-      set difference [expr {$slack - $signed}]
-      set text [format "%s %s %s: %.4f ns at %s, sign-off %.4f ns at %s, difference %+.1f ps" \
-        $mode $corner $kind $slack $endpoint $signed $report_end [expr {$difference * 1000}]]
-      if {abs($difference) <= $flat_tolerance && abs($report_slack - $signed) <= 0.0001} {
-        result PASS $text
-      } else {
-        result FAIL "$text (report $report_slack, tolerance [expr {$flat_tolerance * 1000}] ps)"
-      }
+      lappend compared [list $kind $slack $endpoint $clocks $signed $report_slack $report_end]
     }
 
     # Note the port slacks and the reference registers' arrivals for the models
@@ -265,14 +276,59 @@ switch $step {
       }
       dict for {name reference} [sdc_references $handoff_dir/${design}_$mode.sdc] {
         lassign $reference clock pin
-        with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
-        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-          error "no rising arrival of $clock at $pin: $text"
-        }
+        lassign [clock_arrival $clock $pin] early late
         puts $results "reference $name $clock $early $late"
       }
     }
     close $results
+
+    # Measure the reference registers against sign-off's picks
+    # Sign-off's helper, sourced only now, picks the register nearest the
+    # mean arrival at this corner. A budget moves by the difference of the two
+    # registers' arrivals, early or late, so a worst path may depart by the
+    # largest difference of the references of its two clocks.
+    set helper ""
+    foreach line [read_lines $root/constraints/${design}_$mode.sdc] {
+      regexp {^source (\S+sdc\.tcl)$} $line -> helper
+    }
+    if {$helper eq ""} {
+      error "constraints/${design}_$mode.sdc sources no sign-off helper"
+    }
+    source $helper
+    set offsets {}
+    dict for {name reference} [sdc_references $handoff_dir/${design}_$mode.sdc] {
+      lassign $reference clock pin
+      set picked [get_full_name [lindex [at_mean_arrival $clock] 3]]
+      lassign [clock_arrival $clock $pin] early late
+      lassign [clock_arrival $clock $picked] picked_early picked_late
+      set offset [expr {max(abs($early - $picked_early), abs($late - $picked_late))}]
+      if {![dict exists $offsets $clock] || $offset > [dict get $offsets $clock]} {
+        dict set offsets $clock $offset
+      }
+      puts [format "check_views:  \$%s: %s against sign-off's %s, arrivals differ by %.1f ps" \
+        $name $pin $picked [expr {$offset * 1000}]]
+    }
+
+    # Compare the worst slacks with sign-off's
+    foreach item $compared {
+      lassign $item kind slack endpoint clocks signed report_slack report_end
+      set allowance 0.0
+      foreach clock $clocks {
+        if {[dict exists $offsets $clock]} {
+          set allowance [expr {max($allowance, [dict get $offsets $clock])}]
+        }
+      }
+      set limit [expr {$flat_tolerance + $allowance}]
+      set difference [expr {$slack - $signed}]
+      set text [format "%s %s %s: %.4f ns at %s, sign-off %.4f ns at %s, difference %+.1f ps (tolerance %.0f ps and %.1f ps of reference offset)" \
+        $mode $corner $kind $slack $endpoint $signed $report_end [expr {$difference * 1000}] \
+        [expr {$flat_tolerance * 1000}] [expr {$allowance * 1000}]]
+      if {abs($difference) <= $limit && abs($report_slack - $signed) <= 0.0001} {
+        result PASS $text
+      } else {
+        result FAIL "$text, report $report_slack"
+      }
+    }
   }
 
   model {
