@@ -54,9 +54,37 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Find the clock gates whose nets break the slew limit
+# repair_design leaves clock nets alone. On layout-27 an sdlclkp_1 of the
+# output FIFO drove its tree's first buffer, 189 um away, at 0.78 ns on
+# sign-off's parasitics.
+proc slow_clock_gates {} {
+  global block top_clock_gate_cell slew_margin
+  set limit [expr {[sta::max_slew_check_limit] * (1 - $slew_margin / 100.0)}]
+  set master [[ord::get_db] findMaster $top_clock_gate_cell]
+  set found {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst getMaster] eq $master} {
+      continue
+    }
+    set gclk [get_pins [string map {\[ \\\[ \] \\\]} "[$inst getName]/GCLK"]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $gclk]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} {
+      lappend found $inst
+      puts [format "Clock gate %s: %.3f ns on its net" [$inst getName] $worst]
+    }
+  }
+  return $found
+}
+
 # Keep the masters of every cell
 set block [ord::get_db_block]
 set before [cell_masters]
+set slow_gates [slow_clock_gates]
 
 # Repair on the routed design
 # Hold is repaired to a smaller margin than in the earlier stages, because
@@ -153,6 +181,25 @@ proc route_changes {} {
   read_spef $build_dir/eco.spef
 }
 route_changes
+
+# Size the slow clock gates up after the first round
+# Sized in the first round, they changed which nets the router took up,
+# and the north prior macro's corner did not close. Alone, they move only
+# their own and their neighbours' nets, and the next rounds repair the
+# slew of the nets that those moves lengthen.
+if {[llength $slow_gates] > 0} {
+  set master [[ord::get_db] findMaster $top_clock_gate_cell]
+  set before [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $slow_gates {
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+  }
+  lassign [legalize_changes $before] added resized
+  puts "Clock gates sized to $top_clock_gate_cell: $resized"
+  route_changes
+}
 
 # Mend what the ECO's own wires break
 # The nets that the repair makes have no parasitics until they are routed,
