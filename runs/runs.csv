@@ -105,3 +105,12 @@ layout-24,2026-12-26,33bb37b,signoff,0.351,0.000,0.020,8/24/15,0,551202,86,"rele
 layout-25,2026-12-26,4d98957,eco,0.520,0.000,0.029,481/200/5,,,86,"wrappers hold a selected macro's read flip-flops in test mode (38,413 cells), outline derived at 45% (2,510.2 x 1,615.7 um); register block in the gap before the prior column; 131 slew pins over before the ECO; ECO detailed route stopped at 5 to 16 violations after 120 starts; seeds 2 and 3 gave 253 and 2,039 at placement"
 layout-26,2026-12-26,4d98957,eco,0.054,0.000,0.022,2/51/52,,,86,"layout-25 with the register block held to the north half of the east strip (unit region, reviewed R9-1 to R9-7); 53 slew pins over before the ECO; ECO detailed route stopped at 18 to 29 violations after 79 starts; seeds 2 and 3 gave 284 and 9 at placement; region not kept"
 layout-26b,2026-12-26,4d98957,global route,,,,3155//,,,,"trial: register block held to the channel between the prior macros, seed 1 (seed 2: 1,837)"
+layout-27a,2026-12-27,82ef1cd,eco,-1.659,-1.659,-0.003,679/2189/,0,,87,"release 3.1 netlist (37,351 cells) in the outline derived at 45% (2,503.3 x 1,615.7 um), register block free, at the north end of the gap before the prior column; setup miss on axi_rst_n to irq before the ECO; ECO stopped on 155 antenna violations after 3 rounds of diodes"
+layout-27b,2026-12-27,7b0e35f,route,,,,11/50/,,,86,"release 3.0's core (2,509.8 x 1,618.4 um), register block free, again at the north end of the gap; detailed route 4, 3 and 2 violations after three calls at the north prior macro's south-west corner (1,937, 907 um); stage stopped"
+layout-27c,2026-12-27,7b0e35f,route,,,,11/50/,,,86,"layout-27b with up to six detailed route calls; stopped by hand in the second call once layout-27e had closed"
+layout-27d,2026-12-27,7b0e35f,place,,,,275//,,,,"trial: layout-27b with placement seed 2, register block free"
+layout-27e,2026-12-27,7b0e35f,route,0.221,0.000,0.010,12/24/24,0,,86,"trial: register block held to the north half of the east strip (1,522 cells), 3 threads to placement and 6 after; both detailed routes clean in one call"
+layout-27f,2026-12-27,23333f4,eco,0.194,0.000,0.008,12/24/24,,,86,"layout-27e at eight threads (identical to the route); ECO setup repair took back a buffering step and left 1,084 nets without wires, 1,286 nets rerouted, detailed routes 14, 17 and 11 violations at the north prior macro's corner, stopped on one antenna violation"
+layout-27g,2026-12-27,23333f4,eco,,,,,,,86,"ECO setup repair with -skip_cell_moves and -skip_placing_again, then with -skip_last_gasp: still 1,084 nets without wires; stopped after the repair"
+layout-27h,2026-12-27,92d75b1,signoff,,,,12/24/24,0,,86,"ECO setup repair sizing only: 215 nets rerouted, routes clean; sign-off failed electrical on two output FIFO clock gates (0.783 and 0.729 ns slew)"
+layout-27i,2026-12-27,92d75b1,eco,,,,,,,86,"gates sized in the ECO's first round: 4 violations left at the north prior macro's corner (stopped); sized after the last round: scan enable slew 0.76 ns on extracted wires (not signed off)"
