@@ -196,39 +196,8 @@ if {[llength $slow_gates] > 0} {
     $inst swapMaster $master
     $inst setDoNotTouch 1
   }
-
-  # Let the cells beside each gate make room
-  # Legalized alone, the wider gates found room only up to 450 um away, and
-  # their branches then came 0.6 ns after the registers' mean.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($clock_gate_room * $dbu)}]
-  set boxes [lmap inst $slow_gates { $inst getBBox }]
-  set locked {}
-  set freed 0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $slow_gates} {
-      continue
-    }
-    set box [$inst getBBox]
-    set near 0
-    foreach gate $boxes {
-      if {[$box xMax] > [$gate xMin] - $reach && [$box xMin] < [$gate xMax] + $reach
-          && [$box yMax] > [$gate yMin] - $reach && [$box yMin] < [$gate yMax] + $reach} {
-        set near 1
-      }
-    }
-    if {$near} {
-      incr freed
-    } else {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "Clock gates sized to $top_clock_gate_cell: [llength $slow_gates], with $freed cells around them free to move"
+  lassign [legalize_changes $before] added resized
+  puts "Clock gates sized to $top_clock_gate_cell: $resized"
   route_changes
 }
 

@@ -435,9 +435,6 @@ set eco_round_setup_margin 0.25
 # Rounds of the ECO: the first on sign-off's parasitics, the others mend
 # slew, load, setup and hold on the ECO's own extraction
 set eco_rounds 4
-# Cells within this reach of a clock gate that the ECO sizes up may move to
-# make room for it (um)
-set clock_gate_room 10.0
 
 # Hold delay on the clock crossings (crossing_hold.tcl)
 # One delay cell takes about 1.3 ns at ss and 0.38 ns at ff. A pin gets one
