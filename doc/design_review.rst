@@ -14,8 +14,8 @@ review of the memory self-test and the SRAM shadow of release 3.0
 (specification, section Memory self-test) added R7-1 to R7-10, and a
 review of its change to compares at the stores' east ends and of release
 3.0's outline added R8-1 to R8-7, and a review of holding release 3.0's
-register block in the east strip added R9-1 to R9-7; the region was tried
-and not kept. Release
+register block in the east strip added R9-1 to R9-7; the region was not
+kept in release 3.0 and holds the register block from release 3.1. Release
 2.0 did not release the own network that R6-1, R6-3, R6-4, R6-7, R6-8 and
 R6-10 are about; their fixes stand in ``flow/clock_tree.tcl`` and were
 measured in layout-21. Each row gives
@@ -645,9 +645,10 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - moderate
      - Three seeds each on the netlist of commit 4d98957: 2, 284 and 9
        tracks over at placement with the register block held, 481, 253 and
-       2,039 without. The full flow then decided against the region
-       (R9-5).
-     - layout-25 and layout-26 (runs/layout-25.rst)
+       2,039 without. Release 3.1's netlist: 12 held, 11 and 275 free, and
+       only the held placement closed its detailed routes.
+     - layout-25 and layout-26 (runs/layout-25.rst), layout-27
+       (runs/layout-27.rst)
    * - R9-2
      - A region that matches no cell would leave the placement free without
        a word.
@@ -656,14 +657,14 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
        register block), and the record gives the count. The block's six
        spare modules are named apart and placed by clustering its cells
        after the placement, so they follow it.
-     - none: the region is not kept (R9-5)
+     - layout-27: 1,522 cells held
    * - R9-3
      - The register block's south end meets the strip beside the ``prior_``
        and ``eq_`` pins at channel height, where the prior input has 4.2 ns.
      - moderate
      - None in the plan: the port budgets and the strip band's density are
        checked by sign-off and the floorplan check.
-     - none: the region is not kept (R9-5)
+     - layout-27 sign-off and floorplan check
    * - R9-4
      - The ``axi_clk`` pin stays over the gap between columns 2 and 3, about
        1,000 um west of the block, so the trunk and the crossing registers
@@ -672,23 +673,26 @@ testbench (``+test=NAME``); the others are flow and sign-off runs.
      - None in the plan: the tree builder balances ``axi_clk`` to ``clk``
        at the crossing registers, and sign-off times hold at ff in both
        modes.
-     - none: the region is not kept (R9-5)
+     - layout-27 sign-off
    * - R9-5
      - The coefficient nets from the register block to the canceller in
        the channel grow longer.
      - moderate
      - Found in layout-26: 53 pins over the slew limit on the register
        block's nets before the ECO, whose 150 buffers left a route that did
-       not converge at the north prior macro's west corner. The region is
-       not kept, and the register block stays free.
-     - layout-26 (runs/layout-25.rst)
+       not converge at the north prior macro's west corner, and the region
+       was not kept in release 3.0. In layout-27, 16 pins were over before
+       the ECO. Its routes closed once its setup repair only sized cells,
+       since a buffering step that the repair took back had left 1,084
+       nets without wires.
+     - layout-26 (runs/layout-25.rst), layout-27
    * - R9-6
      - No room check for the register block and the mapper in the strip;
        the mapper's half is not a setting.
      - minor
      - The mapper stays free. The placement held 1,574 register block
        cells in the north half, and the strip band's density is checked.
-     - none: the region is not kept (R9-5)
+     - layout-27 floorplan check
    * - R9-7
      - The text placed the controller with the register block and kept
        release 2.1's reason for the lowered north prior macro.

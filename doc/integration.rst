@@ -5,14 +5,13 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-24 (Gibli-EQ run records, Layout 24), the
-layout of release 3.0, which a clean checkout rebuilds (Sign-off from a
-clean checkout). Release 3.0 keeps the ports, the macro arrangement, the
-pin order and sides and the power grid's rules of release 2.1, and adds
-the self-test's registers. Its outline is derived again at 45% starting
-utilization, so every pin has moved (section Outline and pins). Each figure
-of the layout names its run and is given only once, so a new layout
-changes only the tables that carry it.
+The figures come from layout-27 (Gibli-EQ run records, Layout 27), the
+layout of release 3.1, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Release 3.1 keeps release 3.0's ports, outline, macro
+arrangement, pin order and sides and power grid. Its pins move along their
+edges, by up to 70 um (section Outline and pins). Each figure of the
+layout names its run and is given only once, so a new layout changes only
+the tables that carry it.
 
 Clocks
 ------
@@ -42,7 +41,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-24, sign-off parasitics)
+.. list-table:: Clock latency (layout-27, sign-off parasitics)
    :header-rows: 1
 
    * - clock
@@ -50,28 +49,27 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.89
+     - 4.99
    * - ``clk``
      - tt_025C_1v80
-     - 2.72
+     - 2.78
    * - ``clk``
      - ff_n40C_1v95
-     - 1.79
+     - 1.82
    * - ``axi_clk``
      - ss_100C_1v60
-     - 4.74
+     - 4.93
    * - ``axi_clk``
      - tt_025C_1v80
-     - 2.60
+     - 2.71
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 1.71
+     - 1.78
 
 The mean arrival is ``make clock-report``'s, on the routed layout with
-sign-off's extracted parasitics at each corner. Release 3.0's trees are
-built as release 2.1's, in the larger outline and with 546 more
-flip-flops, and ``clk`` arrives 0.02 ns later at ss than in release 2.1
-(4.87 ns), so rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
+sign-off's extracted parasitics at each corner. Release 3.1's trees are
+built as release 3.0's, and ``clk`` arrives 0.10 ns later at ss than in
+release 3.0 (4.89 ns), so rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
 registers within 300 um and a looser slew aim on their inner nets (Gibli-EQ
 specification, section Clock distribution). The project's clock report
 (``make clock-report``) gives the spread of the arrivals at each corner.
@@ -379,7 +377,7 @@ regenerate them from the project root:
 
 .. begin generated pin table
 
-.. list-table:: Outline (layout-24, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Outline (layout-27, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - area
@@ -395,7 +393,7 @@ regenerate them from the project root:
      - 16.32 to 1,602.08
      - 2,489.52 x 1,585.76
 
-.. list-table:: Pins (layout-24, generated from ``build/gibli_eq/final.def``)
+.. list-table:: Pins (layout-27, generated from ``build/gibli_eq/final.def``)
    :header-rows: 1
 
    * - interface
@@ -425,56 +423,56 @@ regenerate them from the project root:
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,382.57
+     - x = 2,371.07
    * - register reset
      - ``axi_rst_n``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,358.65
+     - x = 2,398.21
    * - cell stream
      - ``cell_*``
      - 66
      - west
      - met3
      - 0.800 x 0.300
-     - y = 829.94 to 891.14
+     - y = 817.70 to 869.38
    * - prior stream
      - ``prior_*``
      - 50
      - east
      - met3
      - 0.800 x 0.300
-     - y = 865.30 to 913.58
+     - y = 873.46 to 913.58
    * - equalized stream
      - ``eq_*``
      - 42
      - east
      - met3
      - 0.800 x 0.300
-     - y = 704.82 to 835.38
+     - y = 704.82 to 834.70
    * - AXI4-Lite slave
      - ``s_axi_*``
      - 98
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,359.57 to 2,499.41
+     - x = 2,359.11 to 2,499.41
    * - interrupt
      - ``irq``
      - 1
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,359.11
+     - x = 2,358.65
    * - scan
      - ``scan_*``, ``test_mode``
      - 18
      - north
      - met2
      - 0.140 x 0.485
-     - x = 2,393.15 to 2,485.61
+     - x = 2,391.77 to 2,485.61
    * - power
      - ``VPWR``
      - 35 straps
@@ -508,7 +506,7 @@ strap at one end only, or leaves a strap open, is not covered by it.
 
 The straps stand in pairs at a regular pitch, with further pairs over the
 north and south ends of the macros, where the macros' rings lie. The
-regular pitch is 54.0 um (power grid stage of layout-24). Signals use met1 to
+regular pitch is 54.0 um (power grid stage of layout-27). Signals use met1 to
 met4 and have no wire on met5, so the rest of met5 over the block is free
 for the chip's east-west wires.
 
@@ -519,7 +517,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-24 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-27 sign-off)
    :header-rows: 1
 
    * - figure
@@ -531,17 +529,30 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 126.6 mW, of which 65.1 mW in the SRAMs, with the self-test idle
+     - 123.6 mW, of which 65.1 mW in the SRAMs, with the self-test idle
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
-     - 0.85% (15.2 mV)
+     - 0.86% (15.4 mV)
      - every one of the ten SRAMs is counted active at an estimated 4 mW,
        although banking keeps at most four active at a time
 
 The block's Liberty views rest on the same typical SRAM view. Sign-off's
 DRC and LVS treat the SRAM as a black box, so your chip checks are the first
 to look inside it.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new set of all masks in release 3.0's outline, with the
+same ports, macros and power grid. Its pins keep their edges and order but
+move along them by up to 70 um, so take the new pin table, timing views,
+netlist, SPEF, patterns, chain description and clock latencies.
+``PARAMS.REVISION`` reads 3. Software sees these changes (Gibli-EQ
+interface): the soft mapper's means for 16-, 64- and 256-QAM follow the
+DVB-T2 Gray mapping, ``STATUS.APPLY_PENDING`` and ``APPLIED_FROM`` follow
+every APPLY, also after a register reset, and a symbol or self-test that
+ends before a register reset's end sets neither DONE nor TESTED.
 
 Release 3.0
 -----------

@@ -419,3 +419,13 @@ at 1. The IHP build therefore differs from release 2.1's only by the RTL
 that both kits share, and its workload trace is compared with the routed
 sky130 netlist as before (table above).
 
+
+Release 3.1
+-----------
+
+Release 3.1 mends the soft mapper, the register block and the sequencer
+(Gibli-EQ release notes, section Release 3.1). Both kits share that RTL,
+so the IHP build changes with it and nothing of the IHP kit wrappers
+changes. The IHP reference synthesizes to 57,898 cells (the sign-off
+command's ``size`` check) and passes the twelve testbench runs, and its
+workload trace is compared with layout-27's routed netlist (table above).

@@ -1035,9 +1035,22 @@ die margin by 481 tracks at placement. Held to the north half of the east
 strip, beside its pins, it overflowed by only 2 tracks, but its long nets
 to the core then broke the slew limit at 53 pins before the ECO, whose
 150 buffers made a route that did not converge, so the region is not kept
-(runs/layout-25.rst, design review rows R9-1 to R9-7). The rest
-of this section gives release 2.1's sizes, which release 3.0 keeps except
-as above.
+(runs/layout-25.rst, design review rows R9-1 to R9-7).
+
+Release 3.1 keeps release 3.0's core, so the outline and the macros stay
+where the chip has them, and every pin keeps its edge and its place in the
+order. The pins are placed after the cells, so they move along their
+edges, by 10 um on average and at most 70 um (Gibli-EQ integration notes,
+section Outline and pins). Its RTL synthesizes to 37,351 cells, from
+which the rule above would derive a core of 2,483.1 x 1,583.0 um; the
+floorplan script still prints that derivation and then takes the released
+core, in which the netlist starts at 44.5%. The register block is held to
+the north half of the east strip, beside its AXI pins. Left free, it went
+to the north end of the gap before the prior column in both cores, and its
+nets to the channel crowded the channel's west mouth at the north prior
+macro's corner, where the detailed routes did not close
+(runs/layout-27.rst). The rest of this section gives release 2.1's sizes,
+which releases 3.0 and 3.1 keep except as above.
 
 The aspect ratio of the die is 1.553:1, at the foot of the band of 1.55:1
 to 1.65:1, rather than 1.6:1. The two macro rows are 1,366 um tall, so at
@@ -1564,7 +1577,7 @@ Setup and hold margins
      - ends that miss, on the flow's extraction
    * - ECO
      - paths under 0.35 ns on sign-off's parasitics, then under 0.25 ns
-       on its own extraction, logic and pins kept
+       on its own extraction, by sizing cells alone
      - ends under 0.01 ns, on sign-off's parasitics
 
 Until release 2.0 the stages before the ECO repaired hold to 0.05 ns on
@@ -1583,7 +1596,13 @@ so the earlier stages size every cell together. The ECO's slew repair
 can put a buffer on a path that met, as it did on a canceller path of
 release 2.1 (0.428 to 0.300 ns), so its setup repair keeps the aim of
 0.35 ns. Its later rounds time on the flow's own extraction, which read
-setup 0.09 ns below sign-off's, and keep 0.25 ns.
+setup 0.09 ns below sign-off's, and keep 0.25 ns. The ECO's setup repair
+only sizes cells, because a buffering step that it tried and took back
+left the wires of over a thousand nets to be routed again. Sizing reaches
+less than the aim on release 3.1 (+0.275 ns at sign-off). The ECO's slew
+repair leaves clock nets alone, so the ECO also sizes up to sdlclkp_4 each
+clock gate whose net breaks the slew limit, with the slew margin, on
+sign-off's parasitics, in a step of its own after its first round.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -319,3 +319,52 @@ of 5,574 before. ``make unit-case`` runs it on a copy of the register
 block with ``PARAMS.REVISION`` at 3 and fails, as it must ("read 3c:
 00032003/0, expected 00012003/0"). Seven hand changes to the block's
 LOADED logic were each caught; they are not kept as cases.
+
+Release 3.1
+-----------
+
+Release 3.1 mends four defects of release 3.0, each with a test that fails
+on release 3.0's RTL (commit 7bbd127) and passes on release 3.1's. The
+runs on release 3.0 used copies of the new benches against the old RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - test
+     - on release 3.0
+   * - inner label bits of 16-, 64- and 256-QAM inverted against DVB-T2
+     - the soft mapper's unit bench: every label of both axes driven with
+       hard LLRs must decode to the constellation level typed in from the
+       standard's Gray mapping, and all LLRs at +31 must give 11, 15, 17
+       and 18
+     - 10 of the 17 new checks fail (16-QAM label 00 reads mI = 5, level 1
+       instead of 3)
+   * - APPLY lost after a register reset or after sixteen APPLYs
+     - ``axi_reset`` (``test_apply_after_axi_reset``) and ``axi_races``
+       (``test_apply_sixteen``) in the testbench, and exact-cycle checks in
+       the register block's unit bench
+     - STATUS reads 0x0000_0100 where 0x0000_0108 is due, and
+       APPLIED_FROM stays 0
+   * - DONE and TESTED set after a register reset for a symbol or test that
+       ended during it
+     - ``axi_reset`` (``test_done_at_axi_reset_end``,
+       ``test_tested_at_axi_reset_end``), with ends from 7 ``clk`` edges
+       before to 2 after the reset's end, and the unit bench from 8 before
+       to 2 after
+     - DONE is set for a last beat 6, 2 and 1 edges before the end, and
+       TESTED for a test that ends 3 edges before it; on release 3.0 the
+       window is six edges, one more than the defect report gave
+   * - scan chains may end on a reset synchronizer's first stage
+     - ``check-floorplan-case``: both first stages moved to the ends of
+       chains 0 and 7 of the placement
+     - the floorplan check passes the altered placement
+       ("All checks passed"); release 3.0's own layout ends no chain there
+
+The sign-off of layout-27 (commit c7c5f89) passes the testbench (16 of 16
+items, the twelve runs among them), coverage of 100% of 1,123 lines and
+489 branches, and mutants 30 of 30 and 19 of 20 in control logic, the survivor being the column 1 broadcast flag of
+release 3.0 (runs/mbist.rst). The soft mapper's unit bench passes
+39,359 checks and the register block's 11,820. ``PARAMS.REVISION`` reads
+3, and ``make unit-case`` now alters it to 1 ("read 3c: 0001...,
+expected 0003").
