@@ -1,3 +1,3 @@
-# SHA-256 of the release 3.0 base, written by make eco-base-sums
-34cfe4d86013ff194c610929cafc0bdd0e1a71d6be5358658e311da4e6798a10  final.def
-a1771f67b3b0f9ae5d6d3bf55b4c33c5d0786c0e78a768520c7a76580e3b846c  final.gds
+# SHA-256 of the release 3.1 base, written by make eco-base-sums
+ab6bce5616d46bd099e0c90b2dce22d566fdd9d99b22289174415259653f6aeb  final.def
+5089a78aee3e4a2cc362806c33c9dbccffa169fbed7f115b0ce6676da99cdf31  final.gds
