@@ -189,26 +189,27 @@ file format in full.
    * - figure
      - value
    * - patterns
-     - 2,625, pattern 0 being the chain test
+     - 2,711, pattern 0 being the chain test
    * - tester time at 20 MHz
-     - 2,649,632 cycles, 132.5 ms
+     - 2,736,406 cycles, 136.8 ms
    * - stuck-at test coverage
-     - 97.74% of 380,050 faults (97.96% of 250,952 after collapsing)
+     - 97.87% of 370,630 faults (98.00% of 247,416 after collapsing)
    * - stuck-at fault coverage
-     - 95.83% (the spare cells' faults count as untestable)
+     - 96.31% (the spare cells' faults count as untestable)
 
-The figures come from the routed netlist of layout-24, with four threads
-(Gibli-EQ run records, Layout 24). The test coverage is under the 98% that
+The figures come from the routed netlist of layout-27, with eight threads
+(Gibli-EQ run records, Sign-off from a clean checkout, section Release
+3.1). The test coverage is under the 98% that
 the release aims at, which ``signoff/pending`` lists. The scan test does
 not cover:
 
 * the SRAM arrays, which the memory self-test covers (section Memory
   self-test), the logic whose faults show only through the data that the
-  macros return (3,190 faults), and the buffers between the SRAM shadow's
-  taps and the macro pins (2,176 faults), whose faults show only at the
+  macros return (2,694 faults), and the buffers between the SRAM shadow's
+  taps and the macro pins (2,104 faults), whose faults show only at the
   macro inputs;
 * the read flip-flops' hold path, which test mode never uses, since the
-  shadow enters there (about 1,750 faults);
+  shadow enters there (about 1,750 faults in release 3.0's count);
 * delay faults, since no transition patterns are generated;
 * the functional side of the reset synchronizers, which ``test_mode`` holds
   off.
@@ -322,7 +323,7 @@ the block takes the START write.
      - 0.711 ms
 
 ``make mbist-sequence`` runs the hand-off sequence on the routed netlist in
-the simulator. On the routed netlist of layout-24 it read DONE 53,264
+the simulator. On the routed netlist of layout-27 it read DONE 53,264
 ``clk`` cycles after the START write, and the whole sequence took 53,312
 ``clk`` cycles (710.8 us).
 

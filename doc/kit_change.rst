@@ -399,6 +399,10 @@ netlist, and compares the two output traces line by line. Its failing case,
      - 5751d02
      - ``final.v`` of layout-24, rebuilt from the clean checkout
      - all 20,460 lines agree, and the altered trace fails
+   * - Sign-off from a clean checkout (release 3.1)
+     - b0abb59
+     - ``final.v`` of layout-27, rebuilt from the clean checkout
+     - all 20,460 lines agree, and the altered trace fails
 
 The comparison shows that the two netlists give the same output trace on
 this workload, cycle for cycle. It says nothing about IHP timing beyond what

@@ -12,6 +12,59 @@ The sections were first written for the README and are kept here as they
 stood there. Where one speaks of this README, its Status or its Hand-off
 views, it means the README of that release.
 
+Release 3.1
+-----------
+
+Release 3.1 of Gibli-EQ is commit b0abb59; the commits after it change
+only records and documents. It is a new layout (layout-27) of release
+3.0's block with four defects mended, and release 3.0 stays buildable at
+commit 5751d02.
+
+- Soft mapper: the inner label bits of 16-, 64- and 256-QAM follow the
+  DVB-T2 Gray mapping (Gibli-EQ interface, section Soft mapper). Release
+  3.0 inverted every label bit after the first of each axis, so later
+  passes cancelled the interference of the wrong constellation points.
+- ``STATUS.APPLY_PENDING`` and ``APPLIED_FROM`` follow every APPLY: the
+  register block offers the core a fresh flag with the applied set, and
+  the core's take toggle clears it. Release 3.0 lost the sixteenth APPLY
+  between load starts, and an APPLY after a register reset whose 4-bit
+  number matched the core's last taken one.
+- DONE and TESTED: a register reset clears them, and a symbol or self-test
+  that ends before the edge at which the reset ends sets neither.
+  ``PARAMS.REVISION`` reads 3.
+- Scan: no chain ends on a reset synchronizer's first stage, and the
+  floorplan check's failing case moves both first stages to chain ends.
+- Interface: the throughput rule is bounded to N + Q of 8 or more, and the
+  load start, the flags' timing and four access cases are stated.
+- Layout: release 3.0's outline and macros are kept, and the pins keep
+  their edges and order but move along them by up to 70 um (Gibli-EQ
+  integration notes, section Outline and pins). The register block is held
+  to the north half of the east strip, the ECO's setup repair only sizes
+  cells, and the ECO sizes up clock gates that break the slew limit
+  (runs/layout-27.rst). Setup +0.275 ns and hold +0.019 ns at sign-off,
+  540,980 um2 of cells, 123.6 mW, 0.86% of drop.
+- Hand-off check: ``check-views`` allows the measured offset of the
+  hand-off SDC's reference registers from sign-off's picks on top of its
+  5 ps tolerance.
+- Signed off: ``SIGNOFF PASS gibli_eq: 29 passed`` in the clean run of
+  commit b0abb59, which reproduced layout-27 and passed 34 of its 37
+  steps (``runs/signoff.rst``, section Release 3.1). ``clock-report``
+  failed with 0.957 ns of ``clk`` skew at ss against 0.6 ns,
+  ``check-views`` on the ss Liberty model at three AXI write-data ports
+  (52.5 ps against 50 ps), and ``check-patterns`` on one sampled fault
+  that the simulator leaves unknown. Until they pass, the release is not
+  fully signed off by the project's rule that every step pass. Scan test
+  97.87% of 370,630 faults with 2,711 patterns; the IHP trace equals the
+  routed netlist on all 20,460 lines.
+- Open (``signoff/pending``): the test coverage (97.87% against 98%), the setup aim
+  (+0.275 ns against +0.35), repair cells (12,804 against 5,000), cell area
+  (540,980 um2 against 470,000), power (123.6 mW against 116), the clock's
+  mean arrival, skew and tree cells (4.989 ns, 0.957 ns and 1,038 against
+  4.0, 0.30 and 900), the wire length (3.342 m against 3.080), the global
+  routes (12, 24 and 24 tracks against 0, 12 and 12), the datapath density
+  (64.8% against 55%) and the ``axi_clk`` spare reach (448 um against
+  199).
+
 Release 3.0
 -----------
 

@@ -1,6 +1,69 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 3.1 (layout-27)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit b0abb59 with
+``THREADS=8``, beside the locked limits and with an empty ``HOME``. Its
+first pass was disturbed: a run of the previous commit, stopped by hand,
+still wrote a failed sign-off report into the clone's
+``build/signoff/gibli_eq`` before it ended, so the sign-off command
+refused that folder. The folder and the step logs were removed and
+``make signoff`` ran again in the same clone, which rebuilt nothing of the
+layout; the second pass is the one recorded here. Of its 37 steps,
+34 passed and 3 failed: ``check-patterns``, ``check-views`` and ``clock-report``.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    SIGNOFF PASS gibli_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 3 passed; not applicable: lock
+
+It reproduced the build of layout-27:
+
+* Every sign-off figure equals layout-27's (``record``): setup +0.275 ns,
+  hold +0.019 ns, 540,980 um2 of cells, 123.65 mW, 3.342 m of wire,
+  ``mbist_cycles`` 53,262. The layout picture equals the committed one,
+  and ``eco/base.sha256`` now records its ``final.def`` and ``final.gds``
+  (``ab6bce56…`` and ``5089a78a…``).
+* ``make atpg`` wrote 2,711 patterns at 97.87% test coverage of 370,630
+  faults (98.00% of the collapsed list), 136.8 ms at 20 MHz.
+* ``check-patterns`` failed: the patterns matched bit for bit, and its
+  failing case failed on the flipped bit, but of the 100 sampled detected
+  faults one gave no mismatch. ``u_canceller/clockgate$_14`` with its
+  ``SCE`` stuck at 0 is counted detected by the chain test, since the
+  flip-flops behind the gate then do not shift, but those flip-flops start
+  unknown in the simulator, so the run read 1,007 unknown bits and no wrong
+  one. The generator's claim rests on values that the simulator leaves
+  unknown; neither was changed. The 8 sampled untestable faults gave no
+  mismatch, and ``prove-untestable`` proved its sample.
+* ``check-views`` failed one of 16: the flat timing with the hand-off SDC
+  now equals sign-off's at every corner and mode within 1.6 ps, with the
+  reference offset shown (6.0 ps at ss, 1.6 ps at tt, 0.2 ps at ff), but
+  the ss Liberty model reads hold at three AXI write-data ports up to
+  52.5 ps above the flat run (``s_axi_wdata[12]``, 1.502 against
+  1.449 ns), against the model tolerance of 50 ps. Those ports have
+  about 1.45 ns of hold slack. tt and ff pass.
+* ``clock-report`` failed at ss: ``clk`` has 0.957 ns of skew over its
+  registers and macros against the check's limit of 0.6 ns, because the
+  ECO's two sized output FIFO clock gates stand 450 um from their trees
+  (runs/layout-27.rst). tt and ff pass with their aims open, and its
+  failing cases failed as they must.
+* ``register-slack``: +0.272 ns between registers at ss. ``equiv-final``
+  proved 684 of 684 compare points, and ``equiv-final-case`` found the
+  changed gate (``_1412_``, in front of ``eq_valid``).
+* The IHP bench passed and its trace agrees with the routed netlist on all
+  20,460 lines. ``make mbist-sequence`` read DONE 53,264 ``clk`` cycles
+  after the START write, and the whole sequence took 710.8 us.
+* Every other step passed, each failing case failing as it must, the new
+  chain-end case of ``check-floorplan-case`` among them.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of b0abb59 in
+18.2 minutes, and on f9e244c, whose flow is the same, in 17.6 minutes.
+
 Release 3.0 (layout-24)
 -----------------------
 

@@ -20,108 +20,128 @@ lines from each of its buffers to its loads, and the clock gates as dots.
 
 ## Release
 
-The current release is 3.0, commit 5751d02, and its figures are in the
+The current release is 3.1, commit b0abb59, and its figures are in the
 table below. Build it at that commit: `make signoff` there rebuilds and
-signs it off. Release 3.0 adds a memory self-test of all ten SRAMs, started
-and read through the AXI4-Lite registers, and a testable SRAM shadow
-(Gibli-EQ specification, section Memory self-test), in an outline derived
-again at 45% starting utilization. Release 2.1 stays buildable at commit
-86b6b54, and the [Gibli-EQ release notes](doc/release_notes.rst) give every
-earlier release.
+signs it off. Release 3.1 is a new layout of release 3.0's block that
+mends four defects: the soft mapper now follows the DVB-T2 Gray mapping
+for the inner label bits of 16-, 64- and 256-QAM; `STATUS.APPLY_PENDING`
+and `APPLIED_FROM` no longer lose an APPLY after a register reset or after
+sixteen APPLY writes; DONE and TESTED are no longer set after a register
+reset for a symbol or self-test that ended during it; and no scan chain
+ends on a reset synchronizer's first stage. `PARAMS.REVISION` reads 3. It
+keeps release 3.0's outline, macros and pin edges, and its pins move along
+their edges by up to 70 um (Gibli-EQ integration notes, section Outline
+and pins). Release 3.0 stays buildable at commit 5751d02, and the
+[Gibli-EQ release notes](doc/release_notes.rst) give every earlier release.
+
+The metal-only change scripts (`flow/metal_eco.tcl`, `eco/eco.mk`) are
+not part of this layout or of CI. Their change table is release 1.4's on
+the release 1.3 base, and it runs at commit eaa5ae6, whose `make signoff`
+builds it.
 
 ## Targets and results
 
-The figures are release 3.0's. The run layout-24 is the build of
-[Layout 24](runs/layout-24.rst) and its sign-off (commit 33bb37b), which
-`make signoff` on a clean checkout of commit 5751d02 rebuilt byte for byte
-with the same sign-off figures ([Sign-off from a clean
-checkout](runs/signoff.rst), section Release 3.0). The cell counts, the
-power split, the clock report, the spare reach, the density and the global
-route overflow are those of layout-24 ([Layout 24](runs/layout-24.rst)),
-taken from its final database and sign-off, the cell counts with
-`scripts/cell_count.tcl`. An aim that the release has not met is marked
-open and is listed in `signoff/pending` with its best figure and what
-limits it. Figures that rest on the typical-only SRAM models (SRAM timing
-through the constraints' derates, power and IR drop) are estimates.
+The figures are release 3.1's, from layout-27 ([Layout 27](runs/layout-27.rst))
+and its sign-off, which `make signoff` on a clean checkout of commit
+b0abb59 rebuilt ([Sign-off from a clean checkout](runs/signoff.rst),
+section Release 3.1). The cell counts are taken from the final database
+with `scripts/cell_count.tcl`. An aim that the release has not met is
+marked open and is listed in `signoff/pending` with its best figure and
+what limits it. Figures that rest on the typical-only SRAM models (SRAM
+timing through the constraints' derates, power and IR drop) are estimates.
 
-| target | limit or aim | release 3.0 | run |
+| target | limit or aim | release 3.1 | run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV; aim +0.35 ns | +0.351 ns slack | layout-24 |
-| register-to-register setup at ss, port paths aside | recorded for a later speed grade | +0.349 ns slack | layout-24 |
-| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty; at least 0 | +0.020 ns slack | layout-24 |
-| memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 53,262 cycles (0.710 ms) | layout-24 |
-| worst path through a self-test multiplexer into a macro pin | recorded | +2.557 ns at ss, into `csb1` of prior macro 1 | layout-24 |
-| stuck-at test coverage of the routed netlist (`make atpg`), shadow counted | at least 98%, aim above 99% | 97.74% of 380,050 faults, 2,625 patterns, 132.5 ms at 20 MHz (open) | layout-24 |
-| faults seen only through SRAMs (ND-sram) | fewer than release 2.1's 3,304 at the inputs and 2,060 needing read data | 2,176 at the inputs, 3,190 needing read data (open) | layout-24 |
-| repair cells (setup, slew, load and macro feed repairs) | aim at most 5,000 | 12,307 (open; release 2.1: 10,999) | layout-24 |
-| hold buffers and crossing delay cells | aim at most 700 in all | 288 and 184 | layout-24 |
-| standard cell area, without fill and taps | aim at most 470,000 um² | 551,202 um² (open; release 2.1: 501,221) | layout-24 |
-| power on the sustained workload (tt), self-test idle | aim at most 116 mW | 126.6 mW (open): clock network 15.2, SRAMs 65.1, registers 17.0, logic 13.8, repair cells 15.4 mW | layout-24, layout-24 |
-| `clk` mean arrival and skew at ss (`make clock-report`) | aim at most 4.0 and 0.30 ns | 4.887 and 0.540 ns (open) | layout-24 |
-| clock tree cells, both clocks | aim at most 900 | 1,106 (open; release 2.1: 897) | layout-24 |
-| wire length | aim no worse than release 2.0's 3.080 m | 3.321 m (open) | layout-24 |
-| global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 8, 24 and 15 tracks (open), 8 in the ECO's | layout-24 |
-| datapath region density | aim at most 55% | 58.5% (open) | layout-24 |
-| cells with an open output, spare cells aside | aim 0 | 0 | layout-24 |
-| spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse than release 2.0's 223, 236 and 199 um | 194, 217 and 462 um (`axi_clk` open) | layout-24 |
-| four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | layout-24 |
-| loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | layout-24 |
-| port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | layout-24 |
-| static IR drop, each rail | 3% | 0.85% (15.2 mV) | layout-24 |
-| starting utilization | 45% | 45.3% | layout-24 |
-| pins | on their specified edges | cell stream west, prior and eq streams east, clocks, AXI, reset and scan north | layout-24 |
-| cells | about 38,000 (limit 76,000) | 38,700 at synthesis, of them about 3,510 for the self-test and the shadow, and 1,000 spare cells | layout-24 |
-| outline | rectangular, about 1.6:1; 1.55:1 to 1.65:1 in the specification | die 2,509.8 x 1,618.4 um, 1.551:1 | layout-24 |
-| die area, set at RTL freeze | at most 4.10 mm² | 4.06 mm² | layout-24 |
-| signal layers | met1 to met4 | met1 to met4, no signal on met5 | layout-24 |
-| DRC, LVS, antennas | clean | clean | layout-24 |
-| coverage | 90% of lines and branches | 100% of 1,106 lines and 480 branches | layout-24 |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor cannot change an output (runs/mbist.rst) | layout-24 |
-| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | layout-24 |
-| tester's self-test sequence on the routed netlist (`make mbist-sequence`) | passes within its bound | DONE 53,264 `clk` cycles after START, sequence 710.8 us | layout-24 |
-| spare cells | about 1% to 2% of the logic | 1,000 cells, all free | layout-24 |
-| IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | layout-24 |
+| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV; aim +0.35 ns | +0.275 ns slack (aim open) | layout-27 |
+| register-to-register setup at ss, port paths aside | recorded for a later speed grade | +0.272 ns slack | layout-27 |
+| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty; at least 0 | +0.019 ns slack | layout-27 |
+| memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 53,262 cycles (0.710 ms) | layout-27 |
+| worst path through a self-test multiplexer into a macro pin | recorded | +2.672 ns at ss, into `csb1` of prior macro 1 | layout-27 |
+| stuck-at test coverage of the routed netlist (`make atpg`), shadow counted | at least 98%, aim above 99% | 97.87% of 370,630 faults (98.00% collapsed), 2,711 patterns, 136.8 ms at 20 MHz (open) | layout-27 |
+| faults seen only through SRAMs (ND-sram) | fewer than release 2.1's 3,304 at the inputs and 2,060 needing read data | 2,104 at the inputs, 2,694 needing read data (open) | layout-27 |
+| repair cells (setup, slew, load and macro feed repairs) | aim at most 5,000 | 12,804 (open; release 3.0: 12,307) | layout-27 |
+| hold buffers and crossing delay cells | aim at most 700 in all | 217 and 55 | layout-27 |
+| standard cell area, without fill and taps | aim at most 470,000 um² | 540,980 um² (open; release 3.0: 551,202) | layout-27 |
+| power on the sustained workload (tt), self-test idle | aim at most 116 mW | 123.6 mW (open): clock network 13.2, SRAMs 65.1, registers 17.1, logic 13.5, repair cells 14.8 mW | layout-27 |
+| `clk` mean arrival and skew at ss (`make clock-report`) | aim at most 4.0 and 0.30 ns | 4.989 and 0.957 ns; the clock report fails its 0.6 ns limit at ss (open) | layout-27 |
+| clock tree cells, both clocks | aim at most 900 | 1,038 (open) | layout-27 |
+| wire length | aim no worse than release 2.0's 3.080 m | 3.342 m (open) | layout-27 |
+| global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 12, 24 and 24 tracks (open), 23 in the ECO's | layout-27 |
+| datapath region density | aim at most 55% | 64.8% (open) | layout-27 |
+| cells with an open output, spare cells aside | aim 0 | 0 | layout-27 |
+| spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse than release 2.0's 223, 236 and 199 um | 198, 209 and 448 um (`axi_clk` open) | layout-27 |
+| four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | layout-27 |
+| loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | layout-27 |
+| port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | layout-27 |
+| static IR drop, each rail | 3% | 0.86% (15.4 mV) | layout-27 |
+| starting utilization | 45% | 44.5% in release 3.0's core | layout-27 |
+| pins | on their specified edges | cell stream west, prior and eq streams east, clocks, AXI, reset and scan north | layout-27 |
+| cells | about 38,000 (limit 76,000) | 37,341 at synthesis and 1,000 spare cells | layout-27 |
+| outline | rectangular, about 1.6:1; 1.55:1 to 1.65:1 in the specification | die 2,509.8 x 1,618.4 um, 1.551:1, release 3.0's | layout-27 |
+| die area, set at RTL freeze | at most 4.10 mm² | 4.06 mm² | layout-27 |
+| signal layers | met1 to met4 | met1 to met4, no signal on met5 | layout-27 |
+| DRC, LVS, antennas | clean | clean | layout-27 |
+| coverage | 90% of lines and branches | 100% of 1,123 lines and 489 branches | layout-27 |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor cannot change an output (runs/mbist.rst) | layout-27 |
+| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | layout-27 |
+| tester's self-test sequence on the routed netlist (`make mbist-sequence`) | passes within its bound | DONE 53,264 `clk` cycles after START, sequence 710.8 us | layout-27 |
+| spare cells | about 1% to 2% of the logic | 1,000 cells, all free | layout-27 |
+| IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | layout-27 |
 
-## Status of release 3.0
+## Status of release 3.1
 
-The sign-off command passes the sky130 block of release 3.0 with
-`SIGNOFF PASS gibli_eq: 30 passed` in the clean run of commit 5751d02,
-which passed 36 of its 37 steps. The one that failed is the project's own
-`check-views`: at ff the hand-off SDC's worst setup slack is 6.4 ps under
-sign-off's, against its tolerance of 5 ps, because the SDC takes its port
-budgets from one reference register for all three corners, 6.5 ps off the
-ff mean arrival. Until that check passes too, release 3.0 is not fully
-signed off by the project's rule that every step pass. The IHP
-reference netlist passes the twelve testbench runs, and its output trace
-on the sustained workload matches the routed sky130 netlist's line for
-line. The IHP configuration is run by the sign-off command with `--only
-lock,design,bench,size` and `--early`, since it is synthesized only.
+The sign-off command passes the sky130 block of release 3.1: `SIGNOFF PASS gibli_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in the clean run of commit b0abb59, and layout-27's own sign-off passed `lock` as well.
+The project's own `make clock-report` fails at ss: `clk` has 0.957 ns of
+skew over its registers and macros, against the 0.6 ns that the port
+rules of sign-off allow a tree. Two clock gates of the output FIFO that
+the ECO sizes up for slew were legalized 450 um from their trees, and
+their branches arrive 0.6 ns after the registers' mean. Letting their
+neighbours make room kept them in place but broke sign-off's clock slew
+limit at 14 pins, and a deep sub-branch of the tree builder still left
+0.723 ns ([Layout 27](runs/layout-27.rst)). Until that check passes,
+release 3.1 is not fully signed off by the project's rule that every step
+pass. The clean run of commit b0abb59 passed 34 of the 37 steps
+of `make signoff` ([Sign-off from a clean checkout](runs/signoff.rst),
+section Release 3.1). Besides `clock-report`, `check-views` failed on the
+ss Liberty model, which reads hold at three AXI write-data ports up to
+52.5 ps above the flat timing (tolerance 50 ps, about 1.45 ns of slack
+there), and `check-patterns` failed on one of its 100 sampled detected
+faults, a clock gate's scan enable stuck at 0, which the generator counts
+detected by the chain test while the simulator reads only unknown bits.
+The flat timing with the hand-off SDC now equals sign-off's at every corner
+within 1.6 ps.
 
-Release 3.0 departs from its job in two places. The job asked to keep
-release 2.1's outline, but the new cells start that outline at 49.6% and
-its placements overflowed by over 1,000 tracks, so the outline was derived
-again at the requirements' 45% (design review row R8-1). And the job asked
-for at least 98% stuck-at test coverage: the routed netlist reaches 97.74%,
-because the SRAM shadow's fold leaves the read flip-flops' hold path
-untested in test mode (row R7-6). A wrapper change that tests it (commit
-4d98957) gave a netlist whose two layouts did not finish their ECO route,
-so it was taken back ([Layout 25](runs/layout-25.rst)).
+The IHP reference netlist passes the twelve testbench runs, and its output
+trace on the sustained workload matches the routed sky130 netlist's line
+for line. The IHP configuration is run by the sign-off command with
+`--only lock,design,bench,size` and `--early`, since it is synthesized
+only.
+
+Release 3.1 departs from release 3.0's plan in three places, each recorded
+in [Layout 27](runs/layout-27.rst): the outline is release 3.0's, not one
+derived again from the new netlist; the register block is held to the
+north half of the east strip (design review rows R9-1 to R9-7); and the
+ECO's setup repair only sizes cells, which leaves setup at +0.275 ns
+against the aim of +0.35 ns. `check-views` now allows the measured
+offset between the hand-off SDC's reference registers and sign-off's picks
+on top of its 5 ps tolerance. The stuck-at test coverage stays under the
+98% aim for the reason given in release 3.0 (design review row R7-6).
 
 The open items are in `signoff/pending`, each with its best figure, what
-limits it and what was tried: the test coverage; the repair cells, the
-cell area and the power; the clock aims (mean arrival, skew and tree
-cells); the wire length; the global routes at placement and before the two
-detailed routes (every edge over by one track, with free tracks, and both
-detailed routes clean); the datapath density; and the `axi_clk` spare
-reach. The clock report (`make clock-report`) and the floorplan and
-congestion checks show them as open.
+limits it and what was tried: the test coverage; the setup aim; the repair
+cells, the cell area and the power; the clock aims (mean arrival, skew and
+tree cells); the wire length; the global routes at placement and before
+the two detailed routes (every edge over by one track, with free tracks,
+and both detailed routes clean); the datapath density; and the `axi_clk`
+spare reach. The clock report (`make clock-report`) and the floorplan and
+congestion checks show them as open. The RTL is frozen at commit cf8f51a.
 
 The equivalence checker of the project also proves the routed netlist equal
 to the RTL in functional mode (`make equiv-final`), at the outputs and the
 macro inputs, and CI proves the netlist after the clock stage the same way
 (`make equiv-cts`). The sign-off command's own `equiv` and `rtl` checks
 compare register by register. The unit benches in `tests/unit` run in
-`make test`. The RTL is frozen at commit c2f5977.
+`make test`.
 
 The outline is 1.551:1 against about 1.6:1, as in every release: at 1.6:1
 the two macro rows leave a channel that overflowed the global route
@@ -186,7 +206,7 @@ routed layout.
 The records of the runs that decided something are in `runs/`.
 `runs/runs.csv` is the run table, and `runs/signoff.csv` holds the sign-off
 figures that a later sign-off must reproduce. Each layout run has a record
-of its own (`runs/layout-01.rst` to `runs/layout-25.rst`), and
+of its own (`runs/layout-01.rst` to `runs/layout-27.rst`), and
 [Sign-off from a clean checkout](runs/signoff.rst) gives the clean run of
 every release. [Verification runs](runs/verification.rst),
 [Scan test generation](runs/scan_test.rst),
