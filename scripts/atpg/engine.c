@@ -188,13 +188,80 @@ void fault_simulate(const circuit *c, const word *one, const word *zero, int fau
     }
 }
 
+/* One cycle of sequence_simulate: set the inputs, with the fill inputs unknown when asked, evaluate with
+   the faults forced, and compare the strobed points with the good machine in bit 0. Returns the machines
+   among listen that show a known wrong value; with record set, their cycle and strobe are kept. */
+static word step(const circuit *c, int cycle, int inputs, const int *input_node, const int8_t *input_value,
+                 const int8_t *fill, int unknown_fill, int used, const int *order, const int *inject_first,
+                 const int *inject_next, const word *inject_mask, const int *inject_value, int strobes,
+                 const int *strobe_node, const int8_t *strobe_cycle, word listen, int record, int base,
+                 int *detected, int *where, word *one, word *zero)
+{
+    for (int i = 0; i < inputs; i++) {
+        int node = input_node[i];
+        int8_t v = unknown_fill && fill[i] ? -1 : input_value[(size_t)cycle * inputs + i];
+        one[node] = v == 1 ? ~(word)0 : 0;
+        zero[node] = v == 0 ? ~(word)0 : 0;
+    }
+    for (int k = 0; k < used; k++) {
+        int node = order[k];
+        evaluate(c, node, one, zero, &one[node], &zero[node]);
+        for (int m = inject_first[node]; m >= 0; m = inject_next[m]) {
+            if (inject_value[m]) { one[node] |= inject_mask[m]; zero[node] &= ~inject_mask[m]; }
+            else { one[node] &= ~inject_mask[m]; zero[node] |= inject_mask[m]; }
+        }
+    }
+    word shown = 0;
+    for (int p = 0; p < strobes; p++) {
+        if (!strobe_cycle[(size_t)cycle * strobes + p]) continue;
+        int node = strobe_node[p];
+        word good_one = (one[node] & 1) ? ~(word)0 : 0;
+        word good_zero = (zero[node] & 1) ? ~(word)0 : 0;
+        word differ = ((good_one & zero[node]) | (good_zero & one[node])) & listen & ~shown;
+        shown |= differ;
+        while (record && differ) {
+            int bit = __builtin_ctzll(differ);
+            differ &= differ - 1;
+            detected[base + bit - 1] = cycle;
+            where[base + bit - 1] = p;
+        }
+    }
+    return shown;
+}
+
+/* Load each state node from its capture node */
+static void latch(int states, const int *state_node, const int *capture_node, word *one, word *zero,
+                  word *next_one, word *next_zero)
+{
+    for (int s = 0; s < states; s++) { next_one[s] = one[capture_node[s]]; next_zero[s] = zero[capture_node[s]]; }
+    for (int s = 0; s < states; s++) { one[state_node[s]] = next_one[s]; zero[state_node[s]] = next_zero[s]; }
+}
+
+static void keep_states(int states, const int *state_node, const word *one, const word *zero, word *kept_one,
+                        word *kept_zero)
+{
+    for (int s = 0; s < states; s++) { kept_one[s] = one[state_node[s]]; kept_zero[s] = zero[state_node[s]]; }
+}
+
+static void restore_states(int states, const int *state_node, word *one, word *zero, const word *kept_one,
+                           const word *kept_zero)
+{
+    for (int s = 0; s < states; s++) { one[state_node[s]] = kept_one[s]; zero[state_node[s]] = kept_zero[s]; }
+}
+
 /* Faults in parallel through a sequence of cycles. Bit 0 of every word is the good machine and
    bit b of batch k is fault 63 * k + b - 1. Each cycle sets the inputs, evaluates, compares the
    strobed points with the good machine and loads each state node from its capture node.
    Only the fanin of the roots is evaluated, without passing the barrier nodes, which stay unknown;
    each fault adds its own roots. detected[f] gets the first cycle at which fault f shows a known
-   wrong value, or -1. */
+   wrong value, or -1.
+   An unload of unload[cycle] cycles starts at each cycle where that is nonzero. Its strobes count only
+   where the fault also shows with the fill inputs unknown, since the scan inputs then carry the next load,
+   or the fill after the last pattern, which the pattern named for the fault does not set. Each unload is
+   run as given, and only where a fault shows is it run again from the same states with the fill unknown.
+   Three-valued logic is monotonic, so the second run can only confirm what the first one shows. */
 void sequence_simulate(const circuit *c, int cycles, int inputs, const int *input_node, const int8_t *input_value,
+                       const int8_t *fill, const int *unload,
                        int states, const int *state_node, const int *capture_node, int start_value,
                        int strobes, const int *strobe_node, const int8_t *strobe_cycle,
                        int roots, const int *root_node, const int8_t *barrier,
@@ -209,6 +276,10 @@ void sequence_simulate(const circuit *c, int cycles, int inputs, const int *inpu
         word *zero = malloc(sizeof(word) * c->count);
         word *next_one = malloc(sizeof(word) * states);
         word *next_zero = malloc(sizeof(word) * states);
+        word *before_one = malloc(sizeof(word) * states);
+        word *before_zero = malloc(sizeof(word) * states);
+        word *after_one = malloc(sizeof(word) * states);
+        word *after_zero = malloc(sizeof(word) * states);
         int *inject_first = malloc(sizeof(int) * c->count);
         char *active = malloc(c->count);
         int *stack = malloc(sizeof(int) * c->count);
@@ -268,40 +339,47 @@ void sequence_simulate(const circuit *c, int cycles, int inputs, const int *inpu
                 one[node] = start_value == 1 ? ~(word)0 : 0;
                 zero[node] = start_value == 0 ? ~(word)0 : 0;
             }
-            for (int cycle = 0; cycle < cycles && pending; cycle++) {
-                for (int i = 0; i < inputs; i++) {
-                    int node = input_node[i];
-                    int8_t v = input_value[(size_t)cycle * inputs + i];
-                    one[node] = v == 1 ? ~(word)0 : 0;
-                    zero[node] = v == 0 ? ~(word)0 : 0;
+            int cycle = 0;
+            while (cycle < cycles && pending) {
+                int end = cycle + (unload[cycle] > 0 ? unload[cycle] : 1);
+                if (end > cycles) end = cycles;
+
+                /* Capture cycles and loads before the first unload */
+                if (unload[cycle] <= 0) {
+                    pending &= ~step(c, cycle, inputs, input_node, input_value, fill, 0, used, order, inject_first,
+                                     inject_next, inject_mask, inject_value, strobes, strobe_node, strobe_cycle,
+                                     pending, 1, base, detected, where, one, zero);
+                    latch(states, state_node, capture_node, one, zero, next_one, next_zero);
+                    cycle = end;
+                    continue;
                 }
-                for (int k = 0; k < used; k++) {
-                    int node = order[k];
-                    evaluate(c, node, one, zero, &one[node], &zero[node]);
-                    for (int m = inject_first[node]; m >= 0; m = inject_next[m]) {
-                        if (inject_value[m]) { one[node] |= inject_mask[m]; zero[node] &= ~inject_mask[m]; }
-                        else { one[node] &= ~inject_mask[m]; zero[node] |= inject_mask[m]; }
+
+                /* Unload as given */
+                keep_states(states, state_node, one, zero, before_one, before_zero);
+                word shown = 0;
+                for (int k = cycle; k < end; k++) {
+                    shown |= step(c, k, inputs, input_node, input_value, fill, 0, used, order, inject_first,
+                                  inject_next, inject_mask, inject_value, strobes, strobe_node, strobe_cycle,
+                                  pending, 0, base, detected, where, one, zero);
+                    latch(states, state_node, capture_node, one, zero, next_one, next_zero);
+                }
+
+                /* Confirm with the fill unknown */
+                if (shown) {
+                    keep_states(states, state_node, one, zero, after_one, after_zero);
+                    restore_states(states, state_node, one, zero, before_one, before_zero);
+                    for (int k = cycle; k < end && (pending & shown); k++) {
+                        pending &= ~step(c, k, inputs, input_node, input_value, fill, 1, used, order, inject_first,
+                                         inject_next, inject_mask, inject_value, strobes, strobe_node, strobe_cycle,
+                                         pending & shown, 1, base, detected, where, one, zero);
+                        latch(states, state_node, capture_node, one, zero, next_one, next_zero);
                     }
+                    restore_states(states, state_node, one, zero, after_one, after_zero);
                 }
-                for (int p = 0; p < strobes; p++) {
-                    if (!strobe_cycle[(size_t)cycle * strobes + p]) continue;
-                    int node = strobe_node[p];
-                    word good_one = (one[node] & 1) ? ~(word)0 : 0;
-                    word good_zero = (zero[node] & 1) ? ~(word)0 : 0;
-                    word differ = ((good_one & zero[node]) | (good_zero & one[node])) & pending;
-                    while (differ) {
-                        int bit = __builtin_ctzll(differ);
-                        differ &= differ - 1;
-                        detected[base + bit - 1] = cycle;
-                        where[base + bit - 1] = p;
-                        pending &= ~((word)1 << bit);
-                    }
-                }
-                for (int s = 0; s < states; s++) { next_one[s] = one[capture_node[s]]; next_zero[s] = zero[capture_node[s]]; }
-                for (int s = 0; s < states; s++) { one[state_node[s]] = next_one[s]; zero[state_node[s]] = next_zero[s]; }
+                cycle = end;
             }
         }
-        free(one); free(zero); free(next_one); free(next_zero); free(inject_first);
-        free(active); free(stack); free(order);
+        free(one); free(zero); free(next_one); free(next_zero); free(before_one); free(before_zero);
+        free(after_one); free(after_zero); free(inject_first); free(active); free(stack); free(order);
     }
 }

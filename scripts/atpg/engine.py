@@ -77,11 +77,13 @@ class Engine:
                                 ctypes.c_int(self.threads))
         return detected, where, value
 
-    def sequence_simulate(self, input_nodes, input_values, state_nodes, capture_nodes, start_value,
+    def sequence_simulate(self, input_nodes, input_values, fill, unloads, state_nodes, capture_nodes, start_value,
                           strobe_nodes, strobe_cycles, roots, barrier, extras, sites, stuck):
         cycles = input_values.shape[0]
         input_nodes = numpy.ascontiguousarray(input_nodes, dtype=numpy.int32)
         input_values = numpy.ascontiguousarray(input_values, dtype=numpy.int8)
+        fill = numpy.ascontiguousarray(fill, dtype=numpy.int8)
+        unloads = numpy.ascontiguousarray(unloads, dtype=numpy.int32)
         state_nodes = numpy.ascontiguousarray(state_nodes, dtype=numpy.int32)
         capture_nodes = numpy.ascontiguousarray(capture_nodes, dtype=numpy.int32)
         strobe_nodes = numpy.ascontiguousarray(strobe_nodes, dtype=numpy.int32)
@@ -96,7 +98,8 @@ class Engine:
         detected = numpy.zeros(len(sites), dtype=numpy.int32)
         where = numpy.zeros(len(sites), dtype=numpy.int32)
         self.lib.sequence_simulate(ctypes.byref(self.circuit), ctypes.c_int(cycles), ctypes.c_int(len(input_nodes)),
-                                   pointer(input_nodes), pointer(input_values), ctypes.c_int(len(state_nodes)),
+                                   pointer(input_nodes), pointer(input_values), pointer(fill), pointer(unloads),
+                                   ctypes.c_int(len(state_nodes)),
                                    pointer(state_nodes), pointer(capture_nodes), ctypes.c_int(start_value),
                                    ctypes.c_int(len(strobe_nodes)), pointer(strobe_nodes), pointer(strobe_cycles),
                                    ctypes.c_int(len(roots)), pointer(roots), pointer(barrier),

@@ -313,12 +313,13 @@ def main():
     per_pattern = longest + 2
 
     def schedule(chosen):
-        """Inputs and strobes of the protocol for patterns run back to back, and the pattern
-        whose response is strobed in each cycle"""
+        """Inputs and strobes of the protocol for patterns run back to back, the pattern whose
+        response is strobed in each cycle and the length of the unload that starts in it"""
         cycles = per_pattern * len(chosen) + longest
         values = numpy.zeros((cycles, len(drive_nodes)), dtype=numpy.int8)
         strobes = numpy.zeros((cycles, len(strobe_nodes)), dtype=numpy.int8)
         owner = numpy.full(cycles, -1, dtype=numpy.int32)
+        unloads = numpy.zeros(cycles, dtype=numpy.int32)
         shift_row = numpy.zeros(len(drive_nodes), dtype=numpy.int8)
         for name, value in shift_inputs.items():
             shift_row[column[name]] = value
@@ -327,6 +328,8 @@ def main():
             start = k * per_pattern
             pattern = patterns[number] if number is not None else None
             previous = chosen[k - 1] if k > 0 else None
+            if previous is not None:
+                unloads[start] = longest
             for i in range(longest):
                 row = values[start + i]
                 row[:] = shift_row
@@ -354,7 +357,7 @@ def main():
                         row[column[port]] = 1
             strobes[start + longest + 1, :] = 1
             owner[start + longest + 1] = number
-        return values, strobes, owner
+        return values, strobes, owner, unloads
 
     def spot(cycle, strobe):
         offset = cycle % per_pattern
@@ -363,7 +366,9 @@ def main():
             return ("output", name)
         return ("unload", int(name[len("scan_out["):-1]), offset)
 
-    values, strobe_cycles, owner = schedule([0])
+    # Scan inputs during an unload carry the next load, or the fill after the last pattern
+    fill = numpy.array([name.startswith("scan_in[") for name in drive_names], dtype=numpy.int8)
+    values, strobe_cycles, owner, unloads = schedule([0])
     state_nodes = [flop.state for flop in model.flops]
     capture_nodes = [flop.capture for flop in model.flops]
 
@@ -399,8 +404,8 @@ def main():
 
     def run_sequence(faults, start):
         extras = [extra_roots(f) for f in faults]
-        detected, where = engine.sequence_simulate(drive_nodes, values, state_nodes, capture_nodes, start,
-                                                   strobe_nodes, strobe_cycles, roots, barrier, extras,
+        detected, where = engine.sequence_simulate(drive_nodes, values, fill, unloads, state_nodes, capture_nodes,
+                                                   start, strobe_nodes, strobe_cycles, roots, barrier, extras,
                                                    fault_node[faults], effective[faults])
         return detected, where
 
@@ -644,10 +649,10 @@ def main():
                         and rep_mechanism[f] == 2], dtype=numpy.int64)
     if len(left):
         chosen = list(range(min(args.shift_patterns, len(patterns))))
-        values, strobe_cycles, owner = schedule(chosen)
+        values, strobe_cycles, owner, unloads = schedule(chosen)
         began = time.time()
-        detected, where = engine.sequence_simulate(drive_nodes, values, state_nodes, capture_nodes, -1,
-                                                   strobe_nodes, strobe_cycles, observed_nodes,
+        detected, where = engine.sequence_simulate(drive_nodes, values, fill, unloads, state_nodes, capture_nodes,
+                                                   -1, strobe_nodes, strobe_cycles, observed_nodes,
                                                    numpy.zeros(count, dtype=numpy.int8), [[] for _ in left],
                                                    fault_node[left], effective[left])
         for k, fault in enumerate(left):
