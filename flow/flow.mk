@@ -304,7 +304,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LAYOUT_FILES := $(addprefix $(HANDOFF_DIR)/gibli_eq,.gds .lef .v _pg.v _func.sdc _shift.sdc _ihp.v _ihp.sdc \
 	$(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_func_%.lib))
 
-$(VIEW_LAYOUT_FILES) &: flow/views.tcl flow/derate_liberty.py $(LAYOUT_COMMON) $(VIEW_SIGNOFF_DIR)/report.json \
+$(VIEW_LAYOUT_FILES) &: flow/views.tcl flow/derate_liberty.py flow/derate_spef.py $(LAYOUT_COMMON) $(VIEW_SIGNOFF_DIR)/report.json \
 		constraints/gibli_eq_func.sdc constraints/gibli_eq_shift.sdc constraints/gibli_eq_ihp.sdc $(VIEW_IHP_NETLIST) $(SRAM_LIB)
 	@mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
 	@rm -f $(VIEW_LAYOUT_FILES) $(HANDOFF_DIR)/SHA256SUMS

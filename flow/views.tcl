@@ -239,7 +239,17 @@ switch $part {
       read_liberty -max $library
     }
     read_db $build_dir/final.odb
-    read_spef $handoff_dir/${design}_$corner.spef
+
+    # Read the parasitics with the design-wide derates on their wires
+    # The design-wide derates scale wire delays too, and on the AXI write
+    # data's hold paths, with their long clock wires, a model without them
+    # read up to 52.5 ps more slack than the flat run at ss (layout-27).
+    foreach side {early late} {
+      set target $work_dir/${corner}_$side.spef
+      puts [exec python3 $root/flow/derate_spef.py $handoff_dir/${design}_$corner.spef $target \
+        --factor [dict get $factors design,$side]]
+      read_spef [expr {$side eq "early" ? "-min" : "-max"}] $target
+    }
     source_timer_hook
 
     # Read the hand-off constraints without derates and input drivers
