@@ -368,3 +368,76 @@ release 3.0 (runs/mbist.rst). The soft mapper's unit bench passes
 39,359 checks and the register block's 11,820. ``PARAMS.REVISION`` reads
 3, and ``make unit-case`` now alters it to 1 ("read 3c: 0001...,
 expected 0003").
+
+Scan patterns of release 3.1
+----------------------------
+
+On the clean build of release 3.1, ``make check-patterns`` missed one of its
+100 sampled detected faults. The test generator had named pattern 0 at
+``unload:0:820`` for the SCE pin of ``u_canceller/clockgate$_14`` stuck at
+0, and the run of pattern 0 alone unloaded chain 0 as unknown. The
+generator's three-valued model and the kit's cell models agree on this
+fault. Run on patterns 0 and 1, the simulator shows the named bit wrong
+(expected 0, got 1), and its unload of pattern 0 matches the generator's
+model bit for bit. The generator had found the fault in its run of the
+first 24 patterns back to back, in which the unload of pattern 0 shifts in
+the load of pattern 1. Those bits change the gate's enable before bit 820
+leaves the chain, so the detection rested on a load that the check does not
+apply when it runs pattern 0 alone. The chain test
+had the same weakness the other way round, since it filled its unload with
+zeros, which a tester applying the next pattern does not.
+
+The generator now counts a strobe in an unload only where the fault also
+shows with the scan inputs unknown for the whole unload (commit 937ac9d).
+Each unload in which a fault shows is simulated again from the same states
+with those inputs unknown, and only what the second run confirms counts.
+The pattern file is unchanged (SHA-256 64416f3c), and the run took 2,026 s
+at four threads. The chain test and the run through 24 patterns took 347 s
+and 1,369 s of it, against 115 s and 589 s at eight threads before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 3.1)
+     - after
+   * - test coverage, full and collapsed list
+     - 97.87% and 98.00%
+     - 97.87% and 98.00%
+   * - DT, full and collapsed list
+     - 356,966 and 238,310
+     - 356,963 and 238,308
+   * - ND-shift, full and collapsed list
+     - 919 and 850
+     - 922 and 852
+   * - found by the chain test, collapsed
+     - 43,577 of 46,622
+     - 43,405 of 46,622
+   * - found through patterns 0 to 23, collapsed
+     - 2,195 of 3,045
+     - 2,365 of 3,217
+   * - ``make check-patterns``
+     - 3 passed, 1 failed (99 of 100 detected faults)
+     - 4 passed (100 of 100, named bit seen for 93)
+
+In all, 454 detections changed. Three faults are now ND-shift: the SCE pin
+of ``u_canceller/clockgate$_77`` stuck at 0, and pins A and X of the buffer
+``u_gate_mapper/rebuffer11969`` stuck at 0. The other 451 are named by a
+later pattern or another bit, fault 177896 by pattern 1 at ``unload:1:0``.
+Each of the 454 old claims and the 451 new ones was run as the check runs a
+shift fault. Of the old claims, 211 gave no wrong bit at all and 17 gave
+wrong bits but not the named one. Every new claim showed its named bit
+wrong.
+
+The failing case ``tests/cases/atpg_gate_fill.py`` writes a netlist with
+the scan bench's ports, in which each of the eight chains holds a clock
+gate that a flip-flop three places up the chain enables. It runs the
+generator on it and then every claimed detection alone in the simulator,
+as the check does. With the generator before the mend, 490 of 496 claims
+showed their named bit, and the six gate faults named from the next load
+failed. After the mend all 496 pass. No make target runs the case yet, so
+you run it by hand, with ``NETLIST_SIM`` set as the make include in
+``tools/`` sets it::
+
+    python3 tests/cases/atpg_gate_fill.py --engine build/atpg/engine.so \
+        --out build/verify/atpg_gate_fill
