@@ -393,7 +393,8 @@ Each unload in which a fault shows is simulated again from the same states
 with those inputs unknown, and only what the second run confirms counts.
 The pattern file is unchanged (SHA-256 64416f3c), and the run took 2,026 s
 at four threads. The chain test and the run through 24 patterns took 347 s
-and 1,369 s of it, against 115 s and 589 s at eight threads before.
+and 1,369 s of it, against 115 s and 589 s at eight threads before. At four
+threads alone, the chain test took 219 s before the mend and 377 s after.
 
 .. list-table::
    :header-rows: 1
