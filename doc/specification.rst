@@ -798,7 +798,9 @@ first, and are never taken to this model:
   through the first 24 patterns run back to back (16 before release 2.0),
   whose captures bring the
   state to known values; it is then named by the pattern whose unload shows
-  it, and the proof runs the patterns before it too.
+  it with the scan inputs unknown through that unload, since the check runs
+  the named pattern without the next one's load, and the proof runs the
+  patterns before it too. The chain test's unloads count the same way.
 
 Classes
 ~~~~~~~

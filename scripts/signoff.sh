@@ -38,6 +38,7 @@ step signoff-ihp function-ihp
 
 # Generate the scan patterns and prove them on the routed netlist
 step atpg atpg
+step atpg-case atpg-case
 step check-patterns check-patterns
 step check-patterns-case check-patterns-case
 step prove-untestable prove-untestable

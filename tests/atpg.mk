@@ -48,3 +48,13 @@ atpg-placed: $(LAYOUT_DIR)/place.odb $(ATPG_DIR)/engine.so
 	@sed -n '/^full list/,/^collapsed list/p;/^patterns/p' $(ATPG_PLACED_DIR)/gibli_eq.coverage
 
 .PHONY: atpg-placed
+
+# See the generator's claims run alone on a small netlist whose clock gates'
+# scan enable faults show in an unload only under the next pattern's load
+ATPG_CASE_DIR ?= build/verify/atpg_gate_fill
+
+atpg-case: $(ATPG_DIR)/engine.so
+	@echo "atpg: generator case tests/cases/atpg_gate_fill.py, files in $(ATPG_CASE_DIR)"
+	@python3 tests/cases/atpg_gate_fill.py --engine $(ATPG_DIR)/engine.so --out $(ATPG_CASE_DIR) --threads $(THREADS)
+
+.PHONY: atpg-case
