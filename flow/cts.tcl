@@ -130,14 +130,6 @@ if {$top_clock_gate_cell ne ""} {
   estimate_parasitics -placement
 }
 
-# Even out the tree
-# The builder balances the branches behind gates against the rest coarsely,
-# so that the clk tree of layout-27 spread over 0.69 ns on estimates.
-if {[setting CTS_TREE_HOOK ""] ne ""} {
-  source $::env(CTS_TREE_HOOK)
-  estimate_parasitics -placement
-}
-
 # Average a clock's latency over some register clock pins
 # Each pin counts midway between its early and late arrival, which takes
 # the source latency of the constraints and the derates out.

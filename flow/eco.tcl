@@ -54,16 +54,6 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Even out the routed clock trees
-# Routing moved the tree's arrivals apart again: the clk tree of layout-28a
-# spread over 0.73 ns at ss on sign-off's parasitics of the route, against
-# 0.38 ns on the clock stage's estimates. The hook reroutes and extracts
-# the clock nets that it changes.
-remove_fillers
-if {[setting ECO_TREE_HOOK ""] ne ""} {
-  source $::env(ECO_TREE_HOOK)
-}
-
 # Find the clock gates whose nets break the slew limit
 # repair_design leaves clock nets alone. On layout-27 an sdlclkp_1 of the
 # output FIFO drove its tree's first buffer, 189 um away, at 0.78 ns on

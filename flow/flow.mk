@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def &: flow/place.tcl $(LAYOUT_COMMO
 	$(call layout_stage,place)
 	@grep -h '^worst slack\|^tns\|^Design area\|^Total \|^Spare distance' $(LAYOUT_LOGS)/place.log
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/clock_tree.tcl flow/crossing_hold.tcl $(CTS_TREE_HOOK) $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/cts.odb: flow/cts.tcl flow/clock_tree.tcl flow/crossing_hold.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place.odb
 	$(call layout_stage,cts)
 	@grep -h '^Clock gates\|^AXI clock\|^worst slack\|^tns' $(LAYOUT_LOGS)/cts.log
 
@@ -70,7 +70,7 @@ $(ECO_SIGNOFF)/report.json: flow/finish.tcl flow/stream.py $(LAYOUT_COMMON) $(LA
 	@test -d $(ECO_SIGNOFF)/parasitics && test -f $(ECO_SIGNOFF)/antenna/antenna.rpt && test -f $@
 
 $(LAYOUT_DIR)/eco.odb: export ECO_SIGNOFF_DIR = $(ECO_SIGNOFF)
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(ECO_TREE_HOOK) $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
 	$(call layout_stage,eco)
 	@sed -n '/^Before the fixes/,/^worst slack min/p;/^Clock gate/p;/^Antenna feed/p;/^ECO cells/p;/^After the fixes/,/^worst slack min/p' $(LAYOUT_LOGS)/eco.log
 	@mkdir -p $(LAYOUT_LOGS)
