@@ -148,12 +148,6 @@ export SIM_FOUR_STATE SIM_RANDOM_START NETLIST_SIM SIM_UNIT PNR
 # prior macro
 export CTS_ARGS = -max_skew 0.3 -max_sink_slew 0.2 -apply_ndr none
 
-# Tree evening after the builder, sourced by the clock stage
-export CTS_TREE_HOOK = tools/cts_hook.tcl
-
-# Tree evening on the routed layout, sourced by the ECO
-export ECO_TREE_HOOK = tools/eco_hook.tcl
-
 # Repair options: on the global routes, setup repair changes only the cells of
 # paths under 0.2 ns, where sizing every cell together spent 8,000 um2 for less
 # slack; in the ECO, hold repair pads no end that already meets its margin
