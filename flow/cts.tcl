@@ -99,37 +99,6 @@ if {$top_clock_gate_cell ne ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Size up the clock gates whose nets are slow
-# The builder can hang a gate's branch on a buffer far from the gate. On
-# layout-27 two output FIFO gates, sdlclkp_1, drove theirs 189 um away at
-# 0.55 ns on estimates and 0.78 ns on sign-off's parasitics. Sized in the
-# ECO instead, they were legalized 450 um from their branches.
-if {$top_clock_gate_cell ne ""} {
-  set master [[ord::get_db] findMaster $top_clock_gate_cell]
-  set sized {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$inst getMaster] eq $master} {
-      continue
-    }
-    set worst 0.0
-    set gclk [get_pins [string map {\[ \\\[ \] \\\]} "[$inst getName]/GCLK"]]
-    foreach pin [get_pins -of_objects [get_nets -of_objects $gclk]] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $cts_max_slew} {
-      $inst swapMaster $master
-      $inst setDoNotTouch 1
-      lappend sized [format "%s (%.3f ns)" [$inst getName] $worst]
-    }
-  }
-  puts "Slow clock gates sized to $top_clock_gate_cell: [llength $sized]"
-  foreach item $sized {
-    puts "  $item"
-  }
-  estimate_parasitics -placement
-}
-
 # Average a clock's latency over some register clock pins
 # Each pin counts midway between its early and late arrival, which takes
 # the source latency of the constraints and the derates out.

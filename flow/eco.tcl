@@ -141,30 +141,6 @@ puts "Antenna feed buffers: $antenna_feeds"
 lassign [legalize_changes $before] added resized
 puts "ECO cells: $added added, $resized resized"
 
-# Read the nets of an antenna report
-proc antenna_nets {report} {
-  set channel [open $report]
-  set found [regexp -all -inline -line {^Net: (\S+)$} [read $channel]]
-  close $channel
-  return [lsort -unique [lmap {line name} $found {string map {\\ ""} $name}]]
-}
-
-# Take the wires of some nets off and route them again globally
-proc reroute_nets {names} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set rerouted 0
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  global_route -end_incremental
-  puts "Nets routed again for their antennas: $rerouted ([join $names {, }])"
-}
-
 # Route the touched nets, fill, save and extract
 # The router cures the antennas of the nets it touches. A second round of
 # diodes and routing runs only if the check still finds one, because the
@@ -175,25 +151,15 @@ proc route_changes {} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
     -output_drc $report_dir/eco_drc.rpt {*}$detailed_route_antenna_args {*}[setting DETAILED_ROUTE_ARGS ""]
-  set previous -1
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set left [check_antennas -report_file $report_dir/eco_antennas.rpt]
     puts "ECO antenna violations after the detailed route, round $round: $left"
     if {$left == 0} {
       break
     }
-
-    # Route the nets that diodes left failing again from scratch
-    # On layout-28 two nets, a clock leaf into a macro's clk0 among them,
-    # kept their violations through four further rounds of diodes.
-    if {$left == $previous} {
-      reroute_nets [antenna_nets $report_dir/eco_antennas.rpt]
-    } else {
-      repair_antennas $diode_master -ratio_margin $antenna_margin {*}$antenna_repair_args
-    }
+    repair_antennas $diode_master -ratio_margin $antenna_margin {*}$antenna_repair_args
     detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
       -output_drc $report_dir/eco_drc.rpt {*}$detailed_route_antenna_args {*}[setting DETAILED_ROUTE_ARGS ""]
-    set previous $left
   }
   if {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0} {
     error "antenna violations left after $antenna_rounds rounds of diodes"

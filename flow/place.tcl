@@ -96,41 +96,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend unbuffered [$bterm getName]
   }
 }
-
-# Move the input buffers to their pins
-# The setup repair replaces some input buffers with its own, placed by their
-# loads. On layout-27 the AXI write data's buffers stood up to 540 um from
-# their pins, and the hand-off models, which lump such a port's wire into
-# its pin capacitance and count its delay inside too, read up to 52.5 ps
-# more hold slack there than the flat run.
-set input_buffer_reach 40.0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set buffer [input_buffer $bterm]
-  if {$buffer eq ""} {
-    continue
-  }
-  set pin [$bterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $x) + abs($buffer_y - $y) > $input_buffer_reach * $dbu} {
-    $buffer setLocation $x $y
-    incr moved
-  }
-}
-if {$restored + $moved > 0} {
+if {$restored > 0} {
   detailed_placement
   check_placement -verbose
 }
-puts "Input buffers restored: $restored, moved to their pins: $moved, kept: $kept, inputs without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
+puts "Input buffers restored: $restored, kept: $kept, inputs without their own buffer: [llength $unbuffered] ([join $unbuffered {, }])"
 
 # Report the spare distances
 # Register block cells count against the axi_clk spare flops, the other
