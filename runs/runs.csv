@@ -116,3 +116,11 @@ layout-27h,2026-12-27,92d75b1,signoff,,,,12/24/24,0,,86,"ECO setup repair sizing
 layout-27i,2026-12-27,92d75b1,eco,,,,,,,86,"gates sized in the ECO's first round: 4 violations left at the north prior macro's corner (stopped); sized after the last round: scan enable slew 0.76 ns on extracted wires (not signed off)"
 layout-27,2026-12-27,c7c5f89,signoff,0.275,0.000,0.019,12/24/24,0,540980,86,"release 3.1; gates sized after the ECO's first round; SIGNOFF PASS once runs/signoff.csv took its figures (d07577b); clock report fails with 0.957 ns of clk skew at ss (limit 0.6)"
 layout-27k,2026-12-27,01c819e,signoff,0.281,0.000,0.019,12/24/24,0,541000,86,"cells within 10 um of the sized gates free to move: gates stayed, sign-off failed clock slew at 14 output FIFO pins (169.9 ps at tt, limit 150), clock report 0.723 ns of skew at ss; taken back in b0abb59"
+layout-28a,2026-12-27,783d0e9,route,0.188,0.000,-0.001,,0,,86,"slow clock gates sized at the clock stage and the tree evened after the builder on estimates (0.379 ns of clk skew at ss); the route read 0.729 ns on sign-off's parasitics and four canceller clock pins 184.8 ps at tt (limit 150); stopped before the ECO"
+layout-28b,2026-12-27,8c097af,eco,0.256,0.000,-0.005,,0,,86,"input buffers at their pins (39 moved); evening as layout-28a with the register pins held to 0.2 ns: route 0.910 ns of clk skew at ss and the same four pins over the slew limit; the ECO's routed evening took its round back on one routing violation and two opens"
+layout-28c,2026-12-27,8c097af,signoff,0.101,0.000,-0.020,,0,,86,"4 threads; input buffers at their pins and slow gates sized at the clock stage, no evening there (route 0.713 ns of clk skew at ss); evened at the ECO on the router's extraction (0.570 ns there), 0.797 ns in sign-off's parasitics; sign-off stopped after its parasitics"
+layout-28d,2026-12-27,8c097af,eco,,,,,,,86,"6 threads; as layout-28c with the ECO extracting each corner with sign-off's rules and via resistances; 5 antenna violations left after three rounds of diodes"
+layout-28e,2026-12-27,bebf372,eco,,,,,,,86,"6 threads; as layout-28c without the evening, the ECO moving 69 clk branches over 0.2 ns from the mean on sign-off's parasitics; 300 cells added and 488 resized by the repairs, 5 antenna violations left; not kept"
+layout-28f,2026-12-27,bebf372,eco,,,,,,,86,"clean run of bebf372: the ECO's second round left 2 antenna violations (a clock leaf into channel store bank 3's clk0, a signal net) after three rounds of diodes; six rounds left the same 2"
+layout-28g,2026-12-27,bebf372,eco,,,,,,,86,"6 threads; release 3.1's placement with the slow gates sized at the clock stage: the ECO's first round left 3 antenna violations after three rounds of diodes"
+layout-28h,2026-12-27,2906106,eco,,,,,,,86,"6 threads, layout-28c's database: after a round of diodes that mended nothing the ECO routed the two failing nets again from scratch; 4 antenna violations and 1 routing violation left"
