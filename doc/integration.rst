@@ -549,7 +549,9 @@ Release 3.1 is a new set of all masks in release 3.0's outline, with the
 same ports, macros and power grid. Its pins keep their edges and order but
 move along them by up to 70 um, so take the new pin table, timing views,
 netlist, SPEF, patterns, chain description and clock latencies.
-``PARAMS.REVISION`` reads 3. Software sees these changes (Gibli-EQ
+``PARAMS.REVISION`` reads 3. From commit c7d81f0 the Liberty models of the
+same layout carry the derates on the block's wires too, and the pattern
+file is unchanged. Software sees these changes (Gibli-EQ
 interface): the soft mapper's means for 16-, 64- and 256-QAM follow the
 DVB-T2 Gray mapping, ``STATUS.APPLY_PENDING`` and ``APPLIED_FROM`` follow
 every APPLY, also after a register reset, and a symbol or self-test that
@@ -660,11 +662,12 @@ layout. The README lists their paths.
        release 3.0), in the format of section Memory self-test
      - functional mode, 75 MHz
 
-The Liberty models already carry the constraints' derates, the scaling of
-the typical SRAM view included, so do not derate the block's instance again.
-A model's arcs start at the block's clock pin, so count the port budgets from
-the mean clock arrival that the header of each standalone SDC gives: the
-late arrival for setup and the early one for hold.
+The Liberty models already carry the constraints' derates, on the block's
+wires as well as its cells, and the scaling of the typical SRAM view, so do
+not derate the block's instance again. A model's arcs start at the block's
+clock pin, so count the port budgets from the mean clock arrival that the
+header of each standalone SDC gives: the late arrival for setup and the
+early one for hold.
 
 The Liberty covers the functional mode alone. Time shift mode from the
 netlist, the SPEF and the shift SDC. The IHP reference is synthesized only,

@@ -64,6 +64,14 @@ commit 5751d02.
   routes (12, 24 and 24 tracks against 0, 12 and 12), the datapath density
   (64.8% against 55%) and the ``axi_clk`` spare reach (448 um against
   199).
+- Later checks: at commit c7d81f0, which rebuilds the same layout, the
+  hand-off models' wires carry the derates and the test generator counts
+  a fault seen in an unload only where it shows with the scan inputs
+  unknown. On the clean build of b0abb59, ``check-views`` (largest model
+  difference 45.7 ps) and ``check-patterns`` (100 of 100 sampled faults)
+  then pass, with the same patterns and coverage; ``clock-report`` still
+  fails. The layouts that were to mend the skew as well did not finish
+  their ECO (runs/layout-28.rst).
 
 Release 3.0
 -----------

@@ -1,6 +1,40 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 3.1 checks at commit c7d81f0
+------------------------------------
+
+Commit c7d81f0 returns placement, the clock stage and the ECO to release
+3.1's, so its ``make signoff`` rebuilds layout-27. It changes the hand-off
+models, whose wires now carry the derates, and the test generator, which
+counts a fault seen in an unload only where it shows with the scan inputs
+unknown, with its failing case ``make atpg-case``. These steps ran on the
+clean build of release 3.1 above, in the same clone brought to commit
+c7d81f0, with ``THREADS=12`` and an empty ``HOME``: ``views``,
+``check-views``, ``check-views-case``, ``atpg-case``, ``check-patterns``,
+``check-patterns-case`` and ``clock-report``. The layout, the sign-off
+run and the other steps of ``make signoff`` were not run again.
+
+* ``make atpg`` wrote the same pattern file as release 3.1's run (2,711
+  patterns, SHA-256 64416f3c…), at 97.87% test coverage of 370,630 faults
+  (98.00% collapsed), in 1,046 s. ND-shift rose from 919 to 922 faults.
+* ``check-views`` passed 16 of 16. The largest differences of the models
+  from the flat run are 45.7 ps at ss (``s_axi_wdata[12]`` hold, 52.5 ps
+  before), 27.7 ps at tt and 17.6 ps at ff, against 50 ps. Its failing
+  case failed as it must.
+* ``atpg-case`` passed 496 of 496 claims on its planted netlist.
+* ``check-patterns`` passed 4 of 4: 19,956,897 bits of the good run all
+  match, the failing case fails on exactly the flipped bit, 100 of 100
+  sampled detected faults mismatch (the named bit seen for 93), and the 8
+  sampled untestable faults give no mismatch. Its failing case failed as
+  it must.
+* ``clock-report`` failed at ss as before: 0.957 ns of ``clk`` skew
+  against 0.6 ns.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of commit
+ce1ed15, whose flow and checks equal c7d81f0's, in 25 minutes beside
+these steps.
+
 Release 3.1 (layout-27)
 -----------------------
 

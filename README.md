@@ -34,6 +34,14 @@ their edges by up to 70 um (Gibli-EQ integration notes, section Outline
 and pins). Release 3.0 stays buildable at commit 5751d02, and the
 [Gibli-EQ release notes](doc/release_notes.rst) give every earlier release.
 
+Commit c7d81f0 rebuilds the same layout with two of the project's checks
+mended, so that only `clock-report` of `make signoff` still fails on it:
+the hand-off Liberty models' wires now carry the constraints' derates
+(`check-views`), and the test generator counts a fault seen in an unload
+only where it shows with the scan inputs unknown (`check-patterns`, with
+`make atpg-case`). A new layout that was to mend the clock skew too did
+not finish its ECO ([Layout 28](runs/layout-28.rst)).
+
 The metal-only change scripts (`flow/metal_eco.tcl`, `eco/eco.mk`) are
 not part of this layout or of CI. Their change table is release 1.4's on
 the release 1.3 base, and it runs at commit eaa5ae6, whose `make signoff`
@@ -95,20 +103,26 @@ The project's own `make clock-report` fails at ss: `clk` has 0.957 ns of
 skew over its registers and macros, against the 0.6 ns that the port
 rules of sign-off allow a tree. Two clock gates of the output FIFO that
 the ECO sizes up for slew were legalized 450 um from their trees, and
-their branches arrive 0.6 ns after the registers' mean. Letting their
-neighbours make room kept them in place but broke sign-off's clock slew
-limit at 14 pins, and a deep sub-branch of the tree builder still left
-0.723 ns ([Layout 27](runs/layout-27.rst)). Until that check passes,
-release 3.1 is not fully signed off by the project's rule that every step
-pass. The clean run of commit b0abb59 passed 34 of the 37 steps
-of `make signoff` ([Sign-off from a clean checkout](runs/signoff.rst),
-section Release 3.1). Besides `clock-report`, `check-views` failed on the
-ss Liberty model, which reads hold at three AXI write-data ports up to
-52.5 ps above the flat timing (tolerance 50 ps, about 1.45 ns of slack
-there), and `check-patterns` failed on one of its 100 sampled detected
-faults, a clock gate's scan enable stuck at 0, which the generator counts
-detected by the chain test while the simulator reads only unknown bits.
-The flat timing with the hand-off SDC now equals sign-off's at every corner
+their branches arrive 0.6 ns after the registers' mean
+([Layout 27](runs/layout-27.rst)). Sized at the clock stage instead, they
+stay in place and the route reads 0.713 ns, from the tree builder's coarse
+balance of the branches behind clock gates. Neither the router's tree
+repair nor moving branches on sign-off's parasitics brought a layout under
+0.6 ns that also finished its ECO: each such layout kept two to five
+antenna violations that diodes and routing again did not mend
+([Layout 28](runs/layout-28.rst)). Until that check passes, release 3.1
+is not fully signed off by the project's rule that every step pass.
+
+The clean run of commit b0abb59 passed 34 of the 37 steps of
+`make signoff` ([Sign-off from a clean checkout](runs/signoff.rst),
+section Release 3.1). On that build at commit c7d81f0, whose flow rebuilds
+the same layout, `check-views` passes 16 of 16: the ss Liberty model now
+reads hold at most 45.7 ps above the flat timing (tolerance 50 ps, where
+release 3.1's model read 52.5 ps), because its wires carry the derates.
+`check-patterns` passes with 100 of 100 sampled detected faults
+mismatching, and `make atpg-case` passes. The pattern file and the
+coverage are unchanged (section Release 3.1 checks at commit c7d81f0).
+The flat timing with the hand-off SDC equals sign-off's at every corner
 within 1.6 ps.
 
 The IHP reference netlist passes the twelve testbench runs, and its output
@@ -206,7 +220,7 @@ routed layout.
 The records of the runs that decided something are in `runs/`.
 `runs/runs.csv` is the run table, and `runs/signoff.csv` holds the sign-off
 figures that a later sign-off must reproduce. Each layout run has a record
-of its own (`runs/layout-01.rst` to `runs/layout-27.rst`), and
+of its own (`runs/layout-01.rst` to `runs/layout-28.rst`), and
 [Sign-off from a clean checkout](runs/signoff.rst) gives the clean run of
 every release. [Verification runs](runs/verification.rst),
 [Scan test generation](runs/scan_test.rst),
