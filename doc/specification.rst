@@ -1343,6 +1343,22 @@ The gates are not copied. The builder's own copying of gates
 1 ns at the same slew settings, and the own network's regional copies
 came with the skew above.
 
+From release 3.2 the ECO evens the routed ``clk`` tree on sign-off's
+parasitics of the route, before it repairs anything. A clock gate whose
+output net breaks the ECO's slew limit takes ``sdlclkp_4`` where its row
+has room beside it, else a ``clkbuf_4`` behind it. Then, from the root
+down, every branch whose earliest sink lies more than 0.38 ns (of late
+arrival at ss) before the latest sink gets up to two ``clkbuf_2`` delay
+cells in front of its input pin, about 0.17 ns each, as many as bring it
+toward the latest sink without passing it; a branch below a delayed one
+may get more. A delay cell takes the branch's input pin where it stands,
+so the net above keeps its load and its wires. The delay cells move the
+mean of the ``clk`` registers that exchange data with ``axi_clk``, so
+``axi_clk`` gets ``clkbuf_2`` delay cells at its root for the difference.
+Late branches are not moved up the tree: a branch's clock taken from the
+net above its driver loaded that net with a new wire and slowed its
+other branches by up to 0.29 ns.
+
 ``axi_clk`` is built the same way and brought to the mean of the ``clk``
 registers at the crossing by delay cells at its root (``clkdlybuf4s25_1``
 while it is more than 0.55 ns early, then ``clkbuf_2`` while more than

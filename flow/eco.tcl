@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] crossing_hold.tcl]
 source [file join [file dirname [info script]] detours.tcl]
 source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Read both corners
 define_corners {*}[dict keys $corner_libs]
@@ -84,7 +85,6 @@ proc slow_clock_gates {} {
 # Keep the masters of every cell
 set block [ord::get_db_block]
 set before [cell_masters]
-set slow_gates [slow_clock_gates]
 
 # Repair on the routed design
 # Hold is repaired to a smaller margin than in the earlier stages, because
@@ -95,6 +95,19 @@ set slow_gates [slow_clock_gates]
 # sign-off was 0.047 ns.
 remove_fillers
 global_route -start_incremental
+
+# Bring the early clk branches toward the latest, and axi_clk with them
+# Only on sign-off's own parasitics, which time each branch as sign-off
+# does: the builder's balance on estimates left layout-27's clk tree
+# spread over 0.86 ns on them (clock_balance.tcl). The slow clock gates
+# that the balance mends in place leave none for the sizing below.
+if {$read_spefs == [dict size $signoff_corners] && [dict size $clock_balance] > 0} {
+  balance_clock_branches clk axi_clk [dict get $clock_balance spread] [dict get $clock_balance most_delays] \
+    [expr {[sta::max_slew_check_limit] * (1 - $slew_margin / 100.0)}] [dict get $clock_balance delay_cell] \
+    [dict get $clock_balance delay_gain] [dict get $clock_balance gate_buffer]
+}
+set slow_gates [slow_clock_gates]
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin {*}[dict get $setup_repair_options eco]
 place_crossing_hold_delays $eco_hold_margin {}

@@ -70,9 +70,9 @@ $(ECO_SIGNOFF)/report.json: flow/finish.tcl flow/stream.py $(LAYOUT_COMMON) $(LA
 	@test -d $(ECO_SIGNOFF)/parasitics && test -f $(ECO_SIGNOFF)/antenna/antenna.rpt && test -f $@
 
 $(LAYOUT_DIR)/eco.odb: export ECO_SIGNOFF_DIR = $(ECO_SIGNOFF)
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl flow/clock_balance.tcl flow/crossing_hold.tcl flow/detours.tcl flow/changes.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route.odb $(ECO_SIGNOFF)/report.json
 	$(call layout_stage,eco)
-	@sed -n '/^Before the fixes/,/^worst slack min/p;/^Clock gate/p;/^Antenna feed/p;/^ECO cells/p;/^After the fixes/,/^worst slack min/p' $(LAYOUT_LOGS)/eco.log
+	@sed -n '/^Before the fixes/,/^worst slack min/p;/^Clock /p;/^  clock gate/p;/^Antenna feed/p;/^ECO cells/p;/^After the fixes/,/^worst slack min/p' $(LAYOUT_LOGS)/eco.log
 	@mkdir -p $(LAYOUT_LOGS)
 	@echo "layout: final views of eco, log in $(LAYOUT_LOGS)/finish.log"
 	@FINAL_FROM=eco $(PNR) flow/finish.tcl > $(LAYOUT_LOGS)/finish.log 2>&1 || (tail -30 $(LAYOUT_LOGS)/finish.log; exit 1)

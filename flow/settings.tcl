@@ -436,6 +436,20 @@ set eco_round_setup_margin 0.25
 # slew, load, setup and hold on the ECO's own extraction
 set eco_rounds 4
 
+# Clock branch balance at the ECO's start (clock_balance.tcl)
+# On sign-off's parasitics of the route, a clk branch whose earliest sink
+# lies over spread before the latest sink gets up to most_delays delay
+# cells in front (about delay_gain each at ss), as many as bring it toward
+# the latest without passing it. A clock gate whose net breaks the ECO's
+# slew limit takes a larger size where its row has room, else gate_buffer
+# behind it. In ns of late arrival at ss, derates included; an empty dict
+# turns the balance off.
+set clock_balance [dict create spread 0.38 most_delays 2 delay_cell sky130_fd_sc_hd__clkbuf_2 delay_gain 0.17 \
+  gate_buffer sky130_fd_sc_hd__clkbuf_4]
+if {[setting CLOCK_BALANCE 1] eq "0"} {
+  set clock_balance [dict create]
+}
+
 # Hold delay on the clock crossings (crossing_hold.tcl)
 # One delay cell takes about 1.3 ns at ss and 0.38 ns at ff. A pin gets one
 # only if 3 ns of setup slack stay: the cell, and room for the routed wires
