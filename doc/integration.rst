@@ -5,11 +5,15 @@ Gibli-EQ is delivered as a flat sky130hd block with ten SRAM macros inside.
 This page lists what the chip around it must provide and what you get with
 it. The port list, formats and registers are in Gibli-EQ interface.
 
-The figures come from layout-27 (Gibli-EQ run records, Layout 27), the
-layout of release 3.1, which a clean checkout rebuilds (Sign-off from a
-clean checkout). Release 3.1 keeps release 3.0's ports, outline, macro
-arrangement, pin order and sides and power grid. Its pins move along their
-edges, by up to 70 um (section Outline and pins). Each figure of the
+The figures come from layout-29 (Gibli-EQ run records, Layout 29), the
+layout of release 3.2, which a clean checkout rebuilds (Sign-off from a
+clean checkout). Release 3.2 is release 3.1's layout with its ``clk`` tree
+evened after routing; both keep release 3.0's ports, outline, macro
+arrangement, pin order and sides and power grid, and their pins stand
+where release 3.1 put them, up to 70 um along their edges from release
+3.0's (section Outline and pins). Tables that name layout-27 hold for
+release 3.2 unchanged, since its outline, pins, grid and placement are
+layout-27's. Each figure of the
 layout names its run and is given only once, so a new layout changes only
 the tables that carry it.
 
@@ -41,7 +45,7 @@ The clock trees of both clocks are balanced against each other inside the
 block, so you balance the two pins and not the registers. Use these
 latencies from the pin to the registers when you balance the chip's tree:
 
-.. list-table:: Clock latency (layout-27, sign-off parasitics)
+.. list-table:: Clock latency (layout-29, sign-off parasitics)
    :header-rows: 1
 
    * - clock
@@ -49,28 +53,31 @@ latencies from the pin to the registers when you balance the chip's tree:
      - mean arrival at the registers, routed (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 4.99
+     - 5.26
    * - ``clk``
      - tt_025C_1v80
-     - 2.78
+     - 2.92
    * - ``clk``
      - ff_n40C_1v95
-     - 1.82
+     - 1.91
    * - ``axi_clk``
      - ss_100C_1v60
-     - 4.93
+     - 5.33
    * - ``axi_clk``
      - tt_025C_1v80
-     - 2.71
+     - 2.92
    * - ``axi_clk``
      - ff_n40C_1v95
-     - 1.78
+     - 1.92
 
 The mean arrival is ``make clock-report``'s, on the routed layout with
-sign-off's extracted parasitics at each corner. Release 3.1's trees are
-built as release 3.0's, and ``clk`` arrives 0.10 ns later at ss than in
-release 3.0 (4.89 ns), so rebalance the chip's tree to these figures. The trees are the tool's own, with leaves of up to 64
-registers within 300 um and a looser slew aim on their inner nets (Gibli-EQ
+sign-off's extracted parasitics at each corner. Release 3.2's trees are
+release 3.1's with delay cells in front of their early ``clk`` branches and
+at ``axi_clk``'s root, so ``clk`` arrives 0.27 ns later at ss than in
+release 3.1 (4.99 ns) and ``axi_clk`` 0.40 ns later (4.93 ns): rebalance
+the chip's tree to these figures. The trees are the tool's own, with
+leaves of up to 64 registers within 300 um and a looser slew aim on their
+inner nets, evened after routing on sign-off's parasitics (Gibli-EQ
 specification, section Clock distribution). The project's clock report
 (``make clock-report``) gives the spread of the arrivals at each corner.
 
@@ -189,17 +196,17 @@ file format in full.
    * - figure
      - value
    * - patterns
-     - 2,711, pattern 0 being the chain test
+     - 2,646, pattern 0 being the chain test
    * - tester time at 20 MHz
-     - 2,736,406 cycles, 136.8 ms
+     - 2,670,821 cycles, 133.5 ms
    * - stuck-at test coverage
-     - 97.87% of 370,630 faults (98.00% of 247,416 after collapsing)
+     - 97.87% of 370,898 faults (98.00% of 247,416 after collapsing)
    * - stuck-at fault coverage
-     - 96.31% (the spare cells' faults count as untestable)
+     - 96.32% (the spare cells' faults count as untestable)
 
-The figures come from the routed netlist of layout-27, with eight threads
+The figures come from the routed netlist of layout-29, with eight threads
 (Gibli-EQ run records, Sign-off from a clean checkout, section Release
-3.1). The test coverage is under the 98% that
+3.2). The test coverage is under the 98% that
 the release aims at, which ``signoff/pending`` lists. The scan test does
 not cover:
 
@@ -323,7 +330,7 @@ the block takes the START write.
      - 0.711 ms
 
 ``make mbist-sequence`` runs the hand-off sequence on the routed netlist in
-the simulator. On the routed netlist of layout-27 it read DONE 53,264
+the simulator. On the routed netlist of layout-29 it read DONE 53,264
 ``clk`` cycles after the START write, and the whole sequence took 53,312
 ``clk`` cycles (710.8 us).
 
@@ -518,7 +525,7 @@ The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` one Liberty view, at
 tt_025C_1v80. These figures rest on it, and you should read them as
 estimates:
 
-.. list-table:: Figures on the typical SRAM view (layout-27 sign-off)
+.. list-table:: Figures on the typical SRAM view (layout-29 sign-off)
    :header-rows: 1
 
    * - figure
@@ -530,7 +537,7 @@ estimates:
      - the macro's arcs are the typical ones, scaled by the derates of the
        constraints (Gibli-EQ kit change, section SRAM macros)
    * - power on the sustained workload at tt_025C_1v80
-     - 123.6 mW, of which 65.1 mW in the SRAMs, with the self-test idle
+     - 123.8 mW, of which 65.1 mW in the SRAMs, with the self-test idle
      - the SRAM share is only what the typical view and the sign-off
        limits state for the macro
    * - static IR drop, worst rail
@@ -541,6 +548,18 @@ estimates:
 The block's Liberty views rest on the same typical SRAM view. Sign-off's
 DRC and LVS treat the SRAM as a black box, so your chip checks are the first
 to look inside it.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's layout with its ``clk`` tree evened in the
+ECO: 40 buffers and delay cells join the trees, among the 164 cells that
+the ECO added in all, and it resized 91. The ports, pins, outline, power grid,
+placement before the ECO and RTL are release 3.1's, and ``PARAMS.REVISION``
+still reads 3, so software sees no change. The base layers and the metal
+change, so take release 3.2's timing views, netlist, SPEF, GDS, patterns,
+chain description and clock latencies (section Clocks): ``clk`` arrives
+0.27 ns and ``axi_clk`` 0.40 ns later at ss than in release 3.1.
 
 Release 3.1
 -----------

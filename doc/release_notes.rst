@@ -12,6 +12,42 @@ The sections were first written for the README and are kept here as they
 stood there. Where one speaks of this README, its Status or its Hand-off
 views, it means the README of that release.
 
+Release 3.2
+-----------
+
+Release 3.2 of Gibli-EQ is commit 786585e; the commits after it change
+only records and documents. It is release 3.1's block (layout-27) with its
+``clk`` tree evened after routing (layout-29), and release 3.1 stays
+buildable at commit b0abb59.
+
+- Clock trees: the ECO reads the routed tree on sign-off's parasitics
+  before it repairs. It puts a ``clkbuf_4`` behind each of the two output
+  FIFO clock gates that broke the slew limit, where release 3.1 sized them
+  up and legalized them 450 um from their trees; it puts one or two
+  ``clkbuf_2`` in front of every branch that arrived over 0.38 ns before
+  the latest sink (35 branches); and it delays ``axi_clk`` at its root for
+  the crossing registers (3 cells). ``clk`` skew at ss 0.414 ns (0.957 in
+  release 3.1), at tt 0.271, at ff 0.214; mean arrival 5.255 ns at ss.
+- The RTL, netlist, placement, clock stage and route are release 3.1's,
+  and so are the pins and ``PARAMS.REVISION`` (3). Setup +0.219 ns and
+  hold +0.018 ns at sign-off, 541,432 um2 of cells, 123.8 mW, 0.86% of
+  drop, 245 hold buffers and 56 crossing delay cells.
+- Hand-off: the Liberty models' wires carry the derates (from commit
+  c7d81f0), and the test generator counts a fault seen in an unload only
+  where it shows with the scan inputs unknown.
+- Signed off: ``SIGNOFF PASS gibli_eq: 29 passed`` and all 38 steps of
+  ``make signoff`` in the clean run of commit 786585e (``runs/signoff.rst``,
+  section Release 3.2). Scan test 97.87% of 370,898 faults with 2,646
+  patterns; the IHP trace equals the routed netlist on all 20,460 lines.
+- Open (``signoff/pending``): the test coverage (97.87% against 98%), the
+  setup aim (+0.219 ns against +0.35), repair cells (12,802 against
+  5,000), cell area (541,432 um2 against 470,000), power (123.8 mW against
+  116), the clock's mean arrival, skew and tree cells (5.255 ns, 0.414 ns
+  and 1,078 against 4.0, 0.30 and 900), the wire length (3.344 m against
+  3.080), the global routes (12, 24 and 24 tracks against 0, 12 and 12),
+  the datapath density (64.8% against 55%) and the ``axi_clk`` spare reach
+  (448 um against 199).
+
 Release 3.1
 -----------
 

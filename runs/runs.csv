@@ -124,3 +124,8 @@ layout-28e,2026-12-27,bebf372,eco,,,,,,,86,"6 threads; as layout-28c without the
 layout-28f,2026-12-27,bebf372,eco,,,,,,,86,"clean run of bebf372: the ECO's second round left 2 antenna violations (a clock leaf into channel store bank 3's clk0, a signal net) after three rounds of diodes; six rounds left the same 2"
 layout-28g,2026-12-27,bebf372,eco,,,,,,,86,"6 threads; release 3.1's placement with the slow gates sized at the clock stage: the ECO's first round left 3 antenna violations after three rounds of diodes"
 layout-28h,2026-12-27,2906106,eco,,,,,,,86,"6 threads, layout-28c's database: after a round of diodes that mended nothing the ECO routed the two failing nets again from scratch; 4 antenna violations and 1 routing violation left"
+layout-29a,2026-12-27,073c2ca,eco,0.213,,0.061,,0,,86,"trial flow, not committed; layout-27's route, ECO balancing on sign-off's parasitics: 2 slow gates buffered, 42 branches moved up the tree or delayed; partial sign-off passed, clock report 0.620 ns of clk skew at ss (0.357 foretold); the moved branches' new wires slowed their nets"
+layout-29b,2026-12-27,073c2ca,eco,0.271,,0.058,,0,,86,"trial flow, not committed; as 29a with a branch moved up only where the net above passes within 60 um: clock report 0.762 ns at ss (0.619 foretold)"
+layout-29c,2026-12-27,073c2ca,eco,0.212,,0.059,,0,,86,"trial flow, not committed; no branch moved up, 35 branches delayed toward the latest sink: clock report 0.489 ns at ss, but axi_clk 0.409 ns before clk (limit 0.3)"
+layout-29d,2026-12-27,073c2ca,eco,0.048,,0.059,,0,,86,"flow of cf63eff before commit; as 29c with 3 delay cells at axi_clk's root: clock report 0.413 ns at ss, axi_clk +0.120 ns; the ECO added 753 cells, most of them hold buffers"
+layout-29,2026-12-27,cf63eff,signoff,0.219,0.000,0.018,12/24/24,0,541432,86,"release 3.2; clean run of cf63eff, same route as layout-27, ECO balance as 29d but a different setup repair step: 164 ECO cells; SIGNOFF PASS; clock report 0.414 ns of clk skew at ss, 0.271 tt, 0.214 ff"

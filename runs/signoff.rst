@@ -1,6 +1,66 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 3.2 (layout-29)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit cf63eff with
+``THREADS=8`` and an empty ``HOME``, beside CI on another clone with
+four threads. It rebuilt the layout: the route equals release 3.1's
+(the same ``route.odb``), and the ECO with its clock balance gave
+layout-29 (runs/layout-29.rst). Its run was stopped at the sign-off step,
+since the sign-off's record check compares the figures with
+``runs/signoff.csv``, which still held layout-27's. The sign-off command
+then ran alone on that build with ``--record``
+(``SIGNOFF PASS gibli_eq: 28 passed``, record not compared), and commit
+786585e adds the figures it wrote and the layout picture. The clone was
+brought to 786585e, which changes nothing that the build reads before the
+sign-off step, and ``make signoff`` ran again: it rebuilt nothing of the
+layout and passed all 38 steps.
+
+Verdicts::
+
+    signoff run signoff/gibli_eq.toml -j 8
+    SIGNOFF PASS gibli_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    signoff run signoff/gibli_eq_ihp.toml --only lock,design,bench,size -j 8
+    SIGNOFF PARTIAL gibli_eq_ihp (not signed off): 3 passed; not applicable: lock
+
+* Sign-off figures (``record``, within 2% of the committed ones): setup
+  +0.219 ns, hold +0.018 ns, 541,432 um2 of cells, 123.77 mW, 3.344 m of
+  wire, 0.86% of drop, ``mbist_cycles`` 53,262.
+* ``clock-report`` passed at ss, tt and ff: ``clk`` skew 0.414, 0.271 and
+  0.214 ns, ``axi_clk`` +0.077, +0.003 and +0.009 ns from ``clk``; the skew,
+  mean arrival (5.255 ns at ss) and tree cell (1,078) aims open. 245 hold
+  buffers and 56 crossing delay cells. Its failing cases failed as they
+  must.
+* ``make atpg`` wrote 2,646 patterns (SHA-256 088ccbc6…) at 97.87% test
+  coverage of 370,898 faults (98.00% of the collapsed list), 133.5 ms at
+  20 MHz, in 1,174 s. ND-sram 2,104 faults at the SRAM inputs and 2,694
+  needing read data, ND-shift 922. ``atpg-case`` passed.
+* ``check-patterns`` passed 4 of 4, with 100 of 100 sampled detected
+  faults mismatching and the 8 sampled untestable faults without a
+  mismatch; ``prove-untestable`` proved 100 of 100.
+* ``check-views`` passed 16 of 16: the largest model differences are
+  45.8 ps at ss (``s_axi_wdata[12]`` hold), 25.7 ps at tt and 17.1 ps at
+  ff, against 50 ps.
+* ``register-slack``: +0.206 ns between registers at ss. ``equiv-final``
+  proved 684 of 684 compare points in 19 s, and its failing case found
+  its gate.
+* ``repair-account``: 12,802 repair cells. ``power-split``: clock network
+  13.3, SRAMs 65.1, registers 17.1, logic 13.5 and repair cells 14.8 mW.
+* ``check-congestion``: 12, 24 and 24 tracks over at placement and before
+  the two detailed routes, open as listed. ``check-floorplan``: the
+  datapath density 64.8%, open as listed; every other check passed.
+* The IHP bench passed its twelve runs, and its trace agrees with the
+  routed netlist on all 20,460 lines. ``make mbist-sequence`` read DONE
+  53,264 ``clk`` cycles after the START write, and the whole sequence took
+  710.8 us.
+* Every other step passed, each failing case failing as it must.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of commit cf63eff
+in 21 minutes, beside the layout of this run.
+
 Release 3.1 checks at commit c7d81f0
 ------------------------------------
 

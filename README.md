@@ -20,27 +20,26 @@ lines from each of its buffers to its loads, and the clock gates as dots.
 
 ## Release
 
-The current release is 3.1, commit b0abb59, and its figures are in the
+The current release is 3.2, commit 786585e, and its figures are in the
 table below. Build it at that commit: `make signoff` there rebuilds and
-signs it off. Release 3.1 is a new layout of release 3.0's block that
-mends four defects: the soft mapper now follows the DVB-T2 Gray mapping
-for the inner label bits of 16-, 64- and 256-QAM; `STATUS.APPLY_PENDING`
-and `APPLIED_FROM` no longer lose an APPLY after a register reset or after
-sixteen APPLY writes; DONE and TESTED are no longer set after a register
-reset for a symbol or self-test that ended during it; and no scan chain
-ends on a reset synchronizer's first stage. `PARAMS.REVISION` reads 3. It
-keeps release 3.0's outline, macros and pin edges, and its pins move along
-their edges by up to 70 um (Gibli-EQ integration notes, section Outline
-and pins). Release 3.0 stays buildable at commit 5751d02, and the
+signs it off. Release 3.2 is release 3.1's block with its `clk` tree
+evened after routing: the ECO now reads the routed tree on sign-off's
+parasitics, mends the two output FIFO clock gates that were too slow for
+the slew limit in their place, puts delay cells in front of the branches
+that arrive early, and delays `axi_clk` to match
+([Layout 29](runs/layout-29.rst)). The clock report now passes at every
+corner, with 0.414 ns of `clk` skew at ss where release 3.1 had 0.957 ns.
+Release 3.2 keeps release 3.1's RTL, netlist, placement, clock stage and
+detailed routes up to the ECO, and so its four mended defects: the soft
+mapper follows the DVB-T2 Gray mapping for the inner label bits of 16-,
+64- and 256-QAM; `STATUS.APPLY_PENDING` and `APPLIED_FROM` no longer lose
+an APPLY after a register reset or after sixteen APPLY writes; DONE and
+TESTED are no longer set after a register reset for a symbol or self-test
+that ended during it; and no scan chain ends on a reset synchronizer's
+first stage. `PARAMS.REVISION` reads 3. It keeps release 3.0's outline,
+macros and pin edges, and release 3.1's pin positions. Release 3.1 stays
+buildable at commit b0abb59, and the
 [Gibli-EQ release notes](doc/release_notes.rst) give every earlier release.
-
-Commit c7d81f0 rebuilds the same layout with two of the project's checks
-mended, so that only `clock-report` of `make signoff` still fails on it:
-the hand-off Liberty models' wires now carry the constraints' derates
-(`check-views`), and the test generator counts a fault seen in an unload
-only where it shows with the scan inputs unknown (`check-patterns`, with
-`make atpg-case`). A new layout that was to mend the clock skew too did
-not finish its ECO ([Layout 28](runs/layout-28.rst)).
 
 The metal-only change scripts (`flow/metal_eco.tcl`, `eco/eco.mk`) are
 not part of this layout or of CI. Their change table is release 1.4's on
@@ -49,81 +48,90 @@ builds it.
 
 ## Targets and results
 
-The figures are release 3.1's, from layout-27 ([Layout 27](runs/layout-27.rst))
-and its sign-off, which `make signoff` on a clean checkout of commit
-b0abb59 rebuilt ([Sign-off from a clean checkout](runs/signoff.rst),
-section Release 3.1). The cell counts are taken from the final database
+The figures are release 3.2's, from layout-29 ([Layout 29](runs/layout-29.rst)),
+the clean build of commit cf63eff, and its sign-off at commit 786585e,
+whose `make signoff` passed all 38 steps ([Sign-off from a clean
+checkout](runs/signoff.rst), section Release 3.2). Rows that name
+layout-27 hold figures that release 3.2 did not change or did not measure
+again: its RTL, outline, pins and placement are layout-27's. The cell counts are taken from the final database
 with `scripts/cell_count.tcl`. An aim that the release has not met is
 marked open and is listed in `signoff/pending` with its best figure and
 what limits it. Figures that rest on the typical-only SRAM models (SRAM
 timing through the constraints' derates, power and IR drop) are estimates.
 
-| target | limit or aim | release 3.1 | run |
+| target | limit or aim | release 3.2 | run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV; aim +0.35 ns | +0.275 ns slack (aim open) | layout-27 |
-| register-to-register setup at ss, port paths aside | recorded for a later speed grade | +0.272 ns slack | layout-27 |
-| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty; at least 0 | +0.019 ns slack | layout-27 |
-| memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 53,262 cycles (0.710 ms) | layout-27 |
-| worst path through a self-test multiplexer into a macro pin | recorded | +2.672 ns at ss, into `csb1` of prior macro 1 | layout-27 |
-| stuck-at test coverage of the routed netlist (`make atpg`), shadow counted | at least 98%, aim above 99% | 97.87% of 370,630 faults (98.00% collapsed), 2,711 patterns, 136.8 ms at 20 MHz (open) | layout-27 |
-| faults seen only through SRAMs (ND-sram) | fewer than release 2.1's 3,304 at the inputs and 2,060 needing read data | 2,104 at the inputs, 2,694 needing read data (open) | layout-27 |
-| repair cells (setup, slew, load and macro feed repairs) | aim at most 5,000 | 12,804 (open; release 3.0: 12,307) | layout-27 |
-| hold buffers and crossing delay cells | aim at most 700 in all | 217 and 55 | layout-27 |
-| standard cell area, without fill and taps | aim at most 470,000 um² | 540,980 um² (open; release 3.0: 551,202) | layout-27 |
-| power on the sustained workload (tt), self-test idle | aim at most 116 mW | 123.6 mW (open): clock network 13.2, SRAMs 65.1, registers 17.1, logic 13.5, repair cells 14.8 mW | layout-27 |
-| `clk` mean arrival and skew at ss (`make clock-report`) | aim at most 4.0 and 0.30 ns | 4.989 and 0.957 ns; the clock report fails its 0.6 ns limit at ss (open) | layout-27 |
-| clock tree cells, both clocks | aim at most 900 | 1,038 (open) | layout-27 |
-| wire length | aim no worse than release 2.0's 3.080 m | 3.342 m (open) | layout-27 |
-| global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 12, 24 and 24 tracks (open), 23 in the ECO's | layout-27 |
-| datapath region density | aim at most 55% | 64.8% (open) | layout-27 |
-| cells with an open output, spare cells aside | aim 0 | 0 | layout-27 |
+| core clock, setup at ss_100C_1v60 (func) | 75 MHz, 0.4 ns uncertainty, 5% OCV; aim +0.35 ns | +0.219 ns slack (aim open; release 3.1: +0.275) | layout-29 |
+| register-to-register setup at ss, port paths aside | recorded for a later speed grade | +0.206 ns slack | layout-29 |
+| hold, worst corner (ff_n40C_1v95) | 50 ps uncertainty; at least 0 | +0.018 ns slack | layout-29 |
+| memory self-test of all ten macros (`mbist_cycles`) | at most 75,000 cycles (1 ms) | 53,262 cycles (0.710 ms) | layout-29 |
+| worst path through a self-test multiplexer into a macro pin | recorded | +2.672 ns at ss, into `csb1` of prior macro 1 (not measured on layout-29) | layout-27 |
+| stuck-at test coverage of the routed netlist (`make atpg`), shadow counted | at least 98%, aim above 99% | 97.87% of 370,898 faults (98.00% collapsed), 2,646 patterns, 133.5 ms at 20 MHz (open) | layout-29 |
+| faults seen only through SRAMs (ND-sram) | fewer than release 2.1's 3,304 at the inputs and 2,060 needing read data | 2,104 at the inputs, 2,694 needing read data (open) | layout-29 |
+| repair cells (setup, slew, load and macro feed repairs) | aim at most 5,000 | 12,802 (open; release 3.1: 12,804) | layout-29 |
+| hold buffers and crossing delay cells | aim at most 700 in all | 245 and 56 | layout-29 |
+| standard cell area, without fill and taps | aim at most 470,000 um² | 541,432 um² (open; release 3.1: 540,980) | layout-29 |
+| power on the sustained workload (tt), self-test idle | aim at most 116 mW | 123.8 mW (open): clock network 13.3, SRAMs 65.1, registers 17.1, logic 13.5, repair cells 14.8 mW | layout-29 |
+| `clk` mean arrival and skew at ss (`make clock-report`) | limit 0.6 ns of skew; aim at most 4.0 and 0.30 ns | 5.255 and 0.414 ns (aims open; release 3.1: 4.989 and 0.957 ns, over the limit) | layout-29 |
+| clock tree cells, both clocks | aim at most 900 | 1,078 (open) | layout-29 |
+| wire length | aim no worse than release 2.0's 3.080 m | 3.344 m (open) | layout-29 |
+| global route overflow at placement, before the first and the last detailed route | aim at most 12 each, 0 at best | 12, 24 and 24 tracks (open), 16 in the ECO's | layout-29 |
+| datapath region density | aim at most 55% | 64.8% (open) | layout-29 |
+| cells with an open output, spare cells aside | aim 0 | 0 | layout-29 |
 | spare reach: gate, `clk` flip-flop, `axi_clk` flip-flop | aim no worse than release 2.0's 223, 236 and 199 um | 198, 209 and 448 um (`axi_clk` open) | layout-27 |
-| four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | layout-27 |
-| loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | layout-27 |
-| port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | layout-27 |
-| static IR drop, each rail | 3% | 0.86% (15.4 mV) | layout-27 |
+| four passes at N = 1,705 (`pass_cycles`) | under 7,000 cycles | 6,851 cycles | layout-29 |
+| loop latency (`loop_latency_cycles`) | at most 20 cycles | 18 cycles | layout-29 |
+| port budgets (prior 8.7, cell 6.0, eq 6.7, AXI 10.7 ns) | met in sign-off | met | layout-29 |
+| static IR drop, each rail | 3% | 0.86% (15.4 mV) | layout-29 |
 | starting utilization | 45% | 44.5% in release 3.0's core | layout-27 |
 | pins | on their specified edges | cell stream west, prior and eq streams east, clocks, AXI, reset and scan north | layout-27 |
 | cells | about 38,000 (limit 76,000) | 37,341 at synthesis and 1,000 spare cells | layout-27 |
 | outline | rectangular, about 1.6:1; 1.55:1 to 1.65:1 in the specification | die 2,509.8 x 1,618.4 um, 1.551:1, release 3.0's | layout-27 |
 | die area, set at RTL freeze | at most 4.10 mm² | 4.06 mm² | layout-27 |
 | signal layers | met1 to met4 | met1 to met4, no signal on met5 | layout-27 |
-| DRC, LVS, antennas | clean | clean | layout-27 |
+| DRC, LVS, antennas | clean | clean | layout-29 |
 | coverage | 90% of lines and branches | 100% of 1,123 lines and 489 branches | layout-27 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20; the survivor cannot change an output (runs/mbist.rst) | layout-27 |
-| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | layout-27 |
-| tester's self-test sequence on the routed netlist (`make mbist-sequence`) | passes within its bound | DONE 53,264 `clk` cycles after START, sequence 710.8 us | layout-27 |
+| final netlist against the synthesized netlist (sign-off `equiv`) | equal | equal | layout-29 |
+| tester's self-test sequence on the routed netlist (`make mbist-sequence`) | passes within its bound | DONE 53,264 `clk` cycles after START, sequence 710.8 us | layout-29 |
 | spare cells | about 1% to 2% of the logic | 1,000 cells, all free | layout-27 |
-| IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | layout-27 |
+| IHP reference trace against the routed sky130 netlist | equal, cycle for cycle | 20,460 lines equal | layout-29 |
 
-## Status of release 3.1
+## Status of release 3.2
 
-The sign-off command passes the sky130 block of release 3.1: `SIGNOFF PASS gibli_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in the clean run of commit b0abb59, and layout-27's own sign-off passed `lock` as well.
-The project's own `make clock-report` fails at ss: `clk` has 0.957 ns of
-skew over its registers and macros, against the 0.6 ns that the port
-rules of sign-off allow a tree. Two clock gates of the output FIFO that
-the ECO sizes up for slew were legalized 450 um from their trees, and
-their branches arrive 0.6 ns after the registers' mean
-([Layout 27](runs/layout-27.rst)). Sized at the clock stage instead, they
-stay in place and the route reads 0.713 ns, from the tree builder's coarse
-balance of the branches behind clock gates. Neither the router's tree
-repair nor moving branches on sign-off's parasitics brought a layout under
-0.6 ns that also finished its ECO: each such layout kept two to five
-antenna violations that diodes and routing again did not mend
-([Layout 28](runs/layout-28.rst)). Until that check passes, release 3.1
-is not fully signed off by the project's rule that every step pass.
+The sign-off command passes the sky130 block of release 3.2:
+`SIGNOFF PASS gibli_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
+in the clean run of commit 786585e, and `make signoff` there passed all 38
+of its steps ([Sign-off from a clean checkout](runs/signoff.rst), section
+Release 3.2). That clone was made at commit cf63eff, which rebuilt the
+layout; its first sign-off wrote the record of the new figures, which
+commit 786585e adds, and the clone was brought to that commit before
+`make signoff` ran again over the built layout. The lock check is not
+applicable in the clone, since the clone has no copy of the locked limits
+beside it.
 
-The clean run of commit b0abb59 passed 34 of the 37 steps of
-`make signoff` ([Sign-off from a clean checkout](runs/signoff.rst),
-section Release 3.1). On that build at commit c7d81f0, whose flow rebuilds
-the same layout, `check-views` passes 16 of 16: the ss Liberty model now
-reads hold at most 45.7 ps above the flat timing (tolerance 50 ps, where
-release 3.1's model read 52.5 ps), because its wires carry the derates.
-`check-patterns` passes with 100 of 100 sampled detected faults
-mismatching, and `make atpg-case` passes. The pattern file and the
-coverage are unchanged (section Release 3.1 checks at commit c7d81f0).
-The flat timing with the hand-off SDC equals sign-off's at every corner
-within 1.6 ps.
+The project's clock report now passes at ss, tt and ff: 0.414 ns of `clk`
+skew at ss against its 0.6 ns limit, where release 3.1 had 0.957 ns. The
+ECO evens the routed tree on sign-off's parasitics before it repairs
+anything (Gibli-EQ specification, section Clock distribution); the
+balance's own foretold skew was 0.380 ns. The delay cells move most `clk`
+branches 0.17 to 0.34 ns later, so the mean arrival rose to 5.255 ns and
+the setup slack fell from +0.275 to +0.219 ns; the skew, mean and
+tree-cell aims stay open. Moving late branches up the tree was tried and
+left out, since each new wire slowed the net that it joined
+([Layout 29](runs/layout-29.rst)).
+
+The hand-off Liberty models read hold at most 45.8 ps above the flat
+timing (tolerance 50 ps), since their wires carry the derates, and the
+test generator counts a fault seen in an unload only where it shows with
+the scan inputs unknown (`make atpg-case`).
+
+The router's setup repair in the ECO did not repeat itself between the
+trial of this flow (layout-29d) and its clean run: from the same route
+and balance, the trial's hold repair added 479 buffers in the first round
+and the clean run's 27 (tools/README.rst, section Tree builder). The
+released layout is the clean run's, whose figures the sign-off's record
+check holds.
 
 The IHP reference netlist passes the twelve testbench runs, and its output
 trace on the sustained workload matches the routed sky130 netlist's line
@@ -131,12 +139,12 @@ for line. The IHP configuration is run by the sign-off command with
 `--only lock,design,bench,size` and `--early`, since it is synthesized
 only.
 
-Release 3.1 departs from release 3.0's plan in three places, each recorded
-in [Layout 27](runs/layout-27.rst): the outline is release 3.0's, not one
+Release 3.1, and with it release 3.2, departs from release 3.0's plan in
+three places, each recorded in [Layout 27](runs/layout-27.rst): the outline is release 3.0's, not one
 derived again from the new netlist; the register block is held to the
 north half of the east strip (design review rows R9-1 to R9-7); and the
-ECO's setup repair only sizes cells, which leaves setup at +0.275 ns
-against the aim of +0.35 ns. `check-views` now allows the measured
+ECO's setup repair only sizes cells, which leaves setup under the aim of
++0.35 ns. `check-views` now allows the measured
 offset between the hand-off SDC's reference registers and sign-off's picks
 on top of its 5 ps tolerance. The stuck-at test coverage stays under the
 98% aim for the reason given in release 3.0 (design review row R7-6).
