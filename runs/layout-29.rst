@@ -1,5 +1,5 @@
 Layout 29: the clk tree balanced on sign-off's parasitics
-=======================================================
+=========================================================
 
 Release 3.1 (layout-27) failed the project's clock report at ss: its
 ``clk`` tree spread over 0.957 ns on sign-off's parasitics, against the
@@ -116,8 +116,8 @@ bit for bit (the same ``route.odb`` as release 3.1's clean build), and
 its ECO made the same balance as layout-29d: the output FIFO gates
 ``u_out/clockgate$_1`` and ``$_4``, at 0.783 and 0.729 ns of slew on
 their nets with no room in their rows to grow, each got a ``clkbuf_4``
-behind them, which took their branches from +0.60 and +0.55 ns to +0.43 ns
-after the mean on the timer; 35 branches got a ``clkbuf_2`` in front, from
+behind them, which took their branches from +0.60 and +0.55 ns to about
++0.25 ns after the mean on the timer; 35 branches got a ``clkbuf_2`` in front, from
 ``clkbuf_leaf_0_clk``, which carries half the tree, down to single gates;
 and ``axi_clk`` got three at its root. The balance foretold 0.380 ns of
 skew from 0.754. Its setup repair then took another step than layout-29d's
